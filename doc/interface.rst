@@ -66,15 +66,17 @@ Reset timing
 
 Let cycle R be the first core_clk cycle in which ``core_rst_n`` is sampled
 high after a core reset. Donor samples presented in cycle R+2 or later are
-taken, and those in cycles up to R+1 are ignored. ``out_valid`` is low from the
-third core_clk cycle after ``core_rst_n`` is first sampled low until the first
-accepted sample leaves. ``core_rst_n`` must stay low for at least 300 core_clk
-cycles.
+taken, and those in cycles up to R+1 are ignored. With cycle X the first
+core_clk cycle in which ``core_rst_n`` is sampled low, ``out_valid`` is low
+from cycle X+4 (two synchronizer stages, the combiner's reset register and its
+output register) until the first accepted sample leaves. ``core_rst_n`` must
+stay low for at least 300 core_clk cycles.
 
 Likewise, with ring cycle Rr the first ring_clk cycle in which ``ring_rst_n``
 is sampled high, ring bytes presented in cycle Rr+2 or later are taken.
-``ring_out_valid`` is low from the third ring_clk cycle after ``ring_rst_n`` is
-first sampled low until the first byte taken after the reset leaves.
+With ring cycle Xr the first in which ``ring_rst_n`` is sampled low,
+``ring_out_valid`` is low from ring cycle Xr+3 until the first byte taken after
+the reset leaves.
 ``ring_rst_n`` must stay low for at least 8 ring_clk cycles.
 
 Register ring

@@ -400,9 +400,8 @@ below count those cycles.
 gate                level        open while
 ==================  ===========  ==============================================
 pass datapath       fbc_tap      a pass is queued or running, until its chain
-                                 word has left the partition
-band state (x4)     fbc_tap      an error word or a ``ref_in_`` word of the band
-                                 is being taken (history pointer)
+                                 word has left the partition (datapath, both
+                                 coefficient regfiles, history reads)
 history write       fbc_tap      the cycle of a ``ref_in_`` write
 band state (x4)     fbc_comb     a sample or chain word of the band is in the
                                  combiner's pipeline
@@ -468,10 +467,10 @@ ring_rst_n     8 ring_clk cycles                                 the image
                                                                  to idle
 =============  ================================================  ================
 
-A donor sample is accepted from the third core_clk cycle after ``core_rst_n``
-is sampled high (two synchronizer stages and the input register). A ring frame
-is taken from the third ring_clk cycle after ``ring_rst_n`` is sampled high.
-The exact cycles and the image handshake are given in *Siargao-FBC interface*.
+The two synchronizer stages delay both edges of a reset by two cycles, so a
+donor sample is accepted from the second core_clk cycle after the first one in
+which ``core_rst_n`` is sampled high, and likewise for ring frames. The exact
+cycles and the image handshake are given in *Siargao-FBC interface*.
 
 Modes
 -----

@@ -1,0 +1,155 @@
+==========================
+Siargao-FBC design review
+==========================
+
+The plan was reviewed twice, by reading and arithmetic only, against the
+requirements. Each row below is a case that failed the plan as it then stood,
+with the fix now in *Siargao-FBC design plan* and the test or run that covers
+it. Test names are runs of the top-level testbench (see *Siargao-FBC
+verification plan*). Where a row says "open", the covering run has not been
+made yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The loop was counted without the wait for the band's next sample. With
+       the pass started on the errors' arrival, a band sample at cycle 0 gives
+       partial sums leaving ``u_tap0`` at about 33 and the next errors at 74,
+       a loop of 41 against 22.
+     - high
+     - Errors wait in a two-entry queue and the pass starts at a fixed pass
+       offset of 22. The mix moved onto the donor path, the step joined the
+       reciprocal's exponent and the reciprocal takes two cycles, which opens
+       a window of three cycles (offsets 21 to 23, plan section Loop).
+     - ``lte`` (loop at spacings 64 to 68), ``workload`` (every output at
+       spacing 64)
+   * - R2
+     - A pass gate closed "when no pass runs" froze the last taps and the
+       partial sums of band 0 when it ran alone, so its next sample met a
+       stale estimate. Four bands at full rate hide it.
+     - high
+     - The pass gate stays open until the pass's chain word has left the
+       partition, tracked by valid bits on the free-running clock.
+     - ``sparse`` (one band alone, two adjacent bands)
+   * - R3
+     - Only the combiner's branch was padded, so the west strip, the channel
+       registers and the delay line were clocked about 290 ps before the
+       partitions' sinks, with about 280 ps of hold to fix on every hop into
+       ``u_tap0`` and ``u_tap1``.
+     - high
+     - The top's own sinks get padded branches to the partitions' sink
+       arrival, within 20 ps (plan section Clock plan).
+     - open: flat timing at SS and FF after clock tree synthesis
+   * - R4
+     - ``u_tap1`` and ``u_tap2`` share only the root buffer. Under 5% OCV the
+       non-common 480 ps of clock path cost 48 ps of hold, which with the pin
+       and tree spread used the whole skew budget.
+     - high
+     - Skew shared as 10 ps between pins, 30 ps inside a partition, 20 ps top
+       to partitions and 40 ps margin. Trees kept short on M5 with strong
+       buffers, and each bare hop padded for the OCV term.
+     - open: flat skew and hold at SS and FF over all five instances
+   * - R5
+     - The reference power was a running sum of differences in the combiner.
+       A band disabled while its chain word was in flight lost one difference
+       for good, and its step stayed wrong from then on.
+     - high
+     - Each partition sums its own 16-sample window power in every pass, so
+       the combiner receives the exact power each time. The enable travels
+       with the sample.
+     - ``enable`` (band 2 toggled with the image landing in each cycle across
+       three slots)
+   * - R6
+     - With memories cleared, P starts at 0, and a one-LSB reference against a
+       full-scale donor gives a step of mu times 8191, which saturates the
+       coefficients in one sample.
+     - high
+     - Normalize by P + delta with delta a ring register whose reset value is
+       256, a reciprocal over the whole 34-bit range, scaled errors and
+       coefficients that saturate.
+     - ``extremes`` (silence, one-LSB reference, full scale)
+   * - R7
+     - The gates were closed in reset, so flops behind them kept their start
+       values and the four-state simulation showed X.
+     - high
+     - Every gate is forced open while its domain is in reset, and the
+       minimum reset length counts the memory sweep.
+     - ``resets``, and gate-level simulation from random and all-ones starts
+       (open until the netlist exists)
+   * - R8
+     - A core reset alone returned the core's copy of the bulk delay to its
+       default while the node still read 40, and a write taken by the node
+       during that reset never crossed.
+     - high
+     - The node's image is the only copy. It is sent whole after every write
+       and after either reset ends, and the node answers no frame for a core
+       register while the core is in reset.
+     - ``resets`` (each reset alone in each ring cycle of a write, then every
+       register read back)
+   * - R9
+     - The word ``{r(m), r(m-1)}`` needed ``r(m-1)`` when ``r(m)`` arrived,
+       which the receiving partition no longer held, and ``u_tap0`` could not
+       read ``r(n)`` again at a bulk delay of 64.
+     - medium
+     - Each partition hands its oldest word east, which is the neighbour's
+       newest word for the next pass, and the top keeps each band's last
+       reference sample.
+     - ``delays`` (bulk delays 1 and 64, random reference)
+   * - R10
+     - A locked 2 mW per SRAM would have been added to the Liberty's own
+       clock-pin energy and counted twice.
+     - medium
+     - SRAM power comes from the Liberty and the workload. The sparse SRAM
+       clocks are gated to their access cycles.
+     - open: signoff power and ir at each level on the workload
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The port delays named no clock reference. Counted from the core_clk
+       pin, the east output has 1000 - 472 - 450 - 30 = 48 ps for the
+       clock-to-output and the exit from ``u_comb``, and the donor inputs
+       have the matching hold problem.
+     - high
+     - The port delays count from the mean clock arrival at the registers
+       (planned 450 ps), set in the SDC with the sign-off command's
+       ``at_mean_arrival``. Chip integration must clock the down-converter
+       and the gain stage with that latency, which the integration notes
+       state.
+     - open: full sign-off timing with the built tree
+   * - S2
+     - The clock table put all five partition pins at 200 ps, which with the
+       combiner's 150 ps tree clocks its sinks 100 ps before the taps' and
+       uses the whole skew limit.
+     - high
+     - The combiner's pin is planned at 300 ps and the taps' at 200 ps, each
+       within 10 ps of its target, so every sink is at 450 ps.
+     - open: flat skew across both levels
+   * - S3
+     - A ring reset that clears the image while the core captures it lets
+       each bit be old or default, so delta could read 0x0000.
+     - high
+     - The image is sent from a holding register that the ring reset does not
+       clear, loaded only while the handshake is idle and the acknowledge has
+       been seen low.
+     - ``resets`` (ring reset in each ring cycle of a transfer)
