@@ -1,0 +1,285 @@
+==============================
+Siargao-FBC verification plan
+==============================
+
+We verify ``fbc_top`` at its ports. A bit-exact Python model of the design
+plan and the interface page computes, for a given stimulus, every corrected
+sample with its cycle and every byte on the ring output with its ring cycle.
+The testbench replays the stimulus cycle by cycle and compares the design's
+ports with those expectations, so every run checks every output. Neither
+side looks inside the design.
+
+Reference model
+===============
+
+``model/fbc_model.py`` is the model and ``model/gen_cases.py`` builds the
+runs from it. Both use the standard library only.
+
+The model steps every core_clk and ring_clk edge in time order. The parts
+that cross clocks or reset are kept as registers: the reset synchronizers,
+the west input register and the acceptance rules, the pending and applied
+images, both sides of the image handshake, and the whole ring node (input
+and output registers, frame position, answer, node image, ``dirty``,
+``req``, the holding register and the synchronizers). This makes the cycle
+in which a ring write reaches the datapath exact for the testbench's clock
+phases.
+
+The arithmetic of a sample is done on the edge that accepts it. That is
+safe because the band rule keeps one band's samples 64 cycles apart, so a
+band's pass and its stored estimate, reciprocal and mix parameter are
+finished before the band's next sample reads them. The model keeps per band
+both coefficient sets as 32-bit words, the reference sequence, the
+estimates, ``Q`` and ``L``, the residual powers, ``lam``, the reload run
+count, the reload counter, the delay line with its write pointer and the
+last reference sample. The history of the four tap partitions is kept as
+one sequence of reference samples, which is what the plan's history rules
+amount to when every partition takes part in every pass.
+
+Clock phases
+------------
+
+==========  ==================  =============================================
+clock       rising edges        pins driven
+==========  ==================  =============================================
+core_clk    k ns, k = 1, 2 ...  200 ps after the edge that starts the cycle
+ring_clk    10 j + 0.5 ns       200 ps after the edge that starts the cycle
+==========  ==================  =============================================
+
+Core cycle k runs from edge k to edge k + 1, and ring cycle j from ring edge
+j to j + 1. Outputs are read 100 ps before the edge that ends their cycle.
+With these phases a core flop written on core edge k is seen by ring edge
+j when k is at most 10 j, and a ring flop written on ring edge j is seen by
+core edge k when k is at least 10 j + 1. Both reset pins are low from time
+zero. The cases are generated for a core_clk period of exactly 1 ns, and
+the testbench fails if ``+period_ns`` gives another value.
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a cycle open, the model takes the reading below.
+
+* A donor sample presented in cycle c is in the input register in cycle
+  c + 1 and is accepted on edge c + 2, which ends cycle 1 of the plan's
+  table. The image is applied on that edge, and an image captured on the
+  same edge stays pending.
+* A ring write is done on the edge that takes byte 2 from the pins, which
+  sets ``dirty``. The holding register is loaded on the next edge when
+  ``req`` and the synchronized ``ack`` are low. With an idle handshake, byte 2
+  in ring cycle m gives a capture into the pending image on core edge
+  10 m + 23.
+* ``out_valid`` is low from cycle X + 4 after the core reset pin is first
+  sampled low in cycle X, so a sample whose output falls in cycle X + 3 still
+  leaves. ``ring_out_valid`` is low from ring cycle Xr + 3.
+* A sample of a disabled band changes no residual power, mix parameter,
+  reload run or latched ``delta``.
+* A reload leaves ``lam`` as it was, as *Siargao-FBC design plan*, section
+  *Reload detector*, states.
+
+A few points are not fixed by the documents, and the generator does not try
+to guess them. It runs the model once more for each of the following
+readings, and it refuses to write a case whose ports differ between them:
+
+* the end of a core reset sets ``dirty`` on the edge where the node's
+  synchronizer shows it, or one ring edge later;
+* the node synchronizes the core's reset from the top's synchronizer, or
+  from a copy registered one or two core cycles later;
+* the node's core-reset synchronizer resets to "in reset" or to "running";
+* a write taken on the edge that loads the holding register sets ``dirty``
+  again, or it does not.
+
+The status snapshot is not modelled cycle by cycle, because its period has
+no defined phase. The generator only reads a status register when the
+value has not changed for 400 core cycles, with no core reset in that
+window and at least 40 ring cycles after a ring reset. It stops with an
+error when a case breaks that rule.
+
+Case files
+==========
+
+``python3 model/gen_cases.py`` writes every run into ``tests/cases/<run>/``
+in about 85 seconds. ``python3 model/gen_cases.py enable`` writes one run.
+Every file starts with a comment line naming the generator and holds one
+hexadecimal record a line, for ``$readmemh``. All runs together take about
+1.2 MB.
+
+================  =====  =====================================================
+file              bits   record
+================  =====  =====================================================
+``info.hex``      32     run length in core cycles, last ring cycle judged,
+                         the record count of the six files below, run flags
+``don.hex``       64     core cycle, band, I, Q of each donor sample presented
+``out.hex``       96     donor cycle, output cycle, band, I, Q of each output
+``ring_in.hex``   40     ring cycle and byte of each valid ring input byte
+``ring_out.hex``  40     ring cycle and byte of each expected ring output byte
+``core_rst.hex``  32     core cycles in which ``core_rst_n`` toggles
+``ring_rst.hex``  32     ring cycles in which ``ring_rst_n`` toggles
+================  =====  =====================================================
+
+Most runs use a closed-loop donor signal: a random wanted signal plus the
+block's own output fed back through a coupling channel of two or three
+complex taps, placed inside the span of the band's bulk delay. The model
+computes each donor sample from the outputs it has already produced, so the
+workload shows the canceller converging.
+
+Testbench
+=========
+
+``tb/fbc_tb.sv`` holds the top ``fbc_tb`` with the clocks and the verdict.
+One module per file drives the donor stream (``fbc_tb_donor``), the ring
+input (``fbc_tb_ring_source``) and both reset pins (``fbc_tb_resets``), and
+two more check the outputs (``fbc_tb_out_check``, ``fbc_tb_ring_check``). The
+scan inputs are held low. In idle cycles the donor and ring data pins carry
+pseudo-random filler, so only the valid pins can select a transfer.
+
+An output sample must appear in exactly the cycle that the model gives, with
+its band, I and Q, and ``out_valid`` must be low in every other cycle from
+cycle 4 on. The ring checker does the same for every ring cycle from 3 on.
+A run passes when nothing mismatched and every expected sample and byte was
+seen. It stops early after 200 mismatches, and a watchdog ends it 2000
+cycles past its planned length.
+
+The run is chosen with ``+test=NAME``. Verilator builds the bench with
+``--binary --timing`` and a timescale of 1ns/1ps.
+
+Runs
+====
+
+============  ===================================================================
+run           content
+============  ===================================================================
+workload      Full slot rate (a sample every 16 cycles) in all four bands for
+              2400 samples, bulk delays 1, 17, 40 and 64, closed-loop coupling,
+              ring reads and frames for other nodes while traffic runs, then
+              every status register. Measures throughput and donor latency.
+lte           1240 samples 16 or 17 cycles apart, so each band sees spacings
+              of 64 to 68, ending with a stretch at 68. Checks the loop.
+sparse        One band alone at its own full rate, then with idle tails of
+              65 to 1000 cycles, then three pairs of adjacent bands each
+              followed by a lone sample of the second band. A clock gate that
+              closes early freezes the tail of a pass and shows here.
+enable        Band 2 switched off and on 96 times by ring writes whose image
+              lands in every one of the 48 core cycles before each of band
+              2's samples, for both directions. Traffic has occasional
+              17-cycle gaps so both parities occur.
+extremes      Silence with the default ``delta`` and with ``delta`` = 0
+              (``v`` = 0), a one-LSB reference at a bulk delay of 64 followed
+              by full-scale donor samples against it, then full scale in every
+              band with steps of 1 and with the largest ``delta`` and steps.
+saturation    A constant donor at a bulk delay of 1 and steps of 1, which
+              grows the coefficients to a gain of about 60, then steps of
+              2**-15 and a bulk delay of 64 against full-scale donors. Every
+              band's estimates (both filters, both parts) and errors saturate
+              in both directions.
+delays        Random reference data with bulk delays 1, 64, 2 and 63, then
+              changed to 64, 1, 33 and 1 while traffic runs, then random
+              delays.
+reload        Closed-loop coupling replaced suddenly by another one. The
+              detector reloads the slow set (20 reloads in the model), the
+              reload counters and mix parameters are read back, then the
+              detector is switched off and run at its longest count.
+discard       Band-rule discards (overruns) in bands 0 and 2, slot-rule
+              discards at every gap from 1 to 15 cycles, a sample that breaks
+              both rules, and samples accepted 16 and 64 cycles after the last
+              accepted sample but closer to a discarded one. Flags read back.
+resets_core   Four core resets in mid-traffic at the minimum of 300 cycles,
+              with the combiner's first reset edge one cycle before, on and
+              after the last sample's output and inside its pass. Donor
+              samples in R+1 (ignored) and R+2 (taken), frames during the reset
+              (``id`` answered, a read and a write of a core register not
+              answered), then a core reset in each ring cycle of an image
+              transfer (twelve positions) and every register read back.
+resets_ring   A ring reset alone at the minimum of 8 ring cycles with frames
+              in Rr+1 (first byte not taken) and Rr+2 (taken), then a ring
+              reset starting in each of thirteen ring cycles around an image
+              transfer, including the copy edge and the core's capture, with
+              traffic running all along. A frame cut after its data byte,
+              writes to read-only and missing registers, and every register
+              read back.
+resets_both   Four rounds of a random image and traffic, then both resets at
+              their minimum lengths with four different overlaps, accesses
+              one cycle before and in the first cycle after each reset, and
+              every register read back.
+============  ===================================================================
+
+The design review's hazards map onto these runs as follows. The loop that
+must close within 22 cycles at LTE spacings is measured in ``lte`` and held at
+spacing 64 in ``workload``. A pass gate that closes before the chain word
+leaves is caught by ``sparse``. A band disabled while its chain word is in
+flight, which used to corrupt a running power sum, is swept in ``enable``.
+The first step after a memory sweep and a one-LSB reference against a
+full-scale donor are in ``extremes``, and the saturation of estimates and
+errors is in ``saturation``. A reference word needed at a bulk
+delay of 64 after its slot was rewritten is in ``delays``. Image copies that
+disagree after one reset alone, and a ring reset landing while the core
+captures an image, are in ``resets_core``, ``resets_ring`` and
+``resets_both``.
+
+Figures
+-------
+
+Every run prints ``FIGURE cycles`` with its length in core cycles.
+``workload`` prints ``FIGURE msps``, the matched samples per microsecond
+between its first and last output, and ``FIGURE donor_latency``, the longest
+distance from a donor sample to its output. It fails below 61.44 Msps or
+above 8 cycles. ``lte`` prints ``FIGURE loop_max``, the longest spacing seen
+between two outputs of one band minus 47, which is the loop of the plan's
+section *Loop* (``S + 9 - 56``), and fails above 22.
+
+In the model, the workload's residual leakage (output minus wanted signal)
+is 4.0 dB below the wanted signal's power over the first 32 samples of each
+band after its leakage starts, and 9.5 dB below it over the last 150. The
+fast filter dominates in a run this short, since the slow filter needs
+thousands of samples.
+
+Results
+=======
+
+All twelve runs were made with Verilator 5.046 on the RTL in the checkout.
+Together they take about 2.5 seconds.
+
+============  ======  ========  =====  =========================================
+run           result  samples   bytes  figures
+============  ======  ========  =====  =========================================
+workload      pass    2400      148    msps 62.50, donor_latency 6
+lte           pass    1240      20     loop_max 21
+sparse        pass    762       20
+enable        pass    2429      396
+extremes      pass    2296      76
+saturation    pass    1600      60
+delays        pass    2200      80
+reload        fail    1162      56     stopped after 200 mismatches
+discard       pass    288       12
+resets_core   pass    613       272
+resets_ring   pass    1600      316
+resets_both   pass    755       860
+============  ======  ========  =====  =========================================
+
+``reload`` fails because the RTL moves ``lam`` on a sample that reloads. Band
+2 reloads on the donor sample of cycle 18062 with ``lam`` at 251. The model
+keeps 251, and the RTL holds 255. The difference first shows when the
+estimates part again, at the band-2 output in cycle 18196 (expected I -609,
+Q -1221, seen -611, -1219). A model that compares ``Pf'`` with the slow
+residual from before the reload and moves ``lam`` by ``mix_step`` matches
+all 2600 outputs of the RTL.
+
+Not covered
+===========
+
+* Scan: ``scan_en`` and ``scan_mode`` stay low, and the scan chains are
+  simulated by their own script.
+* The exact cycle of a status snapshot, a status read on the edge of a
+  snapshot, and a status read shortly after a ring reset, when the
+  registers read 0.
+* Ring frames for a core register within a few ring cycles of a core
+  reset's edges, where the node's view of the reset is not fixed by the
+  documents.
+* Core_clk periods other than 1 ns, and other phase relations between the
+  two clocks. The crossings are checked at one fixed phase only.
+* A holding register that follows the node's image while ``req`` is high.
+  The core captures the image 2.5 ns after ``req`` rises, before the next
+  ring edge can change it, so the ring reset sweep checks that the core ends
+  with a whole image but cannot tell such a register from the right one.
+  Only a capture that waits for a core reset to end would show it, and the
+  node refuses writes during a core reset.
+* Runs long enough for the slow filter to converge and for the mix to
+  settle on it.

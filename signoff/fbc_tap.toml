@@ -1,0 +1,31 @@
+include = "signoff/fbc_tap.limits.toml"
+design = "designs/fbc_tap.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/fbc_tap.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/fbc_tap.shift.sdc"]
+
+# Boundary hops: a register at each side of every port
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[files]
+synth = "build/flow/fbc_tap/results/asap7/fbc_tap/base/1_2_yosys.v"
+odb = "build/flow/fbc_tap/results/asap7/fbc_tap/base/6_final.odb"
+gds = "build/flow/fbc_tap/results/asap7/fbc_tap/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]

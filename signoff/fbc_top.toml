@@ -1,0 +1,42 @@
+include = "signoff/fbc_top.limits.toml"
+design = "designs/fbc_top.json"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/fbc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/fbc_top.shift.sdc"]
+
+[files]
+synth = "build/flow/fbc_top/results/asap7/fbc_top/base/1_2_yosys.v"
+odb = "build/flow/fbc_top/results/asap7/fbc_top/base/6_final.odb"
+gds = "build/flow/fbc_top/results/asap7/fbc_top/base/6_final.gds"
+
+# Hardened partitions
+[[macro]]
+name = "fbc_tap"
+lef = "build/flow/views/fbc_tap.lef"
+gds = "build/flow/fbc_tap/results/asap7/fbc_tap/base/6_final.gds"
+lib = { slow = "build/flow/views/fbc_tap_slow.lib", fast = "build/flow/views/fbc_tap_fast.lib" }
+
+[[macro]]
+name = "fbc_comb"
+lef = "build/flow/views/fbc_comb.lef"
+gds = "build/flow/fbc_comb/results/asap7/fbc_comb/base/6_final.gds"
+lib = { slow = "build/flow/views/fbc_comb_slow.lib", fast = "build/flow/views/fbc_comb_fast.lib" }
+
+# Memories, at this level and inside the taps
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
