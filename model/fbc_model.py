@@ -2,7 +2,7 @@
 
 NODE_ADDRESS = 0x21
 ID_VALUE = 0xFB
-COEF_W = 14
+COEF_W = 12
 
 # Image registers: address -> (mask, reset value)
 IMAGE_REGISTERS = {

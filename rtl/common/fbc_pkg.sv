@@ -2,7 +2,7 @@
 package fbc_pkg;
 
   // Applied coefficient width, 12 to 16
-  localparam int COEF_W = 14;
+  localparam int COEF_W = 12;
 
   localparam int SAMPLE_W = 14;
   localparam int COEF_STORE_W = 32;
