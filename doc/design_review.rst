@@ -84,8 +84,9 @@ First review
      - high
      - Every gate is forced open while its domain is in reset, and the
        minimum reset length counts the memory sweep.
-     - ``resets``, and gate-level simulation from random and all-ones starts
-       (open until the netlist exists)
+     - ``resets_core``, ``resets_ring`` and ``resets_both``, the four-state
+       reset simulation, and gate-level simulation from random and all-ones
+       starts (open until the final netlist exists)
    * - R8
      - A core reset alone returned the core's copy of the bulk delay to its
        default while the node still read 40, and a write taken by the node
@@ -94,8 +95,8 @@ First review
      - The node's image is the only copy. It is sent whole after every write
        and after either reset ends, and the node answers no frame for a core
        register while the core is in reset.
-     - ``resets`` (each reset alone in each ring cycle of a write, then every
-       register read back)
+     - ``resets_core``, ``resets_ring`` and ``resets_both`` (each reset alone
+       in each ring cycle of a write, then every register read back)
    * - R9
      - The word ``{r(m), r(m-1)}`` needed ``r(m-1)`` when ``r(m)`` arrived,
        which the receiving partition no longer held, and ``u_tap0`` could not
@@ -152,4 +153,7 @@ Second review
      - The image is sent from a holding register that the ring reset does not
        clear, loaded only while the handshake is idle and the acknowledge has
        been seen low.
-     - ``resets`` (ring reset in each ring cycle of a transfer)
+     - the holding-register proof (from any state, across ring resets), and
+       ``resets_ring``. The testbench alone cannot show this case, because
+       the core captures the image within one ring cycle of the request at
+       the bench's clock phases.
