@@ -61,6 +61,11 @@ core reset asserted                    ignored, no status change
 The slot rule is checked first. A sample that breaks both rules sets only
 ``slot_miss``. Discarded samples do not move the spacing counters.
 
+While ``out_valid`` is low, ``out_i`` and ``out_q`` keep the last sample that
+left, or 0 after a core reset (from cycle X+4, below), so a receiver that
+samples them late still sees a whole sample. ``out_band`` is not defined
+while ``out_valid`` is low.
+
 Reset timing
 ------------
 
