@@ -97,10 +97,10 @@ Case files
 ==========
 
 ``python3 model/gen_cases.py`` writes every run into ``tests/cases/<run>/``
-in about 85 seconds. ``python3 model/gen_cases.py enable`` writes one run.
+in about 80 seconds. ``python3 model/gen_cases.py enable`` writes one run.
 Every file starts with a comment line naming the generator and holds one
 hexadecimal record a line, for ``$readmemh``. All runs together take about
-1.2 MB.
+1.1 MB, and the testbench takes up to 8192 records a file.
 
 ================  =====  =====================================================
 file              bits   record
@@ -133,7 +133,11 @@ pseudo-random filler, so only the valid pins can select a transfer.
 
 An output sample must appear in exactly the cycle that the model gives, with
 its band, I and Q, and ``out_valid`` must be low in every other cycle from
-cycle 4 on. The ring checker does the same for every ring cycle from 3 on.
+cycle 4 on. In those idle cycles ``out_i`` and ``out_q`` must still carry the
+last sample that left, or 0 from cycle X + 4 of a core reset, where X is the
+first cycle in which the checker sees ``core_rst_n`` low. ``out_band`` is not
+judged while ``out_valid`` is low. The ring checker compares every ring
+cycle from 3 on in the same way.
 A run passes when nothing mismatched and every expected sample and byte was
 seen. It stops early after 200 mismatches, and a watchdog ends it 2000
 cycles past its planned length.
@@ -175,7 +179,13 @@ saturation    600 samples a band whose donor is the coming mix plus a small
               coefficients to a gain of about 60, then steps of 2**-15 and a
               bulk delay of 64 against full-scale donors. Every band's
               estimates (both filters, both parts) and errors saturate in
-              both directions.
+              both directions. Then twice more a core reset, first for the
+              fast set and then for the slow one: that set alone is trained
+              to a gain of about 50 while the other stays near zero, ``lam``
+              is moved to 15 (or 240) in eight steps of 30, and full-scale
+              donors of both signs drive the trained estimates to both
+              limits while the mix stays in range. The output then shows
+              the exact limit value of every estimate.
 delays        Random reference data with bulk delays 1, 64, 2 and 63, then
               changed to 64, 1, 33 and 1 while traffic runs, then random
               delays.
@@ -214,11 +224,11 @@ leaves is caught by ``sparse``. A band disabled while its chain word is in
 flight, which used to corrupt a running power sum, is swept in ``enable``.
 The first step after a memory sweep and a one-LSB reference against a
 full-scale donor are in ``extremes``, and the saturation of stored
-coefficients, estimates and errors is in ``saturation``. A reference word needed at a bulk
-delay of 64 after its slot was rewritten is in ``delays``. Image copies that
-disagree after one reset alone, and a ring reset landing while the core
-captures an image, are in ``resets_core``, ``resets_ring`` and
-``resets_both``.
+coefficients, estimates and errors is in ``saturation``. A reference word
+needed at a bulk delay of 64 after its slot was rewritten is in ``delays``.
+Image copies that disagree after one reset alone, and a ring reset landing
+while the core captures an image, are in ``resets_core``, ``resets_ring``
+and ``resets_both``.
 
 Figures
 -------
@@ -241,8 +251,9 @@ Results
 =======
 
 All twelve runs pass with Verilator 5.046 on the RTL in the checkout
-(``signoff run signoff/fbc_top.toml --only bench``). Together they take about
-8 seconds, most of it in ``saturation``.
+(``signoff run signoff/fbc_top.toml --only lock,design,bench``, run folder
+``verif3_bench``). The simulations take 2.7 seconds together, and the bench
+check takes 10 seconds with the build.
 
 ============  ======  ========  =====  =========================================
 run           result  samples   bytes  figures
@@ -252,7 +263,7 @@ lte           pass    1240      20     loop_max 21
 sparse        pass    762       20
 enable        pass    2429      396
 extremes      pass    2296      76
-saturation    pass    4000      76
+saturation    pass    7872      204
 delays        pass    2200      80
 reload        pass    2600      164
 discard       pass    288       12
@@ -267,42 +278,55 @@ Mutants
 The mutant check draws 30 mutants over all modules and 20 in control logic
 at each level, and the bars are 26 of 30 and 14 of 20. A mutant in a
 partition is placed in every instance of it, and the runs see it only at the
-top's ports.
+top's ports. The figures below come from ``signoff run ... --only mutants``
+with the runs above, one run folder a level.
 
-=======  ===========  ===========  ==============================================
-level    all          control      run
-=======  ===========  ===========  ==============================================
-fbc_tap  24 of 30     16 of 20     ``--only mutants``, with the saturation run
-                                   above
-fbc_comb 29 of 30     13 of 20     ``--only mutants``, before the saturation
-                                   run above
-fbc_top  25 of 30     15 of 20     ``--only mutants``, before the saturation
-                                   run above
-=======  ===========  ===========  ==============================================
+========  ===========  ===========  =======  ==============
+level     all          control      result   run folder
+========  ===========  ===========  =======  ==============
+fbc_tap   24 of 30     16 of 20     fail     ``verif3_tap``
+fbc_comb  29 of 30     14 of 20     pass     ``verif3_comb``
+fbc_top   26 of 30     15 of 20     pass     ``verif3_top``
+========  ===========  ===========  =======  ==============
 
-The saturation of the stored words catches the tap's survivor in the slow
-update's clamp (a negative overflow that gave -1 instead of -2**31). The
-survivors that remain change nothing that the interface defines at the top's
-ports:
+The check of the held sample in idle cycles catches a combiner output
+register that loads on every cycle (``out_load`` stuck at 1). The last part
+of ``saturation`` catches a band 0 fast estimate whose low limit reads
+-98304 instead of -131072, because there the fast estimate sits at its limit
+while ``lam`` is 15 and the slow estimate is near zero.
 
-* Clock gates held open, a regfile write enable equal to its own gate's
-  enable, and a history write on the falling edge. Every gated register has
-  its own enable, and the history is never read at the address being written.
+``fbc_tap`` stays 2 below its bar. None of its six survivors in the full
+draw changes anything that the interface defines at the top's ports, so we
+know of no test that would catch them. Every survivor at each level falls
+into one of these groups:
+
+* Clock gates held open or enabled more often (the pass gate in ``fbc_tap``,
+  a history write gate in ``u_tap2``, ``holding`` in ``u_tap3``'s chain
+  stage, which only feeds the pass gate, and the queue term of the pass
+  gate's enable), a regfile write enable equal to its own gate's enable, and
+  a history write on the falling edge. Every gated register has its own
+  enable, and the history is never read at the address being written.
 * Reset values of the history pointers and of the tap stage in the control
-  pipeline. The history is swept to zero in reset, so a pointer that starts
-  elsewhere gives the same words, and the stage's valid bits are cleared.
-* ``send_sum`` in u_tap0, whose chain input is tied low, and partition
-  outputs that change only while their valid is low (chain sums,
-  ``err_out_reload``, ``out_i`` and ``out_q``). The interface does not say
-  what ``out_i`` and ``out_q`` carry while ``out_valid`` is low.
-* Combiner band state written on extra edges (estimates, reciprocal, a
-  latched ``delta`` on a disabled sample, a chain register one cycle late).
-  Each such write lands after the band's own read and is overwritten by the
-  band's next chain word before the band's next sample, because the band
-  rule keeps its samples 64 cycles apart.
+  pipeline, a sequencer whose valid bits ignore the reset, and an error input
+  register whose valid ignores the reset. The history is swept to zero
+  while the reset lasts, so a pointer that starts elsewhere gives the same
+  words, and the sweep wraps through every address, so a pass that runs on
+  into the reset leaves no word behind. The error input already sees 0 from
+  the reset channel register upstream.
+* ``send_sum`` in ``u_tap0``, whose chain input is tied low, and chain sums
+  that change only while their valid is low.
+* Combiner band state written on extra edges (estimates of bands 0 and 3,
+  the reciprocal of band 1, a latched ``delta`` on a disabled sample of band
+  3). The band's clock gate opens only for its own sample, chain word and
+  reciprocal, so each such write lands after the band's own read and is
+  overwritten by the band's next chain word before its next sample.
+* A reload term (``update_6 & exceeded``) that is implied by the run count
+  test next to it, and a chain valid that is set during the reset, which
+  writes the reset values once more.
 * Reset values of donor pipeline registers that load on every edge, the
-  phase of the status snapshot, and a rounding bit of the error scaler that
-  only moves a coefficient word by one LSB.
+  phase of the status snapshot, a holding register that loads on every ring
+  edge (see below), and a rounding bit of the error scaler that matters only
+  while the reciprocal is 0, when every reference word in the window is 0.
 
 Not covered
 ===========

@@ -5,7 +5,7 @@ module fbc_tb;
 
   localparam int FLAG_WORKLOAD = 1;
   localparam int FLAG_LOOP = 2;
-  localparam int DEPTH = 4096;
+  localparam int DEPTH = 8192;
 
   logic        core_clk;
   logic        ring_clk;
@@ -170,7 +170,9 @@ module fbc_tb;
     .ring_rst_n (ring_rst_n)
   );
 
-  fbc_tb_donor u_donor (
+  fbc_tb_donor #(
+    .DEPTH (DEPTH)
+  ) u_donor (
     .core_clk   (core_clk),
     .core_cycle (core_cycle),
     .count      (donor_count),
@@ -180,7 +182,9 @@ module fbc_tb;
     .don_q      (don_q)
   );
 
-  fbc_tb_ring_source u_ring_source (
+  fbc_tb_ring_source #(
+    .DEPTH (DEPTH)
+  ) u_ring_source (
     .ring_clk      (ring_clk),
     .ring_cycle    (ring_cycle),
     .count         (ring_in_count),
@@ -189,8 +193,11 @@ module fbc_tb;
   );
 
   // Checkers
-  fbc_tb_out_check u_out_check (
+  fbc_tb_out_check #(
+    .DEPTH (DEPTH)
+  ) u_out_check (
     .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
     .core_cycle      (core_cycle),
     .count           (out_count),
     .last_cycle      (core_cycles - 1),
@@ -206,7 +213,9 @@ module fbc_tb;
     .longest_spacing (longest_spacing)
   );
 
-  fbc_tb_ring_check u_ring_check (
+  fbc_tb_ring_check #(
+    .DEPTH (DEPTH)
+  ) u_ring_check (
     .ring_clk       (ring_clk),
     .ring_cycle     (ring_cycle),
     .count          (ring_out_count),

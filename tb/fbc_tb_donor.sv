@@ -2,7 +2,7 @@
 module fbc_tb_donor
   import fbc_tb_pkg::*;
 #(
-  parameter int DEPTH = 4096
+  parameter int DEPTH = 8192
 ) (
   input  logic        core_clk,
   input  int          core_cycle,

@@ -2,9 +2,10 @@
 module fbc_tb_out_check
   import fbc_tb_pkg::*;
 #(
-  parameter int DEPTH = 4096
+  parameter int DEPTH = 8192
 ) (
   input  logic        core_clk,
+  input  logic        core_rst_n,
   input  int          core_cycle,
   input  int          count,
   input  int          last_cycle,
@@ -25,6 +26,10 @@ module fbc_tb_out_check
   int          band_last [4];
   logic [63:0] expected;
   int          source;
+  logic [13:0] held_i;
+  logic [13:0] held_q;
+  logic        reset_seen;
+  int          clear_cycle;
 
   initial begin
     index = 0;
@@ -35,6 +40,10 @@ module fbc_tb_out_check
     longest_latency = 0;
     longest_spacing = 0;
     band_last = '{default: -1};
+    held_i = '0;
+    held_q = '0;
+    reset_seen = 1'b0;
+    clear_cycle = -1;
     #1ps;
     if (count > 0) begin
       $readmemh(case_file("out.hex"), records, 0, count - 1);
@@ -53,6 +62,17 @@ module fbc_tb_out_check
   // seen the reset applied from time zero.
   always @(posedge core_clk) begin
     #900ps;
+
+    // Held sample cleared from cycle X + 4 of each core reset
+    if (core_rst_n === 1'b0 && !reset_seen) begin
+      clear_cycle = core_cycle + 4;
+    end
+    reset_seen = core_rst_n === 1'b0;
+    if (core_cycle == clear_cycle) begin
+      held_i = '0;
+      held_q = '0;
+    end
+
     if (core_cycle >= 4 && core_cycle <= last_cycle) begin
       expected = '0;
       source = 0;
@@ -86,13 +106,21 @@ module fbc_tb_out_check
           end
           index++;
         end
+        held_i = out_i;
+        held_q = out_q;
       end else if (out_valid !== 1'b0) begin
         report("out_valid unknown");
-      end else if (index < count && record_cycle(expected) == core_cycle) begin
-        report($sformatf("missing sample of donor cycle %0d, band %0d i %0d q %0d", source,
-                         record_band(expected), $signed(record_i(expected)),
-                         $signed(record_q(expected))));
-        index++;
+      end else begin
+        if (index < count && record_cycle(expected) == core_cycle) begin
+          report($sformatf("missing sample of donor cycle %0d, band %0d i %0d q %0d", source,
+                           record_band(expected), $signed(record_i(expected)),
+                           $signed(record_q(expected))));
+          index++;
+        end
+        if (out_i !== held_i || out_q !== held_q) begin
+          report($sformatf("idle output i %0d q %0d, held sample i %0d q %0d", $signed(out_i),
+                           $signed(out_q), $signed(held_i), $signed(held_q)));
+        end
       end
     end
   end

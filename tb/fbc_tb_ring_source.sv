@@ -2,7 +2,7 @@
 module fbc_tb_ring_source
   import fbc_tb_pkg::*;
 #(
-  parameter int DEPTH = 4096
+  parameter int DEPTH = 8192
 ) (
   input  logic       ring_clk,
   input  int         ring_cycle,
