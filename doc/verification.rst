@@ -328,6 +328,141 @@ into one of these groups:
   edge (see below), and a rounding bit of the error scaler that matters only
   while the reciprocal is 0, when every reference word in the window is 0.
 
+Tap partition bench
+===================
+
+The top's runs see ``fbc_tap`` only where it stands. ``u_tap0`` has its chain
+input tied to zero, and the top never offers a partition a transfer while it
+is in reset, so part of the partition's own contract cannot show at the top's
+ports. A second bench drives ``fbc_tap`` alone and checks it against a
+partition model written from the design plan (sections *Pass*, *Chain*,
+*History* and *Resets*) and the partition port table of the interface page.
+
+The model is ``model/fbc_tap_model.py``. It takes ``COEF_W`` and the pass
+offset from the RTL package and reuses the saturation helper of the top's
+model. It keeps per band the 16 fast and slow coefficient words, the 32-word
+history and the pointer ``h``, and it runs a pass as one step on the cycle
+in which the pass starts. That is exact because the pass reads ``h - 15`` to
+``h`` and every history word that arrives during the pass goes to ``h + 1``.
+Cycle E below is the cycle in which the error word is in the partition's
+error input register, which is one cycle after it is driven.
+
+========================================  ==========================================
+event                                     cycle
+========================================  ==========================================
+pass start (``h`` incremented, tap 15)    E + 22
+``ref_out_`` with the oldest word         E + 25
+``chain_out_``, ``cfg_westmost`` high     E + 47, own result only
+``chain_out_``, ``cfg_westmost`` low      two cycles after the chain word is driven,
+                                          own result plus the chain word
+history word written                      at ``h + 1``, one cycle after it is driven
+========================================  ==========================================
+
+The partition registers ``core_rst_n``, so a word driven in a cycle is taken
+only when the pin is high in that cycle and in the one before. No output is
+valid from two cycles after the pin falls, and after the reset every
+coefficient and history word reads as zero and every pointer as 0.
+
+A few cycles are not fixed by the documents, and the generator stops with an
+error rather than write a case that depends on them: a history word within 3
+cycles of a pass start of its band, a chain word driven outside cycles E + 46
+to E + 60 of its pass, error words closer than 16 cycles, or errors of one
+band closer than 64 cycles. The reset run also keeps
+expected outputs away from the cycle in which the pin falls and the cycle
+after it. The chain and history data are not judged while their valid is low,
+because the documents define no value there.
+
+``python3 model/gen_tap_cases.py`` writes the runs into
+``tests/cases/tap_<run>/`` in under a second. Every file starts with a
+comment line naming the generator, and records are hexadecimal, one a line.
+
+=================  =====  ===================================================
+file               bits   record
+=================  =====  ===================================================
+``info.hex``       32     run length, ``cfg_westmost``, then the record counts
+                          of ``err``, ``ref_in``, ``chain_in``, ``rst``,
+                          ``chain_out`` and ``ref_out``
+``err.hex``        136    cycle, flags (bit 2 reload, bits 1:0 band), gf I
+                          and Q, gs I and Q
+``ref_in.hex``     96     cycle, band, history word
+``chain_in.hex``   240    cycle, band, four partial sums and the power, each
+                          in a 40-bit field
+``chain_out.hex``  240    as ``chain_in.hex``, for the expected words
+``ref_out.hex``    96     as ``ref_in.hex``, for the expected words
+``rst.hex``        32     cycles in which ``core_rst_n`` toggles
+=================  =====  ===================================================
+
+``tb/fbc_tap_tb.sv`` holds the top ``fbc_tap_tb``, with the same clock and
+drive phases as the top's bench. Helper modules (``fbc_tap_tb_reset``,
+``fbc_tap_tb_errors``, ``fbc_tap_tb_ref_source``,
+``fbc_tap_tb_chain_source``, ``fbc_tap_tb_chain_check`` and
+``fbc_tap_tb_ref_check``) drive and check the ports. Idle cycles carry
+pseudo-random filler on every data pin. In every cycle from cycle 3 on, both
+output valids must be exactly as the model gives them, and a valid word must
+match in every field. The run is chosen with ``+test=tap_NAME``. The bench is
+an extra bench of the ``fbc_tap`` sign-off configuration, so it counts for
+the partition's mutants and coverage but not at a release.
+
+================  ==============================================================
+run               content
+================  ==============================================================
+``tap_westmost``  ``cfg_westmost`` high, 150 samples 16 to 20 cycles apart with
+                  a few idle tails of 50 to 400 cycles, the newest history word
+                  two cycles after the errors (as from the top) and 40 more at
+                  random cycles. The chain input carries a random word in
+                  about half of all cycles, which must not change any result.
+``tap_chain``     ``cfg_westmost`` low, 200 samples as above over four bands,
+                  random errors of every size, reload flags in a quarter of the
+                  passes, history words at the neighbour's timing (E + 25) and
+                  60 at random cycles. Each pass gets its chain word at the
+                  timing that ``u_tap1``, ``u_tap2`` or ``u_tap3`` sees (driven
+                  in E + 47, E + 49 or E + 51).
+``tap_reset``     As ``tap_chain`` for 150 samples, then a core reset of 300
+                  cycles that starts inside a pass, with error, chain and
+                  history words offered all through it and in its last cycle.
+                  An error and a history word come in the first cycle that
+                  the partition takes, and the band of the history word offered
+                  in the last reset cycle has its first pass second, so that
+                  word would show if it were taken.
+================  ==============================================================
+
+Every run passes on the RTL in the checkout, and the three take under a
+second together. The mutant figures below come from
+``signoff run signoff/fbc_tap.toml --only lock,design,bench,mutants``
+(run folder ``tapbench_mut2``), with the top's twelve runs and these three.
+
+=======  =========  ============================  ==========  ======
+draw     bar        caught, top's runs alone      caught      result
+=======  =========  ============================  ==========  ======
+all      26 of 30   24 of 30                      25 of 30    fail
+control  14 of 20   16 of 20                      17 of 20    pass
+=======  =========  ============================  ==========  ======
+
+``tap_westmost`` catches a westmost partition that adds its chain input
+(``westmost`` stuck at 0 in ``send_sum``), and ``tap_reset`` catches an error
+input register whose valid ignores the reset. The full draw stays one below
+its bar. We know of no test at the partition's ports that would catch the
+eight survivors:
+
+* The pass clock gate held open (all, 8), and the queue term of its enable
+  inverted (control, 97). Passes still start 22 cycles after their errors,
+  also after the idle tails in which the gate closes.
+* The history regfile's write enable stuck at 1 (all, 9). Its write clock
+  only runs in write cycles and in reset.
+* The history write clocked on the falling edge (control, 96). The write
+  lands half a cycle early, which only a read of the same word on the same
+  edge could see, and a pass never reads ``h + 1``.
+* Reset values of the history pointers (all, 15 and 29). The history is
+  swept to zero and addressed relative to ``h``, so a pointer that starts
+  elsewhere gives the same words.
+* A reset value of the tap index in the control pipeline (all, 11), which
+  no output shows before the first pass after the reset has written it.
+* Chain sums that load on every cycle (control, 94). They change only while
+  ``chain_out_valid`` is low, where no value is defined.
+
+Note that at a release only the design's own bench counts, and there the
+partition stays at 24 of 30.
+
 Not covered
 ===========
 

@@ -29,3 +29,10 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+[[extra_bench]]
+top = "fbc_tap_tb"
+files = ["tb/fbc_tap_tb_pkg.sv", "tb/fbc_tap_tb_reset.sv", "tb/fbc_tap_tb_errors.sv",
+         "tb/fbc_tap_tb_ref_source.sv", "tb/fbc_tap_tb_chain_source.sv",
+         "tb/fbc_tap_tb_chain_check.sv", "tb/fbc_tap_tb_ref_check.sv", "tb/fbc_tap_tb.sv"]
+plusargs = ["+test=tap_westmost", "+test=tap_chain", "+test=tap_reset"]
