@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/fbc_comb/config.mk",
     "sdc": [
-      "flow/sdc/fbc_comb.func.sdc",
-      "flow/sdc/fbc_comb.shift.sdc"
+      "flow/sdc/fbc_comb.func.sdc"
     ]
   },
   "goal": {

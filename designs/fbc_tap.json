@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/fbc_tap/config.mk",
     "sdc": [
-      "flow/sdc/fbc_tap.func.sdc",
-      "flow/sdc/fbc_tap.shift.sdc"
+      "flow/sdc/fbc_tap.func.sdc"
     ]
   },
   "goal": {

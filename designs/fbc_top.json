@@ -101,8 +101,7 @@
   "flow": {
     "config": "flow/fbc_top/config.mk",
     "sdc": [
-      "flow/sdc/fbc_top.func.sdc",
-      "flow/sdc/fbc_top.shift.sdc"
+      "flow/sdc/fbc_top.func.sdc"
     ]
   },
   "goal": {

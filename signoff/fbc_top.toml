@@ -18,15 +18,15 @@ gds = "build/flow/fbc_top/results/asap7/fbc_top/base/6_final.gds"
 # Hardened partitions
 [[macro]]
 name = "fbc_tap"
-lef = "build/flow/views/fbc_tap.lef"
+lef = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap.lef"
 gds = "build/flow/fbc_tap/results/asap7/fbc_tap/base/6_final.gds"
-lib = { slow = "build/flow/views/fbc_tap_slow.lib", fast = "build/flow/views/fbc_tap_fast.lib" }
+lib = { slow = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap_slow.lib", fast = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap_fast.lib" }
 
 [[macro]]
 name = "fbc_comb"
-lef = "build/flow/views/fbc_comb.lef"
+lef = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb.lef"
 gds = "build/flow/fbc_comb/results/asap7/fbc_comb/base/6_final.gds"
-lib = { slow = "build/flow/views/fbc_comb_slow.lib", fast = "build/flow/views/fbc_comb_fast.lib" }
+lib = { slow = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb_slow.lib", fast = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb_fast.lib" }
 
 # Memories, at this level and inside the taps
 [[macro]]
