@@ -4,7 +4,7 @@
 # unmirrored, chain_in_valid moved to the east edge and one DFFHQx4 flop,
 # which has no scan twin. broken_tap.mk adds a routing layer above M5.
 #
-#   make -C flow floorplan-case
+#   make -C flow floorplan-case (or tests/cases/floorplan/run.sh)
 
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]

@@ -1,0 +1,67 @@
+==============================
+Siargao-FBC integration notes
+==============================
+
+Port budgets
+============
+
+Every signal port of ``fbc_tap`` and ``fbc_comb`` is registered at the
+partition boundary, so a hop between two partitions is a register in one, a
+short wire across the channel (or one channel register at the top) and a
+register in the other. We split each hop's cycle in two fixed parts: 600 ps
+belongs to the world outside a port and the rest to the partition itself.
+
+With 1000 ps of period and 30 ps of setup uncertainty, a partition has
+1000 - 600 - 30 = 370 ps from its clock to an output pin, and the same from an
+input pin to its register, setup included. Seen from the hop, the launching
+and the capturing partition together use at most 740 ps, which leaves 230 ps
+for the channel wire and the clock offset between the two partitions. A
+straight hop across a 10 um channel takes well under 20 ps, and the planned
+offset between partition clock pins is 10 ps, so the split is loose on
+purpose: the error and sample buses that cross the die on M6 through a channel
+register fit in the same budget. In shift mode the period is 10 ns and the
+same split gives 6000 ps.
+
+The minimum delays are 0, so each partition meets hold on its own even when
+the outside path takes no time at all. Hold across a hop, where the two
+clock paths differ, is met at the top.
+
+==================  ==================  ==================
+figure              func                shift
+==================  ==================  ==================
+core_clk period     1000 ps             10000 ps
+setup uncertainty   30 ps               30 ps
+hold uncertainty    8 ps                8 ps
+input delay, max    600 ps              6000 ps
+input delay, min    0                   0
+output delay, max   600 ps              6000 ps
+output delay, min   0                   0
+input driver        BUFx4_ASAP7_75t_R   BUFx4_ASAP7_75t_R
+output load         4 fF                4 fF
+==================  ==================  ==================
+
+The input driver stands for the neighbour's output register and buffer. The
+4 fF load covers a 10 um channel wire (about 2 fF) and the input buffer of the
+neighbour.
+
+Every port delay, at the partitions and at the top, counts from the mean
+clock arrival at the registers of the level (``at_mean_arrival`` in the SDC),
+not from the clock pin. Before the clock tree is built the two are the same.
+Once it is built, chip integration must time its side of every port from the
+mean arrival as well.
+
+The top's own ports follow the specification:
+
+=============================  =====================  ============  ================
+ports                          clock                  func          shift
+=============================  =====================  ============  ================
+``don_*`` (west)               core_clk               400 ps in     5000 ps in
+``out_*`` (east), 10 fF        core_clk               450 ps out    5000 ps out
+``ring_in_*``, ``ring_out_*``  ring_clk               4500 ps       4500 ps
+``scan_*`` (south)             core_clk, ring_clk     half period   5000 ps
+resets, other ports            their own clock        half period   half period
+=============================  =====================  ============  ================
+
+Scan chain 11 belongs to ring_clk and chains 0 to 10 to core_clk. The
+crossings between the two clocks are bounded to 1000 ps without clock latency
+and have no hold check.

@@ -1,0 +1,92 @@
+# Physical flow of every level through placement, on OpenROAD-flow-scripts
+#
+#   make -C flow tap | comb      a partition through detailed placement
+#   make -C flow tap-views ...   its LEF and Liberty, one corner a session
+#   make -C flow top             the top on the partitions' views
+#   make -C flow tap-synth ...   synthesis alone
+#   make -C flow ci              fbc_tap through global placement, with checks
+#                                (build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb)
+#   make -C flow floorplan-case  check_floorplan seen failing on a broken floorplan
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR := $(PROJECT_DIR)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS in its own file, so ours goes on the
+# command line. DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has
+# an asynchronous reset.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
+
+.PHONY: all tap comb top tap-synth comb-synth top-synth tap-views comb-views ci floorplan-case clean
+
+all: top
+
+# Partitions
+tap comb: %:
+	$(call orfs,fbc_$*) place
+	$(call orfs,fbc_$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_6_report_place
+	openroad -no_init -no_splash -exit -db $(call results,fbc_$*)/3_place.odb \
+	  $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# Synthesis alone, for checks on the netlist. The top needs the partitions'
+# timing views first.
+tap-synth comb-synth: %-synth:
+	$(call orfs,fbc_$*) synth
+
+top-synth: tap-views comb-views
+	$(call orfs,fbc_top) synth
+
+# Timing views of a placed partition, one corner a session
+tap-views comb-views: %-views: %
+	for corner in slow fast; do \
+	  $(call orfs,fbc_$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=3_7_views_$$corner CORNERS=$$corner || exit 1; \
+	done
+
+# Top on the views
+top: tap-views comb-views
+	$(call orfs,fbc_top) place
+	$(call orfs,fbc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_6_report_place
+	openroad -no_init -no_splash -exit -db $(call results,fbc_top)/3_place.odb \
+	  $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# CI gate: fbc_tap through global placement
+# The CI variant skips the floorplan's setup repair (a margin no path misses)
+# and the placer's timing and routability iterations, which saves about six
+# minutes. Its checks concern constraints, macros, supplies and the
+# floorplan, which none of these change.
+CI_SETTINGS = FLOW_VARIANT=ci SETUP_SLACK_MARGIN=-10000 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+ci:
+	$(call orfs,fbc_tap) $(CI_SETTINGS) $(call results,fbc_tap,ci)/3_3_place_gp.odb
+	$(call orfs,fbc_tap) $(CI_SETTINGS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/ci_gate.tcl \
+	  RUN_LOG_NAME_STEM=3_3_ci_gate
+	openroad -no_init -no_splash -exit -db $(call results,fbc_tap,ci)/3_3_place_gp.odb \
+	  $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# check_floorplan on a broken copy of the CI placement: it must stop on each
+# of the four faults that the case plants
+floorplan-case: ci
+	CASE_DB=$(call results,fbc_tap,ci)/3_3_place_gp.odb CASE_OUT=$(BUILD_DIR)/floorplan_case.odb \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/tests/cases/floorplan/broken_tap.tcl
+	CHECK_LEVEL=fbc_tap CHECK_DB=$(BUILD_DIR)/floorplan_case.odb \
+	  CHECK_CONFIG=$(PROJECT_DIR)/tests/cases/floorplan/broken_tap.mk \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/floorplan_case.log 2>&1; test $$? -eq 1
+	grep -q "MAX_ROUTING_LAYER is M7, planned M5" $(BUILD_DIR)/floorplan_case.log
+	grep -q "is R0, planned MY" $(BUILD_DIR)/floorplan_case.log
+	grep -q "port chain_in_valid is on the east edge, planned west" $(BUILD_DIR)/floorplan_case.log
+	grep -q "DFFHQx4_ASAP7_75t_L, which scan cannot replace" $(BUILD_DIR)/floorplan_case.log
+	@echo "floorplan-case: check_floorplan rejected the broken floorplan"
+
+clean:
+	rm -rf $(BUILD_DIR)/fbc_tap $(BUILD_DIR)/fbc_comb $(BUILD_DIR)/fbc_top

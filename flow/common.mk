@@ -1,0 +1,45 @@
+# Settings shared by every level, read from each level's config.mk
+
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FBC_SCRIPTS = $(FLOW_DIR)/scripts
+
+# RTL
+# The synthesis view of fbc_clock_gate is the kit's ICG cell, so the latch
+# model in rtl/common is left out.
+COMMON_RTL = $(PROJECT_DIR)/rtl/common/fbc_pkg.sv \
+             $(filter-out %/fbc_pkg.sv %/fbc_clock_gate.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+             $(FLOW_DIR)/synth/fbc_clock_gate.sv
+
+# Synthesis
+# Mapping is done at the slow corner. The first Vt gives the flops and the
+# clock buffers, and RVT stays in the list for the ICG cell.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export FBC_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FBC_SCRIPTS)/floorplan_start.tcl
+export FBC_OUTLINE_TCL = $(FBC_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL = $(FBC_SCRIPTS)/pins_$(DESIGN_NAME).tcl
+export POST_MACRO_PLACE_TCL = $(FBC_SCRIPTS)/keepout.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FBC_SCRIPTS)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FBC_SCRIPTS)/repair_setup.tcl
+
+# Fake macros carry no layout
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,25 @@
+# Combiner partition: one copy under fbc_top
+
+export DESIGN_NAME = fbc_comb
+export DESIGN_NICKNAME = fbc_comb
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+export VERILOG_FILES = $(COMMON_RTL) $(sort $(wildcard $(PROJECT_DIR)/rtl/comb/*.sv))
+export SDC_FILE = $(FLOW_DIR)/sdc/fbc_comb.func.sdc
+
+# Floorplan
+# 58% of the core holds cells, at the height shared by every partition.
+export FBC_UTILIZATION = 0.58
+export FBC_CORE_HEIGHT = 110.16
+
+# Power: M1 to M5, pins on M5
+export PDN_TCL = $(FBC_SCRIPTS)/pdn_partition.tcl
+
+# Placement and routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.65

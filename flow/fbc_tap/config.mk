@@ -1,0 +1,35 @@
+# Tap partition: four copies under fbc_top
+
+export DESIGN_NAME = fbc_tap
+export DESIGN_NICKNAME = fbc_tap
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+export VERILOG_FILES = $(COMMON_RTL) $(sort $(wildcard $(PROJECT_DIR)/rtl/tap/*.sv))
+export SDC_FILE = $(FLOW_DIR)/sdc/fbc_tap.func.sdc
+
+# Regfiles
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Floorplan
+# 52% of the core holds cells and regfiles, and the height is shared by every
+# partition so that they line up at the top.
+export FBC_UTILIZATION = 0.52
+export FBC_CORE_HEIGHT = 110.16
+export MACRO_PLACEMENT_TCL = $(FBC_SCRIPTS)/macros_fbc_tap.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power: M1 to M5, pins on M5
+export PDN_TCL = $(FBC_SCRIPTS)/pdn_partition.tcl
+
+# Placement and routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,53 @@
+# Top level on the partitions' placed views
+
+export DESIGN_NAME = fbc_top
+export DESIGN_NICKNAME = fbc_top
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+# Packages are read first. The partitions come from their Liberty views, so
+# their RTL is not read.
+TOP_RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export VERILOG_FILES = $(COMMON_RTL) \
+                       $(filter %_pkg.sv,$(TOP_RTL)) $(filter-out %_pkg.sv,$(TOP_RTL))
+export SDC_FILE = $(FLOW_DIR)/sdc/fbc_top.func.sdc
+
+# Partition views and the delay-line SRAM
+PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(call PARTITION_RESULTS,fbc_tap)/fbc_tap.lef \
+                         $(call PARTITION_RESULTS,fbc_comb)/fbc_comb.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(call PARTITION_RESULTS,fbc_tap)/fbc_tap_slow.lib \
+                         $(call PARTITION_RESULTS,fbc_comb)/fbc_comb_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                        $(call PARTITION_RESULTS,fbc_tap)/fbc_tap_fast.lib \
+                        $(call PARTITION_RESULTS,fbc_comb)/fbc_comb_fast.lib
+
+# Floorplan
+# The die is one row: the west strip at 50% for the delay line and the top's
+# logic, then the partitions 10 um apart, 4.32 um of rows above and below them
+# and 5 um at the east end for the out_ buffers.
+export FBC_OUTLINE_TCL = $(FBC_SCRIPTS)/outline_top.tcl
+export MACRO_PLACEMENT_TCL = $(FBC_SCRIPTS)/macros_fbc_top.tcl
+export FBC_STRIP_UTILIZATION = 0.50
+export FBC_CHANNEL = 10.0
+export FBC_EDGE_STRIP = 4.32
+export FBC_EAST_STRIP = 5.0
+# The macro placer checks its halo even around fixed macros, and the stock
+# 10 um does not fit a partition into the core height.
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power: M8 and M9, joined to the partitions' M5 pins
+export PDN_TCL = $(FBC_SCRIPTS)/pdn_top.tcl
+
+# Placement and routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.55

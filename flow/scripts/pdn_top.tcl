@@ -1,0 +1,33 @@
+# Power grid of the top: M8 and M9 over the die, M5 straps over the top's own
+# cells, and the partitions joined from M8 to their M5 pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells and the die
+# M8 crosses the partitions' M5 straps and M9 carries the bumps' supply. The
+# via arrays between M8 and M9 use a wider cut pitch, because the default
+# array breaks the kit's cut spacing there.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M5 straps are their supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {fbc_tap fbc_comb}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+# Delay-line SRAM: M4 rails under the strip's M5 straps
+define_pdn_grid -name ram -voltage_domains CORE -macro -cells {fakeram7_256x32} \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+              $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid ram -layers {M4 M5}
