@@ -65,3 +65,38 @@ resets, other ports            their own clock        half period   half period
 Scan chain 11 belongs to ring_clk and chains 0 to 10 to core_clk. The
 crossings between the two clocks are bounded to 1000 ps without clock latency
 and have no hold check.
+
+Clock latency budgets
+=====================
+
+Every flop and SRAM clock pin of the design is planned to switch 450 ps after
+the core_clk port at the slow corner, so that the bare hops between
+partitions, and between the top and a partition, need only the hold padding
+for the OCV term. Each partition owns a latency budget from its clock pin to
+its sinks, and the top owns the arrival at each partition's clock pin.
+
+==========================  ===================  ==================  ==========
+instance                    arrival at clock pin  pin to sinks       sinks at
+==========================  ===================  ==================  ==========
+u_tap0 to u_tap3            200 +/- 5 ps          250 +/- 15 ps      450 ps
+u_comb                      300 +/- 5 ps          150 +/- 15 ps      450 ps
+top flops, delay-line SRAM  (own branches)        450 +/- 10 ps      450 ps
+==========================  ===================  ==================  ==========
+
+The +/- figures are the shares of the skew budget (plan section Clock plan):
+10 ps between partition pins, 30 ps of spread inside a partition and 20 ps
+between the top's branches and the partitions. Each budget is checked in all
+five placed instances by flat timing once the trees are built.
+
+External clock latency
+======================
+
+The port delays of the top count from the mean arrival of core_clk at the
+registers that launch or capture them, which is planned at 450 ps after the
+core_clk port (the SDC uses the sign-off command's ``at_mean_arrival``). The
+down-converter that drives ``don_`` and the gain stage that takes ``out_``
+must therefore be clocked with the same latency from the chip's clock source
+as the core_clk port plus 450 ps, within the skew that the chip plan allows.
+If the chip clocks them from the core_clk pin with no latency, the east output
+keeps only about 50 ps for the clock-to-output and the exit from ``u_comb``,
+and the donor inputs need about 450 ps of hold padding.

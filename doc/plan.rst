@@ -527,16 +527,30 @@ Sizes
 -----
 
 A tap partition holds three regfiles of 8.36 x 28.0, 8.36 x 28.0 and
-8.36 x 33.6 um (749 um2 together). With the first estimate of 25,000 cells at
-about 0.11 um2 a cell, its area at 52% utilization is
-(2,750 + 749) / 0.52 = 6,730 um2, about 84 x 80 um. The combiner's 19,000
-cells at 58% give 2,090 / 0.58 = 3,600 um2, about 45 x 80 um. The west strip
-is about 24 um wide for the 8.36 x 42.0 um delay line and the top's logic. With
-four 10 um channels between the partitions and one between the strip and
-``u_tap0``, the die is about 450 x 90 um.
+8.36 x 33.6 um (749 um2 together). The first estimate was 25,000 cells at
+about 0.11 um2 a cell, which at 52% utilization gives about 84 x 80 um, with a
+combiner of about 45 x 80 um and a die of about 450 x 90 um.
 
-The outlines are fixed at RTL freeze from the measured areas and these
-utilizations.
+The first syntheses came out larger. The tap partition gave 46,652 cells at
+``COEF_W`` = 14, and since every accepted width is above the estimate we took
+the narrowest, 12, which gives 44,248 cells (about 5,400 um2 of cells). The combiner
+gave 32,189 cells (3,799 um2) and the top's own logic 4,719 cells. We keep one
+core height for every partition, 110.16 um (102 rows of 1.08 um), so that the
+partitions line up and the buses cross the channels as straight wires:
+
+============  ================  ===========  ============================
+level         core              utilization  from
+============  ================  ===========  ============================
+fbc_tap       107.6 x 110.16    52%          (5,400 + 749) / 0.52
+fbc_comb      59.9 x 110.16     58%          3,799 / 0.58
+die           574.18 x 123.12   (4.66:1)     west strip, five partitions,
+                                             four 10 um channels
+============  ================  ===========  ============================
+
+The west strip is sized at 50% for the delay line (8.36 x 42.0 um) and the
+top's logic. Placement, repair and the port buffers add about 5 points of
+utilization to each partition. The outlines are fixed at RTL freeze from the
+areas measured then.
 
 Inside a tap partition
 ----------------------

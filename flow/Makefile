@@ -24,7 +24,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 
-.PHONY: all tap comb top tap-synth comb-synth top-synth tap-views comb-views ci floorplan-case clean
+.PHONY: all tap comb top tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
 
 all: top
 
@@ -44,9 +44,14 @@ tap-synth comb-synth: %-synth:
 top-synth: tap-views comb-views
 	$(call orfs,fbc_top) synth
 
+# The top's netlist with the partitions as black boxes, for CI. It stops
+# before the database, which would need the partitions' LEFs.
+top-synth-ci:
+	$(call orfs,fbc_top) FLOW_VARIANT=ci FBC_PARTITION_BOXES=1 $(call results,fbc_top,ci)/1_2_yosys.v
+
 # Timing views of a placed partition, one corner a session
 tap-views comb-views: %-views: %
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(call orfs,fbc_$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=3_7_views_$$corner CORNERS=$$corner || exit 1; \
 	done

@@ -20,13 +20,13 @@ gds = "build/flow/fbc_top/results/asap7/fbc_top/base/6_final.gds"
 name = "fbc_tap"
 lef = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap.lef"
 gds = "build/flow/fbc_tap/results/asap7/fbc_tap/base/6_final.gds"
-lib = { slow = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap_slow.lib", fast = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap_fast.lib" }
+lib = { slow = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap_slow.lib", fast = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap_fast.lib", typical = "build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap_typical.lib" }
 
 [[macro]]
 name = "fbc_comb"
 lef = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb.lef"
 gds = "build/flow/fbc_comb/results/asap7/fbc_comb/base/6_final.gds"
-lib = { slow = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb_slow.lib", fast = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb_fast.lib" }
+lib = { slow = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb_slow.lib", fast = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb_fast.lib", typical = "build/flow/fbc_comb/results/asap7/fbc_comb/base/fbc_comb_typical.lib" }
 
 # Memories, at this level and inside the taps
 [[macro]]

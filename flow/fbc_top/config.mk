@@ -14,17 +14,33 @@ export VERILOG_FILES = $(COMMON_RTL) \
 export SDC_FILE = $(FLOW_DIR)/sdc/fbc_top.func.sdc
 
 # Partition views and the delay-line SRAM
+# FBC_PARTITION_BOXES = 1 synthesizes the top with the partitions as black
+# boxes read from their RTL, for the CI netlist checks that run before any
+# partition is placed.
 PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
+ifeq ($(FBC_PARTITION_BOXES),1)
+export VERILOG_FILES += $(sort $(wildcard $(PROJECT_DIR)/rtl/tap/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/comb/*.sv))
+export SYNTH_BLACKBOXES = fbc_tap fbc_comb
+# The hierarchy's cost estimate stops on a black box with no cells.
+export SYNTH_HIERARCHICAL = 0
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+else
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(call PARTITION_RESULTS,fbc_tap)/fbc_tap.lef \
                          $(call PARTITION_RESULTS,fbc_comb)/fbc_comb.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(call PARTITION_RESULTS,fbc_tap)/fbc_tap_slow.lib \
                          $(call PARTITION_RESULTS,fbc_comb)/fbc_comb_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                         $(call PARTITION_RESULTS,fbc_tap)/fbc_tap_fast.lib \
                         $(call PARTITION_RESULTS,fbc_comb)/fbc_comb_fast.lib
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The die is one row: the west strip at 50% for the delay line and the top's

@@ -1,0 +1,105 @@
+=========
+Run table
+=========
+
+Every flow run that decided something, in order. Timing is setup at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, from the
+flow's own report after placement with ideal clocks and estimated wires. Hold,
+overflow and DRC are given once the stage that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - tap-1
+     - fbc_tap, COEF_W 14
+     - detailed placement
+     - -77.7
+     - -6,120
+     - not run
+     - not run
+     - not run
+     - 52,559
+     - 6,159
+     - :doc:`placement`
+   * - tap-2
+     - fbc_tap, COEF_W 14
+     - detailed placement
+     - -5.7
+     - -35.5
+     - not run
+     - not run
+     - not run
+     - 52,878
+     - 6,198
+     - :doc:`placement`
+   * - tap-3
+     - fbc_tap, COEF_W 12
+     - detailed placement
+     - -16.3
+     - -114.3
+     - not run
+     - not run
+     - not run
+     - 50,918
+     - 5,973
+     - :doc:`placement`
+   * - comb-1
+     - fbc_comb
+     - detailed placement
+     - +51.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 30,718
+     - 3,717
+     - :doc:`placement`
+   * - comb-2
+     - fbc_comb
+     - detailed placement
+     - +27.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,075
+     - 3,740
+     - :doc:`placement`
+   * - comb-route-1
+     - fbc_comb
+     - global route (failed)
+     - not reported
+     - not reported
+     - not run
+     - 4,708
+     - not run
+     - 30,945
+     - 3,730
+     - :doc:`comb_route_trial`
+   * - top-1
+     - fbc_top on placed views
+     - detailed placement
+     - +107.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,890
+     - 629
+     - :doc:`placement`
+
+The partitions' slack inside the top's run covers only the top's own paths,
+since the partitions are read as timing views written from their placed
+databases with ideal clocks. Those views, and every figure that rests on the
+regfile and SRAM views (typical only), are estimates.
