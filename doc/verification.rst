@@ -339,7 +339,7 @@ partition model written from the design plan (sections *Pass*, *Chain*,
 *History* and *Resets*) and the partition port table of the interface page.
 
 The model is ``model/fbc_tap_model.py``. It takes ``COEF_W`` and the pass
-offset from the RTL package and reuses the saturation helper of the top's
+offset from the RTL package and reuses the saturation function of the top's
 model. It keeps per band the 16 fast and slow coefficient words, the 32-word
 history and the pointer ``h``, and it runs a pass as one step on the cycle
 in which the pass starts. That is exact because the pass reads ``h - 15`` to
@@ -393,7 +393,7 @@ file               bits   record
 =================  =====  ===================================================
 
 ``tb/fbc_tap_tb.sv`` holds the top ``fbc_tap_tb``, with the same clock and
-drive phases as the top's bench. Helper modules (``fbc_tap_tb_reset``,
+drive phases as the top's bench. Support modules (``fbc_tap_tb_reset``,
 ``fbc_tap_tb_errors``, ``fbc_tap_tb_ref_source``,
 ``fbc_tap_tb_chain_source``, ``fbc_tap_tb_chain_check`` and
 ``fbc_tap_tb_ref_check``) drive and check the ports. Idle cycles carry

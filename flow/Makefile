@@ -45,9 +45,14 @@ top-synth: tap-views comb-views
 	$(call orfs,fbc_top) synth
 
 # The top's netlist with the partitions as black boxes, for CI. It stops
-# before the database, which would need the partitions' LEFs.
+# before the database, which would need the partitions' LEFs. The front end
+# leaves a stray parameter (a generate index of fbc_comb) on the black-box
+# instance, which OpenSTA cannot read, so it is removed from the copy that
+# the checks read.
 top-synth-ci:
 	$(call orfs,fbc_top) FLOW_VARIANT=ci FBC_PARTITION_BOXES=1 $(call results,fbc_top,ci)/1_2_yosys.v
+	perl -0pe 's/\b(fbc_(?:tap|comb))\s*#\((?:[^()]|\([^()]*\))*\)\s*/$$1 /g' \
+	  $(call results,fbc_top,ci)/1_2_yosys.v > $(call results,fbc_top,ci)/fbc_top_boxes.v
 
 # Timing views of a placed partition, one corner a session
 tap-views comb-views: %-views: %

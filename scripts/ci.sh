@@ -41,7 +41,7 @@ step function_fbc_top function_level fbc_top > build/ci/group_top_function.out &
   step synth_fbc_comb make -C flow comb-synth NUM_CORES=1
   step early_fbc_comb early_level fbc_comb build/flow/fbc_comb/results/asap7/fbc_comb/base/1_2_yosys.v
   step synth_fbc_top make -C flow top-synth-ci NUM_CORES=1
-  step early_fbc_top early_level fbc_top build/flow/fbc_top/results/asap7/fbc_top/ci/1_2_yosys.v
+  step early_fbc_top early_level fbc_top build/flow/fbc_top/results/asap7/fbc_top/ci/fbc_top_boxes.v
 ) > build/ci/group_netlists.out &
 
 # Tap partition through global placement with the gate's checks and the
