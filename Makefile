@@ -1,0 +1,48 @@
+# Siargao-FBC build and sign-off
+#
+#   make cases      regenerate the test cases from the reference model
+#   make function   bench and mutants at every level
+#   make place      every level through placement
+#   make early      sign-off's early checks on the placed levels
+#   make ci         what CI runs on every landing
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+LEVELS := fbc_tap fbc_comb fbc_top
+JOBS ?= 4
+NUM_CORES ?= 8
+OUT := build/signoff
+
+.PHONY: cases lint function place early ci clean
+
+# Reference model and cases
+cases:
+	python3 model/gen_cases.py
+
+# RTL lint, every level
+lint:
+	for level in $(LEVELS); do \
+	  python3 scripts/design_files.py designs/$$level.json > build/$$level.f; \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --top-module $$level -f build/$$level.f; \
+	done
+
+# Bench and mutants through the sign-off command
+function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(OUT)/$$level.function -j $(JOBS); \
+	done
+
+# Physical flow through placement
+place:
+	$(MAKE) -C flow all NUM_CORES=$(NUM_CORES)
+
+early: place
+	signoff run signoff/fbc_tap.toml --early build/flow/fbc_tap/results/asap7/fbc_tap/base/3_place.odb --out $(OUT)/fbc_tap.early -j $(JOBS)
+	signoff run signoff/fbc_comb.toml --early build/flow/fbc_comb/results/asap7/fbc_comb/base/3_place.odb --out $(OUT)/fbc_comb.early -j $(JOBS)
+	signoff run signoff/fbc_top.toml --early build/flow/fbc_top/results/asap7/fbc_top/base/3_place.odb --out $(OUT)/fbc_top.early -j $(JOBS)
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/flow build/signoff build/ci
