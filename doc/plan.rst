@@ -555,6 +555,12 @@ areas measured then.
 Inside a tap partition
 ----------------------
 
+.. image:: images/fbc_tap_place.png
+   :width: 50%
+
+The picture is the placed tap partition of run tap-3 (history regfile at the
+top left, coefficient regfiles on the right), drawn by scripts/layout_png.py.
+
 The reference history regfile sits at the west edge, mirrored so that its pins
 face east, and both coefficient regfiles are stacked at the east edge with
 their pins facing west. The datapath lies between them. Chain and ``ref_``
