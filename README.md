@@ -95,4 +95,4 @@ off.
 | `make early` | the sign-off command's early checks on the placed levels |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine it took 18 minutes and passed all 14 steps at commit e580d4f.
+machine it took 18 minutes and passed all 14 steps at commit 11f5a24.
