@@ -87,6 +87,17 @@ overflow and DRC are given once the stage that measures them has run.
      - 30,945
      - 3,730
      - :doc:`comb_route_trial`
+   * - tap-cts-1
+     - fbc_tap
+     - clock tree (stock)
+     - -125.9
+     - -18,372
+     - +8.3 with 9,372 hold buffers
+     - not run
+     - not run
+     - not reported
+     - not reported
+     - :doc:`tap_cts_trial`
    * - top-1
      - fbc_top on placed views
      - detailed placement

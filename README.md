@@ -61,7 +61,9 @@ Open: scan insertion, clock trees, routing, GDS and the hand-off views, the
 full sign-off at every level, gate-level simulation, coverage and the own
 timing scripts, RTL freeze, and the items in signoff/pending. A first route
 trial of the combiner stopped in global routing with congestion (run record
-*fbc_comb route trial after placement*).
+*fbc_comb route trial after placement*), and the stock clock tree on the tap
+partition clocked its regfiles 190 ps before its registers, which cost 9,372
+hold buffers (run record *fbc_tap clock tree trial after placement*).
 
 ## Layout of the repository
 
