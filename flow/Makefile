@@ -1,6 +1,8 @@
 # Physical flow of every level through placement, on OpenROAD-flow-scripts
 #
 #   make -C flow tap | comb      a partition through detailed placement
+#   make -C flow tap-grt ...     on through the clock tree and global route
+#   make -C flow tap-final ...   on through detailed route, fill and GDS
 #   make -C flow tap-views ...   its LEF and Liberty, one corner a session
 #   make -C flow top             the top on the partitions' views
 #   make -C flow tap-synth ...   synthesis alone
@@ -24,7 +26,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 
-.PHONY: all tap comb top tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
+.PHONY: all tap comb top tap-grt comb-grt tap-final comb-final tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
 
 all: top
 
@@ -35,6 +37,15 @@ tap comb: %:
 	  RUN_LOG_NAME_STEM=3_6_report_place
 	openroad -no_init -no_splash -exit -db $(call results,fbc_$*)/3_place.odb \
 	  $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# Clock tree and global route, where routing and timing are judged before
+# detailed routing
+tap-grt comb-grt: %-grt: %
+	$(call orfs,fbc_$*) $(call results,fbc_$*)/5_1_grt.odb
+
+# Detailed route, fill, final report and GDS
+tap-final comb-final: %-final: %-grt
+	$(call orfs,fbc_$*) finish
 
 # Synthesis alone, for checks on the netlist. The top needs the partitions'
 # timing views first.
@@ -54,8 +65,8 @@ top-synth-ci:
 	perl -0pe 's/\b(fbc_(?:tap|comb))\s*#\((?:[^()]|\([^()]*\))*\)\s*/$$1 /g' \
 	  $(call results,fbc_top,ci)/1_2_yosys.v > $(call results,fbc_top,ci)/fbc_top_boxes.v
 
-# Timing views of a placed partition, one corner a session
-tap-views comb-views: %-views: %
+# Timing views of a routed partition, one corner a session
+tap-views comb-views: %-views: %-final
 	for corner in slow fast typical; do \
 	  $(call orfs,fbc_$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=3_7_views_$$corner CORNERS=$$corner || exit 1; \

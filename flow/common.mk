@@ -39,9 +39,26 @@ export FBC_OUTLINE_TCL = $(FBC_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FBC_SCRIPTS)/pins_$(DESIGN_NAME).tcl
 export POST_MACRO_PLACE_TCL = $(FBC_SCRIPTS)/keepout.tcl
 
+# Scan: flops swapped ahead of the outline (floorplan_start.tcl), chains
+# stitched by location after the first global placement. FBC_SCAN_CHAINS
+# comes from each level.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FBC_SCRIPTS)/scan_stitch.tcl
+
+# The flow reads the SDC with scan_en free, so that shift paths get hold
+# repair (see the SDCs).
+export FBC_FLOW = 1
+
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FBC_SCRIPTS)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(FBC_SCRIPTS)/repair_setup.tcl
+
+# Clock tree: M5 wire model and the macros' clock pins off the tree
+# (cts_start.tcl), then macros onto the register leaves, the SDC again with
+# the built tree's mean arrival, and the repair (cts_finish.tcl)
+export PRE_CTS_TCL = $(FBC_SCRIPTS)/cts_start.tcl
+export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Fake macros carry no layout
 export GDS_ALLOW_EMPTY = fake.*

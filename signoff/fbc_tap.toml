@@ -17,6 +17,13 @@ output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
+
 [files]
 synth = "build/flow/fbc_tap/results/asap7/fbc_tap/base/1_2_yosys.v"
 odb = "build/flow/fbc_tap/results/asap7/fbc_tap/base/6_final.odb"
@@ -36,3 +43,8 @@ files = ["tb/fbc_tap_tb_pkg.sv", "tb/fbc_tap_tb_reset.sv", "tb/fbc_tap_tb_errors
          "tb/fbc_tap_tb_ref_source.sv", "tb/fbc_tap_tb_chain_source.sv",
          "tb/fbc_tap_tb_chain_check.sv", "tb/fbc_tap_tb_ref_check.sv", "tb/fbc_tap_tb.sv"]
 plusargs = ["+test=tap_westmost", "+test=tap_chain", "+test=tap_reset"]
+
+[[coverage.exclude]]
+module = "fbc_tap_queue"
+text = ["if (valid[1] && push)"]
+reason = "a third error word while both entries wait would need two error words less than 16 cycles apart, and errors come only from accepted samples, which the slot rule keeps at least 16 cycles apart"

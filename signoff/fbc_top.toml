@@ -10,6 +10,13 @@ sdc = ["flow/sdc/fbc_top.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/fbc_top.shift.sdc"]
 
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
+
 [files]
 synth = "build/flow/fbc_top/results/asap7/fbc_top/base/1_2_yosys.v"
 odb = "build/flow/fbc_top/results/asap7/fbc_top/base/6_final.odb"
@@ -40,3 +47,8 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+[[coverage.exclude]]
+module = "fbc_tap_queue"
+text = ["if (valid[1] && push)"]
+reason = "a third error word while both entries wait would need two error words less than 16 cycles apart, and errors come only from accepted samples, which the slot rule keeps at least 16 cycles apart"

@@ -8,6 +8,11 @@ include $(FLOW_DIR)/common.mk
 
 export VERILOG_FILES = $(COMMON_RTL) $(sort $(wildcard $(PROJECT_DIR)/rtl/comb/*.sv))
 export SDC_FILE = $(FLOW_DIR)/sdc/fbc_comb.func.sdc
+# The SDC again after the tree (cts_finish.tcl)
+export FBC_SDC := $(FLOW_DIR)/sdc/fbc_comb.func.sdc
+
+# Scan chains: CLOCK:SCAN_IN:SCAN_OUT
+export FBC_SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:scan_out[1]
 
 # Floorplan
 # 58% of the core holds cells, at the height shared by every partition.

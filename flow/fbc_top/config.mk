@@ -12,6 +12,11 @@ TOP_RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export VERILOG_FILES = $(COMMON_RTL) \
                        $(filter %_pkg.sv,$(TOP_RTL)) $(filter-out %_pkg.sv,$(TOP_RTL))
 export SDC_FILE = $(FLOW_DIR)/sdc/fbc_top.func.sdc
+# The SDC again after the tree (cts_finish.tcl)
+export FBC_SDC := $(FLOW_DIR)/sdc/fbc_top.func.sdc
+
+# Scan chains: CLOCK:SCAN_IN:SCAN_OUT
+export FBC_SCAN_CHAINS = core_clk:scan_in[10]:scan_out[10] ring_clk:scan_in[11]:scan_out[11]
 
 # Partition views and the delay-line SRAM
 # FBC_PARTITION_BOXES = 1 synthesizes the top with the partitions as black
@@ -60,6 +65,16 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # Power: M8 and M9, joined to the partitions' M5 pins
 export PDN_TCL = $(FBC_SCRIPTS)/pdn_top.tcl
+
+# Clock tree: the top's flops padded to the planned sink arrival, and trunks
+# to the partitions' clock pins that leave each partition's own pin-to-sink
+# delay (measured on its routed database, run table) before that arrival
+export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish_top.tcl
+export FBC_SINK_ARRIVAL = 450
+export FBC_PARTITION_LATENCY = fbc_tap:250 fbc_comb:150
+
+# Final report: M8 and M9 resistance
+export PRE_FINAL_REPORT_TCL = $(FBC_SCRIPTS)/final_rc.tcl
 
 # Placement and routing layers
 export MIN_ROUTING_LAYER = M2
