@@ -2,8 +2,11 @@
 //
 // We take the stored word of a tap and the older reference half, form
 // dW = (g * conj(r)) >>> 8 exactly, saturate W + dW to 32 bits and round the
-// result to the applied width. The four stages hold the products, dW, the
-// updated word (which is also the write-back data) and the applied coefficient.
+// result to the applied width. The four stages hold the partial products, dW,
+// the updated word (which is also the write-back data) and the applied
+// coefficient. Each product is split at the middle of the sample, and the
+// halves are added in the second stage, because a whole 24 x 14 product does
+// not fit in one cycle at the slow corner.
 module fbc_tap_update
   import fbc_pkg::*;
 (
@@ -23,37 +26,70 @@ module fbc_tap_update
   localparam int DELTA_W = PRODUCT_W + 1 - 8;
   localparam int ROUND_SHIFT = COEF_STORE_W - COEF_W;
   localparam logic signed [COEF_STORE_W:0] ROUND_HALF = 1 << (ROUND_SHIFT - 1);
+  localparam int LOW_W = SAMPLE_W / 2;
+  localparam int HIGH_W = SAMPLE_W - LOW_W;
 
-  // Products of g and conj(r)
-  logic signed [PRODUCT_W-1:0] product_ii;
-  logic signed [PRODUCT_W-1:0] product_qq;
-  logic signed [PRODUCT_W-1:0] product_qi;
-  logic signed [PRODUCT_W-1:0] product_iq;
-  logic        [2*COEF_STORE_W-1:0] word_products;
+  // Sample halves: r = high * 2^LOW_W + low, with the low half unsigned
+  logic signed [HIGH_W-1:0] high_i;
+  logic signed [HIGH_W-1:0] high_q;
+  logic signed [LOW_W:0]    low_i;
+  logic signed [LOW_W:0]    low_q;
+
+  assign high_i = sample_i[SAMPLE_W-1:LOW_W];
+  assign high_q = sample_q[SAMPLE_W-1:LOW_W];
+  assign low_i = {1'b0, sample_i[LOW_W-1:0]};
+  assign low_q = {1'b0, sample_q[LOW_W-1:0]};
+
+  // Partial products of g and conj(r)
+  logic signed [SCALED_W+HIGH_W-1:0] high_ii;
+  logic signed [SCALED_W+HIGH_W-1:0] high_qq;
+  logic signed [SCALED_W+HIGH_W-1:0] high_qi;
+  logic signed [SCALED_W+HIGH_W-1:0] high_iq;
+  logic signed [SCALED_W+LOW_W:0]    low_ii;
+  logic signed [SCALED_W+LOW_W:0]    low_qq;
+  logic signed [SCALED_W+LOW_W:0]    low_qi;
+  logic signed [SCALED_W+LOW_W:0]    low_iq;
+  logic        [2*COEF_STORE_W-1:0]  word_products;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_ii <= '0;
-      product_qq <= '0;
-      product_qi <= '0;
-      product_iq <= '0;
+      high_ii <= '0;
+      high_qq <= '0;
+      high_qi <= '0;
+      high_iq <= '0;
+      low_ii <= '0;
+      low_qq <= '0;
+      low_qi <= '0;
+      low_iq <= '0;
       word_products <= '0;
     end else begin
-      product_ii <= error_i * sample_i;
-      product_qq <= error_q * sample_q;
-      product_qi <= error_q * sample_i;
-      product_iq <= error_i * sample_q;
+      high_ii <= error_i * high_i;
+      high_qq <= error_q * high_q;
+      high_qi <= error_q * high_i;
+      high_iq <= error_i * high_q;
+      low_ii <= error_i * low_i;
+      low_qq <= error_q * low_q;
+      low_qi <= error_q * low_i;
+      low_iq <= error_i * low_q;
       word_products <= stored_word;
     end
   end
 
   // Increment dW
+  logic signed [PRODUCT_W-1:0] product_ii;
+  logic signed [PRODUCT_W-1:0] product_qq;
+  logic signed [PRODUCT_W-1:0] product_qi;
+  logic signed [PRODUCT_W-1:0] product_iq;
   logic signed [PRODUCT_W:0] sum_real;
   logic signed [PRODUCT_W:0] sum_imag;
   logic signed [DELTA_W-1:0] delta_real;
   logic signed [DELTA_W-1:0] delta_imag;
   logic        [2*COEF_STORE_W-1:0] word_delta;
 
+  assign product_ii = (PRODUCT_W'(high_ii) <<< LOW_W) + PRODUCT_W'(low_ii);
+  assign product_qq = (PRODUCT_W'(high_qq) <<< LOW_W) + PRODUCT_W'(low_qq);
+  assign product_qi = (PRODUCT_W'(high_qi) <<< LOW_W) + PRODUCT_W'(low_qi);
+  assign product_iq = (PRODUCT_W'(high_iq) <<< LOW_W) + PRODUCT_W'(low_iq);
   assign sum_real = product_ii + product_qq;
   assign sum_imag = product_qi - product_iq;
 
