@@ -185,6 +185,7 @@ class Stimulus:
         self.ring = {}
         self.core_reset_toggles = []
         self.ring_reset_toggles = []
+        self.scan_mode_toggles = []
 
     def add_donor(self, cycle, band, value):
         """value is an (i, q) pair or a function of (model, band, cycle) giving one."""
@@ -205,6 +206,19 @@ class Stimulus:
 
     def ring_reset(self, start, length):
         self.ring_reset_toggles += [start, start + length]
+
+    def scan_mode(self, start, end):
+        """Raises scan_mode in core cycles start to end - 1.
+
+        The bypass then passes each reset pin where its synchronizer would
+        have passed the same level, so the model can leave scan_mode out.
+        """
+        for cycle in range(start - 3, end + 2):
+            assert self.pin(self.core_reset_toggles, cycle) == self.pin(self.core_reset_toggles, start), cycle
+        for ring_cycle in range(start // 10 - 3, end // 10 + 2):
+            assert self.pin(self.ring_reset_toggles, ring_cycle) == self.pin(self.ring_reset_toggles, start // 10), \
+                ring_cycle
+        self.scan_mode_toggles += [start, end]
 
     @staticmethod
     def pin(toggles, cycle):

@@ -30,7 +30,7 @@ module fbc_tb;
 
   string       test;
   real         period_ns;
-  logic [31:0] info [9];
+  logic [31:0] info [10];
   int          core_cycles;
   int          ring_last;
   int          donor_count;
@@ -39,6 +39,7 @@ module fbc_tb;
   int          ring_out_count;
   int          core_reset_count;
   int          ring_reset_count;
+  int          scan_mode_count;
   int          flags;
   int          core_cycle;
   int          ring_cycle;
@@ -64,6 +65,7 @@ module fbc_tb;
     ring_out_count = 0;
     core_reset_count = 0;
     ring_reset_count = 0;
+    scan_mode_count = 0;
     flags = 0;
     info = '{default: '0};
     period_ns = 1.0;
@@ -80,6 +82,7 @@ module fbc_tb;
     core_reset_count = int'(info[6]);
     ring_reset_count = int'(info[7]);
     flags = int'(info[8]);
+    scan_mode_count = int'(info[9]);
     $display("run %s: %0d core cycles, %0d donor samples, %0d expected outputs, %0d ring bytes",
              test, core_cycles, donor_count, out_count, ring_out_count);
     if (period_ns < 0.99 || period_ns > 1.01) begin
@@ -87,7 +90,7 @@ module fbc_tb;
       $finish;
     end else if (core_cycles == 0 || donor_count > DEPTH || out_count > DEPTH
                  || ring_in_count > DEPTH || ring_out_count > DEPTH || core_reset_count > 64
-                 || ring_reset_count > 64) begin
+                 || ring_reset_count > 64 || scan_mode_count > 64) begin
       $display("BENCH FAIL: case '%s' is missing or too large", test);
       $finish;
     end
@@ -130,9 +133,8 @@ module fbc_tb;
     ring_cycle++;
   end
 
-  // Scan held off
+  // Scan shift held off
   assign scan_en = 1'b0;
-  assign scan_mode = 1'b0;
   assign scan_in = '0;
 
   fbc_top dut (
@@ -166,8 +168,10 @@ module fbc_tb;
     .ring_cycle (ring_cycle),
     .core_count (core_reset_count),
     .ring_count (ring_reset_count),
+    .scan_count (scan_mode_count),
     .core_rst_n (core_rst_n),
-    .ring_rst_n (ring_rst_n)
+    .ring_rst_n (ring_rst_n),
+    .scan_mode  (scan_mode)
   );
 
   fbc_tb_donor #(
