@@ -97,22 +97,24 @@ Case files
 ==========
 
 ``python3 model/gen_cases.py`` writes every run into ``tests/cases/<run>/``
-in about 80 seconds. ``python3 model/gen_cases.py enable`` writes one run.
+in about 93 seconds. ``python3 model/gen_cases.py enable`` writes one run.
 Every file starts with a comment line naming the generator and holds one
 hexadecimal record a line, for ``$readmemh``. All runs together take about
-1.1 MB, and the testbench takes up to 8192 records a file.
+1.2 MB, and the testbench takes up to 8192 records a file.
 
 ================  =====  =====================================================
 file              bits   record
 ================  =====  =====================================================
 ``info.hex``      32     run length in core cycles, last ring cycle judged,
-                         the record count of the six files below, run flags
+                         the record count of the six files below, run flags,
+                         the record count of ``scan_mode.hex``
 ``don.hex``       64     core cycle, band, I, Q of each donor sample presented
 ``out.hex``       96     donor cycle, output cycle, band, I, Q of each output
 ``ring_in.hex``   40     ring cycle and byte of each valid ring input byte
 ``ring_out.hex``  40     ring cycle and byte of each expected ring output byte
 ``core_rst.hex``  32     core cycles in which ``core_rst_n`` toggles
 ``ring_rst.hex``  32     ring cycles in which ``ring_rst_n`` toggles
+``scan_mode.hex`` 32     core cycles in which ``scan_mode`` toggles
 ================  =====  =====================================================
 
 Most runs use a closed-loop donor signal: a random wanted signal plus the
@@ -160,7 +162,10 @@ lte           1240 samples 16 or 17 cycles apart, so each band sees spacings
 sparse        One band alone at its own full rate, then with idle tails of
               65 to 1000 cycles, then three pairs of adjacent bands each
               followed by a lone sample of the second band. A clock gate that
-              closes early freezes the tail of a pass and shows here.
+              closes early freezes the tail of a pass and shows here. The run
+              ends with bands 2 and 3 at every spacing from 17 to 40 cycles,
+              so that an error word arrives in every cycle around the start
+              of the first pass.
 enable        Band 2 switched off and on 96 times by ring writes whose image
               lands in every one of the 48 core cycles before each of band
               2's samples, for both directions. Traffic has occasional
@@ -192,7 +197,11 @@ delays        Random reference data with bulk delays 1, 64, 2 and 63, then
 reload        Closed-loop coupling replaced suddenly by another one. The
               detector reloads the slow set (20 reloads in the model), the
               reload counters and mix parameters are read back, then the
-              detector is switched off and run at its longest count.
+              detector is switched off and run at its longest count. After a
+              core reset the detector stays off for 300 samples a band
+              against a new coupling, then is switched on: every band must
+              reload on its first sample, since the run count has stopped at
+              255 (24 reloads in the model).
 discard       Band-rule discards (overruns) in bands 0 and 2, slot-rule
               discards at every gap from 1 to 15 cycles, a sample that breaks
               both rules, and samples accepted 16 and 64 cycles after the last
@@ -214,7 +223,8 @@ resets_ring   A ring reset alone at the minimum of 8 ring cycles with frames
 resets_both   Four rounds of a random image and traffic, then both resets at
               their minimum lengths with four different overlaps, accesses
               one cycle before and in the first cycle after each reset, and
-              every register read back.
+              every register read back. ``scan_mode`` is raised inside each
+              overlap, where the synchronizers' bypass gives the same reset.
 ============  ===================================================================
 
 The design review's hazards map onto these runs as follows. The loop that
@@ -252,25 +262,48 @@ Results
 
 All twelve runs pass with Verilator 5.046 on the RTL in the checkout
 (``signoff run signoff/fbc_top.toml --only lock,design,bench``, run folder
-``verif3_bench``). The simulations take 2.7 seconds together, and the bench
-check takes 10 seconds with the build.
+``bench_fbc_top`` of the coverage work). The simulations take 3.6 seconds
+together, and the bench check takes 13 to 16 seconds with the build.
 
 ============  ======  ========  =====  =========================================
 run           result  samples   bytes  figures
 ============  ======  ========  =====  =========================================
 workload      pass    2400      148    msps 62.50, donor_latency 6
 lte           pass    1240      20     loop_max 21
-sparse        pass    762       20
+sparse        pass    810       20
 enable        pass    2429      396
 extremes      pass    2296      76
 saturation    pass    7872      204
 delays        pass    2200      80
-reload        pass    2600      164
+reload        pass    3832      244
 discard       pass    288       12
 resets_core   pass    613       272
 resets_ring   pass    1600      316
 resets_both   pass    755       860
 ============  ======  ========  =====  =========================================
+
+Coverage
+--------
+
+The sign-off command's coverage check counts lines and branches of the RTL
+over every bench run of a level, with a bar of 90%. After the additions to
+``sparse``, ``reload`` and ``resets_both`` the levels stand as follows
+(``signoff run ... --only coverage``).
+
+=========  =============  ==============
+level      lines          branches
+=========  =============  ==============
+fbc_tap    100% (312)     100% (102)
+fbc_comb   100% (309)     100% (85)
+fbc_top    99.9% (852)    99.7% (307)
+=========  =============  ==============
+
+One exclusion stands at ``fbc_tap_queue``: a third error word while both
+entries wait would need two error words less than 16 cycles apart, which the
+slot rule never gives. At the top the ``default`` arm of the ring node's
+image-write case is not reached, since every writable address has its own
+item. It has the same text as a reachable arm, so no exclusion can name it
+alone, and it stays uncovered.
 
 Mutants
 -------
@@ -466,8 +499,9 @@ partition stays at 24 of 30.
 Not covered
 ===========
 
-* Scan: ``scan_en`` and ``scan_mode`` stay low, and the scan chains are
-  simulated by their own script.
+* Scan: ``scan_en`` and ``scan_in`` stay low, and ``scan_mode`` is raised
+  only while both resets are held. The scan chains are simulated by their
+  own script.
 * The exact cycle of a status snapshot, a status read on the edge of a
   snapshot, and a status read shortly after a ring reset, when the
   registers read 0.
