@@ -4,7 +4,8 @@
 #   make -C flow tap-grt ...     on through the clock tree and global route
 #   make -C flow tap-final ...   on through detailed route, fill and GDS
 #   make -C flow tap-views ...   its LEF and Liberty, one corner a session
-#   make -C flow top             the top on the partitions' views
+#   make -C flow top             the top on the partitions' views, placed
+#   make -C flow top-final       on through the clock tree, routing and GDS
 #   make -C flow tap-synth ...   synthesis alone
 #   make -C flow ci              fbc_tap through global placement, with checks
 #                                (build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb)
@@ -26,9 +27,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 
-.PHONY: all tap comb top tap-grt comb-grt tap-final comb-final tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
+.PHONY: all tap comb top tap-grt comb-grt tap-final comb-final top-grt top-final tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
 
-all: top
+all: top-final
 
 # Partitions
 tap comb: %:
@@ -79,6 +80,12 @@ top: tap-views comb-views
 	  RUN_LOG_NAME_STEM=3_6_report_place
 	openroad -no_init -no_splash -exit -db $(call results,fbc_top)/3_place.odb \
 	  $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+top-grt: top
+	$(call orfs,fbc_top) $(call results,fbc_top)/5_1_grt.odb
+
+top-final: top-grt
+	$(call orfs,fbc_top) finish
 
 # CI gate: fbc_tap through global placement
 # The CI variant skips the floorplan's setup repair (a margin no path misses)

@@ -22,14 +22,14 @@ step() {
 
 # A sign-off run exits 0 on PARTIAL and OPEN, and 1 when a check fails.
 function_level() {
-  signoff run signoff/$1.toml --only lock,design,bench,mutants --out build/ci/$1.function -j 2
+  signoff run signoff/$1.toml --only lock,design,bench,coverage,mutants --out build/ci/$1.function -j 2
 }
 
 early_level() {
   signoff run signoff/$1.toml --early "$2" --out build/ci/$1.early -j 2
 }
 
-# Bench and mutants at every level
+# Bench, coverage and mutants at every level
 step function_fbc_tap function_level fbc_tap > build/ci/group_tap_function.out &
 step function_fbc_comb function_level fbc_comb > build/ci/group_comb_function.out &
 step function_fbc_top function_level fbc_top > build/ci/group_top_function.out &
@@ -50,6 +50,7 @@ tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
 (
   step flow_fbc_tap make -C flow ci NUM_CORES=$NUM_CORES
   step floorplan_bad_input bash tests/cases/floorplan/run.sh
+  step layout_bad_input bash tests/cases/layout/run.sh partition
   step early_fbc_tap early_level fbc_tap $tap_placed
 ) > build/ci/group_tap_flow.out &
 
@@ -59,12 +60,13 @@ tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
   step formal_bad_input bash tests/formal/run.sh bad
   step fourstate bash tests/fourstate/run.sh
   step fourstate_bad_input bash -c '! bash tests/fourstate/run.sh tests/cases/fourstate/short_core_reset.args'
+  step loop_bad_input bash tests/cases/loop/run.sh
 ) > build/ci/group_own.out &
 
 wait
 cat build/ci/group_*.out
 passed=$(cat build/ci/group_*.out | grep -c '^PASS')
-# Fourteen steps; one that never reported counts as failed
-failed=$((14 - passed))
+# Sixteen steps; one that never reported counts as failed
+failed=$((16 - passed))
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -16,25 +16,18 @@ set db [ord::get_db]
 source $::env(FBC_SCRIPTS)/cts_util.tcl
 source /opt/signoff/sdc.tcl
 
-# SRAM clock pins onto the nearest leaf of their clock's register tree
+# SRAM clock pins onto the register tree, partition pins kept for the trunks
+set srams {}
 set others {}
 foreach entry $::fbc_macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set inst [$block findInst $inst_name]
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
+  set inst [$block findInst [lindex $entry 0]]
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lappend srams $entry
+  } else {
     lappend others $entry
-    continue
   }
-  set iterm [$inst findITerm $pin_name]
-  set box [$iterm getBBox]
-  set leaf [fbc_nearest [fbc_leaves $net_name] \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$leaf eq ""} {
-    error "cts_finish_top: $net_name has no register leaves for $inst_name/$pin_name"
-  }
-  $iterm connect [lindex $leaf 0]
-  puts "cts_finish_top: $inst_name/$pin_name on leaf [[lindex $leaf 0] getName]"
 }
+fbc_hang_macro_pins $srams
 
 set ps [expr {1e-12}]
 set target [expr {$::env(FBC_SINK_ARRIVAL) * $ps}]
@@ -58,6 +51,7 @@ proc fbc_new_buffer {master from x y} {
 
 # Slow-corner arrival of a rising clock edge at a pin, in seconds
 proc fbc_arrival {pin_name} {
+  sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   dict for {clock corners} $found {
@@ -126,12 +120,12 @@ foreach entry $others {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {[$box yMin] - 1000}]
 
-  # Repeaters along the south strip, one every 60 um
+  # Repeaters along the south strip from the port, one every 60 um
   set length [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]
   set repeaters [expr {max(1, int(ceil(double($length) / $spacing)))}]
   set from $port_net
   set first ""
-  for {set i 1} {$i <= $repeaters} {incr i} {
+  for {set i 0} {$i < $repeaters} {incr i} {
     set x [expr {$port_x + ($pin_x - $port_x) * $i / $repeaters}]
     set buf [fbc_new_buffer $drive_master $from $x $pin_y]
     if {$first eq ""} {

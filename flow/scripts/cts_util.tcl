@@ -69,3 +69,72 @@ proc fbc_nearest {leaves x y} {
   return $best
 }
 
+
+# Macro clock pins back onto the tree: each joins the leaf net of its clock's
+# register tree whose driver lies nearest to it. A clock that reaches only
+# macros has no leaves. With a twin in FBC_MACRO_CLOCK_TWIN (NET:TWIN pairs)
+# the pin gets a copy of the buffer path from the twin's gate to its nearest
+# leaf; without one it goes back on its own net, one gate delay after the
+# gate's own clock pin.
+proc fbc_hang_macro_pins {entries} {
+  set block [ord::get_db_block]
+  set twins [dict create]
+  if {[info exists ::env(FBC_MACRO_CLOCK_TWIN)]} {
+    foreach pair $::env(FBC_MACRO_CLOCK_TWIN) {
+      lassign [split $pair :] net twin
+      dict set twins $net $twin
+    }
+  }
+
+  set leaf_cache [dict create]
+  set chain_count 0
+  foreach entry $entries {
+    lassign $entry inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $leaf_cache $net_name]} {
+      dict set leaf_cache $net_name [fbc_leaves $net_name]
+    }
+    set leaves [dict get $leaf_cache $net_name]
+    if {[llength $leaves] > 0} {
+      set leaf [fbc_nearest $leaves $px $py]
+      $iterm connect [lindex $leaf 0]
+      puts "macro clock: $inst_name/$pin_name on leaf [[lindex $leaf 0] getName] of $net_name"
+      continue
+    }
+
+    if {![dict exists $twins $net_name]} {
+      $iterm connect [$block findNet $net_name]
+      puts "macro clock: $inst_name/$pin_name back on $net_name, which has no register leaves"
+      continue
+    }
+
+    # Copy of the twin clock's path
+    set twin [dict get $twins $net_name]
+    if {![dict exists $leaf_cache $twin]} {
+      dict set leaf_cache $twin [fbc_leaves $twin]
+    }
+    set twin_leaves [dict get $leaf_cache $twin]
+    if {[llength $twin_leaves] == 0} {
+      error "macro clock: twin clock $twin has no register leaves"
+    }
+    set path [lindex [fbc_nearest $twin_leaves $px $py] 3]
+    set from [$block findNet $net_name]
+    foreach model $path {
+      set buf [odb::dbInst_create $block [$model getMaster] "fbc_macro_clk_buf_$chain_count"]
+      set out [odb::dbNet_create $block "fbc_macro_clk_net_$chain_count"]
+      $out setSigType CLOCK
+      [$buf findITerm A] connect $from
+      [$buf findITerm Y] connect $out
+      $buf setLocation [expr {int($px)}] [expr {int($py)}]
+      $buf setPlacementStatus PLACED
+      set from $out
+      incr chain_count
+    }
+    $iterm connect $from
+    puts "macro clock: $inst_name/$pin_name on a copy of ${twin}'s path, [llength $path] buffers"
+  }
+}
