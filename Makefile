@@ -4,16 +4,17 @@
 #   make function   bench and mutants at every level
 #   make place      every level through placement
 #   make early      sign-off's early checks on the placed levels
+#   make layout     every level to GDS, with the partitions' views
+#   make signoff    layout, then sign-off at every level and the own checks
 #   make ci         what CI runs on every landing
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 LEVELS := fbc_tap fbc_comb fbc_top
 JOBS ?= 4
-NUM_CORES ?= 8
 OUT := build/signoff
 
-.PHONY: cases lint function place early ci clean
+.PHONY: cases lint function place early layout signoff ci clean
 
 # Reference model and cases
 cases:
@@ -34,9 +35,20 @@ function:
 
 # Physical flow through placement
 place:
-	$(MAKE) -C flow all NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow tap comb
+
+# Every level to GDS. The partitions run side by side; the top waits for
+# their views.
+layout:
+	$(MAKE) -C flow -j 2 tap-views comb-views
+	$(MAKE) -C flow top-final
+
+# Sign-off and the own checks on the layouts
+signoff: layout
+	JOBS=$(JOBS) bash scripts/signoff.sh
 
 early: place
+	$(MAKE) -C flow top
 	signoff run signoff/fbc_tap.toml --early build/flow/fbc_tap/results/asap7/fbc_tap/base/3_place.odb --out $(OUT)/fbc_tap.early -j $(JOBS)
 	signoff run signoff/fbc_comb.toml --early build/flow/fbc_comb/results/asap7/fbc_comb/base/3_place.odb --out $(OUT)/fbc_comb.early -j $(JOBS)
 	signoff run signoff/fbc_top.toml --early build/flow/fbc_top/results/asap7/fbc_top/base/3_place.odb --out $(OUT)/fbc_top.early -j $(JOBS)

@@ -15,7 +15,10 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD_DIR := $(PROJECT_DIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Threads a level: results repeat exactly only at the same count
+CORES_fbc_tap ?= 8
+CORES_fbc_comb ?= 4
+CORES_fbc_top ?= 8
 
 # The platform overwrites DONT_USE_CELLS in its own file, so ours goes on the
 # command line. DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has
@@ -24,7 +27,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  NUM_CORES=$(CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 
 .PHONY: all tap comb top tap-grt comb-grt tap-final comb-final top-grt top-final tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean

@@ -60,5 +60,9 @@ export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# Global route: capacity by layer (grt_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FBC_SCRIPTS)/grt_layers.tcl
+export SKIP_REPORT_METRICS = 1
+
 # Fake macros carry no layout
 export GDS_ALLOW_EMPTY = fake.*

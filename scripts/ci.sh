@@ -38,9 +38,9 @@ step function_fbc_top function_level fbc_top > build/ci/group_top_function.out &
 # is synthesized with the partitions as black boxes, since their views come
 # from placement.
 (
-  step synth_fbc_comb make -C flow comb-synth NUM_CORES=1
+  step synth_fbc_comb make -C flow comb-synth CORES_fbc_comb=1
   step early_fbc_comb early_level fbc_comb build/flow/fbc_comb/results/asap7/fbc_comb/base/1_2_yosys.v
-  step synth_fbc_top make -C flow top-synth-ci NUM_CORES=1
+  step synth_fbc_top make -C flow top-synth-ci CORES_fbc_top=1
   step early_fbc_top early_level fbc_top build/flow/fbc_top/results/asap7/fbc_top/ci/fbc_top_boxes.v
 ) > build/ci/group_netlists.out &
 
@@ -48,7 +48,7 @@ step function_fbc_top function_level fbc_top > build/ci/group_top_function.out &
 # floorplan check, then the floorplan check on its broken cases
 tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
 (
-  step flow_fbc_tap make -C flow ci NUM_CORES=$NUM_CORES
+  step flow_fbc_tap make -C flow ci CORES_fbc_tap=$NUM_CORES
   step floorplan_bad_input bash tests/cases/floorplan/run.sh
   step layout_bad_input bash tests/cases/layout/run.sh partition
   step early_fbc_tap early_level fbc_tap $tap_placed

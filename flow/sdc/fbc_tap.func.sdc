@@ -8,9 +8,12 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # Mode
 # scan_en is low in functional use, so the clock gates follow their enables.
 # The flow's copy leaves scan_en free (FBC_FLOW), so that timing repair
-# also sees the shift paths and pads their hold.
+# also sees the shift paths and pads their hold. Its own setup belongs to
+# the shift mode's 10 ns, so the flow does not time it at 1 ns.
 if {![info exists ::env(FBC_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # On-chip variation

@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# Sign-off of every level on the built layouts, then the project's own checks
+#
+# Each step logs to build/signoff/logs/STEP.log and prints one PASS or FAIL
+# line; the last line counts them. A sign-off run counts as passed only on
+# SIGNOFF PASS. The partitions run side by side, the top after them, since
+# its levels check reads their runs.
+set -u
+cd "$(dirname "$0")/.."
+out=build/signoff
+logs=$out/logs
+mkdir -p "$logs"
+rm -f "$logs"/*.result
+jobs=${JOBS:-4}
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS  $name ($((SECONDS - started)) s)" | tee "$logs/$name.result"
+  else
+    echo "FAIL  $name ($((SECONDS - started)) s), last lines:" | tee "$logs/$name.result"
+    tail -n 8 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# The command's verdict is its last line
+signoff_level() {
+  signoff run signoff/$1.toml --out $out/$1 -j "$jobs" | tee $out/$1.verdict.txt
+  tail -n 1 $out/$1.verdict.txt | grep -q '^SIGNOFF PASS'
+}
+
+results() {
+  echo build/flow/$1/results/asap7/$1/base
+}
+
+# Flat timing across the hierarchy: one mode and corner a session
+flat_timing() {
+  local mode=$1 corner=$2 spef
+  spef=$([[ $corner == ss ]] && echo slow || echo fast)
+  FLAT_MODE=$mode FLAT_CORNER=$corner \
+    FLAT_TOP_NETLIST=$out/fbc_top/layout/final.v \
+    FLAT_TAP_NETLIST=$out/fbc_tap/layout/final.v \
+    FLAT_COMB_NETLIST=$out/fbc_comb/layout/final.v \
+    FLAT_TOP_SPEF=$out/fbc_top/parasitics/$spef.spef \
+    FLAT_TAP_SPEF=$out/fbc_tap/parasitics/$spef.spef \
+    FLAT_COMB_SPEF=$out/fbc_comb/parasitics/$spef.spef \
+    FLAT_REPORT=$out/flat/flat_${mode}_$corner.rpt \
+    sta -no_init -no_splash -exit scripts/flat_timing.tcl
+}
+
+layout_level() {
+  CHECK_DB=$(results $1)/6_final.odb openroad -no_init -no_splash -exit scripts/check_layout.tcl
+}
+
+scan_level() {
+  case $1 in
+    fbc_top)
+      bash scripts/scan_shift_sim.sh \
+        --top $out/fbc_top/layout/final.v $(results fbc_top)/scan_chains.txt \
+        --tap $out/fbc_tap/layout/final.v $(results fbc_tap)/scan_chains.txt \
+        --comb $out/fbc_comb/layout/final.v $(results fbc_comb)/scan_chains.txt ;;
+    *)
+      bash scripts/scan_shift_sim.sh $out/$1/layout/final.v $(results $1)/scan_chains.txt ;;
+  esac
+}
+
+# Partitions, then the top
+for level in fbc_tap fbc_comb; do
+  step signoff_$level signoff_level $level &
+done
+wait
+step signoff_fbc_top signoff_level fbc_top
+
+# Own checks
+mkdir -p $out/flat
+for mode in func shift; do
+  for corner in ss ff; do
+    step flat_${mode}_$corner flat_timing $mode $corner &
+  done
+  wait
+done
+step clock_figures python3 scripts/check_clock_figures.py $out/flat/flat_{func,shift}_{ss,ff}.rpt
+for level in fbc_tap fbc_comb fbc_top; do
+  step layout_$level layout_level $level
+  step scan_shift_$level scan_level $level
+done
+step loop python3 scripts/check_loop.py $out/fbc_top
+step fourstate bash tests/fourstate/run.sh
+
+total=$(ls "$logs"/*.result | wc -l)
+passed=$(cat "$logs"/*.result | grep -c '^PASS')
+echo "signoff: $passed passed, $((total - passed)) failed"
+[[ $passed -eq $total ]]
