@@ -18,7 +18,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Threads a level: results repeat exactly only at the same count
 CORES_fbc_tap ?= 8
 CORES_fbc_comb ?= 4
-CORES_fbc_top ?= 8
+CORES_fbc_top ?= 4
 
 # The platform overwrites DONT_USE_CELLS in its own file, so ours goes on the
 # command line. DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has

@@ -13,9 +13,6 @@ export FBC_SDC := $(FLOW_DIR)/sdc/fbc_tap.func.sdc
 
 # Scan chains: CLOCK:SCAN_IN:SCAN_OUT
 export FBC_SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:scan_out[1]
-# The history regfile's write clock reaches no register; its pin copies the
-# pass clock's path to the leaves
-export FBC_MACRO_CLOCK_TWIN = history_write_clk:pass_clk
 
 # Regfiles
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \

@@ -68,10 +68,9 @@ export PDN_TCL = $(FBC_SCRIPTS)/pdn_top.tcl
 
 # Clock tree: the top's flops padded to the planned sink arrival, and trunks
 # to the partitions' clock pins that leave each partition's own pin-to-sink
-# delay (measured on its routed database, run table) before that arrival
+# delay (from its slow timing view) before that arrival
 export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish_top.tcl
 export FBC_SINK_ARRIVAL = 450
-export FBC_PARTITION_LATENCY = fbc_tap:250 fbc_comb:150
 
 # Final report: M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(FBC_SCRIPTS)/final_rc.tcl

@@ -100,10 +100,23 @@ while {$flops_mean < $target - 10 * $ps && $pads < 40} {
 puts [format "cts_finish_top: top flops at %.1f ps after %d pad buffers" [expr {$flops_mean / $ps}] $pads]
 
 # Partition trunks
+# Each partition's pin-to-sink delay is the middle of the shortest and
+# longest clock tree path in its slow timing view.
 set latency [dict create]
-foreach pair $::env(FBC_PARTITION_LATENCY) {
-  lassign [split $pair :] master value
-  dict set latency $master [expr {$value * $ps}]
+foreach library $::env(ADDITIONAL_LIBS) {
+  if {![regexp {/(fbc_[a-z]+)_slow\.lib$} $library -> master]} {
+    continue
+  }
+  set handle [open $library]
+  set text [read $handle]
+  close $handle
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> shortest] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> longest]} {
+    error "cts_finish_top: no clock tree path in $library"
+  }
+  dict set latency $master [expr {($shortest + $longest) / 2 * $ps}]
+  puts [format "cts_finish_top: %s pin to sinks %.1f ps (%.1f to %.1f)" $master \
+    [expr {($shortest + $longest) / 2}] $shortest $longest]
 }
 set dbu [$block getDbUnitsPerMicron]
 set spacing [expr {60 * $dbu}]
