@@ -58,9 +58,9 @@ scan_level() {
   case $1 in
     fbc_top)
       bash scripts/scan_shift_sim.sh \
-        --top $out/fbc_top/layout/final.v $(results fbc_top)/scan_chains.txt \
-        --tap $out/fbc_tap/layout/final.v $(results fbc_tap)/scan_chains.txt \
-        --comb $out/fbc_comb/layout/final.v $(results fbc_comb)/scan_chains.txt ;;
+        $out/fbc_top/layout/final.v $(results fbc_top)/scan_chains.txt \
+        $out/fbc_tap/layout/final.v $(results fbc_tap)/scan_chains.txt \
+        $out/fbc_comb/layout/final.v $(results fbc_comb)/scan_chains.txt ;;
     *)
       bash scripts/scan_shift_sim.sh $out/$1/layout/final.v $(results $1)/scan_chains.txt ;;
   esac
