@@ -1,0 +1,17 @@
+name,figure,value
+fbc_comb,bench_cycles,40270
+fbc_comb,bench_donor_latency,6
+fbc_comb,bench_loop_max,21
+fbc_comb,bench_msps,62.5
+fbc_comb,cell_area_um2,4139.54
+fbc_comb,core_area_um2,6888.53
+fbc_comb,die_area_um2,7266.21
+fbc_comb,excepted_endpoints,0
+fbc_comb,exceptions,2
+fbc_comb,hold_slack_ns,0.016712
+fbc_comb,period_ns,1
+fbc_comb,power_mw,13.6964
+fbc_comb,setup_slack_ns,0.017915
+fbc_comb,synth_cells,32191
+fbc_comb,timed_endpoints,9776
+fbc_comb,wire_length_um,121433
