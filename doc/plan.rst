@@ -533,24 +533,28 @@ combiner of about 45 x 80 um and a die of about 450 x 90 um.
 
 The first syntheses came out larger. The tap partition gave 46,652 cells at
 ``COEF_W`` = 14, and since every accepted width is above the estimate we took
-the narrowest, 12, which gives 44,248 cells (about 5,400 um2 of cells). The combiner
-gave 32,189 cells (3,799 um2) and the top's own logic 4,719 cells. We keep one
-core height for every partition, 110.16 um (102 rows of 1.08 um), so that the
-partitions line up and the buses cross the channels as straight wires:
+the narrowest, 12. We keep one core height for every partition, 110.16 um
+(102 rows of 1.08 um), so that the partitions line up and the buses cross the
+channels as straight wires.
+
+The outlines were fixed at RTL freeze from the scan netlists, in which every
+flop is already the wider scan flop. The tap partition then held 5,791 um2 of
+cells (45,917 cells before scan, 3,100 flops) and the combiner 3,995 um2
+(2,328 flops):
 
 ============  ================  ===========  ============================
 level         core              utilization  from
 ============  ================  ===========  ============================
-fbc_tap       107.6 x 110.16    52%          (5,400 + 749) / 0.52
-fbc_comb      59.9 x 110.16     58%          3,799 / 0.58
-die           574.18 x 123.12   (4.66:1)     west strip, five partitions,
+fbc_tap       114.21 x 110.16   52%          (5,791 + 749) / 0.52
+fbc_comb      62.532 x 110.16   58%          3,995 / 0.58
+die           604.314 x 123.12  (4.91:1)     west strip, five partitions,
                                              four 10 um channels
 ============  ================  ===========  ============================
 
-The west strip is sized at 50% for the delay line (8.36 x 42.0 um) and the
-top's logic. Placement, repair and the port buffers add about 5 points of
-utilization to each partition. The outlines are fixed at RTL freeze from the
-areas measured then.
+The die is 74,403 um2. The west strip is sized at 50% for the delay line
+(8.36 x 42.0 um) and the top's logic, and comes out 16.96 um wide. Clock
+trees, repair and hold buffers add about 8 points of utilization to each
+partition (run table).
 
 Inside a tap partition
 ----------------------

@@ -18,6 +18,8 @@ export FBC_SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:sca
 # 58% of the core holds cells, at the height shared by every partition.
 export FBC_UTILIZATION = 0.58
 export FBC_CORE_HEIGHT = 110.16
+# Frozen at RTL freeze: the width that 58% gave from the scan netlist
+export FBC_CORE_WIDTH = 62.532
 
 # Power: M1 to M5, pins on M5
 export PDN_TCL = $(FBC_SCRIPTS)/pdn_partition.tcl

@@ -25,6 +25,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 # partition so that they line up at the top.
 export FBC_UTILIZATION = 0.52
 export FBC_CORE_HEIGHT = 110.16
+# Frozen at RTL freeze: the width that 52% gave from the scan netlist
+export FBC_CORE_WIDTH = 114.21
 export MACRO_PLACEMENT_TCL = $(FBC_SCRIPTS)/macros_fbc_tap.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08
