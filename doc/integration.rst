@@ -64,7 +64,10 @@ resets, other ports            their own clock        half period   half period
 
 Scan chain 11 belongs to ring_clk and chains 0 to 10 to core_clk. The
 crossings between the two clocks are bounded to 1000 ps without clock latency
-and have no hold check.
+and have no hold check. In shift mode the core reset synchronizer passes
+``core_rst_n`` straight through, so the pin reaches the ring node's
+synchronizer of the core reset, and that path is bounded to the pin's 5000 ps
+plus 1000 ps.
 
 Clock latency budgets
 =====================
@@ -87,6 +90,20 @@ The +/- figures are the shares of the skew budget (plan section Clock plan):
 10 ps between partition pins, 30 ps of spread inside a partition and 20 ps
 between the top's branches and the partitions. Each budget is checked in all
 five placed instances by flat timing once the trees are built.
+
+Inside a partition the flow's tree builder makes the tree, with the clock
+wires modelled on M5. The regfiles' clock pins on the pass clock are taken
+off before the tree and joined to the nearest leaf of the register tree
+afterwards, since the builder would otherwise clock them on a tree of their
+own, about 190 ps early. The history write clock, which reaches only its
+regfile, keeps the regfile through the tree. At the top the builder makes
+the tree of the top's own flops, a chain of buffers in front of its root
+pads them to the planned 450 ps, and each partition's pin is driven from the
+core_clk port through a trunk of its own: repeaters every 60 um along the
+south edge, then delay buffers until the pin switches at 450 ps less the
+partition's pin-to-sink delay, read from the middle of the shortest and
+longest clock tree path in its slow timing view. The delay-line SRAM stays
+on its gate through the tree.
 
 External clock latency
 ======================

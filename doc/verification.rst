@@ -496,6 +496,48 @@ eight survivors:
 Note that at a release only the design's own bench counts, and there the
 partition stays at 24 of 30.
 
+Own checks of the layout
+========================
+
+The sign-off command judges each level alone. A few targets of the
+specification need the whole hierarchy or the scan chains, and are covered by
+short scripts of our own, which ``make signoff`` runs after the sign-off
+runs (``scripts/signoff.sh``). Each one has a broken input under
+``tests/cases`` that it must reject.
+
+=========================  ==================================================
+script                     what it holds
+=========================  ==================================================
+``flat_timing.tcl``        the whole design linked flat in OpenSTA from each
+                           level's final netlist and parasitics, one mode and
+                           corner a session: setup and hold, and the clock
+                           arrival at every flop and SRAM clock pin
+``check_clock_figures.py`` those reports against flat setup and hold, the
+                           595 ps insertion limit, the 100 ps skew limit and
+                           each partition's latency budget in all five
+                           instances (*Siargao-FBC integration notes*, section
+                           Clock latency budgets)
+``scan_shift_sim.sh``      a random stream shifted through every chain of a
+                           level's final netlist in four-state Icarus, with
+                           each chain's length, polarity and flop order held
+                           to the flow's ``scan_chains.txt``
+``check_layout.tcl``       hold-buffer area under 10% of the cell area, SLVT
+                           at most 32% of the cells, the partitions'
+                           utilization, and at the top the channel widths and
+                           the die's aspect
+``check_loop.py``          the pass offset in its window of 21 to 23 and the
+                           bench's loop of at most 22 cycles at a spacing of
+                           68
+``tests/fourstate``        no control output unknown after the minimum resets
+=========================  ==================================================
+
+The scan simulation keeps only the logic that can reach a scan input, a clock
+pin or a test enable (about 3,600 of 54,000 instances in a tap partition),
+because a whole partition took almost five minutes in Icarus. A chain that
+wrongly depends on anything left out reads as unknown at ``scan_out`` and
+fails. The simulation has no delays, so shift timing rests on the sign-off
+command's shift mode.
+
 Not covered
 ===========
 
