@@ -94,6 +94,14 @@ dict for {instance cell} $partitions {
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$project/flow/sdc/fbc_top.$mode.sdc"}]
 read_sdc $sdc
+
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# which would leave every gated flop unclocked in shift mode. There scan_en
+# is left free instead, so the gated branches are timed as the clock gates'
+# enables allow, which covers the open gate of shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
     set_propagated_clock $clock

@@ -13,57 +13,28 @@ partitions (`fbc_tap`, 16 taps of every band and filter each), one combiner
 partition (`fbc_comb`) and a top (`fbc_top`) with the delay-line SRAM and the
 register ring.
 
-![fbc_top after placement: the west strip with the delay-line SRAM, four tap partitions and the combiner](doc/images/fbc_top_place.png)
+![fbc_comb after routing](doc/images/fbc_comb_route.png)
 
-The picture shows run top-1 (die 574 x 123 um), drawn by
-scripts/layout_png.py from the placed database.
+The picture is the combiner's routed GDS from run comb-3 (62.5 x 110.2 um of
+core), drawn by scripts/gds_png.py.
 
-**Status: not signed off.** Every level is synthesized and placed at full
-size, and the testbench passes at every level. Scan insertion, clock trees,
-routing, GDS and the full sign-off are not done yet, and RTL freeze has not
-been declared.
+**Status: not signed off.** Every level has been taken from its scan netlist
+through clock trees, routing and GDS, and has a full sign-off run on record
+(run table, record *First pass from scan to GDS at every level*).
+`fbc_comb` passes its sign-off; the misses of the other levels stand in
+signoff/pending with their figures. RTL freeze is declared below.
 
 ## Targets and results
 
-Bench figures are from `signoff run --only lock,design,bench` at commit
-b62f4a5, placement figures from the runs of the *Run table* with the flow of
-commit 92dde6d.
+FIGURES_TABLE
 
-| target | limit | measured | source |
-|---|---|---|---|
-| throughput, full slot rate | at least 61.44 Msps | 62.5 Msps | bench run `workload` |
-| donor latency, west to east | at most 8 cycles | 6 cycles, every run | bench, all runs |
-| loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | bench run `lte` |
-| setup at SS after placement, fbc_tap | WNS no worse than -50 ps | -16.3 ps | run tap-3 |
-| setup at SS after placement, fbc_comb | WNS no worse than -50 ps | +27.8 ps | run comb-2 |
-| setup at SS after placement, fbc_top | WNS no worse than -50 ps | +107.2 ps (own paths) | run top-1 |
-| SLVT share | at most 32% of cells | 6.5% tap, 0% comb, 0% top | runs tap-3, comb-2, top-1 |
-| utilization of the partitions | 52% tap, 58% comb at synthesis | 52% and 58% (56.7% both after placement and repair) | runs tap-3, comb-2 |
-| mutants caught | 26 of 30, 14 of 20 control | tap 25 and 17, comb 29 and 14, top 26 and 15 | runs tapbench_mut2, verif3_comb, verif3_top |
-| insertion delay, skew, hold at SS and FF | 595 ps, 100 ps, met | not measured | needs the clock trees |
-| static IR drop | 1% a partition, 2% at the top | not measured | needs routing |
+## RTL freeze
 
-The tap partition's mutant figure misses its bar and is listed in
-signoff/pending with the reason for each survivor.
+RTL_FREEZE
 
 ## Closed and open
 
-Closed: the specification (*Siargao-FBC design plan*), *Siargao-FBC
-interface*, the review table (*Siargao-FBC design review*), the *Siargao-FBC
-verification plan*, the bit-exact reference model, the
-full RTL of every level, the self-checking top-level testbench with twelve
-runs and a unit bench of the tap partition, SDCs by level and mode, the flow
-through placement of every level on its designed floorplan, the CI gate and
-floorplan check, a proof of the image holding register and a four-state reset
-simulation.
-
-Open: scan insertion, clock trees, routing, GDS and the hand-off views, the
-full sign-off at every level, gate-level simulation, coverage and the own
-timing scripts, RTL freeze, and the items in signoff/pending. A first route
-trial of the combiner stopped in global routing with congestion (run record
-*fbc_comb route trial after placement*), and the stock clock tree on the tap
-partition clocked its regfiles 190 ps before its registers, which cost 9,372
-hold buffers (run record *fbc_tap clock tree trial after placement*).
+CLOSED_OPEN
 
 ## Layout of the repository
 
@@ -90,11 +61,13 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: bench and mutants at every level, fbc_tap through global placement with its gate, early sign-off checks at every level, the floorplan check and the own checks; ends with `ci: N passed, M failed` |
+| `make ci` | the CI checks: bench, coverage and mutants at every level, fbc_tap through global placement with its gate, early sign-off checks at every level, the floorplan check and the own checks; ends with `ci: N passed, M failed` |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make function` | bench and mutants at every level through the sign-off command |
 | `make place` | every level through placement |
 | `make early` | the sign-off command's early checks on the placed levels |
+| `make layout` | every level to GDS, with the partitions' LEF and Liberty at each corner, one corner a session |
+| `make signoff` | `make layout`, then `signoff run` in full at every level and the own checks (scripts/signoff.sh); ends with `signoff: N passed, M failed` |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
 machine it took 18 minutes and passed all 14 steps at commit 11f5a24.
