@@ -13,10 +13,11 @@ partitions (`fbc_tap`, 16 taps of every band and filter each), one combiner
 partition (`fbc_comb`) and a top (`fbc_top`) with the delay-line SRAM and the
 register ring.
 
-![fbc_comb after routing](doc/images/fbc_comb_route.png)
+![fbc_tap after routing: the history regfile at the top left, the coefficient regfiles on the right](doc/images/fbc_tap_route.png)
 
-The picture is the combiner's routed GDS from run comb-3 (62.5 x 110.2 um of
-core), drawn by scripts/gds_png.py.
+The picture is the tap partition's routed database from run tap-4 (114.2 x
+110.2 um of core), drawn by scripts/layout_png.py from its final DEF; the
+combiner's (run comb-3) is doc/images/fbc_comb_route.png.
 
 **Status: not signed off.** Every level has been taken from its scan netlist
 through clock trees, routing and GDS, and has a full sign-off run on record
