@@ -15,3 +15,19 @@ fbc_comb,setup_slack_ns,0.017915
 fbc_comb,synth_cells,32191
 fbc_comb,timed_endpoints,9776
 fbc_comb,wire_length_um,121433
+fbc_tap,bench_cycles,40270
+fbc_tap,bench_donor_latency,6
+fbc_tap,bench_loop_max,21
+fbc_tap,bench_msps,62.5
+fbc_tap,cell_area_um2,6756.09
+fbc_tap,core_area_um2,12581.4
+fbc_tap,die_area_um2,13070.7
+fbc_tap,excepted_endpoints,0
+fbc_tap,exceptions,2
+fbc_tap,hold_slack_ns,0.014268
+fbc_tap,period_ns,1
+fbc_tap,power_mw,38.5482
+fbc_tap,setup_slack_ns,0.015005
+fbc_tap,synth_cells,45914
+fbc_tap,timed_endpoints,13344
+fbc_tap,wire_length_um,209685

@@ -38,7 +38,7 @@ results() {
 # Flat timing across the hierarchy: one mode and corner a session
 flat_timing() {
   local mode=$1 corner=$2 spef
-  spef=$([[ $corner == ss ]] && echo slow || echo fast)
+  spef=$([[ $corner == ss ]] && echo SS || echo FF)
   FLAT_MODE=$mode FLAT_CORNER=$corner \
     FLAT_TOP_NETLIST=$out/fbc_top/layout/final.v \
     FLAT_TAP_NETLIST=$out/fbc_tap/layout/final.v \

@@ -24,6 +24,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
+# Inputs that reach no register
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's resets arrive registered from the top, whose reset synchronizers alone take scan_mode"
+
 [files]
 synth = "build/flow/fbc_tap/results/asap7/fbc_tap/base/1_2_yosys.v"
 odb = "build/flow/fbc_tap/results/asap7/fbc_tap/base/6_final.odb"

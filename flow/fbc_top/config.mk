@@ -41,6 +41,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(call PARTITION_RESULTS,fbc_tap)/fbc_tap_slow.lib \
                          $(call PARTITION_RESULTS,fbc_comb)/fbc_comb_slow.lib
+export ADDITIONAL_GDS = $(call PARTITION_RESULTS,fbc_tap)/6_final.gds \
+                        $(call PARTITION_RESULTS,fbc_comb)/6_final.gds
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                         $(call PARTITION_RESULTS,fbc_tap)/fbc_tap_fast.lib \
                         $(call PARTITION_RESULTS,fbc_comb)/fbc_comb_fast.lib
