@@ -98,9 +98,72 @@ of its wire. The tap and the top route with 0.55 on M2, 0.40 on M3 and 0.15
 above (``grt_layers.tcl``). The tap's global route had no overflow at 57% of
 M2 and 43% of M3, and the top's none at 29% of M2.
 
-Not run or not finished here
-============================
+The tap partition
+=================
 
-The tap's and the top's routes, views and sign-off runs are recorded in the
-run table as they finished. Flat timing and the own checks need all three
-sign-off runs.
+Run tap-4 routed the tree of tap-cts-4: global route with no overflow at
+-0.2 ps after repair, then 36 minutes of detailed routing on 8 threads to no
+violations. Its full sign-off is open on three items, each in signoff/pending:
+
+    SIGNOFF OPEN fbc_tap (not signed off): 24 passed; open: mutants,
+    clocks, electrical
+
+The history write gate drives its 30 fF regfile pin alone with a 454 ps
+slew (limit 320), and 13 of 3,100 flop clock pins reach 68 ps of slew at TT
+(limit 60). Setup is +15.0 ps and hold +14.3 ps in both modes, the clock
+latency 298 ps with 46 ps of skew, the drop 0.54%, power 38.5 mW.
+
+The top
+=======
+
+Run top-2 placed the top on the combiner's routed views and the tap's views
+of tap-cts-4. Its own flops came out of the tree at 429 ps and one pad
+buffer took them to 461 ps. The trunks reached::
+
+    cts_finish_top: u_comb/core_clk at 302.1 ps (wanted 294.8), 5 repeaters, 5 delay buffers
+    cts_finish_top: u_tap0/core_clk at 187.0 ps (wanted 142.5), 4 repeaters, 0 delay buffers
+    cts_finish_top: u_tap1/core_clk at 136.5 ps (wanted 142.5), 2 repeaters, 2 delay buffers
+
+so the far tap's pin is 45 ps late with its repeaters alone. Detailed
+routing took about 80 minutes on 4 threads to no violations. The first GDS
+merge stopped because the top's config named no partition GDS, which was
+added, and the merge was rerun alone on the same routed database. The full
+sign-off fails on electrical (44 slew misses, worst 1.36 ns), hold (-9.8 ps
+at SS, -8.9 ps at FF), shift setup of the core reset into the ring node
+(-212 ps), 145 unlisted crossings and port register skew (87.6 ps against
+50).
+
+Flat timing and the own checks
+==============================
+
+Flat timing in OpenSTA of the three routed levels, with each level's
+extraction from the flow (one RC corner at both library corners):
+
+=========================  =====================  ==============
+figure (func, SS)          measured               target
+=========================  =====================  ==============
+setup, hold                -75.0 ps, -23.0 ps     0
+insertion delay, worst     561 ps                 595 ps
+core_clk skew              190.5 ps               100 ps
+tap pins                   132 to 212 ps          200 +/- 5 ps
+tap pin to sinks           263 to 325 ps          250 +/- 15 ps
+combiner pin               324 to 332 ps          300 +/- 5 ps
+combiner pin to sinks      151 to 197 ps          150 +/- 15 ps
+top sinks                  344 to 511 ps          450 +/- 10 ps
+=========================  =====================  ==============
+
+The latest sinks are the coefficient regfiles' read clocks, which hang on
+the leaves of the pass clock and see their own large pins, and the earliest
+are the delay line's registers at the top. The scan shift simulation passes
+every chain at every level (the top with its partitions, twelve chains), and
+the layout check passes at every level: hold buffers 4.3% of the flat cell
+area, SLVT 4.9% of the cells, channels of 10.01 um, die 604.31 x 123.12 um.
+The loop check passes (21 cycles at a spacing of 68, offset 22).
+
+What stays open
+===============
+
+The tree of the top is the main closure item: the trunks need stronger or
+fewer repeaters for the far taps, the regfile read clocks need a leaf of
+their own, and the top's own tree spreads from 344 to 511 ps. The top must
+then be rebuilt on the tap's routed views, not those of its tree stage.

@@ -109,6 +109,50 @@ overflow and DRC are given once the stage that measures them has run.
      - 4,890
      - 629
      - :doc:`placement`
+   * - comb-3
+     - fbc_comb, scan
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +17.9 (sign-off)
+     - 0
+     - +16.7 (FF), 1,806 hold buffers
+     - 0
+     - 0
+     - 33,518
+     - 4,140
+     - :doc:`first_pass`
+   * - tap-cts-2, tap-cts-3
+     - fbc_tap, scan, split products
+     - clock tree (stopped)
+     - +0.013
+     - not reported
+     - -264 at the history regfile, then 4,767 hold buffers
+     - not run
+     - not run
+     - not reported
+     - not reported
+     - :doc:`first_pass`
+   * - tap-4
+     - fbc_tap, scan, split products
+     - GDS and full sign-off (SIGNOFF OPEN)
+     - +15.0 (sign-off)
+     - 0
+     - +14.3 (FF), 3,741 hold buffers
+     - 0
+     - 0
+     - 57,289
+     - 6,756
+     - :doc:`first_pass`
+   * - top-2
+     - fbc_top on the taps' clock-tree views
+     - GDS and full sign-off (SIGNOFF FAIL)
+     - -212 in shift, own paths (sign-off)
+     - not reported
+     - -9.8 (SS), -8.9 (FF)
+     - 0
+     - 0
+     - 7,677 own
+     - 32,121 flat
+     - :doc:`first_pass`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views written from their placed
