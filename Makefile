@@ -41,7 +41,7 @@ place:
 # their views.
 layout:
 	$(MAKE) -C flow -j 2 tap-views comb-views
-	$(MAKE) -C flow top-final
+	$(MAKE) -C flow top-views
 
 # Sign-off and the own checks on the layouts
 signoff: layout

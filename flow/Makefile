@@ -30,7 +30,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 
-.PHONY: all tap comb top tap-grt comb-grt tap-final comb-final top-grt top-final tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
+.PHONY: all tap comb top tap-grt comb-grt tap-final comb-final top-grt top-final top-views tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
 
 all: top-final
 
@@ -89,6 +89,13 @@ top-grt: top
 
 top-final: top-grt
 	$(call orfs,fbc_top) finish
+
+# Hand-off views of the routed top, one corner a session
+top-views: top-final
+	for corner in slow fast typical; do \
+	  $(call orfs,fbc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner || exit 1; \
+	done
 
 # CI gate: fbc_tap through global placement
 # The CI variant skips the floorplan's setup repair (a margin no path misses)
