@@ -44,7 +44,7 @@ layout, flat figures from scripts/flat_timing.tcl on the three levels.
 | sign-off, fbc_tap | SIGNOFF PASS | OPEN: mutants 25 of 30, one gate's output slew 454 ps, 13 clock pins at 68 ps of slew at TT | run tap-4 |
 | sign-off, fbc_top | SIGNOFF PASS | FAIL: slew, hold -9.8 ps, shift setup -212 ps, crossings not listed, port skew 87.6 ps | run top-2 |
 | setup and hold in each partition | met at SS and FF | comb +17.9 / +16.7 ps, tap +15.0 / +14.3 ps | runs comb-3, tap-4 |
-| flat setup and hold across the hierarchy | met | -75.0 / -23.0 ps (func, SS) | flat timing, runs top-2, tap-4, comb-3 |
+| flat setup and hold across the hierarchy | met | -75.0 / -23.0 ps (func, SS), hold -13.1 ps at FF | flat timing, runs top-2, tap-4, comb-3 |
 | insertion delay, every flop and SRAM clock pin | at most 595 ps | 561 ps | flat timing |
 | skew across both levels | at most 100 ps | 190.5 ps | flat timing |
 | partition latency budgets | doc/integration.rst | missed in all five instances (runs/first_pass.rst) | flat timing |
@@ -75,7 +75,7 @@ location, synchronizer pairs kept together, one clock a chain, so no lockup
 latch), clock trees with the regfiles and the SRAM on the register tree and
 the top's trunks and pads, routing and GDS at every level, the partitions'
 LEF and Liberty at each corner from the routed databases (one corner a
-session), full sign-off runs at every level, the own checks (flat timing and
+session) and the same views of the routed top, full sign-off runs at every level, the own checks (flat timing and
 clock figures, layout figures, loop, scan shift, four-state) each with its
 broken case, coverage at every level, `make layout` and `make signoff`, and
 RTL freeze.
@@ -84,8 +84,8 @@ Open: the misses in signoff/pending, mainly the top's clock tree (skew 190.5
 ps, latency budgets, port skew), the slews of the history write gate and of
 some top nets, the top's crossing entries, and flat setup and hold. The top
 was routed on the tap's views from its clock-tree stage; it must be rebuilt
-on the routed views. Hand-off views of the top (LEF and Liberty) are not
-written.
+on the routed views. The flat figures of shift mode are not usable yet (see
+signoff/pending, clock_figures).
 
 ## Layout of the repository
 
