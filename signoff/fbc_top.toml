@@ -17,6 +17,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
+# Crossings between core_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_image.image_ack", "u_ring_node.image_req", "u_ring_node.status_ack", "u_status.status_req"]
+reason = "the image and status handshakes: each request and acknowledge crosses through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset reaches the ring node through a two-stage synchronizer, so the node can tell that the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.holding"]
+to = ["u_image.pending"]
+reason = "the holding register is loaded only while the image handshake is idle and is held until the core has acknowledged; the core captures it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot"]
+to = ["u_ring_node.status"]
+reason = "the snapshot is held from the status request until the acknowledge; the ring node takes it on its synchronized acknowledge"
+
 [files]
 synth = "build/flow/fbc_top/results/asap7/fbc_top/base/1_2_yosys.v"
 odb = "build/flow/fbc_top/results/asap7/fbc_top/base/6_final.odb"
