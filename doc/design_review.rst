@@ -50,7 +50,7 @@ First review
      - The top's own sinks get padded branches to the partitions' sink
        arrival, within 20 ps (plan section Clock plan).
      - open: flat timing of the first routed pass (run top-2) puts the top's
-       own sinks at 344 to 511 ps against the partitions' 397 to 537 ps
+       own sinks at 344 to 511 ps against the partitions' 395 to 537 ps
    * - R4
      - ``u_tap1`` and ``u_tap2`` share only the root buffer. Under 5% OCV the
        non-common 480 ps of clock path cost 48 ps of hold, which with the pin
