@@ -42,7 +42,7 @@ layout, flat figures from scripts/flat_timing.tcl on the three levels.
 | loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | bench run `lte`, check_loop |
 | sign-off, fbc_comb | SIGNOFF PASS | PASS (26 checks) | run comb-3 |
 | sign-off, fbc_tap | SIGNOFF PASS | OPEN: mutants 25 of 30, one gate's output slew 454 ps, 13 clock pins at 68 ps of slew at TT | run tap-4 |
-| sign-off, fbc_top | SIGNOFF PASS | FAIL: slew, hold -9.8 ps, shift setup -212 ps, crossings not listed, port skew 87.6 ps | run top-2 |
+| sign-off, fbc_top | SIGNOFF PASS | FAIL: slew (scan_mode net, 1.36 ns), hold -9.8 ps, shift setup -212 ps, crossings (listed since, `--only crossings` passes), port skew 87.6 ps, static drop 3.1% / 3.9% | run top-2 |
 | setup and hold in each partition | met at SS and FF | comb +17.9 / +16.7 ps, tap +15.0 / +14.3 ps | runs comb-3, tap-4 |
 | flat setup and hold across the hierarchy | met | -75.0 / -23.0 ps (func, SS), hold -13.1 ps at FF | flat timing, runs top-2, tap-4, comb-3 |
 | insertion delay, every flop and SRAM clock pin | at most 595 ps | 561 ps | flat timing |
@@ -52,10 +52,10 @@ layout, flat figures from scripts/flat_timing.tcl on the three levels.
 | SLVT share | at most 32% of cells | 4.9% flat | check_layout |
 | utilization of the partitions | 52% tap, 58% comb at the outline | 60.0% and 60.6% after routing | sign-off placement figures |
 | die and channels | near 5:1, channels at most 12 um | 604.31 x 123.12 um (4.91:1, 74,403 um2), 10.01 um | check_layout |
-| static IR drop | 1% a partition, 2% at the top | tap 0.54%, comb 0.19%, top in its run | sign-off |
+| static IR drop | 1% a partition, 2% at the top | tap 0.54%, comb 0.19%, top 3.08% VDD and 3.93% VSS | sign-off |
 | scan chains | every chain shifts | 12 of 12 chains pass | scan_shift_sim.sh |
 | coverage | 90% of lines and branches | tap 100/100, comb 100/100, top 99.9/99.7 | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 control | tap 25 and 17, comb 29 and 14, top in its run | sign-off mutants |
+| mutants caught | 26 of 30, 14 of 20 control | tap 25 and 17 (open), comb 29 and 14, top passes | sign-off mutants |
 
 The misses stand in signoff/pending with their figures and causes.
 
