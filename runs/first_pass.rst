@@ -130,8 +130,13 @@ merge stopped because the top's config named no partition GDS, which was
 added, and the merge was rerun alone on the same routed database. The full
 sign-off fails on electrical (44 slew misses, worst 1.36 ns), hold (-9.8 ps
 at SS, -8.9 ps at FF), shift setup of the core reset into the ring node
-(-212 ps), 145 unlisted crossings and port register skew (87.6 ps against
-50).
+(-212 ps), 145 unlisted crossings, port register skew (87.6 ps against
+50) and static drop (3.08% on VDD and 3.93% on VSS, inside u_tap3 and u_tap0,
+against 2%). The worst slews are on the scan_mode net, which the flow's port
+buffering skipped because its SDC holds that input by case analysis. With
+four crossing entries written after the run, the crossings check passes
+alone on the same layout. Mutants, gate-level simulation, equivalence, LVS
+and power pass.
 
 Flat timing and the own checks
 ==============================
