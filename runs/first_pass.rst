@@ -136,7 +136,9 @@ against 2%). The worst slews are on the scan_mode net, which the flow's port
 buffering skipped because its SDC holds that input by case analysis. With
 four crossing entries written after the run, the crossings check passes
 alone on the same layout. Mutants, gate-level simulation, equivalence, LVS
-and power pass.
+and power pass. The DRC deck on the top's 128 MB GDS had run for 25 minutes
+without an answer when these records landed, so the top's run has no verdict
+yet, and the levels, goals and record checks that follow it were not seen.
 
 Flat timing and the own checks
 ==============================

@@ -144,7 +144,7 @@ overflow and DRC are given once the stage that measures them has run.
      - :doc:`first_pass`
    * - top-2
      - fbc_top on the taps' clock-tree views
-     - GDS and full sign-off (SIGNOFF FAIL)
+     - GDS and sign-off, DRC not finished at landing
      - -212 in shift, own paths (sign-off)
      - not reported
      - -9.8 (SS), -8.9 (FF)

@@ -23,8 +23,10 @@ and the tap partition's from run tap-4 (114.2 x
 combiner's (run comb-3) is doc/images/fbc_comb_route.png.
 
 **Status: not signed off.** Every level has been taken from its scan netlist
-through clock trees, routing and GDS, and has a full sign-off run on record
-(run table, record *First pass from scan to GDS at every level*).
+through clock trees, routing and GDS. The partitions have full sign-off runs
+on record, and the top's run had finished every check but DRC (and the
+checks after it) when this landed (run table, record *First pass from scan
+to GDS at every level*).
 `fbc_comb` passes its sign-off; the misses of the other levels stand in
 signoff/pending with their figures. RTL freeze is declared below.
 
@@ -42,7 +44,7 @@ layout, flat figures from scripts/flat_timing.tcl on the three levels.
 | loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | bench run `lte`, check_loop |
 | sign-off, fbc_comb | SIGNOFF PASS | PASS (26 checks) | run comb-3 |
 | sign-off, fbc_tap | SIGNOFF PASS | OPEN: mutants 25 of 30, one gate's output slew 454 ps, 13 clock pins at 68 ps of slew at TT | run tap-4 |
-| sign-off, fbc_top | SIGNOFF PASS | FAIL: slew (scan_mode net, 1.36 ns), hold -9.8 ps, shift setup -212 ps, crossings (listed since, `--only crossings` passes), port skew 87.6 ps, static drop 3.1% / 3.9% | run top-2 |
+| sign-off, fbc_top | SIGNOFF PASS | failing, DRC not finished at landing: slew (scan_mode net, 1.36 ns), hold -9.8 ps, shift setup -212 ps, crossings (listed since, `--only crossings` passes), port skew 87.6 ps, static drop 3.1% / 3.9% | run top-2 |
 | setup and hold in each partition | met at SS and FF | comb +17.9 / +16.7 ps, tap +15.0 / +14.3 ps | runs comb-3, tap-4 |
 | flat setup and hold across the hierarchy | met | -75.0 / -23.0 ps (func, SS), hold -13.1 ps at FF | flat timing, runs top-2, tap-4, comb-3 |
 | insertion delay, every flop and SRAM clock pin | at most 595 ps | 561 ps | flat timing |
