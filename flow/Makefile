@@ -15,10 +15,12 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD_DIR := $(PROJECT_DIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
+# The installed flow has no rule for 2_1_floorplan.sdc, which the floorplan
+# step writes beside 2_1_floorplan.odb: each level builds that step first.
 # Threads a level: results repeat exactly only at the same count
 CORES_fbc_tap ?= 8
 CORES_fbc_comb ?= 4
-CORES_fbc_top ?= 4
+CORES_fbc_top ?= 8
 
 # The platform overwrites DONT_USE_CELLS in its own file, so ours goes on the
 # command line. DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has
@@ -36,6 +38,7 @@ all: top-final
 
 # Partitions
 tap comb: %:
+	$(call orfs,fbc_$*) $(call results,fbc_$*)/2_1_floorplan.odb
 	$(call orfs,fbc_$*) place
 	$(call orfs,fbc_$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_6_report_place
@@ -78,6 +81,7 @@ tap-views comb-views: %-views: %-final
 
 # Top on the views
 top: tap-views comb-views
+	$(call orfs,fbc_top) $(call results,fbc_top)/2_1_floorplan.odb
 	$(call orfs,fbc_top) place
 	$(call orfs,fbc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_6_report_place
@@ -105,6 +109,7 @@ top-views: top-final
 CI_SETTINGS = FLOW_VARIANT=ci SETUP_SLACK_MARGIN=-10000 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci:
+	$(call orfs,fbc_tap) $(CI_SETTINGS) $(call results,fbc_tap,ci)/2_1_floorplan.odb
 	$(call orfs,fbc_tap) $(CI_SETTINGS) $(call results,fbc_tap,ci)/3_3_place_gp.odb
 	$(call orfs,fbc_tap) $(CI_SETTINGS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/ci_gate.tcl \
 	  RUN_LOG_NAME_STEM=3_3_ci_gate
