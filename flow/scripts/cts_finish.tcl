@@ -14,6 +14,7 @@ set db [ord::get_db]
 source $::env(FBC_SCRIPTS)/cts_util.tcl
 
 fbc_hang_macro_pins $::fbc_macro_clock_pins
+fbc_firm_clock_drivers
 
 global_connect
 detailed_placement

@@ -28,6 +28,7 @@ foreach entry $::fbc_macro_clock_pins {
   }
 }
 fbc_hang_macro_pins $srams
+fbc_firm_clock_drivers
 
 set ps [expr {1e-12}]
 set target [expr {$::env(FBC_SINK_ARRIVAL) * $ps}]

@@ -138,3 +138,85 @@ proc fbc_hang_macro_pins {entries} {
     puts "macro clock: $inst_name/$pin_name on a copy of ${twin}'s path, [llength $path] buffers"
   }
 }
+
+proc fbc_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock firming: no master $name"
+  }
+  return $master
+}
+
+# Clock drivers over the slew that the tree builder leaves, after the tree
+#
+# The tree builder sizes at the slow corner for its own slew target, while
+# sign-off limits clock pins to 60 ps at TT, about 90 ps at SS (the kit's
+# BUFx8 output transition at TT is 0.67 of that at SS). Leaf buffers over
+# FBC_CLOCK_SLEW_SS ps at SS go up one size (BUFx4 to BUFx8 to BUFx12f), and a
+# clock gate that drives macro clock pins with no buffer behind it (a gate in
+# front of a regfile alone: 454 ps at its pin in run tap-4) goes to the x4
+# gate of its flavour.
+proc fbc_firm_clock_drivers {} {
+  set block [ord::get_db_block]
+  set limit [expr {[info exists ::env(FBC_CLOCK_SLEW_SS)] ? $::env(FBC_CLOCK_SLEW_SS) : 80}]
+
+  set gates 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^ICGx1_ASAP7_75t_([LRS]L?)$} $master -> flavour]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set macros 0
+    set others 0
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        continue
+      }
+      if {[[[$it getInst] getMaster] isBlock]} {
+        incr macros
+      } else {
+        incr others
+      }
+    }
+    if {$macros > 0 && $others == 0} {
+      $inst swapMaster [fbc_master ICGx4_ASAP7_75t_$flavour]
+      puts "clock firming: [$inst getName] $master to ICGx4, $macros macro clock pins"
+      incr gates
+    }
+  }
+
+  set next {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set buffers 0
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match clkbuf* [$inst getName]] || ![dict exists $next $master]} {
+        continue
+      }
+      # Tree nets have plain names, unlike some of the sinks' instances
+      set slew 0
+      foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+      }
+      if {$slew > $limit} {
+        $inst swapMaster [fbc_master [dict get $next $master]]
+        puts [format "clock firming: %s %s to %s, %.1f ps at SS" [$inst getName] $master [dict get $next $master] $slew]
+        incr changed
+      }
+    }
+    incr buffers $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "clock firming: $gates clock gates and $buffers clock buffers upsized"
+}
