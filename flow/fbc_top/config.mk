@@ -71,6 +71,7 @@ export PDN_TCL = $(FBC_SCRIPTS)/pdn_top.tcl
 # Clock tree: the top's flops padded to the planned sink arrival, and trunks
 # to the partitions' clock pins that leave each partition's own pin-to-sink
 # delay (from its slow timing view) before that arrival
+export PRE_RESIZE_TCL = $(FBC_SCRIPTS)/resize_start.tcl
 export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish_top.tcl
 export FBC_SINK_ARRIVAL = 450
 

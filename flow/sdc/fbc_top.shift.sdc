@@ -89,5 +89,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # With scan_mode high the core reset synchronizer passes its pin straight
 # through, so the pin reaches the ring node's synchronizer of the core reset.
-# That path gets the port's own 5000 ps on top of the crossing's bound.
-set_max_delay 6000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
+# That path gets the port's own 5000 ps on top of the crossing's bound, and
+# the 450 ps planned sink arrival that the port delay counts from, because the
+# bound does not drop the reference pin's latency (212 ps short in run top-2).
+set_max_delay 6450 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
