@@ -58,7 +58,7 @@ set target [dict get $targets $level]
 # insertion. The master tells nothing, because repair picks the cell itself
 # (BUFx2_ASAP7_75t_R) and ignores HOLD_BUF_CELL, and placement buffers are
 # BUFx2 as well. Clock tree cells are named clkbuf_*, clkload*, delaybuf_*
-# and fbc_macro_clk_buf_*, so they never match.
+# and fbc_macro_*_buf_*, so they never match.
 proc measure {block} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set figures [dict create cells 0 slvt 0 cell_area 0.0 hold 0 hold_area 0.0 macro_area 0.0 \

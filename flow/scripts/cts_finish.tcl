@@ -15,6 +15,8 @@ source $::env(FBC_SCRIPTS)/cts_util.tcl
 
 fbc_hang_macro_pins $::fbc_macro_clock_pins
 fbc_firm_clock_drivers
+detailed_placement
+fbc_balance_macro_pins
 
 global_connect
 detailed_placement
