@@ -93,17 +93,26 @@ five placed instances by flat timing once the trees are built.
 
 Inside a partition the flow's tree builder makes the tree, with the clock
 wires modelled on M5. The regfiles' clock pins on the pass clock are taken
-off before the tree and joined to the nearest leaf of the register tree
-afterwards, since the builder would otherwise clock them on a tree of their
-own, about 190 ps early. The history write clock, which reaches only its
-regfile, keeps the regfile through the tree. At the top the builder makes
-the tree of the top's own flops, a chain of buffers in front of its root
-pads them to the planned 450 ps, and each partition's pin is driven from the
-core_clk port through a trunk of its own: repeaters every 60 um along the
-south edge, then delay buffers until the pin switches at 450 ps less the
-partition's pin-to-sink delay, read from the middle of the shortest and
-longest clock tree path in its slow timing view. The delay-line SRAM stays
-on its gate through the tree.
+off before the tree, since the builder would otherwise clock them on a tree
+of their own, about 190 ps early. Afterwards each gets a leaf buffer of its
+own, a copy of the nearest leaf's buffer on the same parent net, so that its
+large pin does not slow that leaf's flops. The history write clock, which
+reaches only its regfile, keeps the regfile through the tree. After the tree
+every clock buffer whose sinks see more than 80 ps at SS goes up one size,
+and a clock gate that drives only macro pins becomes an ICGx4, because the
+builder sizes for its own target and not for the 60 ps limit at TT.
+
+At the top the tree builder makes a tree for each region of the top's own
+sinks (the west strip, each channel and the east strip) from a root buffer
+at the region's centre. The core_clk port then drives every region root and
+every partition's clock pin through a trunk of its own, with repeaters every
+80 um along the south margin. With the repeaters alone each branch reaches
+its sinks at some time, a region by its sinks' mean and a partition by its
+pin's arrival plus its pin-to-sink delay (the middle of the shortest and
+longest clock tree path in its slow timing view). Delay buffers at the head
+of each trunk then bring every branch to the latest of these, or to the
+planned 450 ps if that is later. The delay-line SRAM stays on its gate
+through the tree.
 
 External clock latency
 ======================

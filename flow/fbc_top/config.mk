@@ -72,6 +72,7 @@ export PDN_TCL = $(FBC_SCRIPTS)/pdn_top.tcl
 # to the partitions' clock pins that leave each partition's own pin-to-sink
 # delay (from its slow timing view) before that arrival
 export PRE_RESIZE_TCL = $(FBC_SCRIPTS)/resize_start.tcl
+export PRE_CTS_TCL = $(FBC_SCRIPTS)/cts_start_top.tcl
 export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish_top.tcl
 export FBC_SINK_ARRIVAL = 450
 

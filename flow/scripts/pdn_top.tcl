@@ -9,16 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells and the die
 # M8 crosses the partitions' M5 straps and M9 carries the bumps' supply.
-# At an M8 pitch of 10.8 and M9 of 21.6 the drop reached 3.9% inside the
-# taps (run top-2), most of it on the way down to their thin M5 straps, so
-# both pitches are halved to double the stacks into each strap. The
+# M9 at a pitch of 21.6 left 3.9% of drop inside the taps (run top-2), so
+# its pitch is halved. A denser M8 leaves channels in the north margin that
+# pdngen cannot repair (PDN-0179), and M8 is at most 2 um wide. The
 # via arrays between M8 and M9 use a wider cut pitch, because the default
 # array breaks the kit's cut spacing there.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
