@@ -40,3 +40,6 @@ export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+# The chain inputs at the foot of the west edge overflowed M2 and M4 by 43
+# at an M2 adjustment of 0.55 and by 6 at 0.45 (run tap-5)
+export FBC_GRT_M2 = 0.35
