@@ -6,6 +6,7 @@
 #   make -C flow tap-views ...   its LEF and Liberty, one corner a session
 #   make -C flow top             the top on the partitions' views, placed
 #   make -C flow top-final       on through the clock tree, routing and GDS
+#   make -C flow top-eco ...     timing ECO on the routed level (variant eco)
 #   make -C flow tap-synth ...   synthesis alone
 #   make -C flow ci              fbc_tap through global placement, with checks
 #                                (build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb)
@@ -32,6 +33,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 
+.PHONY: tap-eco comb-eco top-eco
 .PHONY: all tap comb top tap-grt comb-grt tap-final comb-final top-grt top-final top-views tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
 
 all: top-final
@@ -100,6 +102,15 @@ top-views: top-final
 	  $(call orfs,fbc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner || exit 1; \
 	done
+
+# Timing ECO on a routed level (FLOW_VARIANT eco), from the parasitics of
+# its last sign-off run, then the flow's final report and GDS on the result
+tap-eco comb-eco top-eco: %-eco:
+	$(call orfs,fbc_$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco FBC_ECO_DB=$(call results,fbc_$*)/6_final.odb \
+	  FBC_ECO_SPEF_SLOW=$(PROJECT_DIR)/build/signoff/fbc_$*/parasitics/SS.spef \
+	  FBC_ECO_SPEF_FAST=$(PROJECT_DIR)/build/signoff/fbc_$*/parasitics/FF.spef
+	$(call orfs,fbc_$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI gate: fbc_tap through global placement
 # The CI variant skips the floorplan's setup repair (a margin no path misses)

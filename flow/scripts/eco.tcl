@@ -1,0 +1,111 @@
+# Timing ECO on a routed level
+#
+# Reads the routed database with sign-off's extracted parasitics at both
+# corners, repairs hold and then setup, places only the new and resized cells,
+# and reroutes the nets that they touch. The result is this variant's
+# 6_1_fill.odb, from which the flow's final report and GDS steps run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(FBC_ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(FBC_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(FBC_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(FBC_ECO_SPEF_FAST)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+proc fbc_cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+# Slack before
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+remove_fillers
+set before [fbc_cell_state]
+global_route -start_incremental
+
+# Clock drivers over the slew limit, with the extracted parasitics
+source $::env(FBC_SCRIPTS)/cts_util.tcl
+fbc_firm_clock_drivers spef
+
+# Repair
+# The margin covers the difference between these parasitics, on the old
+# wires of the changed nets, and the extraction after the new route.
+set margin [expr {[info exists ::env(FBC_ECO_HOLD_MARGIN)] ? $::env(FBC_ECO_HOLD_MARGIN) : 5}]
+repair_timing -hold -hold_margin $margin -verbose
+repair_timing -setup -skip_pin_swap -verbose
+
+# Placement of new and resized cells only
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets on a changed or moved pin lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# The flow's own router settings
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file dirname $::env(FBC_ECO_DB)]/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
