@@ -150,26 +150,65 @@ foreach root $::fbc_region_roots {
 }
 
 # Trunks
-# BUFx12f repeaters run along the south margin from the port, 80 um apart at
-# most, and the last stands just below the pin. BUFx8 every 60 um took 40 ps a
-# hop, and a final hop of 70 um gave the far tap's pin 128 ps of slew, which
-# put its sinks 112 ps past the planned 450 ps (run top-trial-1).
+# BUFx12f repeaters run from the port along the south margin, 80 um apart at
+# most, and the last stands just below the pin or root. BUFx8 every 60 um took
+# 40 ps a hop, and a final hop of 70 um gave the far tap's pin 128 ps of slew,
+# which put its sinks 112 ps past the planned 450 ps (run top-trial-1). A
+# trunk to a north margin rises through the nearest channel or strip, since
+# the partitions leave no rows for repeaters.
 set dbu [$block getDbUnitsPerMicron]
 set spacing [expr {80 * $dbu}]
 set margin_y [expr {[[$block getCoreArea] yMin] + 1000}]
+set die [$block getDieArea]
+set lanes [list [expr {([$die xMin] + [lindex $::fbc_partition_boxes 0 0]) / 2}]]
+for {set i 1} {$i < [llength $::fbc_partition_boxes]} {incr i} {
+  lappend lanes [expr {([lindex $::fbc_partition_boxes [expr {$i - 1}] 1] + [lindex $::fbc_partition_boxes $i 0]) / 2}]
+}
+lappend lanes [expr {([lindex $::fbc_partition_boxes end 1] + [$die xMax]) / 2}]
+set north_y [lindex [lsort -integer -index 3 $::fbc_partition_boxes] end 3]
+
+# Point at distance D along a path of corners {x y ...}
+proc fbc_point_at {corners distance} {
+  set x0 [lindex $corners 0]
+  set y0 [lindex $corners 1]
+  foreach {x1 y1} [lrange $corners 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length && $length > 0} {
+      set share [expr {double($distance) / $length}]
+      return [list [expr {int($x0 + ($x1 - $x0) * $share)}] [expr {int($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x0 $x1
+    set y0 $y1
+  }
+  return [list $x0 $y0]
+}
+
 set heads [dict create]
 foreach branch $branches {
   lassign $branch name iterm
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {min([$box yMin] - 1000, $margin_y)}]
-  set length [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]
+  set end_y [expr {[$box yMin] - 1000}]
+  set corners [list $port_x $margin_y]
+  if {$end_y > $north_y} {
+    set lane [lindex [lsort -command [list apply {{x a b} {
+      expr {abs($a - $x) - abs($b - $x)}}} $pin_x] $lanes] 0]
+    lappend corners $lane $margin_y $lane $end_y $pin_x $end_y
+  } else {
+    lappend corners $pin_x $margin_y $pin_x $end_y
+  }
+  set length 0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    if {$x1 ne ""} {
+      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+  }
   set hops [expr {max(1, int(ceil(double($length) / $spacing)))}]
   set from $port_net
   set first ""
   for {set i 0} {$i <= $hops} {incr i} {
-    set x [expr {$port_x + ($pin_x - $port_x) * $i / $hops}]
-    set y [expr {$i == $hops ? [$box yMin] - 1000 : $pin_y}]
+    lassign [fbc_point_at $corners [expr {$length * $i / $hops}]] x y
     set buf [fbc_new_buffer $drive_master $from $x $y]
     if {$first eq ""} {
       set first $buf

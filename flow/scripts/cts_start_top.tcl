@@ -1,7 +1,8 @@
 # Ahead of the top's clock tree: a root of its own for each region's sinks
 #
 # The top's own core_clk sinks lie in the west strip, in the channels between
-# the partitions and in the east strip. Built as one tree from the port, they
+# the partitions, in the east strip and in the margins north and south of the
+# partitions. Built as one tree from the port, they
 # spread from 344 to 511 ps (run top-2). Each region gets a root buffer at its
 # sinks' centre and a tree of its own, and cts_finish_top.tcl drives each root
 # from the port through a trunk padded like a partition's.
@@ -11,32 +12,46 @@ source $::env(FBC_SCRIPTS)/cts_start.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Partition east edges, west to east
-set edges {}
+# Partition outlines, west to east
+set boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match fbc_* [[$inst getMaster] getName]]} {
-    lappend edges [[$inst getBBox] xMax]
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
-set edges [lsort -integer $edges]
+set boxes [lsort -integer -index 0 $boxes]
 
-# Sinks by region: 0 is the west strip, N the channel or strip east of the
-# Nth partition
+# Sinks by region: the channel or strip west of the Nth partition
+# (channel_N, the east strip is channel_5), and the margins south and north
+# of the Nth partition. A region of a channel that also took the margins
+# along its partition spanned 114 um of thin strip, which put 212 flop clock
+# pins over the slew limit and the input registers 111 ps late (run top-3).
 set port_net [$block findNet core_clk]
 set regions [dict create]
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  set x [lindex [[$iterm getInst] getLocation] 0]
-  set region 0
-  foreach edge $edges {
-    if {$x >= $edge} {
-      incr region
+  lassign [[$iterm getInst] getLocation] x y
+  set region ""
+  set west 0
+  foreach box $boxes {
+    lassign $box x0 x1 y0 y1
+    if {$x >= $x0 && $x < $x1} {
+      set region [expr {$y < $y0 ? "south_$west" : "north_$west"}]
+      break
     }
+    if {$x >= $x1} {
+      incr west
+    }
+  }
+  if {$region eq ""} {
+    set region "channel_$west"
   }
   dict lappend regions $region $iterm
 }
+set ::fbc_partition_boxes $boxes
 
 # Region roots
 set root_master [$db findMaster BUFx8_ASAP7_75t_L]
