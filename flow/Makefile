@@ -6,7 +6,7 @@
 #   make -C flow tap-views ...   its LEF and Liberty, one corner a session
 #   make -C flow top             the top on the partitions' views, placed
 #   make -C flow top-final       on through the clock tree, routing and GDS
-#   make -C flow top-eco ...     timing ECO on the routed level (variant eco)
+#   make -C flow top-eco         the top's timing ECO on its routed database
 #   make -C flow tap-synth ...   synthesis alone
 #   make -C flow ci              fbc_tap through global placement, with checks
 #                                (build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb)
@@ -96,20 +96,23 @@ top-grt: top
 top-final: top-grt
 	$(call orfs,fbc_top) finish
 
-# Hand-off views of the routed top, one corner a session
-top-views: top-final
+# Hand-off views of the top after its ECO, one corner a session
+top-views: top-eco
 	for corner in slow fast typical; do \
-	  $(call orfs,fbc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	  $(call orfs,fbc_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner || exit 1; \
 	done
 
-# Timing ECO on a routed level (FLOW_VARIANT eco), from the parasitics of
-# its last sign-off run, then the flow's final report and GDS on the result
+# Timing ECO on a routed level (FLOW_VARIANT eco), from the flow's own
+# extraction, then the flow's final report and GDS on the result. One set of
+# RC rules serves both corners, as in sign-off.
+tap-eco comb-eco: %-eco: %-final
+top-eco: top-final
 tap-eco comb-eco top-eco: %-eco:
 	$(call orfs,fbc_$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco FBC_ECO_DB=$(call results,fbc_$*)/6_final.odb \
-	  FBC_ECO_SPEF_SLOW=$(PROJECT_DIR)/build/signoff/fbc_$*/parasitics/SS.spef \
-	  FBC_ECO_SPEF_FAST=$(PROJECT_DIR)/build/signoff/fbc_$*/parasitics/FF.spef
+	  FBC_ECO_SPEF_SLOW=$(call results,fbc_$*)/6_final.spef \
+	  FBC_ECO_SPEF_FAST=$(call results,fbc_$*)/6_final.spef
 	$(call orfs,fbc_$*) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI gate: fbc_tap through global placement

@@ -50,8 +50,11 @@ flat_timing() {
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
 }
 
+# The top is signed off after its ECO stage
 layout_level() {
-  CHECK_DB=$(results $1)/6_final.odb openroad -no_init -no_splash -exit scripts/check_layout.tcl
+  local db=$(results $1)/6_final.odb
+  [[ $1 == fbc_top ]] && db=build/flow/fbc_top/results/asap7/fbc_top/eco/6_final.odb
+  CHECK_DB=$db openroad -no_init -no_splash -exit scripts/check_layout.tcl
 }
 
 scan_level() {

@@ -43,8 +43,8 @@ reason = "the snapshot is held from the status request until the acknowledge; th
 
 [files]
 synth = "build/flow/fbc_top/results/asap7/fbc_top/base/1_2_yosys.v"
-odb = "build/flow/fbc_top/results/asap7/fbc_top/base/6_final.odb"
-gds = "build/flow/fbc_top/results/asap7/fbc_top/base/6_final.gds"
+odb = "build/flow/fbc_top/results/asap7/fbc_top/eco/6_final.odb"
+gds = "build/flow/fbc_top/results/asap7/fbc_top/eco/6_final.gds"
 
 # Hardened partitions
 [[macro]]

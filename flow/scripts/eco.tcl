@@ -40,6 +40,10 @@ global_route -start_incremental
 source $::env(FBC_SCRIPTS)/cts_util.tcl
 fbc_firm_clock_drivers spef
 
+# Slew and capacitance of long nets, whose routed load exceeded the
+# estimate (48 placement buffers over 320 ps at the top, run top-3)
+repair_design -verbose
+
 # Repair
 # The margin covers the difference between these parasitics, on the old
 # wires of the changed nets, and the extraction after the new route.
@@ -68,14 +72,41 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets on a changed or moved pin lose their wires and are routed again
-set touched [dict create]
+# Nets to route again
+# Those on a changed or moved cell, and those of the cells beside it: with
+# only the first, the router found no access to a neighbour's pin
+# (DRT-1231) after 1,407 hold buffers on the combiner.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend moved $inst
   }
+}
+set around [dict create]
+foreach inst $moved {
+  lassign [$inst getLocation] x y
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key "[expr {$x / $bin + $i}],[expr {$y / $bin + $j}]"
+      if {[dict exists $bins $key]} {
+        foreach other [dict get $bins $key] {
+          dict set around [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set touched [dict create]
+foreach inst [dict values $around] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -98,7 +129,19 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
+set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args]
+
+# Should the router still find a pin without access (DRT-1231), every signal
+# net is routed again on its guides.
+if {[catch {{*}$route_command} message]} {
+  puts "eco: detailed route stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  {*}$route_command
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
