@@ -33,22 +33,6 @@ set ps [expr {1e-12}]
 set target [expr {$::env(FBC_SINK_ARRIVAL) * $ps}]
 set step_master [$db findMaster BUFx2_ASAP7_75t_L]
 set drive_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set ::fbc_buffer_count 0
-
-proc fbc_new_buffer {master from x y} {
-  upvar #0 ::fbc_buffer_count count
-  set block [ord::get_db_block]
-  set buf [odb::dbInst_create $block $master "fbc_trunk_buf_$count"]
-  set out [odb::dbNet_create $block "fbc_trunk_net_$count"]
-  $out setSigType CLOCK
-  [$buf findITerm A] connect $from
-  [$buf findITerm Y] connect $out
-  $buf setLocation [expr {int($x)}] [expr {int($y)}]
-  $buf setPlacementStatus PLACED
-  incr count
-  return $buf
-}
-
 proc fbc_update {} {
   detailed_placement
   estimate_parasitics -placement
@@ -60,76 +44,7 @@ set port_box [[$block findBTerm core_clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax] + 2000}]
 
-# Partition pin-to-sink delays
-# Each is the middle of the shortest and longest clock tree path in the
-# partition's slow timing view.
-set latency [dict create]
-foreach library $::env(ADDITIONAL_LIBS) {
-  if {![regexp {/(fbc_[a-z]+)_slow\.lib$} $library -> master]} {
-    continue
-  }
-  set handle [open $library]
-  set text [read $handle]
-  close $handle
-  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> shortest] ||
-      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> longest]} {
-    error "cts_finish_top: no clock tree path in $library"
-  }
-  dict set latency $master [expr {($shortest + $longest) / 2 * $ps}]
-  puts [format "cts_finish_top: %s pin to sinks %.1f ps (%.1f to %.1f)" $master \
-    [expr {($shortest + $longest) / 2}] $shortest $longest]
-}
-
-# Register clock pins below a region root, through buffers and clock gates
-proc fbc_region_sinks {root} {
-  set block [ord::get_db_block]
-  set sinks {}
-  set nets [list [[[$block findInst $root] findITerm Y] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-          }
-        }
-      } elseif {![[$inst getMaster] isBlock]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-# Mean slow-corner arrival over a set of register clock pins
-proc fbc_mean_arrival {names} {
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted $name 1
-  }
-  set sum 0.0
-  set count 0
-  # Compared by database name, which keeps the escapes that the timer drops
-  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[dict exists $wanted $name] && [dict exists $corners slow]} {
-      set sum [expr {$sum + [dict get $corners slow]}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "cts_finish_top: none of [llength $names] region sinks has a slow arrival"
-  }
-  return [expr {$sum / $count}]
-}
+set latency [fbc_partition_latencies]
 
 # Branches: {name pin_iterm latency sinks}
 # A partition's branch ends on its clock pin, a region's on its root.

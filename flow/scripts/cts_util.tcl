@@ -311,3 +311,195 @@ proc fbc_firm_clock_drivers {{parasitics placement}} {
   }
   puts "clock firming: $gates clock gates and $buffers clock buffers upsized"
 }
+
+# Each partition's pin-to-sink delay in seconds: the middle of the shortest
+# and longest clock tree path in its slow timing view
+proc fbc_partition_latencies {} {
+  set latency [dict create]
+  foreach library $::env(ADDITIONAL_LIBS) {
+    if {![regexp {/(fbc_[a-z]+)_slow\.lib$} $library -> master]} {
+      continue
+    }
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> shortest] ||
+        ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> longest]} {
+      error "cts: no clock tree path in $library"
+    }
+    dict set latency $master [expr {($shortest + $longest) / 2 * 1e-12}]
+    puts [format "cts: %s pin to sinks %.1f ps (%.1f to %.1f)" $master \
+      [expr {($shortest + $longest) / 2}] $shortest $longest]
+  }
+  return $latency
+}
+
+set ::fbc_buffer_count 0
+proc fbc_new_buffer {master from x y} {
+  upvar #0 ::fbc_buffer_count count
+  set block [ord::get_db_block]
+  set buf [odb::dbInst_create $block $master "fbc_trunk_buf_$count"]
+  set out [odb::dbNet_create $block "fbc_trunk_net_$count"]
+  $out setSigType CLOCK
+  [$buf findITerm A] connect $from
+  [$buf findITerm Y] connect $out
+  $buf setLocation [expr {int($x)}] [expr {int($y)}]
+  $buf setPlacementStatus PLACED
+  incr count
+  return $buf
+}
+
+# Register clock pins below a region root, through buffers and clock gates
+proc fbc_region_sinks {root} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets [list [[[$block findInst $root] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean slow-corner arrival over a set of register clock pins
+proc fbc_mean_arrival {names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set sum 0.0
+  set count 0
+  # Compared by database name, which keeps the escapes that the timer drops
+  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $wanted $name] && [dict exists $corners slow]} {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts_finish_top: none of [llength $names] region sinks has a slow arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Trunk balance on the routed top, in the ECO
+# The trunks of run top-4 were padded with placement parasitics, and after
+# routing the north margins' trunks, which rise through a channel, came out
+# up to 80 ps late. Each branch's sink arrival is measured again, the
+# common time becomes the latest that every branch can reach by losing
+# delay buffers at its head, and each head gains or loses BUFx2 buffers to
+# meet it. Returns the names of the cells whose input net changed.
+proc fbc_rebalance_trunks {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port_net [$block findNet core_clk]
+  set step_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set latency [fbc_partition_latencies]
+  set count 0
+  while {[$block findInst "fbc_trunk_buf_$count"] ne "NULL"} {
+    incr count
+  }
+  set ::fbc_buffer_count [expr {$count + 1000}]
+
+  # Branches: {head delay_buffers end_name sinks latency}
+  set branches {}
+  foreach iterm [$port_net getITerms] {
+    set head [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match fbc_trunk_buf_* [$head getName]]} {
+      continue
+    }
+    set delays {}
+    set inst $head
+    while {1} {
+      if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+        lappend delays $inst
+      }
+      set loads {}
+      foreach it [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$it isInputSignal]} {
+          lappend loads $it
+        }
+      }
+      set next [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![string match fbc_trunk_buf_* [$next getName]]} {
+        break
+      }
+      set inst $next
+    }
+    set end [lindex $loads 0]
+    set end_inst [$end getInst]
+    if {[[$end_inst getMaster] isBlock]} {
+      lappend branches [list $head $delays "[$end_inst getName]/[[$end getMTerm] getName]" {} \
+        [dict get $latency [[$end_inst getMaster] getName]]]
+    } else {
+      lappend branches [list $head $delays [$end_inst getName] [fbc_region_sinks [$end_inst getName]] 0]
+    }
+  }
+
+  # One round, on the extracted parasitics: a changed net loses its
+  # annotation, and a second measurement read every branch 30 to 50 ps early.
+  # A BUFx2 at the head adds about 20 ps at SS.
+  set ps 1e-12
+  set step [expr {20 * $ps}]
+  set changed {}
+  set arrivals {}
+  set target 0
+  foreach branch $branches {
+    lassign $branch head delays name sinks offset
+    set arrival [expr {[llength $sinks] ? [fbc_mean_arrival $sinks] : [fbc_arrival $name] + $offset}]
+    lappend arrivals $arrival
+    set target [expr {max($target, $arrival - [llength $delays] * $step)}]
+  }
+  puts [format "trunk balance: common time %.1f ps" [expr {$target / $ps}]]
+  foreach branch $branches arrival $arrivals {
+    lassign $branch head delays name sinks offset
+    set extra [expr {int(round(($arrival - $target) / $step))}]
+    set moves $extra
+    while {$extra > 0 && [llength $delays]} {
+      set gone [lindex $delays 0]
+      set out [[$gone findITerm Y] getNet]
+      set next {}
+      foreach it [$out getITerms] {
+        if {[$it isInputSignal]} {
+          set next $it
+        }
+      }
+      $next connect [[$gone findITerm A] getNet]
+      lappend changed [[$next getInst] getName]
+      odb::dbInst_destroy $gone
+      odb::dbNet_destroy $out
+      set delays [lrange $delays 1 end]
+      incr extra -1
+    }
+    while {$extra < 0} {
+      lassign [$head getLocation] x y
+      set buf [fbc_new_buffer $step_master $port_net $x $y]
+      [$head findITerm A] connect [[$buf findITerm Y] getNet]
+      lappend changed [$buf getName] [$head getName]
+      set head $buf
+      incr extra
+    }
+    puts [format "trunk balance: %s at %.1f ps, %+d delay buffers, planned %.1f ps" $name \
+      [expr {$arrival / $ps}] [expr {-$moves}] [expr {($arrival - $moves * $step) / $ps}]]
+  }
+  return $changed
+}
+

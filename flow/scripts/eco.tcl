@@ -36,9 +36,11 @@ remove_fillers
 set before [fbc_cell_state]
 global_route -start_incremental
 
-# Clock drivers over the slew limit, with the extracted parasitics
+# Clock drivers over the slew limit and the top's trunk balance, with the
+# extracted parasitics
 source $::env(FBC_SCRIPTS)/cts_util.tcl
 fbc_firm_clock_drivers spef
+set rebalanced [fbc_rebalance_trunks]
 
 # Slew and capacitance of long nets, whose routed load exceeded the
 # estimate (48 placement buffers over 320 ps at the top, run top-3)
@@ -88,6 +90,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend moved $inst
+  }
+}
+foreach name [lsort -unique $rebalanced] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
     lappend moved $inst
   }
 }
