@@ -72,18 +72,25 @@ plus 1000 ps.
 Clock latency budgets
 =====================
 
-Every flop and SRAM clock pin of the design is planned to switch 450 ps after
-the core_clk port at the slow corner, so that the bare hops between
-partitions, and between the top and a partition, need only the hold padding
-for the OCV term. Each partition owns a latency budget from its clock pin to
-its sinks, and the top owns the arrival at each partition's clock pin.
+Every flop and SRAM clock pin of the design is planned to switch at the
+same time after the core_clk port at the slow corner, so that the bare hops
+between partitions, and between the top and a partition, need only the hold
+padding for the OCV term. Each partition owns a latency budget from its clock
+pin to its sinks, and the top owns the arrival at each partition's clock pin.
+
+The plan first set that time to 450 ps, with 250 ps inside a tap. The routed
+tap's tree takes 274 ps (the middle of 246.5 and 301.5 ps in its slow view)
+and the combiner's 170 ps. The top's trunks are padded with placement
+parasitics after its tree, and the ECO stage balances them again on the
+routed top, where the common time came out at 476 ps (run top-4). The
+budgets are set from those figures.
 
 ==========================  ===================  ==================  ==========
 instance                    arrival at clock pin  pin to sinks       sinks at
 ==========================  ===================  ==================  ==========
-u_tap0 to u_tap3            200 +/- 5 ps          250 +/- 15 ps      450 ps
-u_comb                      300 +/- 5 ps          150 +/- 15 ps      450 ps
-top flops, delay-line SRAM  (own branches)        450 +/- 10 ps      450 ps
+u_tap0 to u_tap3            202 +/- 5 ps          274 +/- 15 ps      476 ps
+u_comb                      306 +/- 5 ps          170 +/- 15 ps      476 ps
+top flops, delay-line SRAM  (own branches)        476 +/- 10 ps      476 ps
 ==========================  ===================  ==================  ==========
 
 The +/- figures are the shares of the skew budget (plan section Clock plan):
@@ -97,22 +104,29 @@ off before the tree, since the builder would otherwise clock them on a tree
 of their own, about 190 ps early. Afterwards each gets a leaf buffer of its
 own, a copy of the nearest leaf's buffer on the same parent net, so that its
 large pin does not slow that leaf's flops. The history write clock, which
-reaches only its regfile, keeps the regfile through the tree. After the tree
+reaches only its regfile, keeps the regfile through the tree. Each macro
+pin's driver is then moved up or down the tree to the level where the pin
+switches nearest the registers' mean arrival. After the tree
 every clock buffer whose sinks see more than 80 ps at SS goes up one size,
 and a clock gate that drives only macro pins becomes an ICGx4, because the
 builder sizes for its own target and not for the 60 ps limit at TT.
 
 At the top the tree builder makes a tree for each region of the top's own
-sinks (the west strip, each channel and the east strip) from a root buffer
-at the region's centre. The core_clk port then drives every region root and
-every partition's clock pin through a trunk of its own, with repeaters every
-80 um along the south margin. With the repeaters alone each branch reaches
+sinks (the west strip, each channel, the east strip, and the margins north
+and south of each partition) from a root buffer at the region's centre. The
+core_clk port then drives every region root and every partition's clock pin
+through a trunk of its own, with repeaters every 80 um along the south
+margin, rising through the nearest channel to a north margin. With the
+repeaters alone each branch reaches
 its sinks at some time, a region by its sinks' mean and a partition by its
 pin's arrival plus its pin-to-sink delay (the middle of the shortest and
 longest clock tree path in its slow timing view). Delay buffers at the head
 of each trunk then bring every branch to the latest of these, or to the
 planned 450 ps if that is later. The delay-line SRAM stays on its gate
-through the tree.
+through the tree. The routed trunks differ from the placement estimate, by
+up to 80 ps on those that rise to a north margin, so the ECO stage measures
+every branch again on the extracted parasitics and moves delay buffers at
+the trunks' heads to the latest time that every branch can reach.
 
 External clock latency
 ======================

@@ -153,6 +153,50 @@ overflow and DRC are given once the stage that measures them has run.
      - 7,677 own
      - 32,121 flat
      - :doc:`first_pass`
+   * - tap-5
+     - fbc_tap, balanced macro clocks
+     - GDS and full sign-off (SIGNOFF OPEN, mutants)
+     - +4.4 (sign-off)
+     - 0
+     - +13.2 (FF), 3,710 hold buffers
+     - 0 (M2 at 0.35)
+     - 0
+     - 56,747
+     - 6,710
+     - :doc:`second_pass`
+   * - comb-4
+     - fbc_comb, rebuilt
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +23.8 (sign-off)
+     - 0
+     - +12.3 (FF), 1,830 hold buffers
+     - 0
+     - 0
+     - 33,484
+     - 4,129
+     - :doc:`second_pass`
+   * - top-trial-1
+     - fbc_top on the partitions' tree-stage views
+     - clock tree (trial of the top's tree)
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported
+     - not reported
+     - :doc:`second_pass`
+   * - top-3
+     - fbc_top on routed views, a region a channel
+     - GDS and full sign-off (SIGNOFF OPEN)
+     - +36.5 (sign-off)
+     - 0
+     - -15.1 (SS), -13.4 (FF)
+     - 0
+     - DRCTOP3
+     - CELLSTOP3
+     - AREATOP3
+     - :doc:`second_pass`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views written from their placed

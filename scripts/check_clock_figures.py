@@ -18,9 +18,9 @@ MAX_SKEW_PS = 100.0
 # Integration notes, section Clock latency budgets: (arrival at the clock pin,
 # pin to sinks) as (target, tolerance) in ps. The top's own sinks count from
 # the core_clk port.
-PIN_BUDGETS = {"fbc_tap": ((200.0, 5.0), (250.0, 15.0)),
-               "fbc_comb": ((300.0, 5.0), (150.0, 15.0))}
-TOP_SINKS_BUDGET = (450.0, 10.0)
+PIN_BUDGETS = {"fbc_tap": ((202.0, 5.0), (274.0, 15.0)),
+               "fbc_comb": ((306.0, 5.0), (170.0, 15.0))}
+TOP_SINKS_BUDGET = (476.0, 10.0)
 
 NUMBER = r"(-?\d+(?:\.\d+)?|none)"
 ARRIVAL = re.compile(r"^(entry|sink) (\S+) (\S+) late " + NUMBER + " early " + NUMBER
