@@ -49,8 +49,8 @@ First review
      - high
      - The top's own sinks get padded branches to the partitions' sink
        arrival, within 20 ps (plan section Clock plan).
-     - open: flat timing of the first routed pass (run top-2) puts the top's
-       own sinks at 344 to 511 ps against the partitions' 395 to 537 ps
+     - flat timing of run top-4: the top's own sinks at 448.7 to 503.8 ps,
+       skew 83.4 ps in all; each branch a few ps outside its budget
    * - R4
      - ``u_tap1`` and ``u_tap2`` share only the root buffer. Under 5% OCV the
        non-common 480 ps of clock path cost 48 ps of hold, which with the pin
@@ -59,8 +59,8 @@ First review
      - Skew shared as 10 ps between pins, 30 ps inside a partition, 20 ps top
        to partitions and 40 ps margin. Trees kept short on M5 with strong
        buffers, and each bare hop padded for the OCV term.
-     - open: flat skew of the first routed pass is 190.5 ps and flat hold
-       -23.0 ps at SS (run top-2)
+     - flat skew 83.4 ps and flat hold +13.0 ps at SS (run top-4); open on
+       flat hold at FF, -10.0 ps
    * - R5
      - The reference power was a running sum of differences in the combiner.
        A band disabled while its chain word was in flight lost one difference
@@ -139,9 +139,9 @@ Second review
        ``at_mean_arrival``. Chip integration must clock the down-converter
        and the gain stage with that latency, which the integration notes
        state.
-     - sign-off timing with the built trees at every level (runs comb-3,
-       tap-4, top-2); the partitions meet their port budgets, and the top's
-       own misses are listed in signoff/pending
+     - sign-off timing with the built trees at every level (runs comb-4,
+       tap-5, top-4): every level meets its port budgets and port register
+       skew
    * - S2
      - The clock table put all five partition pins at 200 ps, which with the
        combiner's 150 ps tree clocks its sinks 100 ps before the taps' and
@@ -149,8 +149,10 @@ Second review
      - high
      - The combiner's pin is planned at 300 ps and the taps' at 200 ps, each
        within 10 ps of its target, so every sink is at 450 ps.
-     - open: the flat check has run, and the combiner's pin came out at 324
-       to 332 ps with its sinks at 475 to 529 ps (run top-2)
+     - flat timing of run top-4: the combiner's pin at 307.1 to 324.2 ps
+       and the taps' at 181.5 to 214.7 ps, every sink within the 83.4 ps
+       skew; the plan's times moved with the routed trees (integration
+       notes, Clock latency budgets)
    * - S3
      - A ring reset that clears the image while the core captures it lets
        each bit be old or default, so delta could read 0x0000.
