@@ -132,11 +132,12 @@ External clock latency
 ======================
 
 The port delays of the top count from the mean arrival of core_clk at the
-registers that launch or capture them, which is planned at 450 ps after the
-core_clk port (the SDC uses the sign-off command's ``at_mean_arrival``). The
-down-converter that drives ``don_`` and the gain stage that takes ``out_``
-must therefore be clocked with the same latency from the chip's clock source
-as the core_clk port plus 450 ps, within the skew that the chip plan allows.
+registers that launch or capture them, which was planned at 450 ps after the
+core_clk port and came out at 476 ps in run top-4 (the SDC uses the sign-off
+command's ``at_mean_arrival``). The down-converter that drives ``don_`` and
+the gain stage that takes ``out_`` must therefore be clocked with the same
+latency from the chip's clock source as the core_clk port plus that mean,
+within the skew that the chip plan allows.
 If the chip clocks them from the core_clk pin with no latency, the east output
 keeps only about 50 ps for the clock-to-output and the exit from ``u_comb``,
 and the donor inputs need about 450 ps of hold padding.

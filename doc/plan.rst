@@ -504,7 +504,9 @@ is planned 100 ps later, which puts every partition's sinks at 450 ps. The
 core_clk pin is at the middle of the south edge. The top drives a balanced
 trunk to the five partition clock pins and padded branches to its own flops,
 so the west strip, the channel registers and the delay line are clocked with
-the partitions' sinks.
+the partitions' sinks. The routed trees moved these times (tap 274 ps from
+pin to sinks, combiner 170 ps, every sink at 476 ps), and the integration
+notes give the budgets that follow from them.
 
 The 100 ps of skew is shared as 10 ps between partition pins, 30 ps of spread
 inside a partition with its gated branches, 20 ps between the top's branches
