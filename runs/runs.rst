@@ -193,12 +193,23 @@ overflow and DRC are given once the stage that measures them has run.
      - 0
      - -15.1 (SS), -13.4 (FF)
      - 0
-     - DRCTOP3
-     - CELLSTOP3
-     - AREATOP3
+     - 642 M6.W.2 (sampled)
+     - 6,537 own
+     - 31,859 flat
+     - :doc:`second_pass`
+   * - top-4
+     - fbc_top, a region a margin, then the ECO stage
+     - GDS and full sign-off (SIGNOFF OPEN)
+     - +48.5 (sign-off), -99.3 flat
+     - 0
+     - +3.4 (sign-off), -10.0 flat at FF
+     - 0
+     - 641 M6.W.2 (sampled)
+     - 6,567 own
+     - 31,877 flat
      - :doc:`second_pass`
 
 The partitions' slack inside the top's run covers only the top's own paths,
-since the partitions are read as timing views written from their placed
-databases with ideal clocks. Those views, and every figure that rests on the
+since the partitions are read as timing views (from their placed databases
+with ideal clocks up to top-2, from their routed databases from top-3). Those views, and every figure that rests on the
 regfile and SRAM views (typical only), are estimates.

@@ -84,3 +84,84 @@ placement buffer driving 86 fF of routed bus with 358 ps of slew, one of the
 of its own, with trunks to the north margins rising through the nearest
 channel or strip, and the ECO stage repairs slew, capacitance and hold on
 the routed top.
+
+Run top-4 and its ECO
+=====================
+
+Run top-4 starts from top-3's placement, with a region for each margin: 17
+branches, padded within 10 ps of 513 ps after the tree. It routed globally
+with no overflow at +2.7 ps of setup, and in detailed routing with no
+violations. Flat timing on its routed database showed the north margins'
+trunks, which rise through a channel, up to 80 ps later than the placement
+estimate had them (top sinks 521 to 597 ps nominal).
+
+The ECO stage (``make -C flow top-eco``) read that database with the
+flow's extraction, and in one round moved delay buffers at the trunks'
+heads::
+
+    trunk balance: common time 476.2 ps
+    trunk balance: fbc_region_root_north_2 at 583.7 ps, -5 delay buffers, planned 483.7 ps
+    trunk balance: u_tap0/core_clk at 474.3 ps, +0 delay buffers, planned 474.3 ps
+
+Then repair_design fixed 35 of 39 slew misses with 11 buffers, hold repair
+added 3 buffers, and 1,228 nets around the changed cells were routed again,
+to no violations after four passes (about 25 minutes on 8 threads).
+
+==============================  ===============  ===============
+fbc_top, sign-off               top-3            top-4 after ECO
+==============================  ===============  ===============
+setup, worst                    +36.5 ps         +48.5 ps
+hold, worst                     -15.1 ps         +3.4 ps
+port register skew at SS        111.6 ps         within 50 ps
+clock pins over 60 ps at TT     212 of 954       none
+slew misses at SS               48               26
+static drop VDD, VSS            2.83%, 3.71%     2.83%, 3.71%
+DRC (sampled windows)           642 M6.W.2       641 M6.W.2
+==============================  ===============  ===============
+
+The static drop sits at the centre point of a tap instance in both runs.
+OpenROAD's analyze_power_grid on the same grid, with each partition's power
+set on its instance, puts its worst nodes at the same points (26.0 mV on
+VSS) while the top's own cells see at most 1.4 mV, so the figure follows
+where a hardened partition's current enters the grid. The M6.W.2 markers
+are the M6 pads of the stacks from the partitions' 0.12 um M5 straps to the
+1.6 um M8 straps, which pdngen sizes to the crossing.
+
+Flat timing
+===========
+
+With every level's layout and sign-off's extraction, flat timing of run
+top-4 meets the clock targets: insertion delay 540.4 ps against 595, and
+core_clk skew 83.4 ps against 100 (first pass: 561 ps and 190.5 ps). The
+top's own sinks lie between 448.7 and 503.8 ps. Setup misses by 99.3 ps on
+the error bus, from the error channel's register beside the combiner to
+u_tap0 about 400 um away, through a placement buffer that drives 85.6 fF
+with 349 ps of slew and 456 ps of wire. The top's own run times that path
+only to the tap's pin, with the tap's timing view. Hold misses by 10.0 ps
+at FF in func and by 3.5 ps in shift. Each instance is a few ps outside its
+latency budget, since each early to late range spans the 5% OCV spread,
+which is wider than the budget's tolerance.
+
+The shift-mode flat figures are usable now: the script cuts scan_en's
+paths into ring_clk, which are constant while shifting.
+
+The verdicts of the full runs::
+
+    SIGNOFF OPEN fbc_tap (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fbc_comb: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN fbc_top (not signed off): 25 passed; open: ir, drc, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run was the first with ``--record``, so its figures now stand in
+runs/signoff.csv. Run top-3's full run failed on the same DRC rule, on its
+levels check (a stale copy of the tap's first report lay under
+build/signoff) and on the missing record.
+
+What stays open
+===============
+
+The error bus needs a register stage in the channels, which is an RTL
+change, or repeaters every 100 um or so that the placement repair did not
+give it. The top's slew misses need a second repair round. The M6 width
+markers need the stacks from M5 to M8 limited in rows, or narrower M8
+straps, and a rebuild of the top from its floorplan. The tap's mutants stay
+at 25 of 30.
