@@ -159,9 +159,9 @@ build/signoff) and on the missing record.
 What stays open
 ===============
 
-The error bus needs a register stage in the channels, which is an RTL
-change, or repeaters every 100 um or so that the placement repair did not
-give it. The top's slew misses need a second repair round. The M6 width
-markers need the stacks from M5 to M8 limited in rows, or narrower M8
-straps, and a rebuild of the top from its floorplan. The tap's mutants stay
-at 25 of 30.
+The error bus needs repeaters along its 400 um, which the placement repair
+did not give it, or a register stage in the channels, which is an RTL
+change and would use the loop's one spare cycle. The top's slew misses need
+a second repair round. The M6 width markers need the stacks from M5 to M8
+limited in rows, or narrower M8 straps, and a rebuild of the top from its
+floorplan. The tap's mutants stay at 25 of 30.

@@ -68,8 +68,9 @@ with scan called for. The partition outlines are fixed from the scan
 netlists at 52% and 58% (114.21 x 110.16 um and 62.532 x 110.16 um,
 `FBC_CORE_WIDTH` in each config), and the die is 604.314 x 123.12 um. Any
 later RTL change needs a reason from a report, a review or a failing test.
-The flat setup miss on the error bus is such a reason: a register stage in
-the channels would give the bus two cycles across the die.
+The flat setup miss on the error bus, which crosses the die in one cycle,
+is a report that could give such a reason; a register stage on that bus
+would use the loop's one spare cycle (21 of 22).
 
 ## Closed and open
 
@@ -86,7 +87,7 @@ scan shift, four-state) each with its broken case, coverage at every level,
 
 Open, each in signoff/pending: the tap's mutants (25 of 30); the top's slew
 on long nets (26 pins at SS), its static drop, which sign-off reads at the
-centre point of each tap instance, and 642 M6.W.2 width markers at the
+centre point of each tap instance, and 641 M6.W.2 width markers at the
 stacks from M5 to M8 over the partitions; and flat setup on the error bus
 (-99.3 ps) with flat hold at FF (-10.0 ps).
 
