@@ -1,9 +1,7 @@
 # Timing ECO on a routed level
 #
-# Reads the routed database with sign-off's extracted parasitics at both
-# corners, repairs hold and then setup, places only the new and resized cells,
-# and reroutes the nets that they touch. The result is this variant's
-# 6_1_fill.odb, from which the flow's final report and GDS steps run.
+# The result is this variant's 6_1_fill.odb, from which the flow's final
+# report and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
