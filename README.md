@@ -125,5 +125,4 @@ off.
 | `make signoff` | `make layout`, then `signoff run` in full at every level and the own checks (scripts/signoff.sh); ends with `signoff: N passed, M failed` |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine, while routing runs shared the cores, it passed all 17 steps at
-commit 4a54003 in about 22 minutes.
+machine it passed all 17 steps at commit 62a8d19 in about 17 minutes.
