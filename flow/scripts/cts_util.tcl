@@ -156,8 +156,8 @@ proc fbc_root_net {net} {
 # nearest leaf's net and on each of the four nets above it, and stays where
 # the pin switches nearest to the mean. Run after the tree, with placement
 # parasitics: the regfile pins were 40 to 50 ps after the registers on their
-# leaf buffers, and the history write clock 120 ps ahead on its gate (run
-# tap-5).
+# leaf buffers, and the history write clock 120 ps ahead on its gate (the
+# first tree of run tap-5, which was stopped).
 proc fbc_balance_macro_pins {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
