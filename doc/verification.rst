@@ -538,6 +538,11 @@ wrongly depends on anything left out reads as unknown at ``scan_out`` and
 fails. The simulation has no delays, so shift timing rests on the sign-off
 command's shift mode.
 
+In shift mode the flat script leaves ``scan_en`` free instead of holding it
+high, because OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1. Its paths into the ring_clk flops are then cut, since
+the pin is constant while either clock shifts.
+
 Not covered
 ===========
 
