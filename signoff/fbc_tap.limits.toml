@@ -21,3 +21,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 13071

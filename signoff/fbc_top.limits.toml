@@ -68,3 +68,8 @@ min = 61.44
 [[goal]]
 figure = "bench_max_donor_latency"
 max = 8
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 74404
