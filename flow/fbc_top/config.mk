@@ -65,16 +65,25 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 
+# Repeaters: one in each gap from which a net still crosses a partition
+# (repeaters.tcl, sized in doc/plan.rst), inserted ahead of repair_design
+export PRE_RESIZE_TCL = $(FBC_SCRIPTS)/resize_start.tcl
+export FBC_REPEATER_CELL = BUFx6f_ASAP7_75t_L
+
 # Power: M8 and M9, joined to the partitions' M5 pins
 export PDN_TCL = $(FBC_SCRIPTS)/pdn_top.tcl
 
 # Clock tree: the top's flops padded to the planned sink arrival, and trunks
 # to the partitions' clock pins that leave each partition's own pin-to-sink
 # delay (from its slow timing view) before that arrival
-export PRE_RESIZE_TCL = $(FBC_SCRIPTS)/resize_start.tcl
 export PRE_CTS_TCL = $(FBC_SCRIPTS)/cts_start_top.tcl
 export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish_top.tcl
 export FBC_SINK_ARRIVAL = 450
+
+# ECO hold margin: flat timing read the hops between partitions 13.4 ps
+# worse at FF than the top's own run on the views (run top-4), since OCV
+# also derates the non-common part of each partition's own tree
+export FBC_ECO_HOLD_MARGIN = 20
 
 # Final report: M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(FBC_SCRIPTS)/final_rc.tcl

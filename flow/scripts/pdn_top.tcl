@@ -13,7 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # its pitch is halved. A denser M8 leaves channels in the north margin that
 # pdngen cannot repair (PDN-0179), and M8 is at most 2 um wide. The
 # via arrays between M8 and M9 use a wider cut pitch, because the default
-# array breaks the kit's cut spacing there.
+# array breaks the kit's cut spacing there. A stack from M5 to M8 has at most
+# seven rows of cuts, because pdngen sizes its M6 pad to the whole M8 strap
+# (1.57 um tall, against M6's maximum width of 0.64 um, run top-4), and
+# seven rows make a 0.53 um pad.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,12 +25,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M5 straps are their supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {fbc_tap fbc_comb}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 
 # Delay-line SRAM: M4 rails under the strip's M5 straps
 define_pdn_grid -name ram -voltage_domains CORE -macro -cells {fakeram7_256x32} \
