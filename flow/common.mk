@@ -60,6 +60,10 @@ export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# Timing views: the input slew at which their setup values are taken, which
+# they then carry as every data input's limit (write_views.tcl)
+export FBC_VIEW_INPUT_SLEW = 120
+
 # Global route: capacity by layer (grt_layers.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FBC_SCRIPTS)/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1

@@ -23,11 +23,27 @@ if {$stage eq "6_final"} {
 # would add to every arc. Port delays count from the built tree.
 set ::fbc_timing_view 1
 set ::clock_tree_built 1
+rename set_driving_cell fbc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(FBC_SDC)
+rename set_driving_cell {}
+rename fbc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
+# Input slew
+# A view holds one setup and one hold value a pin, taken at a single input
+# slew. Setup is taken at the slew limit that the view then carries on every
+# input (view_limits.py), and hold at a sharp edge, so that the top can never
+# time a partition input kinder than the partition would be timed flat. The
+# SDC's driving cell is skipped above, since it would override these slews.
+set input_slew_limit $::env(FBC_VIEW_INPUT_SLEW)
+set_input_transition -max $input_slew_limit [all_inputs -no_clocks]
+set_input_transition -min 10 [all_inputs -no_clocks]
+
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $view
+exec python3 $::env(FBC_SCRIPTS)/view_limits.py $view $input_slew_limit
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
