@@ -182,6 +182,73 @@ if {[dict exists $target channel]} {
       fail [format "channel between %s and %s is %.2f um" [$west getName] [$east getName] $gap]
     }
   }
+
+  # Repeaters: each in a gap, and no net across more than one partition
+  set core [$block getCoreArea]
+  set gaps {}
+  set west_edge [$core xMin]
+  foreach entry $partitions {
+    set box [[lindex $entry 1] getBBox]
+    lappend gaps [list $west_edge [$box xMin]]
+    set west_edge [$box xMax]
+  }
+  lappend gaps [list $west_edge [$core xMax]]
+  set repeaters 0
+  foreach inst [$block getInsts] {
+    if {![string match fbc_repeater_* [$inst getName]]} continue
+    incr repeaters
+    set box [$inst getBBox]
+    set inside 0
+    foreach gap $gaps {
+      if {[$box xMin] >= [lindex $gap 0] && [$box xMax] <= [lindex $gap 1]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      fail [format "repeater %s at x %.2f um is not in a gap" [$inst getName] [expr {[$box xMin] / $dbu}]]
+    }
+  }
+  set clock_nets {}
+  foreach clock_port {core_clk ring_clk} {
+    set port [$block findBTerm $clock_port]
+    if {$port ne "NULL"} {
+      lappend clock_nets [$port getNet]
+    }
+  }
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || $net in $clock_nets} continue
+    set xs {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+    if {[llength $xs] < 4} continue
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set spanned 0
+    foreach entry $partitions {
+      set box [[lindex $entry 1] getBBox]
+      if {$low < [$box xMin] && $high > [$box xMax]} {
+        incr spanned
+      }
+    }
+    if {$spanned > 1} {
+      incr crossing
+      if {$crossing <= 5} {
+        fail "net [$net getName] crosses $spanned partitions without a repeater"
+      }
+    }
+  }
+  if {$crossing > 5} {
+    fail "[expr {$crossing - 5}] more nets cross more than one partition"
+  }
+  puts "repeaters $repeaters, nets across more than one partition $crossing"
 }
 
 # Legalized or not
