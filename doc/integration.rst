@@ -73,30 +73,42 @@ Clock latency budgets
 =====================
 
 Every flop and SRAM clock pin of the design is planned to switch at the
-same time after the core_clk port at the slow corner, so that the bare hops
-between partitions, and between the top and a partition, need only the hold
-padding for the OCV term. Each partition owns a latency budget from its clock
-pin to its sinks, and the top owns the arrival at each partition's clock pin.
+same time after the core_clk port, so that the bare hops between partitions,
+and between the top and a partition, need only the hold padding for the OCV
+term. Each partition owns a latency budget from its clock pin to its sinks,
+and the top owns the arrival at each partition's clock pin and at its own
+sinks.
 
-The plan first set that time to 450 ps, with 250 ps inside a tap. The routed
-tap's tree takes 274 ps (the middle of 246.5 and 301.5 ps in its slow view)
-and the combiner's 170 ps. The top's trunks are padded with placement
-parasitics after its tree, and the ECO stage balances them again on the
-routed top, where the common time came out at 476 ps (run top-4). The
-budgets are set from those figures.
+The budgets are windows of clock arrival in the terms that flat timing
+measures (scripts/flat_timing.tcl at each corner): nominal arrivals without
+derates, the earliest early arrival at the low end and the latest late
+arrival at the high end. The skew target of 100 ps fixes a sink window 100 ps
+wide at each corner. Each partition's pin window and tree window add up to
+that sink window, so when every instance meets its budgets no two sinks can
+be more than 100 ps apart. The windows are placed around the routed trees:
+the tap's tree spans 249.5 to 299.9 ps at SS from pin to sinks and the
+combiner's 146.1 to 190.4 ps, and every sink lies between 431.2 and 514.6 ps
+(run top-4).
 
-==========================  ===================  ==================  ==========
-instance                    arrival at clock pin  pin to sinks       sinks at
-==========================  ===================  ==================  ==========
-u_tap0 to u_tap3            202 +/- 5 ps          274 +/- 15 ps      476 ps
-u_comb                      306 +/- 5 ps          170 +/- 15 ps      476 ps
-top flops, delay-line SRAM  (own branches)        476 +/- 10 ps      476 ps
-==========================  ===================  ==================  ==========
+========================  ==========  ==================  ===============  ==============
+instance                  corner      arrival at pin      pin to sinks     sinks
+========================  ==========  ==================  ===============  ==============
+u_tap0 to u_tap3          SS          180 to 220 ps       245 to 305 ps    425 to 525 ps
+u_comb                    SS          290 to 330 ps       135 to 195 ps    425 to 525 ps
+top flops, SRAM           SS          (own branches)                       425 to 525 ps
+u_tap0 to u_tap3          FF          100 to 140 ps       130 to 190 ps    230 to 330 ps
+u_comb                    FF          175 to 215 ps       55 to 115 ps     230 to 330 ps
+top flops, SRAM           FF          (own branches)                       230 to 330 ps
+========================  ==========  ==================  ===============  ==============
 
-The +/- figures are the shares of the skew budget (plan section Clock plan):
-10 ps between partition pins, 30 ps of spread inside a partition and 20 ps
-between the top's branches and the partitions. Each budget is checked in all
-five placed instances by flat timing once the trees are built.
+The first plan gave the pin arrivals 10 ps and each tree 30 ps, but the
+early and late arrivals of one clock pin already differ by 12 to 19 ps, and
+a tap's tree with its gated branches spans 50 ps, so those shares could not
+be met by any tree under 5% OCV. The pin windows are 40 ps wide and the tree
+windows 60 ps, and since they still add up to the 100 ps skew target, the
+shares were widened instead of the trees being rebuilt.
+scripts/check_clock_figures.py checks every window in all five placed
+instances at SS and FF in both modes.
 
 Inside a partition the flow's tree builder makes the tree, with the clock
 wires modelled on M5. The regfiles' clock pins on the pass clock are taken

@@ -488,8 +488,8 @@ Clock plan
 figure                                   target
 =======================================  ========================================
 insertion delay, every flop and SRAM     at most 595 ps at SS
-skew across both levels                  at most 100 ps at SS, arrivals without
-                                         derates, port registers included
+skew across both levels                  at most 100 ps at SS and FF, arrivals
+                                         without derates, port registers included
 arrival at a tap partition's clock pin   200 ps, the four within 10 ps
 arrival at the combiner's clock pin      300 ps, within 10 ps
 tap partition tree, pin to sinks         250 ps, its three SRAMs on the
@@ -508,11 +508,11 @@ the partitions' sinks. The routed trees moved these times (tap 274 ps from
 pin to sinks, combiner 170 ps, every sink at 476 ps), and the integration
 notes give the budgets that follow from them.
 
-The 100 ps of skew is shared as 10 ps between partition pins, 30 ps of spread
-inside a partition with its gated branches, 20 ps between the top's branches
-and the partitions, and 40 ps of margin. Under 5% OCV the non-common part of a
-hop's two clock paths (about 400 ps) costs about 40 ps of hold, so each bare
-hop between partitions is padded for that. Clock wiring is on M5 with strong
+The 100 ps of skew sets a window of sink arrivals 100 ps wide at each
+corner, which the integration notes share between the top's arrival at each
+partition's clock pin and the partition's own tree. Under 5% OCV the
+non-common part of a hop's two clock paths (about 400 ps) costs about 40 ps of
+hold, so each bare hop between partitions is padded for that. Clock wiring is on M5 with strong
 buffers to keep the trees short.
 
 Floorplan

@@ -15,12 +15,32 @@ BUDGET_CLOCK = "core_clk"
 MAX_INSERTION_PS = 595.0
 MAX_SKEW_PS = 100.0
 
-# Integration notes, section Clock latency budgets: (arrival at the clock pin,
-# pin to sinks) as (target, tolerance) in ps. The top's own sinks count from
-# the core_clk port.
-PIN_BUDGETS = {"fbc_tap": ((202.0, 5.0), (274.0, 15.0)),
-               "fbc_comb": ((306.0, 5.0), (170.0, 15.0))}
-TOP_SINKS_BUDGET = (476.0, 10.0)
+# Integration notes, section Clock latency budgets: windows of nominal clock
+# arrival in ps at each corner, the earliest early arrival at the low end and
+# the latest late arrival at the high end. The top owns the arrival at each
+# partition's clock pin and the partition the time from pin to sinks. Every
+# sink window is the skew target wide, and each pin window plus its tree
+# window fits inside it, so that budgets met give a skew within target.
+SINK_WINDOWS = {"ss": (425.0, 525.0), "ff": (230.0, 330.0)}
+PIN_WINDOWS = {"fbc_tap": {"ss": (180.0, 220.0), "ff": (100.0, 140.0)},
+               "fbc_comb": {"ss": (290.0, 330.0), "ff": (175.0, 215.0)}}
+TREE_WINDOWS = {"fbc_tap": {"ss": (245.0, 305.0), "ff": (130.0, 190.0)},
+                "fbc_comb": {"ss": (135.0, 195.0), "ff": (55.0, 115.0)}}
+
+
+def budget_faults():
+    """Windows that would not guarantee the skew target when met."""
+    faults = []
+    for corner, (low, high) in SINK_WINDOWS.items():
+        if high - low > MAX_SKEW_PS:
+            faults.append(f"{corner} sink window {low:.0f} to {high:.0f} ps is wider than {MAX_SKEW_PS:.0f} ps")
+        for cell in PIN_WINDOWS:
+            pin, tree = PIN_WINDOWS[cell][corner], TREE_WINDOWS[cell][corner]
+            if pin[0] + tree[0] < low or pin[1] + tree[1] > high:
+                faults.append(f"{corner} {cell}: pin {pin[0]:.0f} to {pin[1]:.0f} ps and tree {tree[0]:.0f} to "
+                              f"{tree[1]:.0f} ps reach outside the sink window {low:.0f} to {high:.0f} ps")
+    return faults
+
 
 NUMBER = r"(-?\d+(?:\.\d+)?|none)"
 ARRIVAL = re.compile(r"^(entry|sink) (\S+) (\S+) late " + NUMBER + " early " + NUMBER
@@ -178,9 +198,8 @@ def spread(rows, index_late, index_early):
     return late[1][index_late], late[2], early[1][index_early], early[2]
 
 
-def within(low, high, target):
-    centre, tolerance = target
-    return centre - tolerance <= low and high <= centre + tolerance
+def within(low, high, window):
+    return window[0] <= low and high <= window[1]
 
 
 def judge(report, misses, table):
@@ -212,8 +231,7 @@ def judge(report, misses, table):
 
     figures = {"label": label, "setup": slacks["setup"], "hold": slacks["hold"], "clocks": {}, "budgets": []}
     table.append(figures)
-    if report.values["corner"] != "ss":
-        return
+    corner = report.values["corner"]
 
     # Every sink needs all four arrivals
     by_clock = {}
@@ -232,14 +250,14 @@ def judge(report, misses, table):
                 elif clock == BUDGET_CLOCK:
                     clean_entries.setdefault(group, []).append((group, values, pin))
 
-    # Insertion delay on derated late arrivals, skew on arrivals without derates
+    # Insertion delay on derated late arrivals at SS, skew on nominal arrivals
     for clock, rows in sorted(by_clock.items()):
         latest = max(rows, key=lambda row: row[1][0])
         late_nominal, late_pin, early_nominal, early_pin = spread(rows, 2, 3)
         skew = late_nominal - early_nominal
         figures["clocks"][clock] = (latest[1][0], skew)
         over = sum(1 for entry in rows if entry[1][0] > MAX_INSERTION_PS)
-        if over:
+        if corner == "ss" and over:
             misses.append(f"{label}: {clock} insertion delay {latest[1][0]:.1f} ps at {latest[2]}, "
                           f"above {MAX_INSERTION_PS:.0f} ps ({over} of {len(rows)} sinks over)")
         if skew > MAX_SKEW_PS:
@@ -252,10 +270,10 @@ def judge(report, misses, table):
         budget_rows.setdefault(group, []).append((group, values, pin))
     for instance in PARTITIONS:
         cell = report.pins.get(instance, ("?", ""))[0]
-        if cell not in PIN_BUDGETS:
+        if cell not in PIN_WINDOWS:
             misses.append(f"{label}: {instance} is a {cell}, which has no latency budget")
             continue
-        pin_budget, tree_budget = PIN_BUDGETS[cell]
+        pin_window, tree_window = PIN_WINDOWS[cell][corner], TREE_WINDOWS[cell][corner]
         entries = clean_entries.get(instance)
         sinks = budget_rows.get(instance)
         if not entries or not sinks:
@@ -265,22 +283,23 @@ def judge(report, misses, table):
         sink_late, late_pin, sink_early, early_pin = spread(sinks, 2, 3)
         tree_high = sink_late - pin_late
         tree_low = sink_early - pin_early
-        figures["budgets"].append((instance, (pin_early, pin_late), pin_budget, (tree_low, tree_high), tree_budget))
-        if not within(pin_early, pin_late, pin_budget):
+        figures["budgets"].append((instance, (pin_early, pin_late), pin_window, (tree_low, tree_high), tree_window))
+        if not within(pin_early, pin_late, pin_window):
             misses.append(f"{label}: {instance} clock pin arrival {pin_early:.1f} to {pin_late:.1f} ps, "
-                          f"outside {pin_budget[0]:.0f} +/- {pin_budget[1]:.0f} ps")
-        if not within(tree_low, tree_high, tree_budget):
+                          f"outside {pin_window[0]:.0f} to {pin_window[1]:.0f} ps")
+        if not within(tree_low, tree_high, tree_window):
             misses.append(f"{label}: {instance} pin to sinks {tree_low:.1f} to {tree_high:.1f} ps, outside "
-                          f"{tree_budget[0]:.0f} +/- {tree_budget[1]:.0f} ps (earliest {early_pin}, latest {late_pin})")
+                          f"{tree_window[0]:.0f} to {tree_window[1]:.0f} ps (earliest {early_pin}, latest {late_pin})")
     top_sinks = budget_rows.get("top")
+    sink_window = SINK_WINDOWS[corner]
     if not top_sinks:
         misses.append(f"{label}: no {BUDGET_CLOCK} sink at the top")
     else:
         sink_late, late_pin, sink_early, early_pin = spread(top_sinks, 2, 3)
-        figures["budgets"].append(("top", None, None, (sink_early, sink_late), TOP_SINKS_BUDGET))
-        if not within(sink_early, sink_late, TOP_SINKS_BUDGET):
+        figures["budgets"].append(("top", None, None, (sink_early, sink_late), sink_window))
+        if not within(sink_early, sink_late, sink_window):
             misses.append(f"{label}: top sinks at {sink_early:.1f} to {sink_late:.1f} ps, outside "
-                          f"{TOP_SINKS_BUDGET[0]:.0f} +/- {TOP_SINKS_BUDGET[1]:.0f} ps "
+                          f"{sink_window[0]:.0f} to {sink_window[1]:.0f} ps "
                           f"(earliest {early_pin}, latest {late_pin})")
 
 
@@ -306,12 +325,12 @@ def print_table(table):
         print(f"{row['label']:<10} {'clock pin ps':>16} {'budget':>9} {'pin to sinks ps':>16} {'budget':>9}")
         for instance, pin, pin_budget, tree, tree_budget in row["budgets"]:
             pin_text = "-" if pin is None else f"{pin[0]:.1f}..{pin[1]:.1f}"
-            pin_target = "-" if pin_budget is None else f"{pin_budget[0]:.0f}+/-{pin_budget[1]:.0f}"
+            pin_target = "-" if pin_budget is None else f"{pin_budget[0]:.0f}..{pin_budget[1]:.0f}"
             tree_text = f"{tree[0]:.1f}..{tree[1]:.1f}"
-            tree_target = f"{tree_budget[0]:.0f}+/-{tree_budget[1]:.0f}"
+            tree_target = f"{tree_budget[0]:.0f}..{tree_budget[1]:.0f}"
             print(f"{instance:<10} {pin_text:>16} {pin_target:>9} {tree_text:>16} {tree_target:>9}")
     if any(row["budgets"] for row in table):
-        print("The top's own sinks count from the core_clk port.")
+        print("Nominal arrivals, earliest early to latest late. The top's own sinks count from the core_clk port.")
 
 
 def main():
@@ -319,7 +338,7 @@ def main():
     parser.add_argument("reports", nargs="*", help="reports of flat_timing.tcl, one for each mode at SS and FF")
     arguments = parser.parse_args()
 
-    misses = []
+    misses = budget_faults()
     table = []
     seen = {}
     for path in arguments.reports:
