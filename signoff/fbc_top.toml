@@ -76,3 +76,10 @@ model = ["models/fakeregfile_128x64.sv"]
 module = "fbc_tap_queue"
 text = ["if (valid[1] && push)"]
 reason = "a third error word while both entries wait would need two error words less than 16 cycles apart, and errors come only from accepted samples, which the slot rule keeps at least 16 cycles apart"
+
+# Static drop at the requirements' 2 mW for each SRAM: the delay-line SRAM
+# draws 0.47 mW on the workload (run top-4, power/instances.tsv), so the
+# difference is added. The tap regfiles draw 2.9 to 5.3 mW in the tap's own
+# run and need nothing.
+[power]
+macro_mw.fakeram7_256x32 = 1.53
