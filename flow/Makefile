@@ -74,12 +74,23 @@ top-synth-ci:
 	perl -0pe 's/\b(fbc_(?:tap|comb))\s*#\((?:[^()]|\([^()]*\))*\)\s*/$$1 /g' \
 	  $(call results,fbc_top,ci)/1_2_yosys.v > $(call results,fbc_top,ci)/fbc_top_boxes.v
 
-# Timing views of a routed partition, one corner a session
+# Timing views of a routed partition, one corner a session. They are
+# written again only when the content of their inputs changes, since new
+# views would make the top run again from synthesis.
+view_inputs = $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
+  $(FLOW_DIR)/scripts/write_views.tcl $(FLOW_DIR)/scripts/view_limits.py \
+  $(FLOW_DIR)/sdc/$(1).func.sdc $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk
+view_stamp = cat $(view_inputs) | sha256sum
+
 tap-views comb-views: %-views: %-final
+	stamp=$(call results,fbc_$*)/views.sha; \
+	if [ -f $$stamp ] && [ "$$($(call view_stamp,fbc_$*))" = "$$(cat $$stamp)" ]; then \
+	  echo "fbc_$* views: inputs unchanged"; exit 0; fi; \
 	for corner in slow fast typical; do \
 	  $(call orfs,fbc_$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=3_7_views_$$corner CORNERS=$$corner || exit 1; \
-	done
+	done; \
+	$(call view_stamp,fbc_$*) > $$stamp
 
 # Top on the views
 top: tap-views comb-views

@@ -16,11 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # array breaks the kit's cut spacing there. A stack from M5 to M8 has at most
 # seven rows of cuts, because pdngen sizes its M6 pad to the whole M8 strap
 # (1.57 um tall, against M6's maximum width of 0.64 um, run top-4), and
-# seven rows make a 0.53 um pad.
+# seven rows make a 0.53 um pad. M5 over the top's own cells is at half the
+# partitions' pitch, because a channel's buffers drew their current through
+# one strap (2.29% of drop there with the partitions' current spread along
+# their straps, run top-4).
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

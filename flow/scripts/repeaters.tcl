@@ -28,6 +28,7 @@ foreach partition $partitions {
   lappend gap_edges [lindex $partition 0] [lindex $partition 1]
 }
 lappend gap_edges [$core xMax]
+set ::fbc_gap_edges $gap_edges
 set gap_centres {}
 foreach {west east} $gap_edges {
   lappend gap_centres [expr {($west + $east) / 2}]
@@ -36,7 +37,7 @@ foreach {west east} $gap_edges {
 # Position of a pin in gap units: gap k is k, a point over partition k is k + 0.5
 proc fbc_gap_position {x} {
   set k 0
-  foreach {west east} $::gap_edges {
+  foreach {west east} $::fbc_gap_edges {
     if {$x >= $west && $x <= $east} {
       return $k
     }
