@@ -7,6 +7,7 @@
 #   make layout     every level to GDS, with the partitions' views
 #   make signoff    layout, then sign-off at every level and the own checks
 #   make ci         what CI runs on every landing
+#   make top-ir     the top's IR drop with the partitions' current along their straps
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -14,7 +15,7 @@ LEVELS := fbc_tap fbc_comb fbc_top
 JOBS ?= 4
 OUT := build/signoff
 
-.PHONY: cases lint function place early layout signoff ci clean
+.PHONY: cases lint function place early layout signoff ci top-ir top-ir-case clean
 
 # Reference model and cases
 cases:
@@ -55,6 +56,28 @@ early: place
 
 ci:
 	bash scripts/ci.sh
+
+# Static IR of the top, with each partition's current drawn along its
+# straps. OpenROAD can stop without a verdict line, so the recipe adds one.
+TOP_IR_DB ?= build/flow/fbc_top/results/asap7/fbc_top/eco/6_final.odb
+TOP_IR_OUT ?= $(OUT)/top_ir
+
+top-ir:
+	mkdir -p $(TOP_IR_OUT)
+	status=0; \
+	TOP_IR_DB=$(TOP_IR_DB) TOP_IR_WORK=$(TOP_IR_OUT) timeout 1200 \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/check_top_ir.tcl \
+	  > $(TOP_IR_OUT)/check.log 2>&1 || status=$$?; \
+	grep '^top_ir:' $(TOP_IR_OUT)/check.log || true; \
+	if [[ $$status -ne 0 ]] && ! grep -q '^top_ir: FAIL' $(TOP_IR_OUT)/check.log; then \
+	  echo "top_ir: FAIL OpenROAD ended with status $$status" | tee -a $(TOP_IR_OUT)/check.log; \
+	fi; \
+	[[ $$status -eq 0 ]] && grep -q '^top_ir: PASS' $(TOP_IR_OUT)/check.log
+
+# Ten times the partitions' power must fail the check on a limit
+top-ir-case:
+	! TOP_IR_PARTITION_SCALE=10 $(MAKE) --no-print-directory top-ir TOP_IR_OUT=$(OUT)/top_ir_case
+	grep -q '^top_ir: FAIL .*u_tap[0-9] with the top .* over ' $(OUT)/top_ir_case/check.log
 
 clean:
 	rm -rf build/flow build/signoff build/ci

@@ -76,6 +76,11 @@ done
 wait
 step signoff_fbc_top signoff_level fbc_top
 
+# The top's drop with each partition's current along its straps, in place of
+# the command's, which draws it at the middle of each strap
+step top_ir make --no-print-directory top-ir
+step top_ir_case make --no-print-directory top-ir-case
+
 # Own checks
 mkdir -p $out/flat
 for mode in func shift; do
