@@ -574,6 +574,30 @@ inputs are on the west edge and chain and ``ref_`` outputs on the east edge at
 the same heights, so each channel hop is a straight wire. Error inputs are on
 the east edge, and clock, reset and scan on the south edge.
 
+Repeaters
+---------
+
+A top net that passes over a partition runs on M6, the only horizontal layer
+left above it, and can be buffered only in a gap: the west strip, a channel or
+the east strip. The top's flow gives each such net a repeater in every gap
+from which it still has a partition to cross, at the middle of the gap and the
+mean height of the pins that it drives (flow/scripts/repeaters.tcl, ahead of
+the first repair_design). Sinks in a gap, or on a partition edge that faces
+it, hang on that gap's repeater, so the longest hop is one tap partition and
+its channel, 124.2 um from gap centre to gap centre.
+
+M6 has 11.9 ohm and 0.176 fF per um in the platform's layer table, so that hop
+is 1.48 kohm and 21.9 fF. With the next repeater's input and up to two
+partition pins, a repeater drives about 26 fF. We use BUFx6f_ASAP7_75t_L,
+which at SS and 40 ps of input slew drives that in about 45 ps with 55 ps of
+output slew. The wire adds about 21 ps (half its own RC, plus its resistance
+into the far pins), so a hop takes about 66 ps and its far end sees about
+72 ps of slew. That is under the 120 ps that a partition's timing view
+accepts at an input, and well under the 320 ps limit. A BUFx4 would take
+about 68 ps on the same hop with 80 ps of slew. The error bus from channel 4
+to u_tap0 then takes three hops and about 200 ps, where run top-4's
+placement buffers and 400 um of M4 and M6 took 721 ps.
+
 Power
 -----
 

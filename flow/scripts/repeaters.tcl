@@ -13,6 +13,21 @@
 set block [ord::get_db_block]
 set repeater_cell $::env(FBC_REPEATER_CELL)
 
+# Timing-driven global placement keeps the buffers of its own repair, which
+# split the long nets at no planned place. They are removed, so that the plan
+# sees every net whole, and repair_design buffers the short nets again.
+set placement_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)(place|wire)[0-9]+$} [$inst getName]]
+      && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend placement_buffers [$inst getName]
+  }
+}
+if {[llength $placement_buffers]} {
+  remove_buffers {*}$placement_buffers
+}
+puts "repeaters: [llength $placement_buffers] placement buffers removed"
+
 # Gaps between the partitions, west to east
 set partitions {}
 foreach inst [$block getInsts] {
@@ -106,10 +121,12 @@ foreach plan $plans {
   lassign $plan net driver sinks
   set driver_position [lindex $driver 4]
   foreach direction {-1 1} {
+    # An output port stays on the driver's net, since insert_buffer takes
+    # pins only. The floorplan check still finds one that is too far.
     set side {}
     foreach sink $sinks {
       set position [lindex $sink 4]
-      if {($position - $driver_position) * $direction > 0} {
+      if {[lindex $sink 0] eq "pin" && ($position - $driver_position) * $direction > 0} {
         lappend side $sink
       }
     }
@@ -141,11 +158,7 @@ foreach plan $plans {
           set owner $gap
         }
       }
-      if {[lindex $sink 0] eq "port"} {
-        dict lappend loads $owner [get_ports [lindex $sink 1]]
-      } else {
-        dict lappend loads $owner [get_pins [lindex $sink 1]]
-      }
+      dict lappend loads $owner [get_pins [lindex $sink 1]]
       dict lappend heights $owner [lindex $sink 3]
     }
 
