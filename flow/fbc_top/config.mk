@@ -80,10 +80,10 @@ export PRE_CTS_TCL = $(FBC_SCRIPTS)/cts_start_top.tcl
 export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish_top.tcl
 export FBC_SINK_ARRIVAL = 450
 
-# ECO hold margin: flat timing read the hops between partitions 13.4 ps
-# worse at FF than the top's own run on the views (run top-4), since OCV
-# also derates the non-common part of each partition's own tree
-export FBC_ECO_HOLD_MARGIN = 20
+# ECO hold margin: a view's output tables come from the slowest path inside
+# the partition, which flat timing read 8 to 9 ps kinder in hold at FF than
+# the top's run on the views (run top-4)
+export FBC_ECO_HOLD_MARGIN = 10
 
 # Final report: M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(FBC_SCRIPTS)/final_rc.tcl

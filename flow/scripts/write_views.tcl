@@ -30,20 +30,60 @@ rename set_driving_cell {}
 rename fbc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-# Input slew
+# Input slew and output load
 # A view holds one setup and one hold value a pin, taken at a single input
 # slew. Setup is taken at the slew limit that the view then carries on every
-# input (view_limits.py), and hold at a sharp edge, so that the top can never
-# time a partition input kinder than the partition would be timed flat. The
-# SDC's driving cell is skipped above, since it would override these slews.
+# input (view_limits.py), and hold at a sharp edge. The SDC's driving cell is
+# skipped above, since it would override these slews, and its port load is
+# taken off, since the top adds its own to the output tables.
 set input_slew_limit $::env(FBC_VIEW_INPUT_SLEW)
 set_input_transition -max $input_slew_limit [all_inputs -no_clocks]
 set_input_transition -min 10 [all_inputs -no_clocks]
+set_load 0 [all_outputs]
+
+# OCV offsets of the inputs
+# write_timing_model leaves the SDC's derates out, which made the top's run
+# about 21 ps kinder in setup and 7 to 11 ps in hold than flat timing at the
+# partitions' inputs (run top-4). Each data input's setup and hold values get
+# the difference that the derates make to its worst path, timed from the clock
+# port as the view is. A level with a second clock keeps its plain view.
+set offsets $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).offsets
+set offset_file [open $offsets w]
+if {[llength [all_clocks]] == 1} {
+  set_input_delay 0 -clock [all_clocks] [all_inputs -no_clocks]
+  set inputs [all_inputs -no_clocks]
+  foreach derates {on off} {
+    if {$derates eq "off"} {
+      unset_timing_derate
+    }
+    foreach port $inputs {
+      foreach delay {max min} {
+        set path [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+        if {[llength $path]} {
+          set slack($derates,$delay,[get_full_name $port]) [get_property $path slack]
+        }
+      }
+    }
+  }
+  foreach port $inputs {
+    set name [get_full_name $port]
+    set setup 0.0
+    set hold 0.0
+    if {[info exists slack(on,max,$name)]} {
+      set setup [expr {$slack(off,max,$name) - $slack(on,max,$name)}]
+    }
+    if {[info exists slack(on,min,$name)]} {
+      set hold [expr {$slack(off,min,$name) - $slack(on,min,$name)}]
+    }
+    puts $offset_file [format "%s %.3f %.3f" $name $setup $hold]
+  }
+}
+close $offset_file
 
 set corner $::env(CORNERS)
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner $view
-exec python3 $::env(FBC_SCRIPTS)/view_limits.py $view $input_slew_limit
+exec python3 $::env(FBC_SCRIPTS)/view_limits.py $view $input_slew_limit $offsets
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
