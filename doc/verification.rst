@@ -460,9 +460,9 @@ run               content
 ================  ==============================================================
 
 Every run passes on the RTL in the checkout, and the three take under a
-second together. The mutant figures below come from
-``signoff run signoff/fbc_tap.toml --only lock,design,bench,mutants``
-(run folder ``tapbench_mut2``), with the top's twelve runs and these three.
+second together. The mutant figures below come from the full sign-off run of
+the tap partition on run tap-5's layout (recorded in runs/signoff.csv), with
+the top's twelve runs and these three.
 
 =======  =========  ============================  ==========  ======
 draw     bar        caught, top's runs alone      caught      result
@@ -478,14 +478,16 @@ its bar. We know of no test at the partition's ports that would catch the
 eight survivors:
 
 * The pass clock gate held open (all, 8), and the queue term of its enable
-  inverted (control, 97). Passes still start 22 cycles after their errors,
-  also after the idle tails in which the gate closes.
+  inverted (control, 97). Every register on the pass clock has its own
+  enable or is refilled by each pass before it is read, so passes still
+  start 22 cycles after their errors, also after the idle tails in which the
+  gate closes.
 * The history regfile's write enable stuck at 1 (all, 9). Its write clock
   only runs in write cycles and in reset.
 * The history write clocked on the falling edge (control, 96). The write
   lands half a cycle early, which only a read of the same word on the same
   edge could see, and a pass never reads ``h + 1``.
-* Reset values of the history pointers (all, 15 and 29). The history is
+* Reset values of the history pointers (all, 15 and 31). The history is
   swept to zero and addressed relative to ``h``, so a pointer that starts
   elsewhere gives the same words.
 * A reset value of the tap index in the control pipeline (all, 11), which

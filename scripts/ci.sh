@@ -62,12 +62,13 @@ tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
   step fourstate_bad_input bash -c '! bash tests/fourstate/run.sh tests/cases/fourstate/short_core_reset.args'
   step loop_bad_input bash tests/cases/loop/run.sh
   step clock_figures_bad_input bash tests/cases/clock_figures/run.sh
+  step boundary_paths_bad_input bash tests/cases/boundary_paths/run.sh
 ) > build/ci/group_own.out &
 
 wait
 cat build/ci/group_*.out
 passed=$(cat build/ci/group_*.out | grep -c '^PASS')
-# Seventeen steps; one that never reported counts as failed
-failed=$((17 - passed))
+# Eighteen steps; one that never reported counts as failed
+failed=$((18 - passed))
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

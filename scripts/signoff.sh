@@ -90,6 +90,10 @@ for mode in func shift; do
   wait
 done
 step clock_figures python3 scripts/check_clock_figures.py $out/flat/flat_{func,shift}_{ss,ff}.rpt
+
+# The worst paths across the partitions' pins in the top's run beside flat
+# timing. A difference over 10 ps is listed for the run record to explain.
+step boundary_paths python3 scripts/boundary_paths.py --out $out/boundary
 for level in fbc_tap fbc_comb fbc_top; do
   step layout_$level layout_level $level
   step scan_shift_$level scan_level $level
