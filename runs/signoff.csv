@@ -3,34 +3,34 @@ fbc_comb,bench_cycles,40270
 fbc_comb,bench_donor_latency,6
 fbc_comb,bench_loop_max,21
 fbc_comb,bench_msps,62.5
-fbc_comb,cell_area_um2,4139.54
+fbc_comb,cell_area_um2,4129.36
 fbc_comb,core_area_um2,6888.53
 fbc_comb,die_area_um2,7266.21
 fbc_comb,excepted_endpoints,0
 fbc_comb,exceptions,2
-fbc_comb,hold_slack_ns,0.016712
+fbc_comb,hold_slack_ns,0.012309
 fbc_comb,period_ns,1
-fbc_comb,power_mw,13.6964
-fbc_comb,setup_slack_ns,0.017915
+fbc_comb,power_mw,13.5906
+fbc_comb,setup_slack_ns,0.023826
 fbc_comb,synth_cells,32191
 fbc_comb,timed_endpoints,9776
-fbc_comb,wire_length_um,121433
+fbc_comb,wire_length_um,120661
 fbc_tap,bench_cycles,40270
 fbc_tap,bench_donor_latency,6
 fbc_tap,bench_loop_max,21
 fbc_tap,bench_msps,62.5
-fbc_tap,cell_area_um2,6756.09
+fbc_tap,cell_area_um2,6710.17
 fbc_tap,core_area_um2,12581.4
 fbc_tap,die_area_um2,13070.7
 fbc_tap,excepted_endpoints,0
 fbc_tap,exceptions,2
-fbc_tap,hold_slack_ns,0.014268
+fbc_tap,hold_slack_ns,0.0132
 fbc_tap,period_ns,1
-fbc_tap,power_mw,38.5482
-fbc_tap,setup_slack_ns,0.015005
+fbc_tap,power_mw,38.3575
+fbc_tap,setup_slack_ns,0.004423
 fbc_tap,synth_cells,45914
 fbc_tap,timed_endpoints,13344
-fbc_tap,wire_length_um,209685
+fbc_tap,wire_length_um,212907
 fbc_top,bench_cycles,40270
 fbc_top,bench_donor_latency,6
 fbc_top,bench_loop_max,21
