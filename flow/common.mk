@@ -61,8 +61,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Timing views: the input slew at which their setup values are taken, which
-# they then carry as every data input's limit (write_views.tcl)
-export FBC_VIEW_INPUT_SLEW = 120
+# they then carry as every data input's limit (write_views.tcl). A
+# partition's own outputs reach the next partition's chain inputs with up to
+# 167 ps at SS (run top-5), which 120 ps did not cover.
+export FBC_VIEW_INPUT_SLEW = 200
 
 # Global route: capacity by layer (grt_layers.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FBC_SCRIPTS)/grt_layers.tcl

@@ -69,6 +69,13 @@ export MACRO_ROWS_HALO_Y = 1.08
 # (repeaters.tcl, sized in doc/plan.rst), inserted ahead of repair_design
 export PRE_RESIZE_TCL = $(FBC_SCRIPTS)/resize_start.tcl
 export FBC_REPEATER_CELL = BUFx6f_ASAP7_75t_L
+# Setup repair keeps every buffer, because its unbuffering took out five of
+# the repeaters (run top-5).
+export SKIP_BUFFER_REMOVAL = 1
+# Long top nets are repaired to 80% of the slew limit, since three of them
+# ended over 320 ps at SS after the ECO's repair on wire-load models (run
+# top-5).
+export SLEW_MARGIN = 20
 
 # Power: M8 and M9, joined to the partitions' M5 pins
 export PDN_TCL = $(FBC_SCRIPTS)/pdn_top.tcl

@@ -41,15 +41,25 @@ fbc_firm_clock_drivers spef
 set rebalanced [fbc_rebalance_trunks]
 
 # Slew and capacitance of long nets, whose routed load exceeded the
-# estimate (48 placement buffers over 320 ps at the top, run top-3)
-repair_design -verbose
+# estimate (48 placement buffers over 320 ps at the top, run top-3). The
+# level's slew margin also covers the wire-load model that repair_design
+# falls back on for the nets it changes.
+set design_margins {}
+if {[info exists ::env(SLEW_MARGIN)]} {
+  lappend design_margins -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+}
+repair_design {*}$design_margins -verbose
 
 # Repair
 # The margin covers the difference between these parasitics, on the old
 # wires of the changed nets, and the extraction after the new route.
 set margin [expr {[info exists ::env(FBC_ECO_HOLD_MARGIN)] ? $::env(FBC_ECO_HOLD_MARGIN) : 5}]
 repair_timing -hold -hold_margin $margin -verbose
-repair_timing -setup -skip_pin_swap -verbose
+set setup_options {}
+if {[info exists ::env(SKIP_BUFFER_REMOVAL)] && $::env(SKIP_BUFFER_REMOVAL)} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -skip_pin_swap {*}$setup_options -verbose
 
 # Placement of new and resized cells only
 set changed {}

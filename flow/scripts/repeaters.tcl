@@ -15,11 +15,20 @@ set repeater_cell $::env(FBC_REPEATER_CELL)
 
 # Timing-driven global placement keeps the buffers of its own repair, which
 # split the long nets at no planned place. They are removed, so that the plan
-# sees every net whole, and repair_design buffers the short nets again.
+# sees every net whole, and repair_design buffers the short nets again. One
+# that touches a port stays, since it may be the port's only buffer.
 set placement_buffers {}
 foreach inst [$block getInsts] {
-  if {[regexp {(^|/)(place|wire)[0-9]+$} [$inst getName]]
-      && [string match BUF* [[$inst getMaster] getName]]} {
+  if {![regexp {(^|/)(place|wire)[0-9]+$} [$inst getName]]
+      || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set at_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+      set at_port 1
+    }
+  }
+  if {!$at_port} {
     lappend placement_buffers [$inst getName]
   }
 }
