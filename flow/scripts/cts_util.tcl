@@ -503,3 +503,54 @@ proc fbc_rebalance_trunks {} {
   return $changed
 }
 
+# Leaves of a clock to its latest leaf
+# The tree builder balances by its own wire model, and left ring_clk's leaves
+# about 100 ps apart where the ring's synchronizers sit 270 um from its port
+# (run top-5, 111.6 ps of flat skew). Each leaf buffer whose flops switch a
+# step or more ahead of the latest leaf's gets BUFx2 delay buffers in front of
+# it, one for each step.
+proc fbc_balance_leaves {clock step_ps} {
+  set sums [dict create]
+  dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+    if {![dict exists $corners slow]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend sums [$net getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+  set block [ord::get_db_block]
+  set leaves {}
+  dict for {name arrivals} $sums {
+    set driver [fbc_driver [$block findNet $name]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend leaves [list [$driver getInst] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+  if {[llength $leaves] == 0} {
+    error "fbc_balance_leaves: no buffered leaf of $clock"
+  }
+  set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  foreach inst [$block getInsts] {
+    if {[regexp {^fbc_trunk_buf_([0-9]+)$} [$inst getName] -> index] && $index >= $::fbc_buffer_count} {
+      set ::fbc_buffer_count [expr {$index + 1}]
+    }
+  }
+  set step_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set added 0
+  set changed {}
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    set steps [expr {int(($latest - $arrival) / $step_ps + 0.5)}]
+    if {$steps < 1} continue
+    set input [$inst findITerm A]
+    set from [$input getNet]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $steps} {incr index} {
+      set from [[[fbc_new_buffer $step_master $from $x $y] findITerm Y] getNet]
+    }
+    $input disconnect
+    $input connect $from
+    lappend changed [$inst getName]
+    incr added $steps
+  }
+  puts [format "leaf balance: %s, %d leaves up to %.1f ps, %d delay buffers" $clock [llength $leaves] $latest $added]
+  return $changed
+}
+

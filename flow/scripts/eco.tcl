@@ -34,11 +34,14 @@ remove_fillers
 set before [fbc_cell_state]
 global_route -start_incremental
 
-# Clock drivers over the slew limit and the top's trunk balance, with the
-# extracted parasitics
+# Clock drivers over the slew limit, the top's trunk balance and ring_clk's
+# leaves, with the extracted parasitics
 source $::env(FBC_SCRIPTS)/cts_util.tcl
 fbc_firm_clock_drivers spef
 set rebalanced [fbc_rebalance_trunks]
+if {[llength [get_clocks -quiet ring_clk]]} {
+  lappend rebalanced {*}[fbc_balance_leaves ring_clk 20]
+}
 
 # Slew and capacitance of long nets, whose routed load exceeded the
 # estimate (48 placement buffers over 320 ps at the top, run top-3). The
