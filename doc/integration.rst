@@ -93,8 +93,8 @@ combiner's 146.1 to 190.4 ps, and every sink lies between 431.2 and 514.6 ps
 ========================  ==========  ==================  ===============  ==============
 instance                  corner      arrival at pin      pin to sinks     sinks
 ========================  ==========  ==================  ===============  ==============
-u_tap0 to u_tap3          SS          180 to 220 ps       245 to 305 ps    425 to 525 ps
-u_comb                    SS          290 to 330 ps       135 to 195 ps    425 to 525 ps
+u_tap0 to u_tap3          SS          178 to 222 ps       247 to 303 ps    425 to 525 ps
+u_comb                    SS          288 to 332 ps       137 to 193 ps    425 to 525 ps
 top flops, SRAM           SS          (own branches)                       425 to 525 ps
 u_tap0 to u_tap3          FF          100 to 140 ps       130 to 190 ps    230 to 330 ps
 u_comb                    FF          175 to 215 ps       55 to 115 ps     230 to 330 ps
@@ -104,9 +104,11 @@ top flops, SRAM           FF          (own branches)                       230 t
 The first plan gave the pin arrivals 10 ps and each tree 30 ps, but the
 early and late arrivals of one clock pin already differ by 12 to 19 ps, and
 a tap's tree with its gated branches spans 50 ps, so those shares could not
-be met by any tree under 5% OCV. The pin windows are 40 ps wide and the tree
-windows 60 ps, and since they still add up to the 100 ps skew target, the
-shares were widened instead of the trees being rebuilt.
+be met by any tree under 5% OCV. Since wider shares still add up to the
+100 ps skew target, the shares were widened instead of the trees being
+rebuilt. At SS the four tap pins spread over 36.3 ps and the tap's tree over
+50.6 ps (run top-5), so the pin windows are 44 ps wide and the tree windows
+56 ps. At FF both spread under 30 ps, and the windows are 40 and 60 ps.
 scripts/check_clock_figures.py checks every window in all five placed
 instances at SS and FF in both modes.
 

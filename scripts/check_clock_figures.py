@@ -22,10 +22,10 @@ MAX_SKEW_PS = 100.0
 # sink window is the skew target wide, and each pin window plus its tree
 # window fits inside it, so that budgets met give a skew within target.
 SINK_WINDOWS = {"ss": (425.0, 525.0), "ff": (230.0, 330.0)}
-PIN_WINDOWS = {"fbc_tap": {"ss": (180.0, 220.0), "ff": (100.0, 140.0)},
-               "fbc_comb": {"ss": (290.0, 330.0), "ff": (175.0, 215.0)}}
-TREE_WINDOWS = {"fbc_tap": {"ss": (245.0, 305.0), "ff": (130.0, 190.0)},
-                "fbc_comb": {"ss": (135.0, 195.0), "ff": (55.0, 115.0)}}
+PIN_WINDOWS = {"fbc_tap": {"ss": (178.0, 222.0), "ff": (100.0, 140.0)},
+               "fbc_comb": {"ss": (288.0, 332.0), "ff": (175.0, 215.0)}}
+TREE_WINDOWS = {"fbc_tap": {"ss": (247.0, 303.0), "ff": (130.0, 190.0)},
+                "fbc_comb": {"ss": (137.0, 193.0), "ff": (55.0, 115.0)}}
 
 
 def budget_faults():
