@@ -598,6 +598,20 @@ about 68 ps on the same hop with 80 ps of slew. The error bus from channel 4
 to u_tap0 then takes three hops and about 200 ps, where run top-4's
 placement buffers and 400 um of M4 and M6 took 721 ps.
 
+In run top-6 the script placed 447 repeaters on 207 nets, and 445 of them
+were left after the first repair. The floorplan check finds every one in a
+gap and no net across more than one partition.
+
+===========================================  ==========  =====================
+bus, by the pins that the repeaters drive    repeaters   gaps
+===========================================  ==========  =====================
+error words into the four taps               300         channels 1 to 3
+delay-line and status words, top logic       114         west strip, channels
+                                                         1 to 4
+donor sample words into u_comb               19          channels 3 and 4
+core reset, scan enable, scan mode           12          channels 1 to 4
+===========================================  ==========  =====================
+
 Power
 -----
 
