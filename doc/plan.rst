@@ -606,8 +606,7 @@ gap and no net across more than one partition.
 bus, by the pins that the repeaters drive    repeaters   gaps
 ===========================================  ==========  =====================
 error words into the four taps               300         channels 1 to 3
-delay-line and status words, top logic       114         west strip, channels
-                                                         1 to 4
+delay-line and status words, top logic       114         channels 1 to 4
 donor sample words into u_comb               19          channels 3 and 4
 core reset, scan enable, scan mode           12          channels 1 to 4
 ===========================================  ==========  =====================
