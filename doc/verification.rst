@@ -531,7 +531,19 @@ script                     what it holds
                            bench's loop of at most 22 cycles at a spacing of
                            68
 ``tests/fourstate``        no control output unknown after the minimum resets
+``boundary_paths.py``      the ten worst setup (SS) and hold (FF) paths across
+                           partition pins, timed on the partitions' views as
+                           the top's sign-off does and flat, side by side; a
+                           difference over 10 ps is listed for the run record
+``check_top_ir.tcl``       the top's static drop with each partition's current
+                           drawn along its own supply straps: at most 2% on
+                           the top's grid and 3% with the partition's own drop
 =========================  ==================================================
+
+The boundary table passes when every pair agrees within 10 ps and otherwise
+reports the count, and fails only when a session cannot run or a report
+cannot be read. Its broken inputs run in CI. The drop check's broken input is
+ten times the partitions' power (``make top-ir-case``).
 
 The scan simulation keeps only the logic that can reach a scan input, a clock
 pin or a test enable (about 3,600 of 54,000 instances in a tap partition),

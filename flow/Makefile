@@ -52,9 +52,15 @@ tap comb: %:
 tap-grt comb-grt: %-grt: %
 	$(call orfs,fbc_$*) $(call results,fbc_$*)/5_1_grt.odb
 
-# Detailed route, fill, final report and GDS
+# Detailed route, fill, final report and GDS. The installed flow merges the
+# GDS again on every call, and a new GDS (new header date) is one that the
+# partition's sign-off run has not judged, so a GDS newer than the global
+# route and the fill stage is kept.
 tap-final comb-final: %-final: %-grt
-	$(call orfs,fbc_$*) finish
+	if [ $(call results,fbc_$*)/6_final.gds -nt $(call results,fbc_$*)/5_1_grt.odb ] && \
+	   [ $(call results,fbc_$*)/6_final.gds -nt $(call results,fbc_$*)/6_1_fill.odb ]; then \
+	  echo "fbc_$*: GDS newer than its global route and fill"; \
+	else $(call orfs,fbc_$*) finish; fi
 
 # Synthesis alone, for checks on the netlist. The top needs the partitions'
 # timing views first.
