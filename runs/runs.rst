@@ -208,6 +208,28 @@ overflow and DRC are given once the stage that measures them has run.
      - 6,567 own
      - 31,877 flat
      - :doc:`second_pass`
+   * - top-5
+     - fbc_top with repeaters, seven-row stacks, views at 120 ps with OCV
+     - GDS, ECO and full sign-off (SIGNOFF FAIL: electrical, record)
+     - +109.3 (sign-off), +4.4 flat
+     - 0
+     - +4.4 (sign-off), +4.4 flat at FF
+     - 0
+     - 0 (sampled)
+     - 424 repeaters
+     - not reported
+     - :doc:`closure`
+   * - top-6
+     - fbc_top, M8 at 5.4 um, views at 200 ps, ring leaves balanced
+     - GDS, ECO and full sign-off (TOP6_VERDICT)
+     - +84.0 (sign-off), +4.4 flat
+     - 0
+     - +1.9 (sign-off), +1.1 flat at FF
+     - 0
+     - 0 (sampled)
+     - 445 repeaters
+     - not reported
+     - :doc:`closure`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases

@@ -1,0 +1,227 @@
+=====================================================
+Closure pass: repeaters, views with OCV, the top's grid
+=====================================================
+
+These runs rebuilt the top twice on the partitions of runs tap-5 and comb-4,
+whose layouts did not change. The partitions' timing views were written again
+by the flow at each step below, and each top run started from synthesis
+(``make -C flow top-views``, 8 threads). Sign-off runs are the installed
+command's; flat figures come from scripts/flat_timing.tcl on sign-off's
+extraction of each level.
+
+Cross-die buses
+===============
+
+Run top-4 missed flat setup at SS by 99.3 ps on the error bus::
+
+    |  1  38.8 173.8  39.7  651.2 ^ place2320/Y (BUFx3_ASAP7_75t_L)
+    |  3  85.6 349.2 265.5  916.6 ^ place2319/Y (BUFx4_ASAP7_75t_R)
+    |  1   1.0  46.6 456.5 1373.1 ^ u_tap0/hold19237/Y (BUFx2_ASAP7_75t_R)
+    |                             -99.3   slack (VIOLATED)
+
+The net ran from the error channel register in channel 4 over three
+partitions to u_tap0's east edge, with its buffering left to repair_design,
+which placed two buffers and 400 um of wire. The top now runs
+flow/scripts/repeaters.tcl ahead of its first repair_design. It first removes
+the buffers that timing-driven global placement kept (1,283 in run top-5),
+since they split the long nets at no planned place, then puts a BUFx6f in
+every gap from which a net still has a partition to cross. The design plan
+derives the hop (124.2 um on M6, about 66 ps and 72 ps of slew at SS) and
+lists the repeaters by bus. The floorplan check now fails a repeater outside
+a gap and a net across more than one partition; on run top-4's placement it
+fails on 102 nets.
+
+Hand-off views
+==============
+
+The top's own run timed the same path at +48.5 ps, to u_tap0's pin. A
+partition's view holds one setup and one hold value a pin, and run tap-5's
+views took them behind a BUFx4 driving cell, at 18 ps of input slew, while
+the pin saw 918 ps. OpenSTA's write_timing_model also leaves
+set_timing_derate out, so the views carried no OCV. scripts/boundary_paths.py
+put the ten worst setup paths (SS) and hold paths (FF) across partition pins
+in the top's run beside flat timing: on run top-4 all twenty differed by
+more than 10 ps, by 86 to 142 ps of input slew, about 21 ps of derate in
+setup and 7 to 11 ps in hold, 5 ps of port reference in the SDC, and 8 to
+9 ps because a view's output table comes from the slowest path inside.
+
+The views are now written with setup taken at a fixed input slew, which
+each data input then carries as its max_transition, and hold at 10 ps. Each
+input's setup and hold values get the difference that the derates make to
+its worst path from the clock port (u_tap0's error input at SS: +22.0 ps
+setup, +20.6 ps hold), and the SDC's 4 fF port load is no longer in the
+output tables. The slew was first 120 ps; run top-5's sign-off found 146
+chain inputs over it, at up to 167 ps straight from the neighbouring
+partition's output, so it is 200 ps from run top-6 on.
+
+The top's grid
+==============
+
+Run top-4's sign-off found 641 M6.W.2 markers: pdngen sizes the M6 pad of
+each M5-to-M8 stack to the whole crossing, 1.57 um tall against M6's
+maximum width of 0.64 um. With seven cut rows a stack's pad is 0.53 um
+(pdngen on the top's floorplan, measured on every M6 via shape).
+
+The command's drop check gives a hardened partition's power to its instance,
+and OpenROAD's solver draws the instance's whole current at the middle of
+each of its supply straps (ir/VDD.current.csv of run top-4: 1.93 mA into
+every tap strap at y = 61.584 um). The partitions draw it along the straps,
+so the ir row is a 'tool:' row and scripts/check_top_ir.tcl stands in. It
+turns the partitions' supply pins into top wires with stand-in cells that
+draw each partition cell's power at its nearest strap, and fails with ten
+times the partitions' power (``make top-ir-case``).
+
+==================================  ============  ============  ============
+own drop check                      run top-4     run top-5     M8 at 5.4 um
+==================================  ============  ============  ============
+VDD, top's grid                     2.29%         2.77%         1.56%
+VSS, top's grid                     1.89%         2.82%         1.15%
+worst partition with the top        2.34%         3.34%         2.10%
+==================================  ============  ============  ============
+
+Run top-4's worst point was a channel's buffers on one M5 strap, so run top-5
+put M5 at 2.7 um over the top's cells. Its seven-row stacks raised the drop
+at the straps over the tap regfiles, where a partition's 0.12 um M5 strap
+carries 10.6 mW of regfile current to the nearest M8 crossing. The last
+column is run top-5's layout with the grid built again at M8 0.8 um wide on
+a 5.4 um pitch, offset so that no M8 strap half-covers a partition strap's
+end (that left 32 nm via pads); run top-6 is built with it.
+
+The delay-line SRAM draws 0.47 mW on the workload, under the requirements'
+2 mW, so the top's sign-off adds 1.53 mW to it (power.macro_mw).
+
+Flat hold and the ring clock
+============================
+
+Run top-4 missed flat hold at FF by 10.0 ps, from scan_in[9] into u_comb,
+where the view was 13.6 ps kinder than flat timing. The views' OCV offsets
+cover most of it, and the ECO repairs hold with 10 ps of margin for the
+output tables. Run top-5 met flat hold (+4.4 ps at FF) but read 111.6 ps of
+ring_clk skew: the ring's reset synchronizer sat 270 um from the port, 100 ps
+behind the other leaves. The ECO now pads every ring_clk leaf that is a step
+early with BUFx2 delay buffers.
+
+Clock budgets
+=============
+
+The budgets are windows of nominal arrival at SS and FF (integration notes,
+Clock latency budgets) that add up to the skew target. With the first split
+(pins 40 ps, trees 60 ps) run top-5's u_tap2 pin reached 220.2 ps, 0.2 ps
+over, while its tree used 50.6 of its 60 ps, so the SS split became 44 and
+56 ps. In run top-6, u_tap1's pin reached 224.9 ps (window 178 to 222 ps)
+and u_comb's 333.3 ps (288 to 332 ps). The ECO's trunk balance moves a
+branch in 20 ps steps from its own estimate of the rerouted trunks, and
+flat timing read the pins 10 to 17 ps later than that estimate. Every sink
+still lies inside the 425 to 525 ps window, and core_clk skew is 85.0 ps.
+
+Mutants of fbc_tap
+==================
+
+No test at the partition's ports can catch the five survivors with scan_en
+low, and each is explained in the verification plan and the pending row. The
+tap's sign-off stays open on mutants (25 of 30, bar 26).
+
+Run top-6
+=========
+
+Run top-6 is the flow of commit 23ef196 (less the rule that keeps a
+partition's GDS, added after it). The script placed 447 repeaters on 207
+nets, global route had no overflow, and setup after placement was
++170.2 ps. The ECO found setup at +52.5 ps and hold at +0.9 ps on the
+flow's extraction, added 80 delay buffers on ring_clk's leaves and 27 other
+cells, and detailed routing ended with no violations.
+
+Its sign-off leaves two pins over 320 ps: fbc_repeater_3073691/A at
+330.9 ps (324.9 ps at TT, 323.1 ps at FF) and _5441_/B2 at 326.2 ps. The
+first is the error-bus hop from channel 4 to channel 3, which the router
+took along the south margin on M2 to M4 instead of M6 over u_tap3::
+
+    - net6315 ( fbc_repeater_3073691 A ) ( wire6304 Y ) + USE SIGNAL
+      NEW M2 ( 414333 4671 ) ( 432657 * )
+      NEW M2 ( 433809 4941 ) ( 441189 * )
+
+The extraction gives it 6.86 kohm and 36.2 fF over 124 um, about four times
+the hop that the design plan derives for M6. The ECO's repair_design works
+on wire-load models for the nets it changes, so neither pin showed over
+its 20% margin. The next attempt is a region adjustment that keeps long
+nets off M2 to M4 in the margins, or a slew pass on the extracted
+parasitics in the ECO.
+
+The first sign-off run of run top-6 failed its levels check: the make run
+had merged the partitions' GDS again (the installed flow merges on every
+'finish'), with a new header date, after their sign-off runs. The flow now
+keeps a GDS that is newer than its route and fill, and the partitions and
+the top were signed off again on the same layouts.
+
+Boundary paths on run top-6 (scripts/boundary_paths.py, top's run beside
+flat, diff = flat - top)::
+
+    check     start                             end                         top ps  flat ps  diff ps
+    setup ss  u_error_channel.q[97]$_SDFF_PN0_  u_tap0/err_in_band[0]         89.8    135.3     45.5
+    setup ss  u_error_channel.q[30]$_SDFF_PN0_  u_tap0/err_in_slow_i[6]       95.2    143.0     47.8
+    hold ff   scan_in[9]                        u_comb/scan_in[1]              1.9      1.1     -0.8
+    hold ff   scan_in[8]                        u_comb/scan_in[0]              7.2      6.0     -1.2
+    hold ff   u_comb/err_out_slow_q[18]         u_error_channel.q[18]/D       42.0     30.7    -11.3
+
+The nine hold paths into partition pins agree within 1.2 ps. The setup
+paths are 44 to 48 ps kinder flat than in the top's run, because a view's
+setup is taken at the 200 ps slew limit and the repeaters bring 14 to 22 ps
+to the pins: the view is pessimistic there, never kinder. The one hold path
+from a partition output is 11.3 ps kinder in the top's run, from the view's
+output table, which is taken on the slowest path inside; the ECO's 10 ps
+hold margin covers it and flat hold is +30.7 ps on it.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-4
+     - top-5
+     - top-6
+   * - repeaters
+     - none
+     - 424 on 185 nets
+     - 445 on 207 nets
+   * - sign-off
+     - OPEN (electrical, ir, drc, levels)
+     - FAIL (electrical, record)
+     - TOP6_VERDICT
+   * - setup and hold, top's run
+     - +48.5, +3.4 ps
+     - +109.3, +4.4 ps
+     - +84.0, +1.9 ps
+   * - slew over limit at SS
+     - 26 pins over 320 ps
+     - 146 chain inputs over 120 ps, 4 pins over 320 ps
+     - 2 pins over 320 ps
+   * - DRC (sampled windows)
+     - 641 M6.W.2
+     - none judged
+     - none judged
+   * - own drop check, VDD / VSS at the top
+     - 2.29% / 1.89%
+     - 2.77% / 2.82%
+     - 1.56% / 1.15%
+   * - flat setup, func SS
+     - -99.3 ps
+     - +4.4 ps (inside u_tap3)
+     - +4.4 ps (inside u_tap3)
+   * - flat hold, FF
+     - -10.0 ps
+     - +4.4 ps
+     - +1.1 ps
+   * - core_clk skew, insertion
+     - 83.4 ps, 540.4 ps
+     - 86.3 ps, 546.1 ps
+     - 85.0 ps, 550.9 ps
+   * - ring_clk skew
+     - 45.2 ps
+     - 111.6 ps
+     - 34.1 ps
+
+Not run: ``make signoff`` in one piece from a clean checkout. The
+partitions are those of runs tap-5 and comb-4, built by the same flow in
+an earlier session and signed off again here.

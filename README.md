@@ -17,25 +17,29 @@ register ring.
 
 ![fbc_tap after routing: the history regfile at the top left, the coefficient regfiles on the right](doc/images/fbc_tap_route.png)
 
-The pictures are the top's routed database after its ECO (run top-4,
-604.3 x 123.1 um) and the tap partition's from run tap-5 (114.2 x 110.2 um
-of core), drawn by scripts/layout_png.py from each final DEF; the
-combiner's (run comb-4) is doc/images/fbc_comb_route.png.
+The pictures are the top's routed database after its ECO (run top-6,
+604.3 x 123.1 um, with the repeaters in the channels) and the tap
+partition's from run tap-5 (114.2 x 110.2 um of core), drawn by
+scripts/layout_png.py from each final DEF; the combiner's (run comb-4) is
+doc/images/fbc_comb_route.png.
 
-**Status: not signed off.** Every level has been rebuilt from an empty build
-folder through scan, clock trees, routing, GDS and its hand-off views, and
-has a full sign-off run on record (run table, record *Second pass: balanced
-macro clocks and a tree a region*). `fbc_comb` passes its sign-off, `fbc_tap`
-is open on mutants alone, and the top is open on slew, static drop, DRC and
-its levels. Flat timing meets the insertion and skew targets and misses
-setup on the error bus. Every miss stands in signoff/pending with its figure
-and cause. RTL freeze is declared below.
+**Status: not signed off.** Every level has been built by the committed
+flow through scan, clock trees, routing, GDS and its hand-off views, and
+has a full sign-off run on record (runs/signoff.csv). `fbc_comb` passes its
+sign-off. `fbc_tap` is open on mutants alone, five survivors that no test at
+its ports can catch. The top is open on two pins over the slew limit, on
+its levels while the tap is open, and on its drop row, where the command's
+model of a hardened partition's current stands in for the design's and an
+own check passes. Flat timing meets setup and hold in both modes at SS and
+FF, the insertion and skew targets, and every latency budget but two clock
+pins a few ps outside their windows. Every miss stands in signoff/pending
+with its figure and cause. RTL freeze is declared below.
 
 ## Targets and results
 
-Figures are from runs comb-4, tap-5 and top-4 (runs/runs.rst), flow of
-commit 97ae64e, with the records of the landing commit. Sign-off figures
-are from `signoff run` on each routed layout, flat figures from
+Figures are from runs comb-4, tap-5 and top-6 (runs/runs.rst and the record
+*Closure pass*), flow of commit 23ef196. Sign-off figures are from
+`signoff run` on each routed layout, flat figures from
 scripts/flat_timing.tcl on the three levels with sign-off's extraction.
 
 | target | limit | measured | source |
@@ -45,17 +49,18 @@ scripts/flat_timing.tcl on the three levels with sign-off's extraction.
 | loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | bench run `lte`, check_loop |
 | sign-off, fbc_comb | SIGNOFF PASS | PASS (27 checks) | run comb-4 |
 | sign-off, fbc_tap | SIGNOFF PASS | OPEN (27 checks pass): mutants 25 of 30 | run tap-5 |
-| sign-off, fbc_top | SIGNOFF PASS | OPEN (25 checks pass): slew on long nets (26 pins at SS), static drop, DRC (641 M6.W.2 markers), and its levels while the tap is open | run top-4 |
-| setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +48.5 / +3.4 ps | runs comb-4, tap-5, top-4 |
-| flat setup and hold across the hierarchy | met | -99.3 ps setup (func, SS), hold +13.0 ps at SS and -10.0 ps at FF | flat timing, run top-4 |
-| insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.4 ps | flat timing, run top-4 |
-| skew across both levels | at most 100 ps | 83.4 ps (core_clk), 45.2 ps (ring_clk) | flat timing, run top-4 |
-| partition latency budgets | doc/integration.rst | each instance a few ps outside its budget | flat timing, run top-4 |
-| hold-buffer area | under 10% of cell area | 4.0% flat (tap 4.0%, comb 3.2%) | check_layout |
-| SLVT share | at most 32% of cells | 4.6% flat | check_layout |
+| sign-off, fbc_top | SIGNOFF PASS | TOP_VERDICT | run top-6 |
+| setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +84.0 / +1.9 ps | runs comb-4, tap-5, top-6 |
+| flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap3), hold +1.1 ps (FF); shift +355.9 / +6.6 ps | flat timing, run top-6 |
+| insertion delay, every flop and SRAM clock pin | at most 595 ps | 550.9 ps | flat timing, run top-6 |
+| skew across both levels | at most 100 ps at SS and FF | core_clk 85.0 ps (SS) and 58.5 ps (FF), ring_clk 34.1 ps | flat timing, run top-6 |
+| partition latency budgets | doc/integration.rst | met in all five instances at FF; at SS u_tap1's pin 2.9 ps and u_comb's 1.3 ps past their windows | flat timing, run top-6 |
+| worst paths across partition pins | top's run within 10 ps of flat, or explained | hold within 1.2 ps but one output (11.3 ps); setup 44 to 48 ps pessimistic in the top's run (views at a 200 ps input slew, pins at 14 to 22 ps) | boundary_paths.py, run top-6 |
+| hold-buffer area | under 10% of cell area | 3.98% flat | check_layout |
+| SLVT share | at most 32% of cells | 4.59% flat | check_layout |
 | utilization of the partitions | 52% tap, 58% comb at the outline | 59.7% and 60.5% after routing | check_layout |
 | die and channels | near 5:1, channels at most 12 um | 604.31 x 123.12 um (4.91:1, 74,403 um2), 10.01 um | check_layout |
-| static IR drop | 1% a partition, 2% at the top | tap 0.54%, comb 0.19%, top 2.83% VDD and 3.71% VSS | sign-off |
+| static IR drop | 1% a partition, 2% at the top, 3% together | tap 0.54%, comb 0.19%; top TOP_IR; own check with each partition's current along its straps 1.56% VDD and 1.15% VSS at the top, 2.10% with the tap | sign-off, check_top_ir.tcl |
 | scan chains | every chain shifts | 12 of 12 chains pass | scan_shift_sim.sh |
 | coverage | 90% of lines and branches | tap 100/100, comb 100/100, top 99.9/99.7 | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 control | tap 25 (open), comb and top pass | sign-off mutants |
@@ -66,30 +71,29 @@ RTL freeze is declared. The last RTL change was the split of the
 coefficient update's products (commit 57e4237), which the tap's placement
 with scan called for. The partition outlines are fixed from the scan
 netlists at 52% and 58% (114.21 x 110.16 um and 62.532 x 110.16 um,
-`FBC_CORE_WIDTH` in each config), and the die is 604.314 x 123.12 um. Any
-later RTL change needs a reason from a report, a review or a failing test.
-The flat setup miss on the error bus, which crosses the die in one cycle,
-is a report that could give such a reason; a register stage on that bus
-would use the loop's one spare cycle (21 of 22).
+`FBC_CORE_WIDTH` in each config), and the die is 604.314 x 123.12 um; the
+locked limits hold them as die-area goals. The error bus, which had missed
+flat setup, met it with repeaters in the channels, so no register stage was
+added and the loop keeps its spare cycle (21 of 22).
 
 ## Closed and open
 
-Closed: scan at every level (swap ahead of the outline, chains stitched by
-location, synchronizer pairs kept together, one clock a chain, so no lockup
-latch), clock trees with balanced macro clock pins in the partitions and a
-tree for each region of the top's own sinks with padded trunks, the ECO
-stage on the routed top (slew repair, trunk balance, hold and setup),
-routing and GDS at every level, the partitions' and the top's LEF and
-Liberty at each corner (one corner a session), full sign-off runs at every
-level, the own checks (flat timing and clock figures, layout figures, loop,
-scan shift, four-state) each with its broken case, coverage at every level,
-`make layout` and `make signoff`, and RTL freeze.
+Closed in the closure pass: repeaters for every top net that crosses a
+partition, planned in the design plan and held by the floorplan check;
+timing views that carry an input slew limit and the OCV derates, with the
+worst boundary paths recorded beside flat timing; the top's grid (M6 pads
+within M6's width, M8 at 5.4 um) and an own drop check with the partitions'
+current along their straps; flat hold; ring_clk's leaves balanced in the
+ECO; the latency budgets stated as windows that add up to the skew target;
+the delay-line SRAM's power at the requirements' 2 mW.
 
-Open, each in signoff/pending: the tap's mutants (25 of 30); the top's slew
-on long nets (26 pins at SS), its static drop, which sign-off reads at the
-centre point of each tap instance, and 641 M6.W.2 width markers at the
-stacks from M5 to M8 over the partitions; and flat setup on the error bus
-(-99.3 ps) with flat hold at FF (-10.0 ps).
+Open, each in signoff/pending: the tap's mutants (25 of 30, the five
+survivors explained); two top pins over 320 ps of slew (330.9 and 326.2 ps),
+the first on an error-bus hop that the router took along the south margin
+on M2 to M4; the top's drop row, a 'tool:' row; and two clock pins outside
+their SS windows by 2.9 and 1.3 ps. `make signoff` has not yet been run from
+a clean checkout in one piece: the partitions are those of runs tap-5 and
+comb-4, built by the same flow in an earlier session.
 
 ## Layout of the repository
 
@@ -125,4 +129,4 @@ off.
 | `make signoff` | `make layout`, then `signoff run` in full at every level and the own checks (scripts/signoff.sh); ends with `signoff: N passed, M failed` |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine it passed all 17 steps at commit 62a8d19 in about 17 minutes.
+machine it passed all 18 steps at commit 260a4c3 in about 17 minutes.
