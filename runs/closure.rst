@@ -124,8 +124,8 @@ tap's sign-off stays open on mutants (25 of 30, bar 26).
 Run top-6
 =========
 
-Run top-6 is the flow of commit 23ef196 (less the rule that keeps a
-partition's GDS, added after it). The script placed 447 repeaters on 207
+Run top-6 is the flow of commit f7720fe; the next commit only keeps a
+partition's GDS from being merged again. The script placed 447 repeaters on 207
 nets, global route had no overflow, and setup after placement was
 +170.2 ps. The ECO found setup at +52.5 ps and hold at +0.9 ps on the
 flow's extraction, added 80 delay buffers on ring_clk's leaves and 27 other
@@ -188,7 +188,7 @@ Runs
    * - sign-off
      - OPEN (electrical, ir, drc, levels)
      - FAIL (electrical, record)
-     - TOP6_VERDICT
+     - OPEN (electrical, ir, levels)
    * - setup and hold, top's run
      - +48.5, +3.4 ps
      - +109.3, +4.4 ps

@@ -221,7 +221,7 @@ overflow and DRC are given once the stage that measures them has run.
      - :doc:`closure`
    * - top-6
      - fbc_top, M8 at 5.4 um, views at 200 ps, ring leaves balanced
-     - GDS, ECO and full sign-off (TOP6_VERDICT)
+     - GDS, ECO and full sign-off (SIGNOFF OPEN: electrical, ir, levels)
      - +84.0 (sign-off), +4.4 flat
      - 0
      - +1.9 (sign-off), +1.1 flat at FF

@@ -43,7 +43,7 @@ fbc_top,exceptions,13
 fbc_top,hold_slack_ns,0.001871
 fbc_top,max_delays_ns,7.45
 fbc_top,period_ns,1
-fbc_top,power_mw,8.32997
+fbc_top,power_mw,175.351
 fbc_top,setup_slack_ns,0.08401
 fbc_top,synth_cells,4713
 fbc_top,timed_endpoints,6826

@@ -38,7 +38,7 @@ with its figure and cause. RTL freeze is declared below.
 ## Targets and results
 
 Figures are from runs comb-4, tap-5 and top-6 (runs/runs.rst and the record
-*Closure pass*), flow of commit 23ef196. Sign-off figures are from
+*Closure pass*), flow of commit f7720fe. Sign-off figures are from
 `signoff run` on each routed layout, flat figures from
 scripts/flat_timing.tcl on the three levels with sign-off's extraction.
 
@@ -49,7 +49,7 @@ scripts/flat_timing.tcl on the three levels with sign-off's extraction.
 | loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | bench run `lte`, check_loop |
 | sign-off, fbc_comb | SIGNOFF PASS | PASS (27 checks) | run comb-4 |
 | sign-off, fbc_tap | SIGNOFF PASS | OPEN (27 checks pass): mutants 25 of 30 | run tap-5 |
-| sign-off, fbc_top | SIGNOFF PASS | TOP_VERDICT | run top-6 |
+| sign-off, fbc_top | SIGNOFF PASS | OPEN (26 checks pass): two pins over 320 ps of slew, the drop row ('tool:'), and its levels while the tap is open | run top-6 |
 | setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +84.0 / +1.9 ps | runs comb-4, tap-5, top-6 |
 | flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap3), hold +1.1 ps (FF); shift +355.9 / +6.6 ps | flat timing, run top-6 |
 | insertion delay, every flop and SRAM clock pin | at most 595 ps | 550.9 ps | flat timing, run top-6 |
@@ -60,7 +60,7 @@ scripts/flat_timing.tcl on the three levels with sign-off's extraction.
 | SLVT share | at most 32% of cells | 4.59% flat | check_layout |
 | utilization of the partitions | 52% tap, 58% comb at the outline | 59.7% and 60.5% after routing | check_layout |
 | die and channels | near 5:1, channels at most 12 um | 604.31 x 123.12 um (4.91:1, 74,403 um2), 10.01 um | check_layout |
-| static IR drop | 1% a partition, 2% at the top, 3% together | tap 0.54%, comb 0.19%; top TOP_IR; own check with each partition's current along its straps 1.56% VDD and 1.15% VSS at the top, 2.10% with the tap | sign-off, check_top_ir.tcl |
+| static IR drop | 1% a partition, 2% at the top, 3% together | tap 0.54%, comb 0.19%; top 2.62% VDD at a tap instance's centre point and 1.47% VSS ('tool:' row); own check with each partition's current along its straps 1.56% VDD and 1.15% VSS at the top, 2.10% with the tap | sign-off, check_top_ir.tcl |
 | scan chains | every chain shifts | 12 of 12 chains pass | scan_shift_sim.sh |
 | coverage | 90% of lines and branches | tap 100/100, comb 100/100, top 99.9/99.7 | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 control | tap 25 (open), comb and top pass | sign-off mutants |
