@@ -49,18 +49,20 @@ First review
      - high
      - The top's own sinks get padded branches to the partitions' sink
        arrival, within 20 ps (plan section Clock plan).
-     - flat timing of run top-4: the top's own sinks at 448.7 to 503.8 ps,
-       skew 83.4 ps in all; each branch a few ps outside its budget
+     - flat timing of run top-6: the top's own sinks at 442.2 to 504.7 ps,
+       every sink inside the 425 to 525 ps window and 85.0 ps of skew; two
+       partition pins 2.9 and 1.3 ps past their windows
    * - R4
      - ``u_tap1`` and ``u_tap2`` share only the root buffer. Under 5% OCV the
        non-common 480 ps of clock path cost 48 ps of hold, which with the pin
        and tree spread used the whole skew budget.
      - high
-     - Skew shared as 10 ps between pins, 30 ps inside a partition, 20 ps top
-       to partitions and 40 ps margin. Trees kept short on M5 with strong
-       buffers, and each bare hop padded for the OCV term.
-     - flat skew 83.4 ps and flat hold +13.0 ps at SS (run top-4); open on
-       flat hold at FF, -10.0 ps
+     - The 100 ps skew target as a window of sink arrival at SS and FF,
+       shared between each partition's pin and its tree (integration notes).
+       Trees kept short on M5 with strong buffers, each bare hop padded for
+       the OCV term, and the views carry the OCV of the partitions' trees.
+     - flat skew 85.0 ps, flat hold +33.0 ps at SS and +1.1 ps at FF (run
+       top-6)
    * - R5
      - The reference power was a running sum of differences in the combiner.
        A band disabled while its chain word was in flight lost one difference
@@ -114,7 +116,10 @@ First review
      - medium
      - SRAM power comes from the Liberty and the workload. The sparse SRAM
        clocks are gated to their access cycles.
-     - open: signoff power and ir at each level on the workload
+     - sign-off power on the workload at every level: the tap regfiles draw
+       2.9 to 5.3 mW each; the delay-line SRAM draws 0.47 mW, and the top's
+       drop is judged with it raised to 2 mW (power.macro_mw), the
+       requirements' assumption
 
 Second review
 =============
@@ -140,7 +145,7 @@ Second review
        and the gain stage with that latency, which the integration notes
        state.
      - sign-off timing with the built trees at every level (runs comb-4,
-       tap-5, top-4): every level meets its port budgets and port register
+       tap-5, top-6): every level meets its port budgets and port register
        skew
    * - S2
      - The clock table put all five partition pins at 200 ps, which with the
@@ -149,8 +154,8 @@ Second review
      - high
      - The combiner's pin is planned at 300 ps and the taps' at 200 ps, each
        within 10 ps of its target, so every sink is at 450 ps.
-     - flat timing of run top-4: the combiner's pin at 307.1 to 324.2 ps
-       and the taps' at 181.5 to 214.7 ps, every sink within the 83.4 ps
+     - flat timing of run top-6: the combiner's pin at 316.6 to 333.3 ps
+       and the taps' at 189.9 to 224.9 ps, every sink within the 85.0 ps
        skew; the plan's times moved with the routed trees (integration
        notes, Clock latency budgets)
    * - S3
