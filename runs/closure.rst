@@ -197,10 +197,10 @@ Runs
      - 26 pins over 320 ps
      - 146 chain inputs over 120 ps, 4 pins over 320 ps
      - 2 pins over 320 ps
-   * - DRC (sampled windows)
+   * - DRC (159 of 793 windows)
      - 641 M6.W.2
-     - none judged
-     - none judged
+     - pass
+     - pass
    * - own drop check, VDD / VSS at the top
      - 2.29% / 1.89%
      - 2.77% / 2.82%
