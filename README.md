@@ -129,4 +129,5 @@ off.
 | `make signoff` | `make layout`, then `signoff run` in full at every level and the own checks (scripts/signoff.sh); ends with `signoff: N passed, M failed` |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine it passed all 18 steps at commit 260a4c3 in about 17 minutes.
+machine it passed all 18 steps at commit 98f85cf in about 17 minutes; later
+commits change documents only.
