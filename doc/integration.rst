@@ -140,7 +140,14 @@ planned 450 ps if that is later. The delay-line SRAM stays on its gate
 through the tree. The routed trunks differ from the placement estimate, by
 up to 80 ps on those that rise to a north margin, so the ECO stage measures
 every branch again on the extracted parasitics and moves delay buffers at
-the trunks' heads to the latest time that every branch can reach.
+the trunks' heads to the latest time that every branch can reach. Those
+20 ps steps, and the nets that they reroute, left two clock pins a few ps
+outside their SS windows (run top-6), so a second ECO round measures every
+branch once more on the first round's own extraction and trims it to
+475 ps, the middle of the SS sink window (200 ps at a tap's clock pin and
+310 ps at the combiner's), by swapping trunk buffers between threshold
+voltages. A swap keeps the cell's footprint, pins and wires, and moves its
+branch by about 4 to 8 ps.
 
 External clock latency
 ======================

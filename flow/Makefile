@@ -33,7 +33,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 
-.PHONY: tap-eco comb-eco top-eco
+.PHONY: tap-eco comb-eco top-eco1 top-eco
 .PHONY: all tap comb top tap-grt comb-grt tap-final comb-final top-grt top-final top-views tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
 
 all: top-final
@@ -122,15 +122,24 @@ top-views: top-eco
 
 # Timing ECO on a routed level (FLOW_VARIANT eco), from the flow's own
 # extraction, then the flow's final report and GDS on the result. One set of
-# RC rules serves both corners, as in sign-off.
+# RC rules serves both corners, as in sign-off. The top takes a first round
+# (FLOW_VARIANT eco1) on its routed database and a second on the first
+# round's extraction (eco.tcl).
+eco_round = $(call orfs,fbc_$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
+  RUN_LOG_NAME_STEM=6_0_eco FBC_ECO_ROUND=$(4) FBC_ECO_DB=$(call results,fbc_$(1),$(3))/6_final.odb \
+  FBC_ECO_SPEF_SLOW=$(call results,fbc_$(1),$(3))/6_final.spef \
+  FBC_ECO_SPEF_FAST=$(call results,fbc_$(1),$(3))/6_final.spef
 tap-eco comb-eco: %-eco: %-final
-top-eco: top-final
-tap-eco comb-eco top-eco: %-eco:
-	$(call orfs,fbc_$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco FBC_ECO_DB=$(call results,fbc_$*)/6_final.odb \
-	  FBC_ECO_SPEF_SLOW=$(call results,fbc_$*)/6_final.spef \
-	  FBC_ECO_SPEF_FAST=$(call results,fbc_$*)/6_final.spef
+	$(call eco_round,$*,eco,base,1)
 	$(call orfs,fbc_$*) FLOW_VARIANT=eco do-6_report do-gds
+
+top-eco1: top-final
+	$(call eco_round,top,eco1,base,1)
+	$(call orfs,fbc_top) FLOW_VARIANT=eco1 do-6_report
+
+top-eco: top-eco1
+	$(call eco_round,top,eco,eco1,2)
+	$(call orfs,fbc_top) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI gate: fbc_tap through global placement
 # The CI variant skips the floorplan's setup repair (a margin no path misses)

@@ -65,6 +65,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # partition's own outputs reach the next partition's chain inputs with up to
 # 167 ps at SS (run top-5), which 120 ps did not cover.
 export FBC_VIEW_INPUT_SLEW = 200
+# The kit's default_max_transition at every corner (ps), which sign-off's
+# electrical check applies to the kit's cells (the ECO's slew pass)
+export FBC_SLEW_LIMIT = 320
 
 # Global route: capacity by layer (grt_layers.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FBC_SCRIPTS)/grt_layers.tcl

@@ -1,6 +1,12 @@
 #!/usr/bin/env bash
 # Sign-off of every level on the built layouts, then the project's own checks
 #
+#   bash scripts/signoff.sh        every level
+#   bash scripts/signoff.sh top    the top and the own checks, on the
+#                                  partitions' sign-off runs already in build/
+#   SIGNOFF_RECORD=1               the runs write their figures to
+#                                  runs/signoff.csv (--record)
+#
 # Each step logs to build/signoff/logs/STEP.log and prints one PASS or FAIL
 # line; the last line counts them. A sign-off run counts as passed only on
 # SIGNOFF PASS. The partitions run side by side, the top after them, since
@@ -10,7 +16,22 @@ cd "$(dirname "$0")/.."
 out=build/signoff
 logs=$out/logs
 mkdir -p "$logs"
-rm -f "$logs"/*.result
+scope=${1:-all}
+if [[ $scope == top ]]; then
+  rm -f "$logs"/*.result
+  # Each partition's verdict as its own run left it
+  for level in fbc_tap fbc_comb; do
+    verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+      $out/$level/report.json 2>/dev/null || echo "missing")
+    if [[ $verdict == PASS ]]; then
+      echo "PASS  signoff_$level (run in $out/$level)" | tee "$logs/signoff_$level.result"
+    else
+      echo "FAIL  signoff_$level (run in $out/$level: $verdict)" | tee "$logs/signoff_$level.result"
+    fi
+  done
+else
+  rm -f "$logs"/*.result
+fi
 jobs=${JOBS:-4}
 
 step() {
@@ -27,7 +48,9 @@ step() {
 
 # The command's verdict is its last line
 signoff_level() {
-  signoff run signoff/$1.toml --out $out/$1 -j "$jobs" | tee $out/$1.verdict.txt
+  local record=()
+  [[ ${SIGNOFF_RECORD:-0} == 1 ]] && record=(--record)
+  signoff run signoff/$1.toml --out $out/$1 -j "$jobs" "${record[@]}" | tee $out/$1.verdict.txt
   tail -n 1 $out/$1.verdict.txt | grep -q '^SIGNOFF PASS'
 }
 
@@ -70,10 +93,12 @@ scan_level() {
 }
 
 # Partitions, then the top
-for level in fbc_tap fbc_comb; do
-  step signoff_$level signoff_level $level &
-done
-wait
+if [[ $scope != top ]]; then
+  for level in fbc_tap fbc_comb; do
+    step signoff_$level signoff_level $level &
+  done
+  wait
+fi
 step signoff_fbc_top signoff_level fbc_top
 
 # The top's drop with each partition's current along its straps, in place of

@@ -87,6 +87,11 @@ export PRE_CTS_TCL = $(FBC_SCRIPTS)/cts_start_top.tcl
 export POST_CTS_TCL = $(FBC_SCRIPTS)/cts_finish_top.tcl
 export FBC_SINK_ARRIVAL = 450
 
+# The ECO's second round trims every trunk branch to this sink arrival at SS
+# (ps), the middle of the sink window in the integration notes (Clock
+# latency budgets): 200 ps at a tap's clock pin and 310 ps at the combiner's.
+export FBC_SINK_TARGET = 475
+
 # ECO hold margin: a view's output tables come from the slowest path inside
 # the partition, which flat timing read 8 to 9 ps kinder in hold at FF than
 # the top's run on the views (run top-4)

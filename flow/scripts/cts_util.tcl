@@ -400,26 +400,14 @@ proc fbc_mean_arrival {names} {
   return [expr {$sum / $count}]
 }
 
-# Trunk balance on the routed top, in the ECO
-# The trunks of run top-4 were padded with placement parasitics, and after
-# routing the north margins' trunks, which rise through a channel, came out
-# up to 80 ps late. Each branch's sink arrival is measured again, the
-# common time becomes the latest that every branch can reach by losing
-# delay buffers at its head, and each head gains or loses BUFx2 buffers to
-# meet it. Returns the names of the cells whose input net changed.
-proc fbc_rebalance_trunks {} {
+# core_clk's trunk branches from the port: {head delays end_name sinks
+# offset chain}, where delays are the BUFx2 delay buffers, chain every
+# trunk buffer from the head down, and end_name a partition's clock pin (with
+# its pin-to-sink delay as offset) or a region root (with its register sinks)
+proc fbc_trunk_branches {} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
   set port_net [$block findNet core_clk]
-  set step_master [$db findMaster BUFx2_ASAP7_75t_L]
   set latency [fbc_partition_latencies]
-  set count 0
-  while {[$block findInst "fbc_trunk_buf_$count"] ne "NULL"} {
-    incr count
-  }
-  set ::fbc_buffer_count [expr {$count + 1000}]
-
-  # Branches: {head delay_buffers end_name sinks latency}
   set branches {}
   foreach iterm [$port_net getITerms] {
     set head [$iterm getInst]
@@ -427,9 +415,11 @@ proc fbc_rebalance_trunks {} {
       continue
     }
     set delays {}
+    set chain {}
     set inst $head
     while {1} {
-      if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+      lappend chain $inst
+      if {[string match BUFx2_ASAP7_75t_* [[$inst getMaster] getName]]} {
         lappend delays $inst
       }
       set loads {}
@@ -448,11 +438,41 @@ proc fbc_rebalance_trunks {} {
     set end_inst [$end getInst]
     if {[[$end_inst getMaster] isBlock]} {
       lappend branches [list $head $delays "[$end_inst getName]/[[$end getMTerm] getName]" {} \
-        [dict get $latency [[$end_inst getMaster] getName]]]
+        [dict get $latency [[$end_inst getMaster] getName]] $chain]
     } else {
-      lappend branches [list $head $delays [$end_inst getName] [fbc_region_sinks [$end_inst getName]] 0]
+      lappend branches [list $head $delays [$end_inst getName] [fbc_region_sinks [$end_inst getName]] 0 $chain]
     }
   }
+  return $branches
+}
+
+# A branch's slow-corner sink arrival in seconds: its registers' mean, or its
+# partition pin's arrival with the partition's pin-to-sink delay
+proc fbc_branch_arrival {branch} {
+  lassign $branch head delays name sinks offset
+  if {[llength $sinks]} {
+    return [fbc_mean_arrival $sinks]
+  }
+  return [expr {[fbc_arrival $name] + $offset}]
+}
+
+# Trunk balance on the routed top, in the ECO
+# The trunks of run top-4 were padded with placement parasitics, and after
+# routing the north margins' trunks, which rise through a channel, came out
+# up to 80 ps late. Each branch's sink arrival is measured again, the
+# common time becomes the latest that every branch can reach by losing
+# delay buffers at its head, and each head gains or loses BUFx2 buffers to
+# meet it. Returns the names of the cells whose input net changed.
+proc fbc_rebalance_trunks {} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet core_clk]
+  set step_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set count 0
+  while {[$block findInst "fbc_trunk_buf_$count"] ne "NULL"} {
+    incr count
+  }
+  set ::fbc_buffer_count [expr {$count + 1000}]
+  set branches [fbc_trunk_branches]
 
   # One round, on the extracted parasitics: a changed net loses its
   # annotation, and a second measurement read every branch 30 to 50 ps early.
@@ -463,8 +483,8 @@ proc fbc_rebalance_trunks {} {
   set arrivals {}
   set target 0
   foreach branch $branches {
-    lassign $branch head delays name sinks offset
-    set arrival [expr {[llength $sinks] ? [fbc_mean_arrival $sinks] : [fbc_arrival $name] + $offset}]
+    lassign $branch head delays
+    set arrival [fbc_branch_arrival $branch]
     lappend arrivals $arrival
     set target [expr {max($target, $arrival - [llength $delays] * $step)}]
   }
@@ -554,3 +574,81 @@ proc fbc_balance_leaves {clock step_ps} {
   return $changed
 }
 
+
+# The same cell in the other threshold-voltage flavours that are slower
+# (SLOWER 1) or faster than MASTER, in order of distance: SL < L < R
+proc fbc_vt_variants {master slower} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return {}
+  }
+  set order {SL L R}
+  set index [lsearch $order $flavour]
+  set variants {}
+  if {$slower} {
+    foreach other [lrange $order [expr {$index + 1}] end] {
+      lappend variants $stem$other
+    }
+  } else {
+    foreach other [lreverse [lrange $order 0 [expr {$index - 1}]]] {
+      lappend variants $stem$other
+    }
+  }
+  set found {}
+  foreach name $variants {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Fine trunk balance by threshold voltage, in the ECO's second round
+# The first round moves a branch in BUFx2 steps of about 20 ps, from an
+# estimate of the trunks it reroutes: u_tap1's clock pin came out 2.9 ps and
+# u_comb's 1.3 ps past their SS windows (run top-6). On the first round's
+# extraction every trunk net is annotated, and a trunk buffer swapped for a
+# flavour of the same footprint, whose wires stay as routed, moves its branch
+# by about 4 to 8 ps. Each branch is brought to TARGET_PS, a swap at a time,
+# while a swap brings it closer by half a picosecond or more. Returns the
+# names of the swapped cells.
+proc fbc_trim_trunks {target_ps tolerance_ps} {
+  set ps 1e-12
+  set target [expr {$target_ps * $ps}]
+  set swapped {}
+  foreach branch [fbc_trunk_branches] {
+    lassign $branch head delays name sinks offset chain
+    set start [fbc_branch_arrival $branch]
+    set arrival $start
+    set swaps 0
+    while {abs($arrival - $target) > $tolerance_ps * $ps} {
+      set slower [expr {$arrival < $target}]
+      set best {}
+      set best_error [expr {abs($arrival - $target) - 0.5 * $ps}]
+      set best_arrival $arrival
+      foreach inst $chain {
+        set master [[$inst getMaster] getName]
+        foreach other [fbc_vt_variants $master $slower] {
+          replace_cell [$inst getName] $other
+          set trial [fbc_branch_arrival $branch]
+          replace_cell [$inst getName] $master
+          if {abs($trial - $target) < $best_error} {
+            set best [list $inst $other]
+            set best_error [expr {abs($trial - $target)}]
+            set best_arrival $trial
+          }
+        }
+      }
+      if {![llength $best]} {
+        break
+      }
+      lassign $best inst other
+      replace_cell [$inst getName] $other
+      lappend swapped [$inst getName]
+      set arrival $best_arrival
+      incr swaps
+    }
+    puts [format "trunk trim: %s from %.1f to %.1f ps, %d swaps" $name \
+      [expr {$start / $ps}] [expr {$arrival / $ps}] $swaps]
+  }
+  return [lsort -unique $swapped]
+}

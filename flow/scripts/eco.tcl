@@ -1,7 +1,9 @@
 # Timing ECO on a routed level
 #
 # The result is this variant's 6_1_fill.odb, from which the flow's final
-# report and GDS steps run.
+# report and GDS steps run. The top takes two rounds (FBC_ECO_ROUND): the
+# first on the routed database's extraction, the second on the first round's
+# own, for what the first round could only estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,6 +18,8 @@ read_spef -corner fast $::env(FBC_ECO_SPEF_FAST)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set round [expr {[info exists ::env(FBC_ECO_ROUND)] ? $::env(FBC_ECO_ROUND) : 1}]
+puts "eco: round $round"
 proc fbc_cell_state {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -35,12 +39,20 @@ set before [fbc_cell_state]
 global_route -start_incremental
 
 # Clock drivers over the slew limit, the top's trunk balance and ring_clk's
-# leaves, with the extracted parasitics
+# leaves, with the extracted parasitics. The second round trims the trunks
+# by threshold voltage alone, which leaves every clock net as routed and
+# annotated.
 source $::env(FBC_SCRIPTS)/cts_util.tcl
+source $::env(FBC_SCRIPTS)/eco_util.tcl
 fbc_firm_clock_drivers spef
-set rebalanced [fbc_rebalance_trunks]
-if {[llength [get_clocks -quiet ring_clk]]} {
-  lappend rebalanced {*}[fbc_balance_leaves ring_clk 20]
+set rebalanced {}
+if {$round == 1} {
+  set rebalanced [fbc_rebalance_trunks]
+  if {[llength [get_clocks -quiet ring_clk]]} {
+    lappend rebalanced {*}[fbc_balance_leaves ring_clk 20]
+  }
+} elseif {[info exists ::env(FBC_SINK_TARGET)]} {
+  fbc_trim_trunks $::env(FBC_SINK_TARGET) 2.5
 }
 
 # Slew and capacitance of long nets, whose routed load exceeded the
@@ -52,6 +64,11 @@ if {[info exists ::env(SLEW_MARGIN)]} {
   lappend design_margins -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 }
 repair_design {*}$design_margins -verbose
+# What repair_design could not mend from the extraction
+if {[info exists ::env(SLEW_MARGIN)] && [info exists ::env(FBC_SLEW_LIMIT)]} {
+  fbc_split_slow_nets [expr {(100 - $::env(SLEW_MARGIN)) / 100.0}] $::env(FBC_SLEW_LIMIT) \
+    $::env(FBC_VIEW_INPUT_SLEW) $::env(FBC_REPEATER_CELL)
+}
 
 # Repair
 # The margin covers the difference between these parasitics, on the old
@@ -64,12 +81,23 @@ if {[info exists ::env(SKIP_BUFFER_REMOVAL)] && $::env(SKIP_BUFFER_REMOVAL)} {
 }
 repair_timing -setup -skip_pin_swap {*}$setup_options -verbose
 
-# Placement of new and resized cells only
+# Placement of new and resized cells only. A cell swapped for another
+# threshold-voltage flavour keeps its footprint, pins and wires.
+proc fbc_flavourless {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} stem
+  return $stem
+}
+proc fbc_state_of {inst} {
+  return [list [fbc_flavourless [[$inst getMaster] getName]] {*}[$inst getLocation]]
+}
+dict for {name state} $before {
+  dict set before $name [list [fbc_flavourless [lindex $state 0]] {*}[lrange $state 1 end]]
+}
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [fbc_flavourless [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -99,8 +127,7 @@ foreach inst [$block getInsts] {
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [fbc_state_of $inst]} {
     lappend moved $inst
   }
 }
