@@ -49,9 +49,9 @@ First review
      - high
      - The top's own sinks get padded branches to the partitions' sink
        arrival, within 20 ps (plan section Clock plan).
-     - flat timing of run top-6: the top's own sinks at 442.2 to 504.7 ps,
-       every sink inside the 425 to 525 ps window and 85.0 ps of skew; two
-       partition pins 2.9 and 1.3 ps past their windows
+     - flat timing of run top-7: the top's own sinks at 448.4 to 493.1 ps,
+       every sink inside the 425 to 525 ps window and 73.1 ps of skew; every
+       partition pin inside its window
    * - R4
      - ``u_tap1`` and ``u_tap2`` share only the root buffer. Under 5% OCV the
        non-common 480 ps of clock path cost 48 ps of hold, which with the pin
@@ -61,8 +61,8 @@ First review
        shared between each partition's pin and its tree (integration notes).
        Trees kept short on M5 with strong buffers, each bare hop padded for
        the OCV term, and the views carry the OCV of the partitions' trees.
-     - flat skew 85.0 ps, flat hold +33.0 ps at SS and +1.1 ps at FF (run
-       top-6)
+     - flat skew 73.1 ps at SS and 51.2 ps at FF, flat hold +33.3 ps at SS
+       and +7.4 ps at FF (run top-7)
    * - R5
      - The reference power was a running sum of differences in the combiner.
        A band disabled while its chain word was in flight lost one difference
@@ -145,7 +145,7 @@ Second review
        and the gain stage with that latency, which the integration notes
        state.
      - sign-off timing with the built trees at every level (runs comb-4,
-       tap-5, top-6): every level meets its port budgets and port register
+       tap-5, top-7): every level meets its port budgets and port register
        skew
    * - S2
      - The clock table put all five partition pins at 200 ps, which with the
@@ -154,8 +154,8 @@ Second review
      - high
      - The combiner's pin is planned at 300 ps and the taps' at 200 ps, each
        within 10 ps of its target, so every sink is at 450 ps.
-     - flat timing of run top-6: the combiner's pin at 316.6 to 333.3 ps
-       and the taps' at 189.9 to 224.9 ps, every sink within the 85.0 ps
+     - flat timing of run top-7: the combiner's pin at 299.9 to 315.5 ps
+       and the taps' at 192.7 to 215.0 ps, every sink within the 73.1 ps
        skew; the plan's times moved with the routed trees (integration
        notes, Clock latency budgets)
    * - S3

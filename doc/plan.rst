@@ -602,6 +602,16 @@ In run top-6 the script placed 447 repeaters on 207 nets, and 445 of them
 were left after the first repair. The floorplan check finds every one in a
 gap and no net across more than one partition.
 
+The router does not keep every hop on M6. Over a partition M6 is the only
+horizontal layer, and the grid's M6 pads at every M8 strap leave
+global-routing cells with no M6 track, so on the clock-tree database of run
+top-6 112 of 595 long two-pin nets were routed up to 2.7 times their
+length, many along the south margin on M2 to M4 (closure record, Run
+top-7). The ECO buffers any two-pin net that its extraction still reads
+over 80% of its slew limit at the point of its route farthest from both
+pins: 14 nets in run top-7, 13 of them hops between repeaters, whose
+buffers lie in the south margin beside u_tap2 and u_tap3 and not in a gap.
+
 ===========================================  ==========  =====================
 bus, by the pins that the repeaters drive    repeaters   gaps
 ===========================================  ==========  =====================

@@ -171,6 +171,93 @@ from a partition output is 11.3 ps kinder in the top's run, from the view's
 output table, which is taken on the slowest path inside; the ECO's 10 ps
 hold margin covers it and flat hold is +30.7 ps on it.
 
+Run top-7
+=========
+
+Run top-7 is run top-6's routed database (the flow of commit f7720fe up to
+its ECO) taken through the ECO in two rounds, the flow of commit fabdd1e.
+
+Why the long nets went round the partitions
+-------------------------------------------
+
+Over a partition M6 is the only horizontal routing layer, since the
+partitions' abstracts block M1 to M5. Over each pair of the partition's M5
+straps (5.4 um apart) the top's M5 to M8 stacks put an M6 pad 0.534 um tall
+under every M8 strap, VDD and VSS 2.7 um apart. A global-routing cell is
+0.57 um tall, and one that a pad covers keeps no M6 track. On the top's
+clock-tree database the first overflow report of global route listed 1,226
+such cells with nets across them, all over u_tap1 to u_tap3; the overflow
+iterations then moved 112 of 595 long two-pin nets onto paths up to 2.7
+times their half perimeter, most of them along the south margin on M2 to
+M4. Tried at global route on that database, one setting at a time:
+
+- ``global_route -resistance_aware``: the same 112 detours; slew misses at
+  SS before repair fell from 50 to 27 and setup from -36.7 to +21.3 ps.
+- an adjustment of 0.8 on M2 and M4 in the margins beside the partitions:
+  30 overflow iterations did not clear it, and the run was stopped.
+- a coarser routing grid (cells of 1.14 and 1.71 um) set in the database:
+  no change, since the router keeps its own grid.
+
+The cause is in the grid: stacks on every other M8 strap, or pads no
+taller than a third of a routing cell, would leave M6 tracks across every
+partition, at the price of a top rebuilt from its floorplan and its drop
+and DRC checked again. That stays open. This run mends the nets in the ECO
+instead.
+
+The ECO's second round
+----------------------
+
+The ECO now runs twice (flow/Makefile, top-eco1 and top-eco). The second
+round starts from the first round's final database and the flow's
+extraction of it, so every net that the first round rerouted is annotated.
+
+- Nets that repair_design cannot mend: repair_design reads a pin's slew from
+  the extraction but buffers along the Steiner tree, so a detoured net keeps
+  its slew. After repair_design, each two-pin net whose load is still over
+  80% of its limit (320 ps on a kit cell, 200 ps on a partition's or the
+  SRAM's pin) gets a BUFx6f at the point of its route farthest from both
+  pins (flow/scripts/eco_util.tcl). The first round split 12 nets: eleven
+  hops between repeaters, whose buffers went to the south margin beside
+  u_tap3 (x 462 to 471 um) and beside u_tap2 (338 um), net6315 among them
+  at 330.3 ps, and the SRAM's address bit 5 (191.9 ps). The second round
+  split two more hops, at 258.8 and 258.1 ps.
+- Trunk trim: every branch of core_clk is measured again and brought to
+  475 ps at SS, the middle of the sink window, by swapping trunk buffers
+  between threshold voltages (about 4 to 8 ps a swap, footprint and wires
+  unchanged, so the clock nets keep their extraction). Before the trim the
+  branches lay between 466.2 and 490.6 ps (u_tap1 486.8, u_comb 488.2);
+  after 13 swaps, between 472.5 and 477.8 ps on the flow's extraction of
+  the result.
+
+The flow's extraction of the result reads no slew or capacitance miss,
+setup +83.9 ps and hold +10.4 ps at the top.
+
+Sign-off of run top-7
+---------------------
+
+``SIGNOFF_RECORD=1 JOBS=8 bash scripts/signoff.sh top`` on the partitions'
+runs of this record: the top's run passes electrical at every corner (no
+pin over its slew or capacitance limit), setup +82.9 ps, hold +10.4 ps,
+175.3 mW, DRC and LVS pass. Its verdict was FAIL only because the pending
+list still held the electrical row, which the command then asks to remove;
+the row is gone. The ir row stays a 'tool:' row (2.6187% VDD at u_tap3's
+centre point, the same figure as run top-6 and as a run of the ir check
+alone with the command's version 1.6d), and the levels check stays open
+while the tap is.
+
+Flat timing (scripts/flat_timing.tcl on sign-off's extraction of every
+level): func setup +4.4 ps at SS (inside u_tap3, unchanged), hold +33.3 ps
+at SS and +7.4 ps at FF; shift +366.4 / +22.1 ps at SS and +727.1 /
++10.1 ps at FF. core_clk insertion 540.8 ps, skew 73.1 ps at SS and 51.2 ps
+at FF; ring_clk skew 34.0 ps at SS. Every clock pin and tree inside its
+window at SS and FF (check_clock_figures.py PASS): the taps' pins at 192.7
+to 215.0 ps and the combiner's at 299.9 to 315.5 ps at SS. The own drop
+check reads 1.56% VDD and 1.15% VSS on the top's grid, 2.10% and 1.67% with
+the worst partition's own drop. Boundary paths: DIFF on 12, the ten setup
+paths 45 to 48 ps pessimistic in the top's run as in run top-6, and two
+hold paths from u_comb's outputs 11.1 and 11.2 ps kinder in the top's run,
+by the view's output table (flat hold +26.8 ps on them).
+
 Runs
 ====
 
@@ -181,46 +268,57 @@ Runs
      - top-4
      - top-5
      - top-6
+     - top-7
    * - repeaters
      - none
      - 424 on 185 nets
      - 445 on 207 nets
+     - 445 on 207 nets, 14 nets split in the ECO
    * - sign-off
      - OPEN (electrical, ir, drc, levels)
      - FAIL (electrical, record)
      - OPEN (electrical, ir, levels)
+     - FAIL on a stale pending row; else OPEN (ir, levels)
    * - setup and hold, top's run
      - +48.5, +3.4 ps
      - +109.3, +4.4 ps
      - +84.0, +1.9 ps
+     - +82.9, +10.4 ps
    * - slew over limit at SS
      - 26 pins over 320 ps
      - 146 chain inputs over 120 ps, 4 pins over 320 ps
      - 2 pins over 320 ps
+     - none
    * - DRC (159 of 793 windows)
      - 641 M6.W.2
+     - pass
      - pass
      - pass
    * - own drop check, VDD / VSS at the top
      - 2.29% / 1.89%
      - 2.77% / 2.82%
      - 1.56% / 1.15%
+     - 1.56% / 1.15%
    * - flat setup, func SS
      - -99.3 ps
+     - +4.4 ps (inside u_tap3)
      - +4.4 ps (inside u_tap3)
      - +4.4 ps (inside u_tap3)
    * - flat hold, FF
      - -10.0 ps
      - +4.4 ps
      - +1.1 ps
+     - +7.4 ps
    * - core_clk skew, insertion
      - 83.4 ps, 540.4 ps
      - 86.3 ps, 546.1 ps
      - 85.0 ps, 550.9 ps
+     - 73.1 ps, 540.8 ps
    * - ring_clk skew
      - 45.2 ps
      - 111.6 ps
      - 34.1 ps
+     - 34.0 ps
 
 Not run: ``make signoff`` in one piece from a clean checkout. The
 partitions are those of runs tap-5 and comb-4, built by the same flow in

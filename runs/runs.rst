@@ -230,6 +230,17 @@ overflow and DRC are given once the stage that measures them has run.
      - 445 repeaters
      - not reported
      - :doc:`closure`
+   * - top-7
+     - fbc_top, run top-6's routed database through the ECO in two rounds (trunk trim, split of long nets)
+     - ECO, views and full sign-off (SIGNOFF FAIL on a stale pending row; else OPEN: ir, levels)
+     - +82.9 (sign-off), +4.4 flat
+     - 0
+     - +10.4 (sign-off), +7.4 flat at FF
+     - 0
+     - 0 (sampled)
+     - 445 repeaters, 14 split buffers
+     - not reported
+     - :doc:`closure`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases

@@ -35,16 +35,16 @@ fbc_top,bench_cycles,40270
 fbc_top,bench_donor_latency,6
 fbc_top,bench_loop_max,21
 fbc_top,bench_msps,62.5
-fbc_top,cell_area_um2,1048.24
+fbc_top,cell_area_um2,1050.52
 fbc_top,core_area_um2,72836.5
 fbc_top,die_area_um2,74403.1
 fbc_top,excepted_endpoints,581
 fbc_top,exceptions,13
-fbc_top,hold_slack_ns,0.001871
+fbc_top,hold_slack_ns,0.010388
 fbc_top,max_delays_ns,7.45
 fbc_top,period_ns,1
-fbc_top,power_mw,175.351
-fbc_top,setup_slack_ns,0.08401
+fbc_top,power_mw,175.347
+fbc_top,setup_slack_ns,0.082865
 fbc_top,synth_cells,4713
 fbc_top,timed_endpoints,6826
-fbc_top,wire_length_um,184991
+fbc_top,wire_length_um,184973
