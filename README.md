@@ -129,6 +129,7 @@ off.
 | `make early` | the sign-off command's early checks on the placed levels |
 | `make layout` | every level to GDS, with the partitions' LEF and Liberty at each corner, one corner a session |
 | `make signoff` | `make layout`, then `signoff run` in full at every level and the own checks (scripts/signoff.sh); ends with `signoff: N passed, M failed` |
+| `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
 machine it passed all 18 steps at commit 98f85cf in about 17 minutes; later
