@@ -278,7 +278,7 @@ Runs
      - OPEN (electrical, ir, drc, levels)
      - FAIL (electrical, record)
      - OPEN (electrical, ir, levels)
-     - FAIL on a stale pending row; else OPEN (ir, levels)
+     - OPEN (ir, levels), in the build from a clean checkout; the first run FAIL on a stale pending row
    * - setup and hold, top's run
      - +48.5, +3.4 ps
      - +109.3, +4.4 ps
@@ -320,6 +320,35 @@ Runs
      - 34.1 ps
      - 34.0 ps
 
-Not run: ``make signoff`` in one piece from a clean checkout. The
-partitions are those of runs tap-5 and comb-4, built by the same flow in
-an earlier session and signed off again here.
+The build from a clean checkout
+===============================
+
+A fresh clone in a folder of its own, with no locked limits beside it and
+an empty build folder, ran ``make signoff`` (threads pinned as in
+flow/Makefile, sign-off at ``JOBS=4``). Not in one piece: the first
+invocation, at commit 5973c2a, built both partitions (64 minutes) and was
+stopped during the top's placement, since commit fabdd1e changed the top's
+ECO. The same checkout was then moved to fabdd1e, the top's partial build
+removed, and ``make signoff`` started again in the same build folder: the
+partitions were up to date (their views written again, since
+flow/common.mk is among their inputs, with the same content), the top was
+built from synthesis through both ECO rounds and its views (82 minutes),
+and commit e7f1886, which changes only the pending list, run records and
+documents, was pulled before the sign-off step began (86 minutes).
+
+The partitions' netlists, DEFs and timing views came out byte for byte
+those of runs tap-5 and comb-4 (built in an earlier session), and the top's
+those of run top-7. Every sign-off run's record check compares its figures
+with runs/signoff.csv and passed::
+
+    SIGNOFF PASS fbc_comb: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN fbc_tap (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN fbc_top (not signed off): 27 passed; open: ir, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: 17 passed, 2 failed
+
+The two failed steps are the tap's and the top's sign-off runs, which count
+as passed only on SIGNOFF PASS; every own check passed (flat timing in both
+modes at SS and FF, clock_figures, boundary_paths with DIFF on the same 12
+paths, check_layout and scan_shift at every level, check_top_ir and its
+broken case, check_loop, four-state). The lock check reads N/A there, as
+that folder has no locked limits beside it.

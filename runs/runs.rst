@@ -232,7 +232,7 @@ overflow and DRC are given once the stage that measures them has run.
      - :doc:`closure`
    * - top-7
      - fbc_top, run top-6's routed database through the ECO in two rounds (trunk trim, split of long nets)
-     - ECO, views and full sign-off (SIGNOFF FAIL on a stale pending row; else OPEN: ir, levels)
+     - ECO, views and full sign-off (SIGNOFF OPEN: ir, levels; the first run FAIL on a stale pending row); rebuilt the same from a clean checkout
      - +82.9 (sign-off), +4.4 flat
      - 0
      - +10.4 (sign-off), +7.4 flat at FF

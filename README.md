@@ -49,7 +49,7 @@ scripts/flat_timing.tcl on the three levels with sign-off's extraction.
 | loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | bench run `lte`, check_loop |
 | sign-off, fbc_comb | SIGNOFF PASS | PASS (27 checks) | run comb-4 |
 | sign-off, fbc_tap | SIGNOFF PASS | OPEN (27 checks pass): mutants 25 of 30 | run tap-5 |
-| sign-off, fbc_top | SIGNOFF PASS | 27 checks pass; open on the drop row ('tool:') and on its levels while the tap is open. The run of record read FAIL only on a pending row left for electrical, which then passed; the row is removed | run top-7 |
+| sign-off, fbc_top | SIGNOFF PASS | OPEN (27 checks pass): the drop row ('tool:') and its levels while the tap is open | run top-7, in the build from a clean checkout |
 | setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +82.9 / +10.4 ps | runs comb-4, tap-5, top-7 |
 | flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap3), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | flat timing, run top-7 |
 | insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.8 ps | flat timing, run top-7 |
@@ -89,6 +89,16 @@ and met since the ECO's second round trims every trunk branch to the
 window's middle (run top-7); the slew limit at the top, met since that round
 also buffers the nets that the router took the long way round (run top-7);
 the delay-line SRAM's power at the requirements' 2 mW.
+
+`make signoff` ran from a clean checkout (closure record, *The build from
+a clean checkout*), in two invocations in one build folder: the first, at
+commit 5973c2a, built the partitions and was stopped at the top's placement
+for the ECO change of commit fabdd1e; the second built the top at fabdd1e
+and signed off every level after commit e7f1886 (pending list and documents
+only). Every layout and view came out byte for byte those of runs tap-5,
+comb-4 and top-7, and every sign-off run's record check passed:
+fbc_comb PASS, fbc_tap OPEN (mutants), fbc_top OPEN (ir, levels), every own
+check PASS.
 
 Open, each in signoff/pending: the tap's mutants (25 of 30, the five
 survivors explained); the top's drop row, a 'tool:' row; the top's levels
@@ -132,5 +142,5 @@ off.
 | `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine it passed all 18 steps at commit 98f85cf in about 17 minutes; later
-commits change documents only.
+machine, with an empty HOME, it passed all 18 steps at commit f9f8094 in
+about 13 minutes; later commits change documents only.
