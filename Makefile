@@ -5,7 +5,9 @@
 #   make place      every level through placement
 #   make early      sign-off's early checks on the placed levels
 #   make layout     every level to GDS, with the partitions' views
-#   make signoff    layout, then sign-off at every level and the own checks
+#   make views      the hand-off views of every level, under build/views
+#   make signoff    layout and views, sign-off at every level, the own checks
+#   make release    make signoff, and a run with --release at every level
 #   make ci         what CI runs on every landing
 #   make top-ir     the top's IR drop with the partitions' current along their straps
 
@@ -13,9 +15,12 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 LEVELS := fbc_tap fbc_comb fbc_top
 JOBS ?= 4
+# Threads of each partition's sign-off run beside the top's layout (8)
+PARTITION_JOBS ?= 3
+SIGNOFF_RELEASE ?= 0
 OUT := build/signoff
 
-.PHONY: cases lint function place early layout signoff ci top-ir top-ir-case clean
+.PHONY: cases lint function place early layout views signoff release ci top-ir top-ir-case clean
 
 # Reference model and cases
 cases:
@@ -44,9 +49,24 @@ layout:
 	$(MAKE) -C flow -j 2 tap-views comb-views
 	$(MAKE) -C flow top-views
 
-# Sign-off and the own checks on the layouts
-signoff: layout
-	JOBS=$(JOBS) bash scripts/signoff.sh
+# Hand-off views of every level from its final database (doc/integration.rst)
+views: layout
+	$(MAKE) -C flow -o tap-views -o comb-views -o top-views tap-sdc comb-sdc top-sdc
+	bash scripts/collect_views.sh
+
+# Sign-off and the own checks on the layouts. The partitions' sign-off runs
+# go side by side with the top's layout, which needs only their timing views.
+signoff:
+	$(MAKE) -C flow -j 2 tap-views comb-views
+	mkdir -p $(OUT)
+	JOBS=$(PARTITION_JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_RECORD=$${SIGNOFF_RECORD:-0} \
+	  bash scripts/signoff.sh partitions > $(OUT)/partitions.log 2>&1 & partitions=$$!; \
+	status=0; $(MAKE) views || status=$$?; \
+	wait $$partitions || true; cat $(OUT)/partitions.log; exit $$status
+	JOBS=$(JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff.sh top
+
+release:
+	$(MAKE) signoff SIGNOFF_RELEASE=1
 
 early: place
 	$(MAKE) -C flow top
@@ -80,4 +100,4 @@ top-ir-case:
 	grep -q '^top_ir: FAIL .*u_tap[0-9] with the top .* over ' $(OUT)/top_ir_case/check.log
 
 clean:
-	rm -rf build/flow build/signoff build/ci
+	rm -rf build/flow build/signoff build/ci build/views

@@ -7,6 +7,7 @@
 #   make -C flow top             the top on the partitions' views, placed
 #   make -C flow top-final       on through the clock tree, routing and GDS
 #   make -C flow top-eco         the top's timing ECO on its routed database
+#   make -C flow tap-sdc ...     the hand-off SDC of each mode
 #   make -C flow tap-synth ...   synthesis alone
 #   make -C flow ci              fbc_tap through global placement, with checks
 #                                (build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb)
@@ -33,7 +34,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 
-.PHONY: tap-eco comb-eco top-eco1 top-eco
+.PHONY: tap-eco comb-eco top-eco1 top-eco tap-sdc comb-sdc top-sdc
 .PHONY: all tap comb top tap-grt comb-grt tap-final comb-final top-grt top-final top-views tap-synth comb-synth top-synth top-synth-ci tap-views comb-views ci floorplan-case clean
 
 all: top-final
@@ -83,10 +84,10 @@ top-synth-ci:
 # Timing views of a routed partition, one corner a session. They are
 # written again only when the content of their inputs changes, since new
 # views would make the top run again from synthesis.
-view_inputs = $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
+view_inputs = $(call results,$(1),$(2))/6_final.odb $(call results,$(1),$(2))/6_final.spef \
   $(FLOW_DIR)/scripts/write_views.tcl $(FLOW_DIR)/scripts/view_limits.py \
   $(FLOW_DIR)/sdc/$(1).func.sdc $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk
-view_stamp = cat $(view_inputs) | sha256sum
+view_stamp = cat $(call view_inputs,$(1),$(2)) | sha256sum
 
 tap-views comb-views: %-views: %-final
 	stamp=$(call results,fbc_$*)/views.sha; \
@@ -113,11 +114,27 @@ top-grt: top
 top-final: top-grt
 	$(call orfs,fbc_top) finish
 
-# Hand-off views of the top after its ECO, one corner a session
+# Hand-off views of the top after its ECO, one corner a session, written
+# again only when the content of their inputs changes
 top-views: top-eco
+	stamp=$(call results,fbc_top,eco)/views.sha; \
+	if [ -f $$stamp ] && [ "$$($(call view_stamp,fbc_top,eco))" = "$$(cat $$stamp)" ]; then \
+	  echo "fbc_top views: inputs unchanged"; exit 0; fi; \
 	for corner in slow fast typical; do \
 	  $(call orfs,fbc_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner || exit 1; \
+	done; \
+	$(call view_stamp,fbc_top,eco) > $$stamp
+
+# Hand-off SDC of each mode, with the built tree's reference pin resolved
+# (write_sdc_view.tcl). A partition's come from its routed database, the
+# top's from its ECO.
+sdc_variant = $(if $(filter top,$(1)),FLOW_VARIANT=eco)
+tap-sdc comb-sdc top-sdc: %-sdc: %-views
+	for mode in func shift; do \
+	  $(call orfs,fbc_$*) $(call sdc_variant,$*) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_sdc_view.tcl \
+	    RUN_LOG_NAME_STEM=7_sdc_$$mode CORNERS=slow FBC_VIEW_MODE=$$mode \
+	    FBC_VIEW_SDC=$(FLOW_DIR)/sdc/fbc_$*.$$mode.sdc || exit 1; \
 	done
 
 # Timing ECO on a routed level (FLOW_VARIANT eco), from the flow's own
@@ -125,21 +142,34 @@ top-views: top-eco
 # RC rules serves both corners, as in sign-off. The top takes a first round
 # (FLOW_VARIANT eco1) on its routed database and a second on the first
 # round's extraction (eco.tcl).
+# A round runs again only when the content of its inputs changes (its
+# stamp, eco.sha, is written after its report), so that `make views` and
+# `make signoff` after `make layout` leave the routed top as it is.
 eco_round = $(call orfs,fbc_$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
   RUN_LOG_NAME_STEM=6_0_eco FBC_ECO_ROUND=$(4) FBC_ECO_DB=$(call results,fbc_$(1),$(3))/6_final.odb \
   FBC_ECO_SPEF_SLOW=$(call results,fbc_$(1),$(3))/6_final.spef \
   FBC_ECO_SPEF_FAST=$(call results,fbc_$(1),$(3))/6_final.spef
+eco_inputs = $(call results,fbc_$(1),$(3))/6_final.odb $(call results,fbc_$(1),$(3))/6_final.spef \
+  $(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_util.tcl cts_util.tcl) \
+  $(FLOW_DIR)/sdc/fbc_$(1).func.sdc $(FLOW_DIR)/common.mk $(FLOW_DIR)/fbc_$(1)/config.mk
+eco_stamp = { echo "round $(4): $(5)"; cat $(call eco_inputs,$(1),$(2),$(3)); } | sha256sum
+# $(1) level, $(2) variant, $(3) source variant, $(4) round, $(5) report targets
+eco_stage = stamp=$(call results,fbc_$(1),$(2))/eco.sha; \
+  if [ -f $$stamp ] && [ "$$($(call eco_stamp,$(1),$(2),$(3),$(4),$(5)))" = "$$(cat $$stamp)" ]; then \
+    echo "fbc_$(1) $(2): inputs unchanged"; exit 0; fi; \
+  rm -f $$stamp; \
+  $(call eco_round,$(1),$(2),$(3),$(4)) && \
+  $(call orfs,fbc_$(1)) FLOW_VARIANT=$(2) $(5) && \
+  $(call eco_stamp,$(1),$(2),$(3),$(4),$(5)) > $$stamp
+
 tap-eco comb-eco: %-eco: %-final
-	$(call eco_round,$*,eco,base,1)
-	$(call orfs,fbc_$*) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_stage,$*,eco,base,1,do-6_report do-gds)
 
 top-eco1: top-final
-	$(call eco_round,top,eco1,base,1)
-	$(call orfs,fbc_top) FLOW_VARIANT=eco1 do-6_report
+	$(call eco_stage,top,eco1,base,1,do-6_report)
 
 top-eco: top-eco1
-	$(call eco_round,top,eco,eco1,2)
-	$(call orfs,fbc_top) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_stage,top,eco,eco1,2,do-6_report do-gds)
 
 # CI gate: fbc_tap through global placement
 # The CI variant skips the floorplan's setup repair (a margin no path misses)

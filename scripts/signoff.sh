@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
 # Sign-off of every level on the built layouts, then the project's own checks
 #
-#   bash scripts/signoff.sh        every level
-#   bash scripts/signoff.sh top    the top and the own checks, on the
-#                                  partitions' sign-off runs already in build/
-#   SIGNOFF_RECORD=1               the runs write their figures to
-#                                  runs/signoff.csv (--record)
+#   bash scripts/signoff.sh             every level
+#   bash scripts/signoff.sh partitions  the partitions' sign-off runs alone
+#   bash scripts/signoff.sh top         the top and the own checks, on the
+#                                       partitions' sign-off runs already in
+#                                       build/signoff
+#   SIGNOFF_RECORD=1                    the runs write their figures to
+#                                       runs/signoff.csv (--record)
+#   SIGNOFF_RELEASE=1                   each level also gets a run with
+#                                       --release, in build/signoff/LEVEL.release
 #
 # Each step logs to build/signoff/logs/STEP.log and prints one PASS or FAIL
 # line; the last line counts them. A sign-off run counts as passed only on
@@ -19,6 +23,15 @@ mkdir -p "$logs"
 scope=${1:-all}
 if [[ $scope == top ]]; then
   rm -f "$logs"/*.result
+  if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+    for level in fbc_tap fbc_comb; do
+      if [[ -f $out/$level.release.result ]]; then
+        cp $out/$level.release.result "$logs/release_$level.result"
+      else
+        echo "FAIL  release_$level (no release run in $out/$level.release)" | tee "$logs/release_$level.result"
+      fi
+    done
+  fi
   # Each partition's verdict as its own run left it
   for level in fbc_tap fbc_comb; do
     verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
@@ -52,6 +65,21 @@ signoff_level() {
   [[ ${SIGNOFF_RECORD:-0} == 1 ]] && record=(--record)
   signoff run signoff/$1.toml --out $out/$1 -j "$jobs" "${record[@]}" | tee $out/$1.verdict.txt
   tail -n 1 $out/$1.verdict.txt | grep -q '^SIGNOFF PASS'
+}
+
+# The release bars, where nothing may be open
+release_level() {
+  signoff run signoff/$1.toml --release --out $out/$1.release -j "$jobs" | tee $out/$1.release.verdict.txt
+  tail -n 1 $out/$1.release.verdict.txt | grep -q '^SIGNOFF PASS'
+}
+
+# A level's run, and with SIGNOFF_RELEASE=1 its release run beside it
+signoff_and_release() {
+  step signoff_$1 signoff_level $1 &
+  if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+    step release_$1 release_level $1 &
+  fi
+  wait
 }
 
 results() {
@@ -94,12 +122,23 @@ scan_level() {
 
 # Partitions, then the top
 if [[ $scope != top ]]; then
+  rm -f $out/*.release.result
   for level in fbc_tap fbc_comb; do
-    step signoff_$level signoff_level $level &
+    signoff_and_release $level &
   done
   wait
+  for level in fbc_tap fbc_comb; do
+    [[ -f $logs/release_$level.result ]] && cp $logs/release_$level.result $out/$level.release.result
+  done
 fi
-step signoff_fbc_top signoff_level fbc_top
+if [[ $scope == partitions ]]; then
+  total=$(ls "$logs"/*.result | wc -l)
+  passed=$(cat "$logs"/*.result | grep -c '^PASS' || true)
+  echo "signoff partitions: $passed passed, $((total - passed)) failed"
+  [[ $passed -eq $total ]]
+  exit
+fi
+signoff_and_release fbc_top
 
 # The top's drop with each partition's current along its straps, in place of
 # the command's, which draws it at the middle of each strap

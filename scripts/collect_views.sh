@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Hand-off views of every level, gathered under build/views/LEVEL (make views)
+#
+# From each level's final database: the partitions' routed results, the
+# top's after its ECO. Each folder holds
+#   LEVEL.gds                 layout (the top's with the partitions merged)
+#   LEVEL.lef                 abstract
+#   LEVEL_ss|ff|tt.lib        timing view, one corner a session
+#   LEVEL.v                   netlist
+#   LEVEL_ss|tt|ff.spef       extraction at each corner
+#   LEVEL.func|shift.sdc      constraints of each mode, with the reference
+#                             pin of the port delays resolved
+#   MANIFEST.txt              each file's origin and SHA-256
+# The kit has one set of extraction rules, which the flow and the sign-off
+# command apply at every corner, so the three SPEF files hold the same
+# extraction; each corner's delays come from its Liberty.
+# A missing input stops the script with an error.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+for level in fbc_tap fbc_comb fbc_top; do
+  variant=base
+  [[ $level == fbc_top ]] && variant=eco
+  src=build/flow/$level/results/asap7/$level/$variant
+  dst=build/views/$level
+  rm -rf "$dst"
+  mkdir -p "$dst"
+  declare -A from=()
+  from[$level.gds]=$src/6_final.gds
+  from[$level.lef]=$src/$level.lef
+  from[${level}_ss.lib]=$src/${level}_slow.lib
+  from[${level}_ff.lib]=$src/${level}_fast.lib
+  from[${level}_tt.lib]=$src/${level}_typical.lib
+  from[$level.v]=$src/6_final.v
+  for corner in ss tt ff; do
+    from[${level}_$corner.spef]=$src/6_final.spef
+  done
+  for mode in func shift; do
+    from[$level.$mode.sdc]=$src/$level.$mode.sdc
+  done
+  {
+    echo "# Hand-off views of $level, written by scripts/collect_views.sh"
+    echo "# file  origin  sha256"
+    for name in $(printf '%s\n' "${!from[@]}" | sort); do
+      cp "${from[$name]}" "$dst/$name"
+      echo "$name  ${from[$name]}  $(sha256sum < "$dst/$name" | cut -d' ' -f1)"
+    done
+  } > "$dst/MANIFEST.txt"
+  unset from
+  echo "views: $level, $(($(wc -l < "$dst/MANIFEST.txt") - 2)) files in $dst"
+done
