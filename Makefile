@@ -15,8 +15,10 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 LEVELS := fbc_tap fbc_comb fbc_top
 JOBS ?= 4
-# Threads of each partition's sign-off run beside the top's layout (8)
-PARTITION_JOBS ?= 3
+# Jobs of each partition's sign-off run beside the top's layout (8 threads).
+# With release runs there are four such runs, so 2 jobs each keeps the
+# machine's 15 cores about full.
+PARTITION_JOBS ?= 2
 SIGNOFF_RELEASE ?= 0
 OUT := build/signoff
 
