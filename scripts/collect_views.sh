@@ -10,6 +10,8 @@
 #   LEVEL_ss|tt|ff.spef       extraction at each corner
 #   LEVEL.func|shift.sdc      constraints of each mode, with the reference
 #                             pin of the port delays resolved
+#   LEVEL.scan_chains.txt     each scan chain's clock, ports, length and
+#                             flops in order from scan-in
 #   MANIFEST.txt              each file's origin and SHA-256
 # The kit has one set of extraction rules, which the flow and the sign-off
 # command apply at every corner, so the three SPEF files hold the same
@@ -38,6 +40,7 @@ for level in fbc_tap fbc_comb fbc_top; do
   for mode in func shift; do
     from[$level.$mode.sdc]=$src/$level.$mode.sdc
   done
+  from[$level.scan_chains.txt]=build/flow/$level/results/asap7/$level/base/scan_chains.txt
   {
     echo "# Hand-off views of $level, written by scripts/collect_views.sh"
     echo "# file  origin  sha256"

@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Cells and area by unit of every level, from the synthesis statistics.
+
+    python3 scripts/unit_table.py [--build build] [--commit SHA] > runs/units.rst
+
+Reads each level's synth_stat.txt (the flow's hierarchical synthesis, the
+Yosys 'stat' of every kept module) and prints reStructuredText tables: for
+each unit its standard cells, flops and cell area, and the macros apart. A
+module that synthesis flattened into its parent is counted in the parent.
+A level whose report is missing, or a module section that cannot be read,
+stops the script with an error.
+"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+LEVELS = ["fbc_tap", "fbc_comb", "fbc_top"]
+
+# The first estimates of the plan, in cells (the top's own cells, without
+# its partitions and memories)
+ESTIMATE = {"fbc_tap": 25000, "fbc_comb": 19000, "fbc_top": 10000}
+
+# What each unit's cells go to, by module name (the part before '$')
+WHAT = {
+    "fbc_tap": "pass sequencer, history pointers, regfile read and write "
+               "registers, reset and gate control (fbc_tap_sequencer and "
+               "fbc_tap_datapath, flattened into the partition)",
+    "fbc_tap_update": "coefficient update of one filter: the scaled error "
+                      "times the conjugate reference in split products, "
+                      "the saturating add to the stored word and its "
+                      "rounding to the applied width",
+    "fbc_tap_mac": "complex multiply-accumulate of one filter's partial sum "
+                   "over the pass",
+    "fbc_tap_power": "window power of the partition's own taps",
+    "fbc_tap_chain": "result register and chain output of the partial sums",
+    "fbc_tap_queue": "two-entry error queue with the errors' ages",
+    "fbc_regfile_128x64": "reference history regfile (macro wrapper)",
+    "fbc_regfile_64x64": "coefficient regfile (macro wrapper)",
+    "fbc_comb": "chain input, stored estimates and reciprocals, band state "
+                "behind its gates, output and error registers (fbc_comb_band "
+                "flattened into the partition)",
+    "fbc_comb_adapt": "residual powers, mix adaptation and reload detector",
+    "fbc_comb_donor": "donor path: both errors and the corrected sample",
+    "fbc_comb_recip": "reciprocal of the window power",
+    "fbc_comb_scale": "scaled error of one part (two-cycle product)",
+    "fbc_top": "donor input and acceptance, channel registers, ring node, "
+               "image and status, reset synchronizers (flattened into the top)",
+    "fbc_top_delay_line": "delay-line pointers, write and read registers, "
+                          "the reset sweep and the SRAM's gate",
+    "fbc_ram_256x32": "delay-line SRAM (macro wrapper)",
+}
+
+MACROS = re.compile(r"^(fake\w+|fbc_tap|fbc_comb)$")
+FLOPS = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+
+
+def read_stat(path):
+    """{module: {'cells', 'flops', 'area', 'macros': {name: (count, area)}}}"""
+    text = path.read_text()
+    sections = re.split(r"^=== (.+) ===$", text, flags=re.M)
+    modules = {}
+    for name, body in zip(sections[1::2], sections[2::2]):
+        if name == "design hierarchy":
+            continue
+        if not re.search(r"^\s+\d+\s+\S+\s+cells$", body, flags=re.M):
+            sys.exit(f"unit_table: no cell count in module {name} of {path}")
+        entry = {"cells": 0, "flops": 0, "area": 0.0, "macros": {}}
+        listing = False
+        for line in body.splitlines():
+            if re.match(r"^\s+\d+\s+\S+\s+cells$", line):
+                listing = True
+                continue
+            if not listing:
+                continue
+            found = re.match(r"^\s+(\d+)\s+(\S+)\s+(\S+)$", line)
+            if not found:
+                break
+            count, area, cell = int(found[1]), found[2], found[3]
+            if area == "-":
+                continue  # a kept submodule's instance
+            area = float(area)
+            if MACROS.match(cell):
+                entry["macros"][cell] = (count, area)
+                continue
+            entry["cells"] += count
+            entry["area"] += area
+            if FLOPS.match(cell):
+                entry["flops"] += count
+        modules[name] = entry
+    return modules
+
+
+def unit_of(module):
+    base, _, path = module.partition("$")
+    instance = path.split(".", 1)[1] if "." in path else "(level)"
+    return base, instance
+
+
+def table(rows, header):
+    widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    out = [rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)), rule]
+    for r in rows:
+        out.append("  ".join(str(c).ljust(w) for c, w in zip(r, widths)))
+    out.append(rule)
+    return "\n".join(out)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--commit", default="(not given)")
+    args = parser.parse_args()
+
+    print(".. Generated by scripts/unit_table.py from each level's synthesis")
+    print("   statistics; do not edit. Run it again after a synthesis.")
+    print()
+    title = "Cells and area by unit"
+    print("=" * len(title))
+    print(title)
+    print("=" * len(title))
+    print()
+    print(f"From the synthesis of commit {args.commit} at COEF_W 12, before scan")
+    print("insertion, clock trees and repair. Cells are standard cells; the")
+    print("macros (regfiles, the delay-line SRAM and, at the top, the")
+    print("partitions) are listed apart. Area is the cells' Liberty area.")
+    print()
+    for level in LEVELS:
+        path = Path(args.build) / "flow" / level / "reports/asap7" / level / "base/synth_stat.txt"
+        if not path.is_file():
+            sys.exit(f"unit_table: {path} is missing")
+        modules = read_stat(path)
+        rows = []
+        total_cells = total_flops = 0
+        total_area = 0.0
+        macros = {}
+        for module in sorted(modules, key=lambda m: -modules[m]["cells"]):
+            entry = modules[module]
+            for name, (count, area) in entry["macros"].items():
+                old = macros.get(name, (0, 0.0))
+                macros[name] = (old[0] + count, old[1] + area)
+            if entry["cells"] == 0 or (entry["cells"] <= 2 and entry["macros"]):
+                continue  # a macro wrapper: its tie cell is counted below
+            base, instance = unit_of(module)
+            total_cells += entry["cells"]
+            total_flops += entry["flops"]
+            total_area += entry["area"]
+            rows.append([base, instance, entry["cells"], entry["flops"],
+                         f"{entry['area']:.1f}", WHAT.get(base, "")])
+        # Tie cells of the macro wrappers
+        for module, entry in modules.items():
+            if entry["macros"] and entry["cells"] <= 2:
+                total_cells += entry["cells"]
+                total_area += entry["area"]
+        for row in rows:
+            row.insert(4, f"{100.0 * row[2] / total_cells:.1f}%")
+        rows.append(["total", "", total_cells, total_flops, "100%",
+                     f"{total_area:.1f}", f"first estimate {ESTIMATE[level]:,} cells"])
+        for row in rows:
+            row[2] = f"{row[2]:,}"
+            row[3] = f"{row[3]:,}"
+        print(level)
+        print("-" * len(level))
+        print()
+        print(table(rows, ["unit", "instance", "cells", "flops", "share", "area um2", "what the cells go to"]))
+        print()
+        if macros:
+            print("Macros: " + ", ".join(
+                f"{count} x {name} ({area:.1f} um2)" for name, (count, area) in sorted(macros.items())) + ".")
+            print()
+
+
+if __name__ == "__main__":
+    main()
