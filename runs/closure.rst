@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Closure pass: repeaters, views with OCV, the top's grid
-=====================================================
+=======================================================
 
 These runs rebuilt the top twice on the partitions of runs tap-5 and comb-4,
 whose layouts did not change. The partitions' timing views were written again
@@ -198,10 +198,16 @@ M4. Tried at global route on that database, one setting at a time:
 - a coarser routing grid (cells of 1.14 and 1.71 um) set in the database:
   no change, since the router keeps its own grid.
 
-The cause is in the grid: stacks on every other M8 strap, or pads no
-taller than a third of a routing cell, would leave M6 tracks across every
-partition, at the price of a top rebuilt from its floorplan and its drop
-and DRC checked again. That stays open. This run mends the nets in the ECO
+The cause is in the grid, and a shorter pad alone does not remove it. A
+later trial regridded the same clock-tree database with the partitions'
+M5 to M8 stacks cut from seven rows of cuts to two (M6 pads 0.134 um tall,
+under a third of a routing cell) and ran the same global route: 91 of the
+595 nets still detoured, and the congestion report still showed cells of
+one to three M6 tracks over the partitions at the strap rows. The own drop
+check on the ECO database regridded the same way read 3.03% VDD and 2.47%
+VSS on the top's grid, against 1.56% and 1.15%, so two rows are not an
+option. Stacks on every other M8 strap would halve the connections in the
+same way. The grid stays as it is, and this run mends the nets in the ECO
 instead.
 
 The ECO's second round
@@ -223,7 +229,7 @@ extraction of it, so every net that the first round rerouted is annotated.
   split two more hops, at 258.8 and 258.1 ps.
 - Trunk trim: every branch of core_clk is measured again and brought to
   475 ps at SS, the middle of the sink window, by swapping trunk buffers
-  between threshold voltages (about 4 to 8 ps a swap, footprint and wires
+  between threshold voltages (about 4 to 9 ps a swap, footprint and wires
   unchanged, so the clock nets keep their extraction). Before the trim the
   branches lay between 466.2 and 490.6 ps (u_tap1 486.8, u_comb 488.2);
   after 13 swaps, between 472.5 and 477.8 ps on the flow's extraction of
@@ -246,7 +252,7 @@ alone with the command's version 1.6d), and the levels check stays open
 while the tap is.
 
 Flat timing (scripts/flat_timing.tcl on sign-off's extraction of every
-level): func setup +4.4 ps at SS (inside u_tap3, unchanged), hold +33.3 ps
+level): func setup +4.4 ps at SS (the same path as before, now reported in u_tap0: history_word[5] to the fast update's low_qq[31]), hold +33.3 ps
 at SS and +7.4 ps at FF; shift +366.4 / +22.1 ps at SS and +727.1 /
 +10.1 ps at FF. core_clk insertion 540.8 ps, skew 73.1 ps at SS and 51.2 ps
 at FF; ring_clk skew 34.0 ps at SS. Every clock pin and tree inside its
@@ -255,8 +261,8 @@ to 215.0 ps and the combiner's at 299.9 to 315.5 ps at SS. The own drop
 check reads 1.56% VDD and 1.15% VSS on the top's grid, 2.10% and 1.67% with
 the worst partition's own drop. Boundary paths: DIFF on 12, the ten setup
 paths 45 to 48 ps pessimistic in the top's run as in run top-6, and two
-hold paths from u_comb's outputs 11.1 and 11.2 ps kinder in the top's run,
-by the view's output table (flat hold +26.8 ps on them).
+hold paths from u_comb's outputs with 11.1 and 11.2 ps more slack in the top's run,
+by the view's output table (flat hold +26.8 and +27.4 ps on them).
 
 Runs
 ====
@@ -303,7 +309,7 @@ Runs
      - -99.3 ps
      - +4.4 ps (inside u_tap3)
      - +4.4 ps (inside u_tap3)
-     - +4.4 ps (inside u_tap3)
+     - +4.4 ps (inside u_tap0, the path that run top-5 reported in u_tap3)
    * - flat hold, FF
      - -10.0 ps
      - +4.4 ps

@@ -51,7 +51,7 @@ scripts/flat_timing.tcl on the three levels with sign-off's extraction.
 | sign-off, fbc_tap | SIGNOFF PASS | OPEN (27 checks pass): mutants 25 of 30 | run tap-5 |
 | sign-off, fbc_top | SIGNOFF PASS | OPEN (27 checks pass): the drop row ('tool:') and its levels while the tap is open | run top-7, in the build from a clean checkout |
 | setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +82.9 / +10.4 ps | runs comb-4, tap-5, top-7 |
-| flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap3), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | flat timing, run top-7 |
+| flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap0), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | flat timing, run top-7 |
 | insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.8 ps | flat timing, run top-7 |
 | skew across both levels | at most 100 ps at SS and FF | core_clk 73.1 ps (SS) and 51.2 ps (FF), ring_clk 34.0 ps | flat timing, run top-7 |
 | partition latency budgets | doc/integration.rst | met in all five instances at SS and FF (taps' pins 192.7 to 215.0 ps, combiner's 299.9 to 315.5 ps at SS) | flat timing, run top-7 |
