@@ -2,6 +2,64 @@
 Siargao-FBC integration notes
 ==============================
 
+``fbc_top`` holds four ``fbc_tap`` partitions and one ``fbc_comb`` in a row
+from west to east, with the delay-line SRAM, the ring node and the channel
+registers in the top's own logic. It is handed off with its partitions as
+the views below. Figures are from the release build (a clean checkout
+at commit 329573b, ``make release``), whose netlists, DEFs and views are byte for byte those of
+runs tap-5, comb-4 and top-7. Each figure names the report it comes from.
+
+Hand-off views
+==============
+
+``make views`` (called by ``make signoff`` and ``make release``) builds
+every level to GDS and gathers its views from the final database under
+``build/views/LEVEL/``: the partitions' routed databases, and the top's
+after its ECO. Nothing under ``build/`` is committed. Each folder's
+``MANIFEST.txt`` gives every file's origin in the flow and its SHA-256.
+
+===============================  =================================  ================================================
+view                             file in build/views/LEVEL/         made by
+===============================  =================================  ================================================
+layout                           LEVEL.gds                          ``make layout``: the flow's final GDS (the
+                                                                    top's with the partitions' GDS merged)
+abstract                         LEVEL.lef                          ``make layout``: flow/scripts/write_views.tcl,
+                                                                    from the slow corner's session
+timing, SS / FF / TT             LEVEL_ss.lib, _ff.lib, _tt.lib     ``make layout``: write_views.tcl, one corner a
+                                                                    session, with view_limits.py's input slew limit
+netlist                          LEVEL.v                            ``make layout``: the flow's final netlist
+parasitics, SS / TT / FF         LEVEL_ss.spef, _tt.spef, _ff.spef  ``make layout``: the flow's final extraction
+constraints, func / shift        LEVEL.func.sdc, LEVEL.shift.sdc    ``make views``: flow/scripts/write_sdc_view.tcl
+scan chains                      LEVEL.scan_chains.txt              ``make layout``: flow/scripts/scan_stitch.tcl
+index                            MANIFEST.txt                       ``make views``: scripts/collect_views.sh
+===============================  =================================  ================================================
+
+The kit has one set of extraction rules, which the flow and the sign-off
+command both apply at every corner, so the three SPEF files of a level hold
+the same extraction and each corner's delays come from its Liberty. The
+committed SDCs (flow/sdc/LEVEL.MODE.sdc) take their port delays from the
+sign-off command's ``at_mean_arrival``. The hand-off SDCs are those files
+read on the routed database and written back with ``write_sdc``, so the
+reference pin of every port delay is a named register clock pin and no file
+of this project or of the command is needed. The hand-off SDCs are the
+sign-off form: ``scan_en`` is held by case analysis in func, where the flow's
+own copy cuts its setup instead (Timing exceptions, below).
+
+The timing views carry one setup and one hold value for each input, taken at
+an input slew of 200 ps for setup and 10 ps for hold, and a 200 ps limit on
+every data input. Their input values include the OCV derates of the
+partition's SDC, which write_timing_model leaves out (write_views.tcl).
+The worst paths across partition pins, timed on these views in the top's
+sign-off run and flat, agree within 10 ps in hold except two outputs of
+u_comb, which the top's run times with 11.1 and 11.2 ps more slack (flat
+hold +26.8 and +27.4 ps on them). Setup is 45 to 48 ps pessimistic in the top's run, because the
+views take setup at 200 ps of slew where flat timing sees 14 to 20 ps
+(boundary_paths.py, build/signoff/boundary).
+
+The kit's regfile and SRAM views are typical only, and the SDCs derate them
+by 10% instead of 5%, so every timing and power figure that passes through a
+memory is an estimate.
+
 Port budgets
 ============
 
@@ -42,7 +100,65 @@ output load         4 fF                4 fF
 
 The input driver stands for the neighbour's output register and buffer. The
 4 fF load covers a 10 um channel wire (about 2 fF) and the input buffer of the
-neighbour.
+neighbour. Every port of a partition gets these figures (flow/sdc/fbc_tap.*.sdc
+and fbc_comb.*.sdc). The tables below give, for each interface, the path at
+the top that uses the budget. A "bare hop" is a register in one partition, a
+straight wire across a 10 um channel and a register in the next. A bus that
+crosses a partition runs on M6 with a repeater in each gap (design plan,
+Repeaters).
+
+fbc_tap:
+
+==================  ====================  =================================================
+interface           ports                 path at the top
+==================  ====================  =================================================
+chain in            ``chain_in_*``        u_tap0: tied to 0. u_tap1 to u_tap3: bare hop
+                                          from the west neighbour's ``chain_out_*``
+chain out           ``chain_out_*``       bare hop to the east neighbour's ``chain_in_*``;
+                                          u_tap3's to u_comb's ``chain_in_*``
+reference in        ``ref_in_*``          u_tap0: from the delay line's read register in
+                                          the west strip. Others: bare hop from the west
+                                          neighbour's ``ref_out_*``
+reference out       ``ref_out_*``         bare hop east; u_tap3's is not used
+errors              ``err_in_*``          from the error channel register (placed in
+                                          channel 4), on M6 with repeaters in channels
+                                          1 to 3, one bus to all four taps
+configuration       ``cfg_westmost``      tied: high on u_tap0, low elsewhere
+reset               ``core_rst_n``        from the top's core reset synchronizer, with
+                                          repeaters; registered again at the boundary
+scan                ``scan_en``,          ``scan_en`` and ``scan_mode`` from the top's
+                    ``scan_mode``,        ports with repeaters; ``scan_in`` and
+                    ``scan_in``,          ``scan_out`` straight from and to the top's
+                    ``scan_out``          ports (chains 0 to 7)
+==================  ====================  =================================================
+
+fbc_comb:
+
+==================  ====================  =================================================
+interface           ports                 path at the top
+==================  ====================  =================================================
+donor samples       ``smp_*``             from the sample channel register (27 of its
+                                          flops in channel 3, 6 in the south margin
+                                          beside u_tap2), on M6 with repeaters in
+                                          channels 3 and 4
+chain in            ``chain_in_*``        bare hop from u_tap3's ``chain_out_*``
+configuration       ``cfg_*``             from the top's applied image registers
+corrected samples   ``out_*``             straight to the top's east ports ``out_*``,
+                                          whose own output delay is 450 ps
+delay-line return   ``dly_*``             to the return channel register (placed in
+                                          channel 3), then the delay line in the west
+                                          strip
+errors              ``err_out_*``         to the error channel register in channel 4
+status              ``sts_*``             to the top's status snapshot register
+reset, scan         as on fbc_tap         chains 8 and 9
+==================  ====================  =================================================
+
+The channel registers' places are those of run top-7. The ten worst setup
+paths across partition pins, in the top's timing on the views, are all on
+the error bus into u_tap0, the worst at +91.9 ps there and +137.2 ps flat at
+SS. The worst hold across a partition pin is ``scan_in[9]`` into u_comb,
++7.4 ps flat at FF (boundary_paths.py). The design's worst setup, +4.4 ps
+flat at SS, lies inside u_tap0.
 
 Every port delay, at the partitions and at the top, counts from the mean
 clock arrival at the registers of the level (``at_mean_arrival`` in the SDC),
@@ -66,8 +182,9 @@ Scan chain 11 belongs to ring_clk and chains 0 to 10 to core_clk. The
 crossings between the two clocks are bounded to 1000 ps without clock latency
 and have no hold check. In shift mode the core reset synchronizer passes
 ``core_rst_n`` straight through, so the pin reaches the ring node's
-synchronizer of the core reset, and that path is bounded to the pin's 5000 ps
-plus 1000 ps.
+synchronizer of the core reset, and that path is bounded to the pin's 5000 ps,
+the crossing's 1000 ps and the planned 450 ps sink arrival (Timing
+exceptions, below).
 
 Clock latency budgets
 =====================
@@ -112,6 +229,25 @@ rebuilt. At SS the four tap pins spread over 36.3 ps and the tap's tree over
 scripts/check_clock_figures.py checks every window in all five placed
 instances at SS and FF in both modes.
 
+As met in the release build, in ps, nominal, from the earliest early to the
+latest late arrival (flat timing, build/signoff/logs/clock_figures.log, the
+same in func and shift):
+
+========  ==============  ===============  ==============  ===============
+instance  pin, SS         pin to sinks SS  pin, FF         pin to sinks FF
+========  ==============  ===============  ==============  ===============
+u_tap0    192.7 to 209.3  249.2 to 299.3   120.2 to 130.5  150.6 to 176.6
+u_tap1    193.9 to 212.1  249.6 to 299.7   111.8 to 122.6  150.7 to 176.3
+u_tap2    196.3 to 215.0  249.8 to 300.0   105.0 to 115.7  151.1 to 176.7
+u_tap3    195.3 to 211.8  249.6 to 299.8   115.6 to 125.9  150.7 to 176.3
+u_comb    299.9 to 315.5  146.3 to 190.6   186.9 to 194.4  88.3 to 112.9
+top       (port)          448.4 to 493.1   (port)          256.7 to 306.6
+========  ==============  ===============  ==============  ===============
+
+Every figure is inside its window. core_clk's insertion delay is 540.8 ps
+at SS and its skew 73.1 ps at SS and 51.2 ps at FF. ring_clk's skew is
+34.0 ps at SS (insertion 395.3 ps) and 34.6 ps at FF.
+
 Inside a partition the flow's tree builder makes the tree, with the clock
 wires modelled on M5. The regfiles' clock pins on the pass clock are taken
 off before the tree, since the builder would otherwise clock them on a tree
@@ -147,18 +283,199 @@ branch once more on the first round's own extraction and trims it to
 475 ps, the middle of the SS sink window (200 ps at a tap's clock pin and
 310 ps at the combiner's), by swapping trunk buffers between threshold
 voltages. A swap keeps the cell's footprint, pins and wires, and moves its
-branch by about 4 to 8 ps.
+branch by about 4 to 9 ps.
 
 External clock latency
 ======================
 
-The port delays of the top count from the mean arrival of core_clk at the
-registers that launch or capture them, which was planned at 450 ps after the
-core_clk port and came out at 476 ps in run top-4 (the SDC uses the sign-off
-command's ``at_mean_arrival``). The down-converter that drives ``don_`` and
-the gain stage that takes ``out_`` must therefore be clocked with the same
-latency from the chip's clock source as the core_clk port plus that mean,
-within the skew that the chip plan allows.
-If the chip clocks them from the core_clk pin with no latency, the east output
-keeps only about 50 ps for the clock-to-output and the exit from ``u_comb``,
-and the donor inputs need about 450 ps of hold padding.
+Every port delay of the top counts from the mean arrival of its clock at
+the top's own registers (``at_mean_arrival``). The partitions are timing
+views there, so their registers are not counted. That mean was planned at
+450 ps after the core_clk port. In the release build it is, midway between
+early and late arrival with the derates (scripts/mean_arrival.py on the flat
+timing reports):
+
+=========  ============  ============  ==========================================
+clock      SS            FF            registers
+=========  ============  ============  ==========================================
+core_clk   475.7 ps      282.9 ps      694 of the top's, with the delay-line SRAM
+ring_clk   361.4 ps      250.7 ps      261, the ring node and its synchronizers
+=========  ============  ============  ==========================================
+
+So a port budget of the top holds only if the logic on the other side of the
+port is clocked that much later than the clock port, within the skew that
+the chip plan allows. The chip's clock tree must give it that latency.
+By edge:
+
+=====  ======================  ========  =====================================================
+edge   ports                   clock     what integration provides
+=====  ======================  ========  =====================================================
+west   ``don_*``               core_clk  the down-converter's output register clocked at the
+                                         core_clk port plus the mean (475.7 ps at SS,
+                                         282.9 ps at FF); its data by 400 ps after that
+                                         edge, and held 0 ps after it
+east   ``out_*``, 10 fF        core_clk  the gain stage's input register clocked at the port
+                                         plus the mean; it may take up to 450 ps of the
+                                         period after the block's output is valid
+north  ``ring_in_*``,          ring_clk  the ring neighbours clocked at the ring_clk port plus
+       ``ring_out_*``                    361.4 ps (SS) or 250.7 ps (FF); 4500 ps on each side
+                                         of the 10 ns period
+south  ``scan_*``, resets,     both      the tester's or the chip's scan controller timed from
+       ``scan_en``,                      the same means: 5000 ps in shift on each side; the
+       ``scan_mode``                     resets and ``scan_en`` at half the period (500 ps in
+                                         func). ``ring_rst_n``, ``scan_in[11]`` and
+                                         ``scan_out[11]`` are on ring_clk, the rest on
+                                         core_clk
+=====  ======================  ========  =====================================================
+
+If the chip clocks the west and east neighbours from the core_clk pin with no
+latency, the east output keeps only 1000 - 450 - 30 - 475.7 = 44 ps at SS
+(period, output delay, setup uncertainty, mean arrival) for the block's
+clock-to-output and the exit from ``u_comb``, and the donor inputs need about
+484 ps of hold padding at SS (291 ps at FF), the mean plus 8 ps of hold
+uncertainty.
+
+Power
+=====
+
+The block has one supply, VDD, and its ground VSS, at the kit's 0.7 V.
+
+==========  =================  =====================  ===================================  ===============================
+level       supply pins        rails                  straps                               joins
+==========  =================  =====================  ===================================  ===============================
+fbc_tap,    VDD and VSS        M1 and M2 on every     M5, 0.12 um wide, a VDD and VSS      M2 to M5 at every crossing, the
+fbc_comb    straps on M5       row, 0.018 um wide,    pair every 5.4 um, 0.072 um apart    regfiles' M4 rails to the M5
+                               0.54 um pitch                                               straps that cross them
+fbc_top     VDD and VSS        M1 and M2 on the       M5 over the top's own cells (0.12    M8 to each partition's M5
+            straps on M9, 56   top's own rows         um, a pair every 2.7 um), M8 0.8 um  straps in stacks of at most
+            pin shapes each                           wide and M9 1.6 um wide, a pair      seven cut rows, the delay-line
+                                                      every 5.4 um and 10.8 um             SRAM's M4 rails to M5
+==========  =================  =====================  ===================================  ===============================
+
+Signals route on M1 to M5 inside a partition and on M1 to M7 at the top, so
+M8 and M9 carry only the grid. The static drop limit is 3% a rail, shared as
+1% inside a partition and 2% on the top's grid. On the workload of the
+sign-off command's power check (release build, build/signoff/LEVEL/):
+
+=================================  ===========  ===========  ==================================
+figure                             VDD          VSS          from
+=================================  ===========  ===========  ==================================
+fbc_tap, its own grid              0.54%        0.52%        sign-off ir of fbc_tap
+fbc_comb, its own grid             0.18%        0.19%        sign-off ir of fbc_comb
+fbc_top grid, partitions' current  1.56%        1.15%        own check, make top-ir
+along their straps                 (10.9 mV)    (8.0 mV)     (scripts/check_top_ir.tcl)
+worst partition and top together   2.10%        1.67%        own check: u_tap2 (VDD),
+                                                             u_tap3 (VSS)
+fbc_top grid, the command's model  2.62%        1.47%        sign-off ir of fbc_top, a
+                                   (18.3 mV)                 'tool:' row in signoff/pending
+=================================  ===========  ===========  ==================================
+
+The command's model draws each partition's whole current at the middle of
+each of its M5 straps, where the partition draws it all along them through
+its own rails. The own check spreads each partition cell's power over its
+nearest strap and stands in for the top's row (signoff/pending). Power on
+the workload: fbc_tap 38.4 mW, fbc_comb 13.6 mW, the whole block 175.3 mW
+(sign-off power). The delay-line SRAM is counted at the requirements' 2 mW
+for the drop (``power.macro_mw`` in signoff/fbc_top.toml).
+
+Scan
+====
+
+Every flop of both clock domains is a scan flop on one of twelve chains,
+stitched by place after the first global placement (flow/scripts/scan_stitch.tcl).
+Each chain's clock, ports, length and flops in order from scan-in are in
+the view ``LEVEL.scan_chains.txt``.
+
+=======  ===============  ========  ======  ===========================================
+chain    level            clock     flops   scan-out
+=======  ===============  ========  ======  ===========================================
+0, 1     u_tap0           core_clk  1,550   the bit shifted in
+2, 3     u_tap1           core_clk  1,550   the bit shifted in
+4, 5     u_tap2           core_clk  1,550   the bit shifted in
+6, 7     u_tap3           core_clk  1,550   the bit shifted in
+8, 9     u_comb           core_clk  1,164   the bit shifted in
+10       the top          core_clk  693     inverted
+11       the top          ring_clk  261     inverted
+=======  ===============  ========  ======  ===========================================
+
+In shift mode ``scan_en`` and ``scan_mode`` are high. ``scan_en`` selects the
+scan input of every flop and holds every clock gate open. ``scan_mode``
+bypasses both reset synchronizers, so ``core_rst_n`` and ``ring_rst_n``
+reach the flops directly. Both clocks run at 10 ns in shift, and the scan
+ports' delays are 5000 ps on each side. Flat timing in shift mode (release
+build): setup +366.4 ps at SS and +727.1 ps at FF, hold +22.1 ps at SS and
++10.1 ps at FF. scripts/scan_shift_sim.sh shifts a pattern through every
+chain of the routed netlists and checks length, order and polarity (12 of
+12 chains pass). The shift simulation has no delays. Capture cycles are not
+simulated, and no test patterns are delivered.
+
+Resets
+======
+
+Each domain has its own active-low reset pin, synchronized inside by two
+stages on its own clock, so either pin may rise or fall at any time.
+
+============  ========================  ==============================================
+reset         minimum low time          what a reset of this domain alone does
+============  ========================  ==============================================
+core_rst_n    300 core_clk cycles       Every core_clk flop takes its reset value,
+                                        and the delay line and all regfiles are
+                                        swept to zero. Donor samples are ignored and
+                                        ``out_valid`` falls. The ring node answers no
+                                        frame for a core register meanwhile. When the
+                                        reset ends it sends its whole image again, so
+                                        the configuration written before is applied
+                                        at the first slot after it arrives.
+ring_rst_n    8 ring_clk cycles         The ring node's image and every ring_clk
+                                        flop take their reset values, and the node
+                                        drives and takes no frame. The core keeps its
+                                        applied image. When the reset ends the node
+                                        sends the default image, which the core
+                                        applies at the next slot.
+============  ========================  ==============================================
+
+Both together return both sides to the defaults. A ring reset during an
+image transfer leaves the core with the old image or, later, the default
+one, never a mixture (the holding register has no reset and is loaded only
+while the handshake is idle, and tests/formal proves it from any state
+across ring resets). The exact cycles are in *Siargao-FBC interface*, Reset
+timing. In shift mode (``scan_mode`` high) the synchronizers are bypassed.
+
+Timing exceptions
+=================
+
+The table lists every exception in the SDCs of every level and mode. The
+partitions have none but the mode's case analysis.
+
+=============================================  ===============  ===========================================  ============================================
+exception                                      where            reason                                       proof or assertion behind it
+=============================================  ===============  ===========================================  ============================================
+``set_case_analysis 0 scan_en``                func, every      scan_en is low in functional use, so the     the mode's definition; the bench and every
+                                               level            clock gates follow their enables             sign-off run hold scan_en at 0 in func
+``set_case_analysis 1 scan_en``                shift, every     every flop shifts and every gate is open     scan_shift_sim.sh shifts all 12 chains with
+                                               level                                                         scan_en at 1
+``set_case_analysis 0 scan_mode``,             top, func and    scan_mode selects the reset synchronizers'   the mode's definition; the bench raises it
+``... 1 scan_mode``                            shift            bypass, which is only for test               only while both resets are held
+``set_false_path -setup -from scan_en``        the flow's copy  the flow times scan_en free, so that repair  not a sign-off exception: sign-off and the
+                                               of func only     pads its hold paths; its setup belongs to    hand-off SDCs hold scan_en by case analysis
+                                               (FBC_FLOW)       the shift mode's 10 ns                       in func, and flat shift timing times its
+                                                                                                             setup at 10 ns
+``set_max_delay 1000 -ignore_clock_latency``   top, func and    core_clk and ring_clk are asynchronous;      between two clocks, not inside one. Every
+core_clk to ring_clk and back                  shift            each crossing is a two-stage synchronizer    crossing is declared in signoff/fbc_top.toml
+                                                                or a register held by the image or status    and checked by the sign-off crossings check;
+                                                                handshake, so the path gets one core_clk     the holding register by the SBY proof in
+                                                                period                                       tests/formal (seen failing on a broken copy)
+``set_false_path -hold`` core_clk to ring_clk  top, func and    no hold relation between unrelated edges     as above
+and back                                       shift
+``set_max_delay 6450 -ignore_clock_latency``   top, shift       with scan_mode high the core reset pin       a path into a synchronizer between two
+from ``core_rst_n`` to ring_clk                                 reaches the ring node's synchronizer of the  clocks; the 5000 ps port delay plus the
+                                                                core reset directly; the port's 5000 ps,     crossing's 1000 ps and the 450 ps planned
+                                                                the crossing's 1000 ps and the planned       sink arrival, since the bound keeps the
+                                                                450 ps sink arrival                          reference pin's latency (run top-2)
+flat shift timing only: ``scan_en`` free,      scripts/         OpenSTA passes no clock edge through a       the pin is constant while either clock
+false path ``scan_en`` to ring_clk             flat_timing.tcl  gate whose test enable is held at 1, so the  shifts (verification plan, Own checks)
+                                                                pin is left free and timed at 10 ns
+=============================================  ===============  ===========================================  ============================================
+
+No multicycle path is set anywhere, and no false path lies inside one clock in
+a sign-off SDC.

@@ -241,6 +241,17 @@ overflow and DRC are given once the stage that measures them has run.
      - 445 repeaters, 14 split buffers
      - not reported
      - :doc:`closure`
+   * - release
+     - every level, a clean checkout at commit 329573b (``make release``)
+     - GDS, ECO, views and full sign-off with and without ``--release`` (comb PASS; tap OPEN, FAIL at a release: mutants; top OPEN, FAIL at a release: ir, levels)
+     - +82.9 (top's sign-off), +4.4 flat
+     - 0
+     - +10.4 (top's sign-off), +7.4 flat at FF
+     - 0
+     - 0 (sampled)
+     - 267,664 routed (whole block)
+     - not reported
+     - :doc:`release`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases

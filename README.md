@@ -23,47 +23,67 @@ partition's from run tap-5 (114.2 x 110.2 um of core), drawn by
 scripts/layout_png.py from each final DEF; the combiner's (run comb-4) is
 doc/images/fbc_comb_route.png.
 
-**Status: not signed off.** Every level has been built by the committed
-flow through scan, clock trees, routing, GDS and its hand-off views, and
-has a full sign-off run on record (runs/signoff.csv). `fbc_comb` passes its
-sign-off. `fbc_tap` is open on mutants alone, five survivors that no test at
-its ports can catch. The top passes every check but two: its levels, open
-while the tap is open, and its drop row, where the command's model of a
-hardened partition's current stands in for the design's and an own check
-passes. Flat timing meets setup and hold in both modes at SS and FF, the
-insertion and skew targets, and every clock latency budget. Every miss
-stands in signoff/pending with its figure and cause. RTL freeze is
-declared below.
+## Release 1.0
+
+Release 1.0 is declared at commit 329573b. One `make release` from a clean
+checkout at that commit, with an empty build folder, built every level to
+GDS and its hand-off views, ran `signoff run` and `signoff run --release` at
+every level and the own checks (run record *Release build*). Its
+netlists, DEFs and views came out byte for byte those of runs tap-5, comb-4
+and top-7, and every figure below is that build's. Later commits change
+documents and the wording of signoff/pending only.
+
+**Release 1.0 is not signed off.**
+
+| level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| fbc_comb | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
+| fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 26), 28 checks pass | SIGNOFF FAIL: mutants 24 of 30, since the tap's unit bench does not count at a release |
+| fbc_top | SIGNOFF OPEN: ir ('tool:' row) and levels (while the tap is open), 28 checks pass | SIGNOFF FAIL: ir and levels, since nothing may be open at a release |
+
+Every own check passes: flat timing in both modes at SS and FF, the clock
+figures and latency budgets, the boundary table, the layout and scan checks
+at every level, the own drop check and its broken case, the loop and the
+four-state simulation. Flat timing meets setup and hold in both modes at SS
+and FF, the insertion and skew targets, and every clock latency budget.
+
+The hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, the
+SDC of each mode and the scan chains of every level) come from `make views`
+under build/views, and *Siargao-FBC integration notes* describes them with
+the port budgets, clock latencies, power, scan, resets and timing
+exceptions.
 
 ## Targets and results
 
-Figures are from runs comb-4, tap-5 and top-7 (runs/runs.rst and the record
-*Closure pass*), flow of commit fabdd1e. Sign-off figures are from
-`signoff run` on each routed layout, flat figures from
-scripts/flat_timing.tcl on the three levels with sign-off's extraction.
+Figures are from the release build at commit 329573b (runs/runs.rst, the
+record *Release build*), whose layouts are those of runs comb-4, tap-5 and
+top-7. Sign-off figures are from `signoff run` on each routed layout, flat
+figures from scripts/flat_timing.tcl on the three levels with sign-off's
+extraction (excerpts in runs/flat_timing.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, full slot rate | at least 61.44 Msps | 62.5 Msps | bench run `workload`, every level |
 | donor latency, west to east | at most 8 cycles | 6 cycles | bench, all runs |
 | loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | bench run `lte`, check_loop |
-| sign-off, fbc_comb | SIGNOFF PASS | PASS (27 checks) | run comb-4 |
-| sign-off, fbc_tap | SIGNOFF PASS | OPEN (27 checks pass): mutants 25 of 30 | run tap-5 |
-| sign-off, fbc_top | SIGNOFF PASS | OPEN (27 checks pass): the drop row ('tool:') and its levels while the tap is open | run top-7, in the build from a clean checkout |
-| setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +82.9 / +10.4 ps | runs comb-4, tap-5, top-7 |
-| flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap0), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | flat timing, run top-7 |
-| insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.8 ps | flat timing, run top-7 |
-| skew across both levels | at most 100 ps at SS and FF | core_clk 73.1 ps (SS) and 51.2 ps (FF), ring_clk 34.0 ps | flat timing, run top-7 |
-| partition latency budgets | doc/integration.rst | met in all five instances at SS and FF (taps' pins 192.7 to 215.0 ps, combiner's 299.9 to 315.5 ps at SS) | flat timing, run top-7 |
-| worst paths across partition pins | top's run within 10 ps of flat, or explained | hold within 1.7 ps but two outputs of u_comb (11.1 and 11.2 ps); setup 45 to 48 ps pessimistic in the top's run (views at a 200 ps input slew, pins at 14 to 20 ps) | boundary_paths.py, run top-7 |
+| sign-off, fbc_comb | SIGNOFF PASS | PASS (28 checks), and PASS with `--release` | release build |
+| sign-off, fbc_tap | SIGNOFF PASS | OPEN (28 checks pass): mutants 25 of 30; FAIL with `--release` (24 of 30) | release build |
+| sign-off, fbc_top | SIGNOFF PASS | OPEN (28 checks pass): the drop row ('tool:') and its levels while the tap is open; FAIL with `--release` | release build |
+| setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +82.9 / +10.4 ps | release build |
+| flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap0), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | flat timing, release build |
+| insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.8 ps | flat timing, release build |
+| skew across both levels | at most 100 ps at SS and FF | core_clk 73.1 ps (SS) and 51.2 ps (FF), ring_clk 34.0 ps | flat timing, release build |
+| partition latency budgets | doc/integration.rst | met in all five instances at SS and FF (taps' pins 192.7 to 215.0 ps, combiner's 299.9 to 315.5 ps at SS) | flat timing, release build |
+| worst paths across partition pins | top's run within 10 ps of flat, or explained | hold within 1.7 ps but two outputs of u_comb (11.1 and 11.2 ps); setup 45 to 48 ps pessimistic in the top's run (views at a 200 ps input slew, pins at 14 to 20 ps) | boundary_paths.py, release build |
 | hold-buffer area | under 10% of cell area | 3.98% flat | check_layout |
 | SLVT share | at most 32% of cells | 4.59% flat | check_layout |
 | utilization of the partitions | 52% tap, 58% comb at the outline | 59.7% and 60.5% after routing | check_layout |
 | die and channels | near 5:1, channels at most 12 um | 604.31 x 123.12 um (4.91:1, 74,403 um2), 10.01 um | check_layout |
-| static IR drop | 1% a partition, 2% at the top, 3% together | tap 0.54%, comb 0.19%; top 2.62% VDD at a tap instance's centre point and 1.47% VSS ('tool:' row, the same in run top-7); own check with each partition's current along its straps 1.56% VDD and 1.15% VSS at the top, 2.10% with the tap | sign-off, check_top_ir.tcl |
+| static IR drop | 1% a partition, 2% at the top, 3% together | tap 0.54%, comb 0.19%; top 2.62% VDD at a tap instance's centre point and 1.47% VSS ('tool:' row); own check with each partition's current along its straps 1.56% VDD and 1.15% VSS at the top, 2.10% with the tap | sign-off, check_top_ir.tcl, release build |
 | scan chains | every chain shifts | 12 of 12 chains pass | scan_shift_sim.sh |
 | coverage | 90% of lines and branches | tap 100/100, comb 100/100, top 99.9/99.7 | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 control | tap 25 (open), comb and top pass | sign-off mutants |
+| mutants caught | 26 of 30, 14 of 20 control | tap 25 (open; 24 at a release, without its unit bench), comb and top pass | sign-off mutants |
+| cells | about 129,000 (the first estimates) | 220,560 synthesized, 267,664 routed | runs/units.rst, design plan *Sizes* |
 
 ## RTL freeze
 
@@ -86,26 +106,25 @@ within M6's width, M8 at 5.4 um) and an own drop check with the partitions'
 current along their straps; flat hold; ring_clk's leaves balanced in the
 ECO; the latency budgets stated as windows that add up to the skew target,
 and met since the ECO's second round trims every trunk branch to the
-window's middle (run top-7); the slew limit at the top, met since that round
-also buffers the nets that the router took the long way round (run top-7);
-the delay-line SRAM's power at the requirements' 2 mW.
+window's middle; the slew limit at the top, met since that round also
+buffers the nets that the router took the long way round; the delay-line
+SRAM's power at the requirements' 2 mW.
 
-`make signoff` ran from a clean checkout (closure record, *The build from
-a clean checkout*), in two invocations in one build folder: the first, at
-commit 5973c2a, built the partitions and was stopped at the top's placement
-for the ECO change of commit fabdd1e; the second built the top at fabdd1e
-and signed off every level after commit e7f1886 (pending list and documents
-only). Every layout and view came out byte for byte those of runs tap-5,
-comb-4 and top-7, and every sign-off run's record check passed:
-fbc_comb PASS, fbc_tap OPEN (mutants), fbc_top OPEN (ir, levels), every own
-check PASS.
+Closed for the hand-off: `make views` with every level's views, the
+integration notes, the cell table by unit (runs/units.rst) and the
+corrected sizes in the design plan, the flat timing excerpts
+(runs/flat_timing.rst), and release 1.0 from one clean `make release`.
 
 Open, each in signoff/pending: the tap's mutants (25 of 30, the five
-survivors explained); the top's drop row, a 'tool:' row; the top's levels
-while the tap is open. Open without a row: the cause of the long routes,
-the grid's M6 pads over the partitions, which leave global-routing cells
-with no M6 track (closure record, Run top-7); the ECO mends the nets, and a
-grid change would need the top rebuilt from its floorplan.
+survivors explained; 24 at a release, where the unit bench that catches a
+sixth does not count); the top's drop row, a 'tool:' row, tried again in a
+run of its own with the same 2.6187%; the top's levels while the tap is
+open. Open without a row: the cause of the long routes, the grid's M6 pads
+over the partitions (closure record, Run top-7). A trial with two-row
+stacks still left 91 of 595 long nets detoured and doubled the top's drop,
+so the ECO mends the nets instead. The timing views take setup at 200 ps
+of input slew, which makes the top's run 45 to 48 ps pessimistic on the
+boundary paths; a view with setup tables over input slew would remove it.
 
 ## Layout of the repository
 
@@ -138,7 +157,9 @@ off.
 | `make place` | every level through placement |
 | `make early` | the sign-off command's early checks on the placed levels |
 | `make layout` | every level to GDS, with the partitions' LEF and Liberty at each corner, one corner a session |
-| `make signoff` | `make layout`, then `signoff run` in full at every level and the own checks (scripts/signoff.sh); ends with `signoff: N passed, M failed` |
+| `make views` | `make layout`, then the hand-off views of every level under build/views (doc/integration.rst) |
+| `make signoff` | `make views`, and `signoff run` in full at every level (the partitions' beside the top's layout) and the own checks (scripts/signoff.sh); ends with `signoff: N passed, M failed` |
+| `make release` | `make signoff` with a `signoff run --release` beside each level's run |
 | `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
