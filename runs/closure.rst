@@ -358,3 +358,9 @@ modes at SS and FF, clock_figures, boundary_paths with DIFF on the same 12
 paths, check_layout and scan_shift at every level, check_top_ir and its
 broken case, check_loop, four-state). The lock check reads N/A there, as
 that folder has no locked limits beside it.
+
+The release build (record *Release build*) then ran ``make release`` in one
+piece from a fresh clone of commit 329573b with an empty build folder and
+the locked limits beside it, so no stage was stopped, moved to another
+commit or copied. It gave the same layouts and figures, with the lock check
+passed at every level.

@@ -163,5 +163,6 @@ off.
 | `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine, with an empty HOME, it passed all 18 steps at commit f9f8094 in
-about 13 minutes; later commits change documents only.
+machine, with an empty HOME, it passed all 18 steps at commit 793936c, whose
+code is that of the release commit 329573b, in about 12 minutes. Later
+commits change documents and the wording of signoff/pending only.
