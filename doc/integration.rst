@@ -6,8 +6,8 @@ Siargao-FBC integration notes
 from west to east, with the delay-line SRAM, the ring node and the channel
 registers in the top's own logic. It is handed off with its partitions as
 the views below. Figures are from the release build (a clean checkout
-at commit 329573b, ``make release``), whose netlists, DEFs and views are byte for byte those of
-runs tap-5, comb-4 and top-7. Each figure names the report it comes from.
+at commit 329573b, ``make release``), whose netlists, DEFs, timing views, abstracts and hand-off SDCs
+are byte for byte those of runs tap-5, comb-4 and top-7. Each figure names the report it comes from.
 
 Hand-off views
 ==============

@@ -243,14 +243,14 @@ overflow and DRC are given once the stage that measures them has run.
      - :doc:`closure`
    * - release
      - every level, a clean checkout at commit 329573b (``make release``)
-     - GDS, ECO, views and full sign-off with and without ``--release`` (comb PASS; tap OPEN, FAIL at a release: mutants; top OPEN, FAIL at a release: ir, levels)
+     - GDS, ECO, views and full sign-off with and without ``--release``. fbc_comb passes. fbc_tap is open on mutants and fails at a release. fbc_top is open on ir and levels and fails at a release.
      - +82.9 (top's sign-off), +4.4 flat
      - 0
      - +10.4 (top's sign-off), +7.4 flat at FF
      - 0
      - 0 (sampled)
      - 267,664 routed (whole block)
-     - not reported
+     - 6,710 tap, 4,129 comb, 1,051 top's own
      - :doc:`release`
 
 The partitions' slack inside the top's run covers only the top's own paths,

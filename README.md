@@ -29,8 +29,9 @@ Release 1.0 is declared at commit 329573b. One `make release` from a clean
 checkout at that commit, with an empty build folder, built every level to
 GDS and its hand-off views, ran `signoff run` and `signoff run --release` at
 every level and the own checks (run record *Release build*). Its
-netlists, DEFs and views came out byte for byte those of runs tap-5, comb-4
-and top-7, and every figure below is that build's. Later commits change
+netlists, DEFs, timing views, abstracts and hand-off SDCs came out byte for
+byte those of runs tap-5, comb-4 and top-7 (GDS and SPEF files differ in
+their date records only), and every figure below is that build's. Later commits change
 documents and the wording of signoff/pending only.
 
 **Release 1.0 is not signed off.**
@@ -72,7 +73,7 @@ extraction (excerpts in runs/flat_timing.rst).
 | setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +82.9 / +10.4 ps | release build |
 | flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap0), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | flat timing, release build |
 | insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.8 ps | flat timing, release build |
-| skew across both levels | at most 100 ps at SS and FF | core_clk 73.1 ps (SS) and 51.2 ps (FF), ring_clk 34.0 ps | flat timing, release build |
+| skew across both levels | at most 100 ps at SS and FF | core_clk 73.1 ps (SS) and 51.2 ps (FF), ring_clk 34.0 ps (SS) and 34.6 ps (FF) | flat timing, release build |
 | partition latency budgets | doc/integration.rst | met in all five instances at SS and FF (taps' pins 192.7 to 215.0 ps, combiner's 299.9 to 315.5 ps at SS) | flat timing, release build |
 | worst paths across partition pins | top's run within 10 ps of flat, or explained | hold within 1.7 ps but two outputs of u_comb (11.1 and 11.2 ps); setup 45 to 48 ps pessimistic in the top's run (views at a 200 ps input slew, pins at 14 to 20 ps) | boundary_paths.py, release build |
 | hold-buffer area | under 10% of cell area | 3.98% flat | check_layout |
@@ -115,11 +116,11 @@ integration notes, the cell table by unit (runs/units.rst) and the
 corrected sizes in the design plan, the flat timing excerpts
 (runs/flat_timing.rst), and release 1.0 from one clean `make release`.
 
-Open, each in signoff/pending: the tap's mutants (25 of 30, the five
-survivors explained; 24 at a release, where the unit bench that catches a
-sixth does not count); the top's drop row, a 'tool:' row, tried again in a
-run of its own with the same 2.6187%; the top's levels while the tap is
-open. Open without a row: the cause of the long routes, the grid's M6 pads
+Two rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
+the five survivors explained, and 24 at a release, where the unit bench
+that catches a sixth does not count. The top's drop is a 'tool:' row, tried
+again in a run of its own with the same 2.6187%. The top's levels check
+stays open while the tap's row stands. Open without a row: the cause of the long routes, the grid's M6 pads
 over the partitions (closure record, Run top-7). A trial with two-row
 stacks still left 91 of 595 long nets detoured and doubled the top's drop,
 so the ECO mends the nets instead. The timing views take setup at 200 ps
