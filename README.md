@@ -99,17 +99,21 @@ added and the loop keeps its spare cycle (21 of 22).
 
 ## Closed and open
 
-Closed in the closure pass: repeaters for every top net that crosses a
-partition, planned in the design plan and held by the floorplan check;
-timing views that carry an input slew limit and the OCV derates, with the
-worst boundary paths recorded beside flat timing; the top's grid (M6 pads
-within M6's width, M8 at 5.4 um) and an own drop check with the partitions'
-current along their straps; flat hold; ring_clk's leaves balanced in the
-ECO; the latency budgets stated as windows that add up to the skew target,
-and met since the ECO's second round trims every trunk branch to the
-window's middle; the slew limit at the top, met since that round also
-buffers the nets that the router took the long way round; the delay-line
-SRAM's power at the requirements' 2 mW.
+Closed in the closure pass:
+
+- repeaters for every top net that crosses a partition, planned in the
+  design plan and held by the floorplan check
+- timing views that carry an input slew limit and the OCV derates, with the
+  worst boundary paths recorded beside flat timing
+- the top's grid (M6 pads within M6's width, M8 at 5.4 um) and an own drop
+  check with the partitions' current along their straps
+- flat hold, and ring_clk's leaves balanced in the ECO
+- the latency budgets, stated as windows that add up to the skew target and
+  met since the ECO's second round trims every trunk branch to the window's
+  middle
+- the slew limit at the top, met since that round also buffers the nets
+  that the router took the long way round
+- the delay-line SRAM's power at the requirements' 2 mW
 
 Closed for the hand-off: `make views` with every level's views, the
 integration notes, the cell table by unit (runs/units.rst) and the
@@ -120,12 +124,15 @@ Two rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
 the five survivors explained, and 24 at a release, where the unit bench
 that catches a sixth does not count. The top's drop is a 'tool:' row, tried
 again in a run of its own with the same 2.6187%. The top's levels check
-stays open while the tap's row stands. Open without a row: the cause of the long routes, the grid's M6 pads
-over the partitions (closure record, Run top-7). A trial with two-row
-stacks still left 91 of 595 long nets detoured and doubled the top's drop,
-so the ECO mends the nets instead. The timing views take setup at 200 ps
-of input slew, which makes the top's run 45 to 48 ps pessimistic on the
-boundary paths; a view with setup tables over input slew would remove it.
+stays open while the tap's row stands.
+
+Two weaknesses are open without a row. The long routes at the top come from
+the grid's M6 pads over the partitions (closure record, Run top-7). A trial
+with two-row stacks still left 91 of 595 long nets detoured and doubled the
+top's drop, so the ECO mends the nets instead. The timing views take setup
+at 200 ps of input slew, which makes the top's run 45 to 48 ps pessimistic
+on the boundary paths. A view with setup tables over input slew would
+remove that.
 
 ## Layout of the repository
 
