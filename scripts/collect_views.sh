@@ -16,15 +16,18 @@
 # The kit has one set of extraction rules, which the flow and the sign-off
 # command apply at every corner, so the three SPEF files hold the same
 # extraction; each corner's delays come from its Liberty.
-# A missing input stops the script with an error.
+# A missing input stops the script with an error. VIEWS_OUT and
+# VIEWS_VARIANT_LEVEL choose another folder and database (release 1.1's).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 for level in fbc_tap fbc_comb fbc_top; do
   variant=base
   [[ $level == fbc_top ]] && variant=eco
+  override=VIEWS_VARIANT_$level
+  variant=${!override:-$variant}
   src=build/flow/$level/results/asap7/$level/$variant
-  dst=build/views/$level
+  dst=${VIEWS_OUT:-build/views}/$level
   rm -rf "$dst"
   mkdir -p "$dst"
   declare -A from=()

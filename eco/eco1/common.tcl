@@ -1,0 +1,356 @@
+# Procedures shared by ECO1's scripts on the routed release databases
+
+# Release database with its own extraction at both corners
+proc eco1_open {} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(ECO1_DB)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(FBC_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(ECO1_SPEF)
+  read_spef -corner fast $::env(ECO1_SPEF)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc eco1_slack {label} {
+  puts [format "eco1: %s, setup %.1f ps, hold %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# Master, name and place of every cell
+proc eco1_cells {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+# A net's routed wire as text, to tell whether the router moved it
+proc eco1_wire_text {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set text {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend text $op [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend text $op [$decoder getLayer]
+    } else {
+      lappend text $op
+    }
+  }
+  return $text
+}
+
+proc eco1_clock_wires {} {
+  set wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set wires [$net getName] [eco1_wire_text $net]
+    }
+  }
+  return $wires
+}
+
+# Registers by name, without escapes and without the synthesis suffix
+proc eco1_registers {} {
+  set registers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [$inst getName] - name]} {
+      dict set registers [string map {\\ ""} $name] $inst
+    }
+  }
+  return $registers
+}
+
+# The driving pin of a net, or NULL
+proc eco1_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Nets reached from NET through buffers and inverters, with their polarity
+# against NET (0 same, 1 inverted)
+proc eco1_copies {net} {
+  set copies [dict create [$net getName] 0]
+  set queue [list $net 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue current polarity]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set function ""
+      regexp {^(BUF|INV|HB)} [$master getName] - function
+      if {$function eq ""} {
+        continue
+      }
+      set next_polarity [expr {$function eq "INV" ? 1 - $polarity : $polarity}]
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set next [$output getNet]
+          if {![dict exists $copies [$next getName]]} {
+            dict set copies [$next getName] $next_polarity
+            lappend queue $next $next_polarity
+          }
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+# Gates in the fan-in cone of a pin, DEPTH cells deep, registers excluded
+proc eco1_cone {iterm depth} {
+  set cone [dict create]
+  set frontier [list [$iterm getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $frontier {
+      set driver [eco1_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $cone]
+}
+
+# A tie cell of VALUE on one input pin, placed on the pin's own cell for
+# detailed placement to move beside it
+proc eco1_tie {iterm value name} {
+  set block [ord::get_db_block]
+  lassign [expr {$value ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}] cell port
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  lassign [[$iterm getInst] getLocation] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$tie findITerm $port] connect $net
+  return [list $tie $old $net]
+}
+
+# Cells whose output no longer drives anything, taken out one after another
+proc eco1_sweep {nets} {
+  set removed {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [eco1_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+    lappend removed [$inst getName]
+    puts "eco1: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}
+
+# Placement of the new cells, every other cell locked. Fill cells within
+# ROOM um of a new cell make way, and the fill goes back after routing.
+proc eco1_place {new_cells room} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {int($room * $dbu)}]
+  set freed 0
+  foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    set area [odb::Rect]
+    foreach other [$block getInsts] {
+      if {![string match FILLER_* [$other getName]]} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      if {abs($ox - $x) <= $reach && abs($oy - $y) <= $reach} {
+        odb::dbInst_destroy $other
+        incr freed
+      }
+    }
+  }
+  puts "eco1: $freed fill cells make way"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Route of the changed nets alone
+# The router routes every net again from its guides, clock nets included,
+# and crashed when nets of a database read from .odb were held as special
+# nets. So a scratch session reads the placed design as DEF, holds every
+# routed net as a special net with its wires as special wires, routes the
+# rest (route.tcl) and writes their wires out as wire codes, which are
+# encoded into this database.
+proc eco1_route {} {
+  set ::env(ECO1_ROUTE_DEF) $::env(RESULTS_DIR)/6_0_eco1_route.def
+  set ::env(ECO1_ROUTE_CODES) $::env(RESULTS_DIR)/6_0_eco1_route.codes
+  file delete $::env(ECO1_ROUTE_CODES)
+  write_def $::env(ECO1_ROUTE_DEF)
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(ECO1_SCRIPTS)/route.tcl \
+    >@ stdout 2>@ stderr
+  if {![file exists $::env(ECO1_ROUTE_CODES)]} {
+    error "eco1: the route session wrote no wires"
+  }
+
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set handle [open $::env(ECO1_ROUTE_CODES)]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    lassign $line name code
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      error "eco1: routed net $name is missing here or already has a wire"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set junctions [dict create]
+    foreach item $code {
+      set values [lassign $item op]
+      switch $op {
+        PATH {
+          lassign $values layer type
+          $encoder newPath [$tech findLayer $layer] $type
+        }
+        JUNCTION {
+          lassign $values junction type
+          $encoder newPath [dict get $junctions $junction] $type
+        }
+        POINT {
+          lassign $values x y junction
+          dict set junctions $junction [$encoder addPoint $x $y]
+        }
+        POINT_EXT {
+          lassign $values x y extension junction
+          dict set junctions $junction [$encoder addPoint $x $y $extension]
+        }
+        TECH_VIA {
+          lassign $values via junction
+          dict set junctions $junction [$encoder addTechVia [$tech findVia $via]]
+        }
+        RECT {
+          $encoder addRect {*}$values
+        }
+        ITERM {
+          lassign $values inst pin
+          $encoder addITerm [[$block findInst $inst] findITerm $pin]
+        }
+        BTERM {
+          $encoder addBTerm [$block findBTerm [lindex $values 0]]
+        }
+        default {
+          error "eco1: wire code $op of $name is not handled"
+        }
+      }
+    }
+    $encoder end
+    incr count
+  }
+  close $handle
+  puts "eco1: $count nets routed"
+  if {![design_is_routed]} {
+    error "eco1: the design has unrouted nets"
+  }
+}
+
+# What the change did, against the release database
+proc eco1_summary {before clock_wires rerouted} {
+  set block [ord::get_db_block]
+  set added {}
+  set resized {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER_* $name]} {
+      continue
+    }
+    if {![dict exists $before $name]} {
+      lappend added "$name [[$inst getMaster] getName]"
+      continue
+    }
+    lassign [dict get $before $name] master x y
+    if {$master ne [[$inst getMaster] getName]} {
+      lappend resized "$name $master -> [[$inst getMaster] getName]"
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  set removed {}
+  dict for {name state} $before {
+    if {[string match FILLER_* $name]} {
+      continue
+    }
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed "$name [lindex $state 0]"
+    }
+  }
+  set changed_clocks {}
+  dict for {name text} $clock_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [eco1_wire_text $net] ne $text} {
+      lappend changed_clocks $name
+    }
+  }
+  puts "eco1: cells added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved]"
+  foreach line $added { puts "eco1: added $line" }
+  foreach line $removed { puts "eco1: removed $line" }
+  foreach line $resized { puts "eco1: resized $line" }
+  foreach line $moved { puts "eco1: moved $line" }
+  puts "eco1: nets rerouted [llength $rerouted]: [lsort $rerouted]"
+  puts "eco1: clock nets [dict size $clock_wires], wires changed [llength $changed_clocks] [lsort $changed_clocks]"
+}
