@@ -88,7 +88,12 @@ foreach net $routed {
       POINT { lappend code [list POINT {*}[$decoder getPoint] [$decoder getJunctionId]] }
       POINT_EXT { lappend code [list POINT_EXT {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
       TECH_VIA { lappend code [list TECH_VIA [[$decoder getTechVia] getName] [$decoder getJunctionId]] }
-      RECT { lappend code [list RECT {*}[$decoder getRect]] }
+      RECT {
+        # A patch: its four offsets from the last point follow the opcode
+        set at [$decoder getJunctionId]
+        lappend code [list RECT [$wire getData $at] [$wire getData [expr {$at + 1}]] \
+          [$wire getData [expr {$at + 2}]] [$wire getData [expr {$at + 3}]]]
+      }
       ITERM {
         set iterm [$decoder getITerm]
         lappend code [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
