@@ -11,7 +11,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 dest=${1:-build/eco1/src}
-inputs=(rtl model tb tests doc eco/eco1/apply.sh eco/eco1/*.patch)
+# Of the documents, only those that a patch changes
+docs=$(sed -n 's|^+++ b/\(doc/[^[:space:]]*\).*|\1|p' eco/eco1/*.patch | sort -u)
+inputs=(rtl model tb tests $docs eco/eco1/apply.sh eco/eco1/*.patch)
 stamp=$(find "${inputs[@]}" -type f -not -name '*.pyc' -not -path '*/__pycache__/*' -print0 \
   | sort -z | xargs -0 sha256sum | sha256sum)
 if [[ -f $dest.sha && $(cat "$dest.sha") == "$stamp" && -d $dest ]]; then
@@ -20,7 +22,9 @@ if [[ -f $dest.sha && $(cat "$dest.sha") == "$stamp" && -d $dest ]]; then
 fi
 rm -rf "$dest" "$dest.tmp" "$dest.sha"
 mkdir -p "$dest.tmp"
-cp -r rtl model tb tests doc "$dest.tmp"/
+cp -r rtl model tb tests "$dest.tmp"/
+mkdir -p "$dest.tmp"/doc
+cp $docs "$dest.tmp"/doc/
 find "$dest.tmp" -name __pycache__ -prune -exec rm -rf {} +
 for patch in eco/eco1/*.patch; do
   echo "eco1 sources: $patch"

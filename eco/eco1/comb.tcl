@@ -64,10 +64,14 @@ foreach part {i q} {
     puts "eco1: out_${part}\[$bit\] mux [$gate getName] ([[$gate getMaster] getName]) pin [[$data_pin getMTerm] getName] on [[$data_pin getNet] getName], tied to $polarity"
     lassign [eco1_tie $data_pin $polarity eco1_mute_${part}$bit] tie old new
     lappend ties $tie
-    lappend old_nets $old
+    lappend old_nets [$old getName]
   }
 }
-set removed [eco1_sweep $old_nets]
+set swept {}
+foreach name $old_nets {
+  lappend swept [$block findNet $name]
+}
+lappend old_nets {*}[eco1_sweep $swept]
 eco1_slack "after the change, old wires"
 
 # Repair
@@ -96,8 +100,9 @@ foreach inst $new_cells {
     }
   }
 }
-foreach net $old_nets {
-  if {![catch {$net getName} name] && [$block findNet $name] ne "NULL"} {
+foreach name $old_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
     dict set rerouted $name $net
   }
 }

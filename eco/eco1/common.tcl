@@ -160,9 +160,11 @@ proc eco1_tie {iterm value name} {
   return [list $tie $old $net]
 }
 
-# Cells whose output no longer drives anything, taken out one after another
+# Cells whose output no longer drives anything, taken out one after another.
+# Returns the names of the nets that lost a load, to be routed again.
 proc eco1_sweep {nets} {
-  set removed {}
+  set block [ord::get_db_block]
+  set touched {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
     set loads 0
@@ -182,14 +184,14 @@ proc eco1_sweep {nets} {
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
         lappend nets [$input getNet]
+        lappend touched [[$input getNet] getName]
       }
     }
-    lappend removed [$inst getName]
     puts "eco1: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  return $removed
+  return [lsort -unique $touched]
 }
 
 # Placement of the new cells, every other cell locked. Fill cells within
