@@ -5,8 +5,13 @@
 #   make place      every level through placement
 #   make early      sign-off's early checks on the placed levels
 #   make layout     every level to GDS, with the partitions' views
-#   make views      the hand-off views of every level, under build/views
-#   make signoff    layout and views, sign-off at every level, the own checks
+#   make views      the hand-off views of release 1.0, under build/views
+#   make eco1       ECO1 on the release 1.0 databases, and the views of
+#                   release 1.1 under build/views_eco1
+#   make signoff    release 1.0 and ECO1, sign-off of fbc_tap, fbc_comb_eco1
+#                   and fbc_top_eco1, the own checks on the ECO'd design
+#   make signoff-1.0  release 1.0 alone, sign-off of fbc_tap, fbc_comb and
+#                   fbc_top, the own checks on it
 #   make release    make signoff, and a run with --release at every level
 #   make ci         what CI runs on every landing
 #   make top-ir     the top's IR drop with the partitions' current along their straps
@@ -22,7 +27,13 @@ PARTITION_JOBS ?= 2
 SIGNOFF_RELEASE ?= 0
 OUT := build/signoff
 
-.PHONY: cases lint function place early layout views signoff release ci top-ir top-ir-case clean
+# The sign-off recipes start runs in the background beside a make of the
+# layout. They call make through these copies, since make -n would run any
+# line that names $(MAKE), the background runs included.
+SUBMAKE := $(MAKE)
+ECO1 := $(MAKE) --no-print-directory -f eco/eco1/eco1.mk
+
+.PHONY: cases lint function place early layout views eco1 signoff signoff-1.0 release ci top-ir top-ir-case clean
 
 # Reference model and cases
 cases:
@@ -56,14 +67,46 @@ views: layout
 	$(MAKE) -C flow -o tap-views -o comb-views -o top-views tap-sdc comb-sdc top-sdc
 	bash scripts/collect_views.sh
 
-# Sign-off and the own checks on the layouts. The partitions' sign-off runs
-# go side by side with the top's layout, which needs only their timing views.
+# ECO1 needs release 1.0's views as well as its databases, because the views
+# of release 1.1 take the tap's hand-off SDCs from there.
+eco1: views
+	$(ECO1) comb comb-rtl top top-rtl views
+
+PARTITION_SIGNOFF = JOBS=$(PARTITION_JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_RECORD=$${SIGNOFF_RECORD:-0} \
+  SIGNOFF_ECO=eco1 bash scripts/signoff.sh
+
+# Release 1.1. The tap's sign-off run starts once its views are built, the
+# combiner's once its ECO is done, both beside release 1.0's top and then
+# the top's ECO. The top's run and the own checks follow on release 1.1.
 signoff:
+	$(MAKE) -C flow -j 2 tap-views comb-views
+	mkdir -p $(OUT)/eco1
+	$(PARTITION_SIGNOFF) level fbc_tap > $(OUT)/eco1/fbc_tap.log 2>&1 & tap=$$!; \
+	$(ECO1) comb comb-rtl > $(OUT)/eco1/comb_eco.log 2>&1 & comb_eco=$$!; \
+	$(SUBMAKE) views & views=$$!; \
+	status=0; comb=; \
+	if wait $$comb_eco; then \
+	  $(PARTITION_SIGNOFF) level fbc_comb_eco1 > $(OUT)/eco1/fbc_comb_eco1.log 2>&1 & comb=$$!; \
+	else \
+	  status=1; echo "eco1: the combiner's ECO failed ($(OUT)/eco1/comb_eco.log)"; \
+	fi; \
+	wait $$views || status=$$?; \
+	if [[ $$status -eq 0 ]]; then $(ECO1) top top-rtl views || status=$$?; fi; \
+	wait $$tap || true; \
+	if [[ -n $$comb ]]; then wait $$comb || true; fi; \
+	cat $(OUT)/eco1/comb_eco.log $(OUT)/eco1/fbc_tap.log; \
+	if [[ -n $$comb ]]; then cat $(OUT)/eco1/fbc_comb_eco1.log; fi; \
+	exit $$status
+	JOBS=$(JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_ECO=eco1 bash scripts/signoff.sh top
+
+# Release 1.0 alone. The partitions' sign-off runs go side by side with the
+# top's layout, which needs only their timing views.
+signoff-1.0:
 	$(MAKE) -C flow -j 2 tap-views comb-views
 	mkdir -p $(OUT)
 	JOBS=$(PARTITION_JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_RECORD=$${SIGNOFF_RECORD:-0} \
 	  bash scripts/signoff.sh partitions > $(OUT)/partitions.log 2>&1 & partitions=$$!; \
-	status=0; $(MAKE) views || status=$$?; \
+	status=0; $(SUBMAKE) views || status=$$?; \
 	wait $$partitions || true; cat $(OUT)/partitions.log; exit $$status
 	JOBS=$(JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff.sh top
 
@@ -81,13 +124,19 @@ ci:
 
 # Static IR of the top, with each partition's current drawn along its
 # straps. OpenROAD can stop without a verdict line, so the recipe adds one.
+# Release 1.1 checks the ECO'd top with TOP_IR_TOP_RUN=fbc_top_eco1 and
+# TOP_IR_RUNS='fbc_tap=fbc_tap fbc_comb=fbc_comb_eco1' (scripts/signoff.sh).
 TOP_IR_DB ?= build/flow/fbc_top/results/asap7/fbc_top/eco/6_final.odb
+TOP_IR_TOP_RUN ?= fbc_top
+TOP_IR_RUNS ?= fbc_tap=fbc_tap fbc_comb=fbc_comb
 TOP_IR_OUT ?= $(OUT)/top_ir
+TOP_IR_CASE_OUT ?= $(OUT)/top_ir_case
 
 top-ir:
 	mkdir -p $(TOP_IR_OUT)
 	status=0; \
-	TOP_IR_DB=$(TOP_IR_DB) TOP_IR_WORK=$(TOP_IR_OUT) timeout 1200 \
+	TOP_IR_DB=$(TOP_IR_DB) TOP_IR_TOP_RUN=$(TOP_IR_TOP_RUN) TOP_IR_RUNS='$(TOP_IR_RUNS)' \
+	TOP_IR_WORK=$(TOP_IR_OUT) timeout 1200 \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_top_ir.tcl \
 	  > $(TOP_IR_OUT)/check.log 2>&1 || status=$$?; \
 	grep '^top_ir:' $(TOP_IR_OUT)/check.log || true; \
@@ -98,8 +147,8 @@ top-ir:
 
 # Ten times the partitions' power must fail the check on a limit
 top-ir-case:
-	! TOP_IR_PARTITION_SCALE=10 $(MAKE) --no-print-directory top-ir TOP_IR_OUT=$(OUT)/top_ir_case
-	grep -q '^top_ir: FAIL .*u_tap[0-9] with the top .* over ' $(OUT)/top_ir_case/check.log
+	! TOP_IR_PARTITION_SCALE=10 $(MAKE) --no-print-directory top-ir TOP_IR_OUT=$(TOP_IR_CASE_OUT)
+	grep -q '^top_ir: FAIL .*u_tap[0-9] with the top .* over ' $(TOP_IR_CASE_OUT)/check.log
 
 clean:
-	rm -rf build/flow build/signoff build/ci build/views
+	rm -rf build/flow build/signoff build/ci build/views build/views_eco1 build/eco1

@@ -169,3 +169,65 @@ Second review
        ``resets_ring``. The testbench alone cannot show this case, because
        the core captures the image within one ring cycle of the request at
        the bench's clock phases.
+
+Late change ECO1
+================
+
+The change of release 1.1 (a disabled band's sample leaves muted) was
+reviewed by reading only, before the patches were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A core reset alone reloads the core's image with the default
+       band_enable of 0xF until the node's image arrives 35 to 45 cycles
+       later. With band 3 written off, a band-3 sample at R+2 is processed as
+       enabled and, with the estimates cleared, leaves as the donor sample.
+     - high
+     - The core's applied band enables reset to 0 and stay so until the first
+       image from the node is applied, in the top's RTL and in the model. The
+       node's own register keeps 0xF.
+     - ``resets_core`` (each band written off, a core reset alone, that
+       band's sample at R+2 and the next band's at R+18 expected 0). It fails
+       on the release 1.0 RTL, and with only the combiner's half of the change
+       it fails at the written-off band's sample at R+2 (donor cycle 2087,
+       R = 2085).
+   * - E2
+     - Bringing the whole fan-in cone of out_i and out_q into the database
+       would copy the cycle-6 subtract and saturation that the delay-line
+       copy shares, several hundred unsized cells at the east edge.
+     - medium
+     - A point change on the routed combiner (eco/eco1/comb.tcl): in each of
+       the 28 output bits the one gate that reads both the bit's sample
+       register and the select gets its sample input tied to the value of a
+       zero sample. Repair runs with every other cell locked.
+     - fbc_comb_eco1's sign-off: [frozen] figures against the goals
+       (28 cells added, 1 removed) and equiv against the patched RTL's
+       synthesis (record *ECO1*)
+   * - E3
+     - An incremental route can move the combiner's clock wires, and release
+       1.0 holds the combiner's latency budget by 2.1 to 2.4 ps and flat hold
+       at FF by 7.4 ps on a path into u_comb.
+     - high
+     - Only the nets whose pins changed are routed, in a scratch session in
+       which every other net is held as a fixed special net
+       (eco/eco1/route.tcl), so the clock nets keep their wires.
+     - the ECO's own comparison of every clock net's wire (0 of 292 changed in
+       the combiner, 0 of 424 in the top), and the latency budgets and flat
+       hold at SS and FF on the ECO'd design (record *ECO1*)
+   * - E4
+     - "6 cycles after acceptance" was one or two cycles off the interface's
+       count.
+     - low
+     - A muted sample leaves in the cycle an enabled one would, 6 cycles after
+       its ``don_valid``.
+     - the testbench's latency check on every output, muted ones included. It
+       was seen to fail on a copy of a case with the muted records moved one
+       cycle earlier (``donor cycle 7835 left after 7 cycles``).

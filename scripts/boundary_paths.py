@@ -22,21 +22,23 @@ class Failure(Exception):
     pass
 
 
-def views(corner):
-    with open(os.path.join(PROJECT, "signoff", "fbc_top.toml"), "rb") as handle:
+def views(corner, runs):
+    config_path = os.path.join("signoff", f"{runs['fbc_top']}.toml")
+    with open(os.path.join(PROJECT, config_path), "rb") as handle:
         config = tomllib.load(handle)
     found = {}
     for macro in config.get("macro", []):
         if macro.get("name") in ("fbc_tap", "fbc_comb"):
             found[macro["name"]] = os.path.join(PROJECT, macro["lib"][VIEW_ROLES[corner]])
     if set(found) != {"fbc_tap", "fbc_comb"}:
-        raise Failure("signoff/fbc_top.toml names no view for fbc_tap or fbc_comb")
+        raise Failure(f"{config_path} names no view for fbc_tap or fbc_comb")
     return found
 
 
-def run_session(level, corner, out, build, count, extra):
+def run_session(level, corner, out, build, runs, count, extra):
     report = os.path.join(out, f"{level}_{corner}.rpt")
     spef = SPEF_NAMES[corner]
+    top = os.path.join(build, runs["fbc_top"])
     env = dict(os.environ)
     env.update({
         "BOUNDARY_LEVEL": level,
@@ -44,8 +46,8 @@ def run_session(level, corner, out, build, count, extra):
         "BOUNDARY_CHECKS": CHECKS[corner],
         "BOUNDARY_COUNT": str(count),
         "BOUNDARY_REPORT": report,
-        "BOUNDARY_TOP_NETLIST": f"{build}/fbc_top/layout/final.v",
-        "BOUNDARY_TOP_SPEF": f"{build}/fbc_top/parasitics/{spef}.spef",
+        "BOUNDARY_TOP_NETLIST": f"{top}/layout/final.v",
+        "BOUNDARY_TOP_SPEF": f"{top}/parasitics/{spef}.spef",
     })
     env.update(extra)
     log = os.path.join(out, f"{level}_{corner}.log")
@@ -65,19 +67,21 @@ def run_session(level, corner, out, build, count, extra):
     return report
 
 
-def run_corner(corner, out, build, count):
-    found = views(corner)
+def run_corner(corner, out, build, runs, count):
+    found = views(corner, runs)
     spef = SPEF_NAMES[corner]
-    top = run_session("top", corner, out, build, count, {
+    tap = os.path.join(build, runs["fbc_tap"])
+    comb = os.path.join(build, runs["fbc_comb"])
+    top = run_session("top", corner, out, build, runs, count, {
         "BOUNDARY_TAP_VIEW": found["fbc_tap"],
         "BOUNDARY_COMB_VIEW": found["fbc_comb"],
     })
-    run_session("flat", corner, out, build, count, {
+    run_session("flat", corner, out, build, runs, count, {
         "BOUNDARY_PATHS": top,
-        "BOUNDARY_TAP_NETLIST": f"{build}/fbc_tap/layout/final.v",
-        "BOUNDARY_TAP_SPEF": f"{build}/fbc_tap/parasitics/{spef}.spef",
-        "BOUNDARY_COMB_NETLIST": f"{build}/fbc_comb/layout/final.v",
-        "BOUNDARY_COMB_SPEF": f"{build}/fbc_comb/parasitics/{spef}.spef",
+        "BOUNDARY_TAP_NETLIST": f"{tap}/layout/final.v",
+        "BOUNDARY_TAP_SPEF": f"{tap}/parasitics/{spef}.spef",
+        "BOUNDARY_COMB_NETLIST": f"{comb}/layout/final.v",
+        "BOUNDARY_COMB_SPEF": f"{comb}/parasitics/{spef}.spef",
     })
 
 
@@ -205,12 +209,17 @@ def main():
     parser.add_argument("--count", type=int, default=10, help="paths per check")
     parser.add_argument("--build", default=os.path.join(PROJECT, "build", "signoff"),
                         help="the sign-off runs' folder, with every level's layout and parasitics")
+    parser.add_argument("--top-run", default="fbc_top",
+                        help="the top's sign-off run, also the name of its configuration in signoff/")
+    parser.add_argument("--tap-run", default="fbc_tap", help="the tap partition's sign-off run")
+    parser.add_argument("--comb-run", default="fbc_comb", help="the combiner's sign-off run")
     parser.add_argument("--out", default=os.path.join(PROJECT, "build", "signoff", "boundary"))
     parser.add_argument("--tabulate", metavar="FOLDER", help="tabulate the session reports in FOLDER instead of timing")
     args = parser.parse_args()
 
     out = os.path.abspath(args.out)
     build = os.path.abspath(args.build)
+    runs = {"fbc_top": args.top_run, "fbc_tap": args.tap_run, "fbc_comb": args.comb_run}
     try:
         os.makedirs(out, exist_ok=True)
         if not args.tabulate:
@@ -221,7 +230,8 @@ def main():
                         if os.path.exists(path):
                             os.remove(path)
             with concurrent.futures.ThreadPoolExecutor(len(args.corners)) as pool:
-                for job in [pool.submit(run_corner, corner, out, build, args.count) for corner in args.corners]:
+                jobs = [pool.submit(run_corner, corner, out, build, runs, args.count) for corner in args.corners]
+                for job in jobs:
                     job.result()
         rows, details, inputs = compare(args.tabulate or out, args.corners)
     except (Failure, OSError, ValueError, KeyError) as error:

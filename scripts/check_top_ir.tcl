@@ -8,6 +8,10 @@
 # (TOP_IR_SIGNOFF). TOP_IR_WORK takes the solver's files, and
 # TOP_IR_PARTITION_SCALE multiplies every partition's power.
 #
+# The runs are named as their levels unless TOP_IR_TOP_RUN names the top's run
+# (fbc_top_eco1), whose limits file then sets the top's share, and
+# TOP_IR_RUNS names each partition's as MASTER=RUN (fbc_comb=fbc_comb_eco1).
+#
 # The sign-off command gives a hardened partition's power to its instance, and
 # OpenROAD's solver ties that instance to the middle of each of its supply
 # straps, so the partition seems to draw all of its current at mid-height.
@@ -115,9 +119,19 @@ if {[catch {
 
 set top_db [setting TOP_IR_DB ""]
 set signoff_dir [setting TOP_IR_SIGNOFF build/signoff]
+set top_run [setting TOP_IR_TOP_RUN fbc_top]
 set work_dir [setting TOP_IR_WORK build/signoff/top_ir]
 set scale [setting TOP_IR_PARTITION_SCALE 1]
 set partitions {fbc_tap fbc_comb}
+foreach master $partitions {
+  dict set runs $master $master
+}
+foreach entry [setting TOP_IR_RUNS ""] {
+  if {![regexp {^([^=]+)=(.+)$} $entry -> master run] || $master ni $partitions} {
+    fail "TOP_IR_RUNS entry $entry is not MASTER=RUN for one of $partitions"
+  }
+  dict set runs $master $run
+}
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set nets {VDD VSS}
 if {![string is double -strict $scale] || $scale <= 0} {
@@ -128,7 +142,7 @@ file mkdir $work_dir
 # Limits
 # The top's share is the locked limit of its sign-off, and a partition and
 # the top together may drop 3%.
-set limits_file signoff/fbc_top.limits.toml
+set limits_file signoff/$top_run.limits.toml
 if {![file readable $limits_file]} {
   fail "no $limits_file"
 }
@@ -248,7 +262,7 @@ puts "top_ir: ohms per square or cut: $resistance_table"
 # Top instances' power, from the sign-off run's power report
 # The report gives the partitions nothing, because the command takes each
 # partition's power from the partition's own run. They get theirs below.
-set top_watts [read_power $signoff_dir/$top/power/instances.tsv]
+set top_watts [read_power $signoff_dir/$top_run/power/instances.tsv]
 set inst_watts [dict create]
 set found 0
 set missing 0
@@ -310,7 +324,7 @@ set m5 [$tech findLayer M5]
 set stub_owner [dict create]
 foreach master_name $partitions {
   set master [$db findMaster $master_name]
-  set run $signoff_dir/$master_name
+  set run $signoff_dir/[dict get $runs $master_name]
   set part_watts [read_power $run/power/instances.tsv]
   foreach name $nets {
     set own($master_name,$name) [own_drop $run/ir/$name.log]

@@ -3,48 +3,89 @@
 #
 #   bash scripts/signoff.sh             every level
 #   bash scripts/signoff.sh partitions  the partitions' sign-off runs alone
+#   bash scripts/signoff.sh level RUN   one partition's sign-off run alone
+#                                       (fbc_tap, fbc_comb or fbc_comb_eco1)
 #   bash scripts/signoff.sh top         the top and the own checks, on the
 #                                       partitions' sign-off runs already in
 #                                       build/signoff
+#   SIGNOFF_ECO=eco1                    release 1.1: the runs fbc_tap,
+#                                       fbc_comb_eco1 and fbc_top_eco1, and the
+#                                       own checks on the ECO'd databases,
+#                                       logged under build/signoff/eco1
 #   SIGNOFF_RECORD=1                    the runs write their figures to
 #                                       runs/signoff.csv (--record)
 #   SIGNOFF_RELEASE=1                   each level also gets a run with
-#                                       --release, in build/signoff/LEVEL.release
+#                                       --release, in build/signoff/RUN.release
 #
-# Each step logs to build/signoff/logs/STEP.log and prints one PASS or FAIL
-# line; the last line counts them. A sign-off run counts as passed only on
-# SIGNOFF PASS. The partitions run side by side, the top after them, since
-# its levels check reads their runs.
+# Each step logs to build/signoff/logs/STEP.log (release 1.1:
+# build/signoff/eco1/logs) and prints one PASS or FAIL line; the last line
+# counts them. A sign-off run counts as passed only on SIGNOFF PASS. The
+# partitions run side by side, the top after them, since its levels check
+# reads their runs.
 set -u
 cd "$(dirname "$0")/.."
 out=build/signoff
-logs=$out/logs
-mkdir -p "$logs"
 scope=${1:-all}
-if [[ $scope == top ]]; then
-  rm -f "$logs"/*.result
-  if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
-    for level in fbc_tap fbc_comb; do
-      if [[ -f $out/$level.release.result ]]; then
-        cp $out/$level.release.result "$logs/release_$level.result"
-      else
-        echo "FAIL  release_$level (no release run in $out/$level.release)" | tee "$logs/release_$level.result"
-      fi
-    done
-  fi
-  # Each partition's verdict as its own run left it
-  for level in fbc_tap fbc_comb; do
-    verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-      $out/$level/report.json 2>/dev/null || echo "missing")
-    if [[ $verdict == PASS ]]; then
-      echo "PASS  signoff_$level (run in $out/$level)" | tee "$logs/signoff_$level.result"
-    else
-      echo "FAIL  signoff_$level (run in $out/$level: $verdict)" | tee "$logs/signoff_$level.result"
+
+# Runs, databases and check folders of the release
+declare -A run=([fbc_tap]=fbc_tap [fbc_comb]=fbc_comb [fbc_top]=fbc_top)
+declare -A variant=([fbc_tap]=base [fbc_comb]=base [fbc_top]=eco)
+checks=$out
+package=rtl/common/fbc_pkg.sv
+case ${SIGNOFF_ECO:-} in
+  "") ;;
+  eco1)
+    run[fbc_comb]=fbc_comb_eco1
+    run[fbc_top]=fbc_top_eco1
+    variant[fbc_comb]=eco1_db
+    variant[fbc_top]=eco1_db
+    checks=$out/eco1
+    package=build/eco1/src/rtl/common/fbc_pkg.sv ;;
+  *)
+    echo "signoff: unknown ECO '$SIGNOFF_ECO'"
+    exit 1 ;;
+esac
+partitions=(${run[fbc_tap]} ${run[fbc_comb]})
+top=${run[fbc_top]}
+logs=$checks/logs
+mkdir -p "$logs"
+
+case $scope in
+  all | partitions)
+    rm -f "$logs"/*.result ;;
+  level)
+    level=${2:-}
+    if [[ " ${partitions[*]} " != *" $level "* ]]; then
+      echo "signoff: level must be one of ${partitions[*]}, not '$level'"
+      exit 1
     fi
-  done
-else
-  rm -f "$logs"/*.result
-fi
+    rm -f "$logs/signoff_$level.result" "$logs/release_$level.result" "$out/$level.release.result" ;;
+  top)
+    rm -f "$logs"/*.result
+    if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+      for level in "${partitions[@]}"; do
+        if [[ -f $out/$level.release.result ]]; then
+          cp $out/$level.release.result "$logs/release_$level.result"
+        else
+          echo "FAIL  release_$level (no release run in $out/$level.release)" | tee "$logs/release_$level.result"
+        fi
+      done
+    fi
+
+    # Each partition's verdict as its own run left it
+    for level in "${partitions[@]}"; do
+      verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+        $out/$level/report.json 2>/dev/null || echo "missing")
+      if [[ $verdict == PASS ]]; then
+        echo "PASS  signoff_$level (run in $out/$level)" | tee "$logs/signoff_$level.result"
+      else
+        echo "FAIL  signoff_$level (run in $out/$level: $verdict)" | tee "$logs/signoff_$level.result"
+      fi
+    done ;;
+  *)
+    echo "signoff: scope must be all, partitions, level or top, not '$scope'"
+    exit 1 ;;
+esac
 jobs=${JOBS:-4}
 
 step() {
@@ -82,8 +123,15 @@ signoff_and_release() {
   wait
 }
 
+# The top reads a partition's release verdict from here
+keep_release_result() {
+  if [[ -f $logs/release_$1.result ]]; then
+    cp $logs/release_$1.result $out/$1.release.result
+  fi
+}
+
 results() {
-  echo build/flow/$1/results/asap7/$1/base
+  echo build/flow/$1/results/asap7/$1/${2:-base}
 }
 
 # Flat timing across the hierarchy: one mode and corner a session
@@ -91,44 +139,58 @@ flat_timing() {
   local mode=$1 corner=$2 spef
   spef=$([[ $corner == ss ]] && echo SS || echo FF)
   FLAT_MODE=$mode FLAT_CORNER=$corner \
-    FLAT_TOP_NETLIST=$out/fbc_top/layout/final.v \
-    FLAT_TAP_NETLIST=$out/fbc_tap/layout/final.v \
-    FLAT_COMB_NETLIST=$out/fbc_comb/layout/final.v \
-    FLAT_TOP_SPEF=$out/fbc_top/parasitics/$spef.spef \
-    FLAT_TAP_SPEF=$out/fbc_tap/parasitics/$spef.spef \
-    FLAT_COMB_SPEF=$out/fbc_comb/parasitics/$spef.spef \
-    FLAT_REPORT=$out/flat/flat_${mode}_$corner.rpt \
+    FLAT_TOP_NETLIST=$out/$top/layout/final.v \
+    FLAT_TAP_NETLIST=$out/${run[fbc_tap]}/layout/final.v \
+    FLAT_COMB_NETLIST=$out/${run[fbc_comb]}/layout/final.v \
+    FLAT_TOP_SPEF=$out/$top/parasitics/$spef.spef \
+    FLAT_TAP_SPEF=$out/${run[fbc_tap]}/parasitics/$spef.spef \
+    FLAT_COMB_SPEF=$out/${run[fbc_comb]}/parasitics/$spef.spef \
+    FLAT_REPORT=$checks/flat/flat_${mode}_$corner.rpt \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
 }
 
-# The top is signed off after its ECO stage
+# The top's flat shares count each partition from the database it signs off
 layout_level() {
-  local db=$(results $1)/6_final.odb
-  [[ $1 == fbc_top ]] && db=build/flow/fbc_top/results/asap7/fbc_top/eco/6_final.odb
-  CHECK_DB=$db openroad -no_init -no_splash -exit scripts/check_layout.tcl
+  CHECK_DB=$(results $1 ${variant[$1]})/6_final.odb \
+    CHECK_PARTITIONS="fbc_tap=$(results fbc_tap ${variant[fbc_tap]})/6_final.odb fbc_comb=$(results fbc_comb ${variant[fbc_comb]})/6_final.odb" \
+    openroad -no_init -no_splash -exit scripts/check_layout.tcl
 }
 
+# The chains are those of release 1.0, which no ECO changes
 scan_level() {
+  local work=()
+  [[ -n ${SIGNOFF_ECO:-} ]] && work=(--work build/scan_sim/$SIGNOFF_ECO/$1)
   case $1 in
     fbc_top)
-      bash scripts/scan_shift_sim.sh \
-        $out/fbc_top/layout/final.v $(results fbc_top)/scan_chains.txt \
-        $out/fbc_tap/layout/final.v $(results fbc_tap)/scan_chains.txt \
-        $out/fbc_comb/layout/final.v $(results fbc_comb)/scan_chains.txt ;;
+      bash scripts/scan_shift_sim.sh "${work[@]}" \
+        $out/$top/layout/final.v $(results fbc_top)/scan_chains.txt \
+        $out/${run[fbc_tap]}/layout/final.v $(results fbc_tap)/scan_chains.txt \
+        $out/${run[fbc_comb]}/layout/final.v $(results fbc_comb)/scan_chains.txt ;;
     *)
-      bash scripts/scan_shift_sim.sh $out/$1/layout/final.v $(results $1)/scan_chains.txt ;;
+      bash scripts/scan_shift_sim.sh "${work[@]}" $out/${run[$1]}/layout/final.v $(results $1)/scan_chains.txt ;;
   esac
 }
 
+# One partition alone
+if [[ $scope == level ]]; then
+  signoff_and_release $level
+  keep_release_result $level
+  grep -qs '^PASS' "$logs/signoff_$level.result" || exit 1
+  if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+    grep -qs '^PASS' "$logs/release_$level.result" || exit 1
+  fi
+  exit 0
+fi
+
 # Partitions, then the top
 if [[ $scope != top ]]; then
-  rm -f $out/*.release.result
-  for level in fbc_tap fbc_comb; do
+  for level in "${partitions[@]}"; do
+    rm -f $out/$level.release.result
     signoff_and_release $level &
   done
   wait
-  for level in fbc_tap fbc_comb; do
-    [[ -f $logs/release_$level.result ]] && cp $logs/release_$level.result $out/$level.release.result
+  for level in "${partitions[@]}"; do
+    keep_release_result $level
   done
 fi
 if [[ $scope == partitions ]]; then
@@ -138,32 +200,35 @@ if [[ $scope == partitions ]]; then
   [[ $passed -eq $total ]]
   exit
 fi
-signoff_and_release fbc_top
+signoff_and_release $top
 
 # The top's drop with each partition's current along its straps, in place of
 # the command's, which draws it at the middle of each strap
-step top_ir make --no-print-directory top-ir
-step top_ir_case make --no-print-directory top-ir-case
+top_ir=(TOP_IR_DB=$(results fbc_top ${variant[fbc_top]})/6_final.odb TOP_IR_TOP_RUN=$top
+        "TOP_IR_RUNS=fbc_tap=${run[fbc_tap]} fbc_comb=${run[fbc_comb]}")
+step top_ir make --no-print-directory top-ir "${top_ir[@]}" TOP_IR_OUT=$checks/top_ir
+step top_ir_case make --no-print-directory top-ir-case "${top_ir[@]}" TOP_IR_CASE_OUT=$checks/top_ir_case
 
 # Own checks
-mkdir -p $out/flat
+mkdir -p $checks/flat
 for mode in func shift; do
   for corner in ss ff; do
     step flat_${mode}_$corner flat_timing $mode $corner &
   done
   wait
 done
-step clock_figures python3 scripts/check_clock_figures.py $out/flat/flat_{func,shift}_{ss,ff}.rpt
+step clock_figures python3 scripts/check_clock_figures.py $checks/flat/flat_{func,shift}_{ss,ff}.rpt
 
 # The worst paths across the partitions' pins in the top's run beside flat
 # timing. A difference over 10 ps is listed for the run record to explain.
-step boundary_paths python3 scripts/boundary_paths.py --out $out/boundary
+step boundary_paths python3 scripts/boundary_paths.py --out $checks/boundary \
+  --top-run $top --tap-run ${run[fbc_tap]} --comb-run ${run[fbc_comb]}
 for level in fbc_tap fbc_comb fbc_top; do
-  step layout_$level layout_level $level
-  step scan_shift_$level scan_level $level
+  step layout_${run[$level]} layout_level $level
+  step scan_shift_${run[$level]} scan_level $level
 done
-step loop python3 scripts/check_loop.py $out/fbc_top
-step fourstate bash tests/fourstate/run.sh
+step loop python3 scripts/check_loop.py $out/$top --package $package
+step fourstate env FOURSTATE_DESIGN=designs/$top.json bash tests/fourstate/run.sh
 
 total=$(ls "$logs"/*.result | wc -l)
 passed=$(cat "$logs"/*.result | grep -c '^PASS')

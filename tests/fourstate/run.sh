@@ -3,11 +3,18 @@
 #
 # tests/fourstate/run.sh                              minimum resets, must pass
 # tests/fourstate/run.sh ../cases/fourstate/short_core_reset.args    a bad input, must fail
+#
+# FOURSTATE_DESIGN names the design's file list (designs/fbc_top_eco1.json for
+# release 1.1's patched RTL), designs/fbc_top.json by default.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+design=${FOURSTATE_DESIGN:-designs/fbc_top.json}
 work=$root/build/checks/fourstate
+if [[ $(basename "$design") != fbc_top.json ]]; then
+  work=$work/$(basename "$design" .json)
+fi
 mkdir -p "$work"
 
 finish() {
@@ -32,7 +39,15 @@ if [[ $# -gt 0 ]]; then
 fi
 
 cd "$root"
-files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/fbc_top.json"))["files"]))') || finish FAIL
+echo "design $design"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  finish FAIL
+for file in $files; do
+  if [[ ! -f $file ]]; then
+    echo "no file $file (listed in $design)"
+    finish FAIL
+  fi
+done
 
 # Icarus warns about constant selects in always_comb on every run, which is harmless.
 if ! iverilog -g2012 -o "$work/fbc_fourstate.vvp" -s fbc_fourstate_tb \
