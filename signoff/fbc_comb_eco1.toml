@@ -56,8 +56,8 @@ gds = "build/flow/fbc_comb/results/asap7/fbc_comb/eco1_db/6_final.gds"
 [frozen]
 start = "build/flow/fbc_comb/results/asap7/fbc_comb/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "u_donor/_11655_"]
-reason = "fill cells beside the 28 new tie cells make way and are placed again around them; the inverter u_donor/_11655_ fed only the output select of out_q[0], whose sample input is now tied, and is removed"
+except = ["u_donor/_11655_"]
+reason = "the inverter u_donor/_11655_ fed only the output select of out_q[0], whose sample input is now tied, and is removed"
 
 # Size of the change: 28 tie cells, one per output bit, and the nets whose
 # pins change (28 new tie nets, 28 sample nets that lose the select)

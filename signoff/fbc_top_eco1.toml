@@ -90,8 +90,8 @@ macro_mw.fakeram7_256x32 = 1.53
 [frozen]
 start = "build/flow/fbc_top/results/asap7/fbc_top/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "_4550_", "_4553_", "_4556_", "_5299_"]
-reason = "the AO21 on the D pin of each of the four band enable registers (_4556_, _4553_, _4550_, _5299_ for u_image.applied[67] to [70]) gives way to a NAND2 and a NOR2, so that the registers reset to 0; fill cells beside the new cells make way and are placed again around them"
+except = ["_4550_", "_4553_", "_4556_", "_5299_"]
+reason = "the AO21 on the D pin of each of the four band enable registers (_4556_, _4553_, _4550_, _5299_ for u_image.applied[67] to [70]) gives way to a NAND2 and a NOR2, so that the registers reset to 0"
 
 # Size of the change: a NAND2 and a NOR2 for each of four registers, and the
 # nets on their pins (four new, the two data inputs and D of each register,

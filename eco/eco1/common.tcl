@@ -237,7 +237,7 @@ proc eco1_place {new_cells room} {
 # routed net as a special net with its wires as special wires, routes the
 # rest (route.tcl) and writes their wires out as wire codes, which are
 # encoded into this database.
-proc eco1_route {} {
+proc eco1_route_once {} {
   set ::env(ECO1_ROUTE_DEF) $::env(RESULTS_DIR)/6_0_eco1_route.def
   set ::env(ECO1_ROUTE_CODES) $::env(RESULTS_DIR)/6_0_eco1_route.codes
   file delete $::env(ECO1_ROUTE_CODES)
@@ -251,13 +251,17 @@ proc eco1_route {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set handle [open $::env(ECO1_ROUTE_CODES)]
-  set count 0
+  set names {}
   while {[gets $handle line] >= 0} {
     lassign $line name code
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-      error "eco1: routed net $name is missing here or already has a wire"
+    if {$net eq "NULL"} {
+      error "eco1: routed net $name is missing here"
     }
+    if {[$net getWire] ne "NULL"} {
+      error "eco1: routed net $name already has a wire"
+    }
+    lappend names $name
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
     set junctions [dict create]
@@ -300,13 +304,68 @@ proc eco1_route {} {
       }
     }
     $encoder end
-    incr count
   }
   close $handle
-  puts "eco1: $count nets routed"
+  puts "eco1: [llength $names] nets routed"
+  return $names
+}
+
+# Violations that the router's own check finds beside the new wires, as
+# lists of the nets involved. The scratch router reported none where this
+# check and sign-off found two corner-spacing violations on M3 beside new
+# routes in the combiner, and routing the four nets again together in a
+# second round left both.
+proc eco1_violations {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
+  set box {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set bbox [$net getTermBBox]
+    set rect [list [expr {[$bbox xMin] - $margin}] [expr {[$bbox yMin] - $margin}] \
+      [expr {[$bbox xMax] + $margin}] [expr {[$bbox yMax] + $margin}]]
+    if {$box eq ""} {
+      set box $rect
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $rect 0])}] [expr {min([lindex $box 1], [lindex $rect 1])}] \
+        [expr {max([lindex $box 2], [lindex $rect 2])}] [expr {max([lindex $box 3], [lindex $rect 3])}]]
+    }
+  }
+  if {$box eq ""} {
+    return {}
+  }
+  set report $::env(REPORTS_DIR)/eco1_check_drc.rpt
+  drt::check_drc -box $box -output_file $report -marker_name eco1
+  set violations {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line - sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+      foreach net $nets {
+        if {$net in $names} {
+          lappend violations $nets
+          break
+        }
+      }
+    }
+  }
+  close $handle
+  return $violations
+}
+
+# Route, then list what the router's own check finds beside the new wires
+proc eco1_route {} {
+  set names [eco1_route_once]
+  set violations [eco1_violations $names]
+  puts "eco1: [llength $violations] violations beside the new wires: $violations"
   if {![design_is_routed]} {
     error "eco1: the design has unrouted nets"
   }
+  return $names
 }
 
 # What the change did, against the release database

@@ -75,13 +75,15 @@ top: comb
 
 # Hand-off SDC of each mode from each ECO'd database, then the views of
 # release 1.1 under build/views_eco1
+# $(1) level
+sdc_views = for mode in func shift; do \
+    $(call orfs,fbc_$(1),$(config_$(1))) FLOW_VARIANT=eco1_db run \
+      RUN_SCRIPT=$(FLOW_DIR)/scripts/write_sdc_view.tcl RUN_LOG_NAME_STEM=7_sdc_$$mode \
+      CORNERS=slow FBC_VIEW_MODE=$$mode FBC_VIEW_SDC=$(FLOW_DIR)/sdc/fbc_$(1).$$mode.sdc || exit 1; \
+  done
+
 views: top
-	for level in comb top; do \
-	  for mode in func shift; do \
-	    $(call orfs,fbc_$$level,$(ECO1_DIR)/fbc_$$level.mk) FLOW_VARIANT=eco1_db run \
-	      RUN_SCRIPT=$(FLOW_DIR)/scripts/write_sdc_view.tcl RUN_LOG_NAME_STEM=7_sdc_$$mode \
-	      CORNERS=slow FBC_VIEW_MODE=$$mode FBC_VIEW_SDC=$(FLOW_DIR)/sdc/fbc_$$level.$$mode.sdc || exit 1; \
-	  done; \
-	done
+	$(call sdc_views,comb)
+	$(call sdc_views,top)
 	VIEWS_OUT=build/views_eco1 VIEWS_VARIANT_fbc_comb=eco1_db VIEWS_VARIANT_fbc_top=eco1_db \
 	  bash $(PROJECT_DIR)/scripts/collect_views.sh

@@ -20,7 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set held 0
+set held {}
 set routed {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -51,17 +51,20 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
   $net setSpecial
-  incr held
+  lappend held $net
 }
-puts "eco1 route: $held nets held, [llength $routed] to route"
+puts "eco1 route: [llength $held] nets held, [llength $routed] to route"
 
-global_route -verbose
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1 {*}$route_args
+proc route_nets {} {
+  global_route -verbose
+  set route_args ""
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1 {*}$route_args
+}
+route_nets
 
 # Wire codes
 set names {

@@ -113,12 +113,12 @@ foreach net [dict values $rerouted] {
   }
 }
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco1_placed.odb
-eco1_route
+set routed [eco1_route]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-eco1_summary $before $clock_wires [dict keys $rerouted]
+eco1_summary $before $clock_wires [lsort -unique [concat [dict keys $rerouted] $routed]]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force [file dirname $::env(ECO1_DB)]/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
