@@ -34,6 +34,14 @@ step function_fbc_tap function_level fbc_tap > build/ci/group_tap_function.out &
 step function_fbc_comb function_level fbc_comb > build/ci/group_comb_function.out &
 step function_fbc_top function_level fbc_top > build/ci/group_top_function.out &
 
+# Release 1.1: the patched sources, then bench, coverage and mutants of the
+# two ECO'd levels
+(
+  step eco1_sources bash eco/eco1/apply.sh
+  step function_fbc_comb_eco1 function_level fbc_comb_eco1
+  step function_fbc_top_eco1 function_level fbc_top_eco1
+) > build/ci/group_eco1_function.out &
+
 # Combiner and top: synthesized netlists and their early checks. In CI the top
 # is synthesized with the partitions as black boxes, since their views come
 # from placement.
@@ -68,7 +76,7 @@ tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
 wait
 cat build/ci/group_*.out
 passed=$(cat build/ci/group_*.out | grep -c '^PASS')
-# Eighteen steps; one that never reported counts as failed
-failed=$((18 - passed))
+# Twenty-one steps; one that never reported counts as failed
+failed=$((21 - passed))
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
