@@ -60,6 +60,30 @@ The kit's regfile and SRAM views are typical only, and the SDCs derate them
 by 10% instead of 5%, so every timing and power figure that passes through a
 memory is an estimate.
 
+ECO1 (release 1.1)
+==================
+
+ECO1 changes the function of two levels and none of their ports. A sample
+of a disabled band now leaves as zero (``out_i`` and ``out_q`` both 0) in
+the cycle that an enabled one would, 6 cycles after its ``don_valid``, with
+``out_valid`` high and its band on ``out_band``. After a core reset alone
+every band stays disabled until the ring node's first image is applied,
+where release 1.0 ran on the default image (every band on) for the 35 to 45
+cycles until the image arrived. The downstream gain stage therefore sees
+zero samples of a disabled band, in the stream's usual order and timing.
+Ports, pin positions, outlines, latencies, clocks, the register map and the
+scan chains are those of release 1.0, and the port budgets and clock
+latency budgets below hold unchanged.
+
+``make -f eco/eco1/eco1.mk views`` (part of ``make eco1`` and
+``make signoff``) gathers the views of release 1.1 under
+``build/views_eco1/LEVEL/``, in the same form as release 1.0's. fbc_tap's
+are release 1.0's. fbc_comb's and fbc_top's come from the ECO'd databases
+(FLOW_VARIANT eco1_db), with the hand-off SDCs written again from them. The
+combiner's abstract is release 1.0's, and its timing views differ from
+release 1.0's by at most 1.5 ps (SS), 0.7 ps (FF) and 0.9 ps (TT) in any
+table value, from the nets that were routed and extracted again. The top's GDS merges the ECO'd combiner.
+
 Port budgets
 ============
 

@@ -8,6 +8,8 @@
 #   bash scripts/signoff.sh top         the top and the own checks, on the
 #                                       partitions' sign-off runs already in
 #                                       build/signoff
+#   bash scripts/signoff.sh checks      the own checks alone, on every level's
+#                                       sign-off run already in build/signoff
 #   SIGNOFF_ECO=eco1                    release 1.1: the runs fbc_tap,
 #                                       fbc_comb_eco1 and fbc_top_eco1, and the
 #                                       own checks on the ECO'd databases,
@@ -60,7 +62,7 @@ case $scope in
       exit 1
     fi
     rm -f "$logs/signoff_$level.result" "$logs/release_$level.result" "$out/$level.release.result" ;;
-  top)
+  top | checks)
     rm -f "$logs"/*.result
     if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
       for level in "${partitions[@]}"; do
@@ -83,7 +85,7 @@ case $scope in
       fi
     done ;;
   *)
-    echo "signoff: scope must be all, partitions, level or top, not '$scope'"
+    echo "signoff: scope must be all, partitions, level, top or checks, not '$scope'"
     exit 1 ;;
 esac
 jobs=${JOBS:-4}
@@ -200,7 +202,18 @@ if [[ $scope == partitions ]]; then
   [[ $passed -eq $total ]]
   exit
 fi
-signoff_and_release $top
+# The top's run, or with scope checks its verdict as its own run left it
+if [[ $scope == checks ]]; then
+  verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+    $out/$top/report.json 2>/dev/null || echo "missing")
+  if [[ $verdict == PASS ]]; then
+    echo "PASS  signoff_$top (run in $out/$top)" | tee "$logs/signoff_$top.result"
+  else
+    echo "FAIL  signoff_$top (run in $out/$top: $verdict)" | tee "$logs/signoff_$top.result"
+  fi
+else
+  signoff_and_release $top
+fi
 
 # The top's drop with each partition's current along its straps, in place of
 # the command's, which draws it at the middle of each strap

@@ -54,6 +54,26 @@ under build/views, and *Siargao-FBC integration notes* describes them with
 the port budgets, clock latencies, power, scan, resets and timing
 exceptions.
 
+## ECO1 (release 1.1, not declared yet)
+
+ECO1 mutes a disabled band: its samples leave as zero in the cycle that an
+enabled one would, and after a core reset alone every band stays disabled
+until the ring node's first image is applied (*Siargao-FBC integration
+notes*, ECO1). It is made by scripts on the routed release 1.0 databases of
+fbc_comb and fbc_top (eco/eco1), with the RTL, model, testbench and
+specification changes as patches that make applies to a copy, so `make`
+still rebuilds release 1.0 unchanged. The combiner gains 28 tie cells and
+loses one inverter, the top swaps four AO21s for four NAND2 and NOR2 pairs,
+no other cell moves, and every clock net keeps its wires (record *ECO1*).
+
+On the development build, whose release 1.0 databases are the release
+build's: SUMMARY
+
+Release 1.1 is not declared, because the clean `make signoff` through ECO1
+that would declare it has not been run, and fbc_comb_eco1 has two
+corner-spacing violations on M3 beside rerouted nets (one of them a DRC
+error), listed in signoff/pending.
+
 ## Targets and results
 
 Figures are from the release build at commit 329573b (runs/runs.rst, the
@@ -144,7 +164,8 @@ remove that.
 | tb/ | the self-checking top-level testbench |
 | tests/ | cases/ (generated and hand-written inputs), formal/ and fourstate/ checks |
 | flow/ | ORFS configuration, Tcl hooks and SDCs of every level |
-| designs/, signoff/ | design descriptions and sign-off configurations |
+| eco/eco1/ | ECO1: patches of the RTL, model, testbench and specification, the ECO and route scripts, their make file |
+| designs/, signoff/ | design descriptions and sign-off configurations (the ECO'd levels as fbc_comb_eco1 and fbc_top_eco1) |
 | doc/ | plan, interface, integration notes, verification plan, review table |
 | runs/ | the run table and the records of deciding runs |
 
@@ -166,7 +187,9 @@ off.
 | `make early` | the sign-off command's early checks on the placed levels |
 | `make layout` | every level to GDS, with the partitions' LEF and Liberty at each corner, one corner a session |
 | `make views` | `make layout`, then the hand-off views of every level under build/views (doc/integration.rst) |
-| `make signoff` | `make views`, and `signoff run` in full at every level (the partitions' beside the top's layout) and the own checks (scripts/signoff.sh); ends with `signoff: N passed, M failed` |
+| `make eco1` | `make views`, then ECO1 on the release 1.0 databases and the views of release 1.1 under build/views_eco1 |
+| `make signoff` | release 1.0 and ECO1, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_eco1 (the partitions' beside the top's layout) and the own checks on the ECO'd design (scripts/signoff.sh with `SIGNOFF_ECO=eco1`); ends with `signoff: N passed, M failed` |
+| `make signoff-1.0` | release 1.0 alone: `make views`, `signoff run` for fbc_tap, fbc_comb and fbc_top and the own checks on release 1.0 |
 | `make release` | `make signoff` with a `signoff run --release` beside each level's run |
 | `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
