@@ -253,6 +253,17 @@ overflow and DRC are given once the stage that measures them has run.
      - 6,710 tap, 4,129 comb, 1,051 top's own
      - :doc:`release`
 
+   * - eco1
+     - fbc_comb and fbc_top, ECO1 on the release databases (development build, scripts of commit abc7a83)
+     - ECO, final report, GDS, views and full sign-off of fbc_comb_eco1 and fbc_top_eco1
+     - +23.8 comb, +82.9 top (sign-off), +4.4 flat
+     - 0
+     - +12.3 comb, +9.6 top (sign-off, FF), +7.4 flat at FF
+     - 0
+     - 2 routing, 1 deck (comb)
+     - 33,511 comb, 7,196 top routed
+     - 4,131 comb, 1,051 top's own
+     - :doc:`eco1`
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases
 with ideal clocks up to top-2, from their routed databases from top-3). Those views, and every figure that rests on the

@@ -15,6 +15,22 @@ fbc_comb,setup_slack_ns,0.023826
 fbc_comb,synth_cells,32191
 fbc_comb,timed_endpoints,9776
 fbc_comb,wire_length_um,120661
+fbc_comb_eco1,bench_cycles,40270
+fbc_comb_eco1,bench_donor_latency,6
+fbc_comb_eco1,bench_loop_max,21
+fbc_comb_eco1,bench_msps,62.5
+fbc_comb_eco1,cell_area_um2,4130.54
+fbc_comb_eco1,core_area_um2,6888.53
+fbc_comb_eco1,die_area_um2,7266.21
+fbc_comb_eco1,excepted_endpoints,0
+fbc_comb_eco1,exceptions,2
+fbc_comb_eco1,hold_slack_ns,0.012307
+fbc_comb_eco1,period_ns,1
+fbc_comb_eco1,power_mw,13.5856
+fbc_comb_eco1,setup_slack_ns,0.023828
+fbc_comb_eco1,synth_cells,32202
+fbc_comb_eco1,timed_endpoints,9776
+fbc_comb_eco1,wire_length_um,120631
 fbc_tap,bench_cycles,40270
 fbc_tap,bench_donor_latency,6
 fbc_tap,bench_loop_max,21
@@ -48,3 +64,19 @@ fbc_top,setup_slack_ns,0.082865
 fbc_top,synth_cells,4713
 fbc_top,timed_endpoints,6826
 fbc_top,wire_length_um,184973
+fbc_top_eco1,bench_cycles,40270
+fbc_top_eco1,bench_donor_latency,6
+fbc_top_eco1,bench_loop_max,21
+fbc_top_eco1,bench_msps,62.5
+fbc_top_eco1,cell_area_um2,1050.87
+fbc_top_eco1,core_area_um2,72836.5
+fbc_top_eco1,die_area_um2,74403.1
+fbc_top_eco1,excepted_endpoints,581
+fbc_top_eco1,exceptions,13
+fbc_top_eco1,hold_slack_ns,0.009626
+fbc_top_eco1,max_delays_ns,7.45
+fbc_top_eco1,period_ns,1
+fbc_top_eco1,setup_slack_ns,0.082865
+fbc_top_eco1,synth_cells,4713
+fbc_top_eco1,timed_endpoints,6826
+fbc_top_eco1,wire_length_um,184980

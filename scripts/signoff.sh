@@ -185,7 +185,7 @@ if [[ $scope == level ]]; then
 fi
 
 # Partitions, then the top
-if [[ $scope != top ]]; then
+if [[ $scope != top && $scope != checks ]]; then
   for level in "${partitions[@]}"; do
     rm -f $out/$level.release.result
     signoff_and_release $level &

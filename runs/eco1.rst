@@ -1,0 +1,159 @@
+====
+ECO1
+====
+
+ECO1 mutes a disabled band (release 1.1). In the combiner, the output
+register's input for a disabled band becomes 0 where it was the donor
+sample. In the top, the core's band enables reset to 0 until the first image
+is applied (review items E1 to E4 in *Siargao-FBC design review*). The
+change is made by scripts on the routed release 1.0 databases
+(eco/eco1/comb.tcl, top.tcl), with the RTL, model, testbench and
+specification changes as patches that eco/eco1/apply.sh applies to a copy.
+
+Every figure below comes from the development build, whose release 1.0
+databases are those of runs comb-4 and top-7, byte for byte those of the
+release build. The ECO databases were made with the ECO scripts of commit
+abc7a83. Later commits add the list of violations that the router's own
+check finds beside the new wires, which changes no database. A clean
+``make signoff`` through ECO1 has not been run yet, so release 1.1 is not
+declared.
+
+Tests
+=====
+
+The patched testbench and cases were run against both RTLs. Every changed
+expectation fails on the release 1.0 RTL and passes on the patched one:
+
+===============  ===================================================================================  =======
+run              first failure on the release 1.0 RTL                                                 patched
+===============  ===================================================================================  =======
+``enable``       ``out cycle 1096: donor cycle 1090 expected band 2 i 0 q 0, seen band 2 i -474``      PASS
+``resets_core``  ``out cycle 954: donor cycle 948 expected band 3 i 0 q 0, seen band 3 i -1560``       PASS
+``resets_ring``  ``out cycle 922: donor cycle 916 expected band 1 i 0 q 0, seen band 1 i -1578``       PASS
+``resets_both``  ``out cycle 4472: donor cycle 4466 expected band 1 i 0 q 0, seen band 1 i -1397``     PASS
+===============  ===================================================================================  =======
+
+The other eight runs pass on both. The sign-off command allows twelve runs,
+so the new tests are parts of ``enable`` (enable images landing 0 to 17
+cycles before the accepting edge, both directions, every band, and bands 1
+and 3 off for 300 samples each at full rate) and ``resets_core`` (each band
+written off, then a core reset alone, that band's sample at R+2 and the
+next band's at R+18 expected 0). Run alone on an RTL with only the
+combiner's half of the change, the reset part fails at the written-off
+band's sample at R+2, which is E1. The latency check on every output (E4)
+cannot fail on the release 1.0 RTL, which also sends disabled samples out 6
+cycles after ``don_valid``, so it was seen to fail on a copy of a case with
+the muted records moved one cycle earlier (``donor cycle 7835 left after 7
+cycles``). Samples taken 24 to 43 cycles after a core reset alone are not
+tested, because whether they meet the node's image depends on the phase of
+ring_clk.
+
+The change in the databases
+===========================
+
+In the combiner, the script finds in the fan-in of each of the 28
+``out_i`` and ``out_q`` registers the one gate that reads both the bit's
+``sample_5`` register and the select (``stage5_enable``) and ties that
+input to the value of a zero sample::
+
+    eco1: out_i[3] mux u_donor/_11225_ (NAND2x1_ASAP7_75t_L) pin A on u_donor/_00153_, tied to 1
+    eco1: out_q[0] mux u_donor/_11659_ (OA21x2_ASAP7_75t_L) pin A1 on u_donor/_05823_, tied to 0
+    eco1: out_q[13] mux u_donor/_12123_ (OA21x2_ASAP7_75t_L) pin A1 on u_donor/net3381, tied to 1
+    eco1: u_donor/_11655_ (INVx1_ASAP7_75t_L) drives nothing and is removed
+
+25 of the gates are NAND2s and 3 are OA21s. In the top, the AO21 on the D
+pin of each band enable register (D = A1 A2 + R, R the core reset after its
+scan bypass) gives way to a NAND2 and a NOR2 (D = A1 A2 !R)::
+
+    eco1: u_image.applied\[67\]$_SDFFE_PN1P_ D from _4556_ (AO21x1_ASAP7_75t_L), reset on fbc_repeater_34_out3417
+
+Repair found nothing to do at either level (``No hold violations found``,
+``No setup violations found``, no net repaired by repair_design).
+
+========================  ================  ================
+figure                    fbc_comb          fbc_top
+========================  ================  ================
+cells added               28 (TIEHI, TIELO) 8 (NAND2, NOR2)
+cells removed             1 (INVx1)         4 (AO21x1)
+cells resized or moved    0                 0
+nets routed               56                17
+clock nets, wires changed 0 of 292          0 of 424
+========================  ================  ================
+
+Route
+=====
+
+The first attempt routed in the release database after an incremental
+global route. The detailed router then routed all 33,572 nets of the
+combiner again from their guides (142,344 vertical wires in track
+assignment), which would have moved the clock wires that E3 asks to keep.
+Holding every other net as a special net in that database crashed the
+router at its end (``double free or corruption``). The route therefore runs
+in a scratch session (eco/eco1/route.tcl) that reads the placed design as
+DEF, copies every routed net's wires into special wires, routes the nets
+without wires and writes their wires out as codes, which the ECO session
+encodes into its database. Each ECO session compares every clock net's wire
+with the release database's.
+
+The scratch router reported no violation, but sign-off's routing check
+finds two corner-spacing violations on M3 in the combiner, both between a
+rerouted sample net and a held neighbour, and its DRC deck finds one of
+them (M3.S.6). Routing the four nets again together in a second round of the
+scratch session left both, so they stand in signoff/pending. The top's
+route is clean.
+
+Sign-off
+========
+
+Runs in build/signoff/fbc_comb_eco1 and fbc_top_eco1 (the figures of both
+are in runs/signoff.csv)::
+
+    SIGNOFF OPEN fbc_comb_eco1 (not signed off): 27 passed; open: routing, drc; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL fbc_top_eco1 (not signed off): 27 passed; failed: power, levels; open: ir; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PARTIAL fbc_top_eco1 (not signed off): 1 passed; open: ir, levels  (--only power,ir,levels)
+    SIGNOFF OPEN fbc_tap (not signed off): 28 passed; open: mutants
+
+The combiner is open on its two corner-spacing violations alone. Its
+[frozen] check passes with only the removed inverter excepted, equiv proves
+the ECO netlist against the patched RTL's synthesis, and the goals hold
+(28 cells added of at most 32, 1 removed of at most 4, nets rerouted within
+64). Its mutants pass on the patched RTL.
+
+The top's full run was started while the combiner's run was being made
+again, whose folder it reads for the partition's power, so power, ir and
+levels stopped with ``there is no file build/signoff/fbc_comb_eco1/report.json``.
+A run of those three alone, once the combiner's and the tap's runs were
+done, passed power (175.34 mW) and left ir (2.6187% VDD at u_tap3, the
+'tool:' row carried over from release 1.0) and levels (the tap and the
+combiner are open) open. Every other check of the top passed: [frozen]
+(the four AO21s excepted), equiv, routing, drc, timing, mutants and the
+goals (8 cells added, 4 removed, 17 nets). ``make signoff`` starts the top's
+run only after both partitions' runs, so this does not arise there.
+
+Before and after
+================
+
+Release 1.0 from the release build (runs comb-4 and top-7), ECO1 from the
+runs above and the own checks on the ECO'd design (``SIGNOFF_ECO=eco1
+scripts/signoff.sh checks``, build/signoff/eco1):
+
+===================================  ==================  ==================
+figure                               release 1.0         ECO1
+===================================  ==================  ==================
+fbc_comb setup, hold (sign-off)      +23.8, +12.3 ps     +23.8, +12.3 ps
+fbc_top setup, hold (sign-off)       +82.9, +10.4 ps     +82.9, +9.6 ps
+flat func setup SS, hold SS, FF      +4.4, +33.3, +7.4   +4.4, +33.5, +7.4
+flat shift hold SS, FF               +22.1, +10.1 ps     +22.1, +9.6 ps
+core_clk insertion, skew (SS)        540.8, 73.1 ps      540.8, 73.1 ps
+u_comb pin to sinks, SS (137..193)   146.3..190.6 ps     146.3..190.6 ps
+u_comb pin to sinks, FF (55..115)    88.3..112.9 ps      88.3..112.9 ps
+fbc_comb power                       13.59 mW            13.59 mW
+block power (top's run)              175.35 mW           175.34 mW
+fbc_comb cell area                   4,129.4 um2         4,130.5 um2
+own drop check, top grid VDD, VSS    1.56%, 1.15%        1.56%, 1.15%
+===================================  ==================  ==================
+
+The combiner's latency window and flat hold at FF, which E3 was about, are
+unchanged to the tenth of a picosecond. The top's own hold moves by 0.8 ps
+and flat shift hold at FF by 0.5 ps, from the combiner's timing views,
+which differ from release 1.0's by up to 0.7 ps at FF.

@@ -67,7 +67,16 @@ loses one inverter, the top swaps four AO21s for four NAND2 and NOR2 pairs,
 no other cell moves, and every clock net keeps its wires (record *ECO1*).
 
 On the development build, whose release 1.0 databases are the release
-build's: SUMMARY
+build's, fbc_comb_eco1 is SIGNOFF OPEN with 27 checks passing ([frozen],
+equiv against the patched RTL's synthesis, timing, mutants and the goals on
+the size of the change among them) and open only on two M3 corner-spacing
+violations beside rerouted nets, one of which the DRC deck also finds.
+fbc_top_eco1 passes every check but ir (the 'tool:' row of release 1.0)
+and levels (open while the tap and the combiner are), power and levels
+having been run again once the partitions' runs were done (record *ECO1*).
+Flat timing, the clock latency budgets and the own drop check give release
+1.0's figures to within 0.8 ps and 0.01 mW: flat setup +4.4 ps, hold
++7.4 ps at FF, the combiner's latency window 146.3 to 190.6 ps at SS.
 
 Release 1.1 is not declared, because the clean `make signoff` through ECO1
 that would declare it has not been run, and fbc_comb_eco1 has two
@@ -194,6 +203,8 @@ off.
 | `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine, with an empty HOME, it passed all 18 steps at commit 793936c, whose
-code is that of the release commit 329573b, in about 12 minutes. Later
-commits change documents and the wording of signoff/pending only.
+machine, with an empty HOME, it passed all 21 steps (the ECO'd levels'
+bench, coverage and mutants among them) at commit 89b1f37, in 43 minutes
+beside two sign-off runs; alone it took about 12 minutes at 18 steps. Later
+commits change documents, the pending list and the own checks' `checks`
+scope of scripts/signoff.sh, which CI does not run.
