@@ -130,6 +130,19 @@ combiner are open) open. Every other check of the top passed: [frozen]
 goals (8 cells added, 4 removed, 17 nets). ``make signoff`` starts the top's
 run only after both partitions' runs, so this does not arise there.
 
+Own checks
+==========
+
+``SIGNOFF_ECO=eco1 bash scripts/signoff.sh checks`` on the runs above ended
+``signoff: 16 passed, 3 failed``. Every own check passed: the top's drop
+check and its broken case (1.56% VDD and 1.15% VSS on the top's grid,
+2.10% and 1.67% with the worst partition), flat timing in both modes at SS
+and FF, the clock figures and every latency budget, the boundary paths,
+check_layout and the scan shift at every level, the loop and the
+four-state simulation on the patched RTL. The three failures are the
+levels' verdict lines, read while the tap's and the top's runs were still
+being made (``missing``) and the combiner's OPEN.
+
 Before and after
 ================
 

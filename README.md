@@ -79,9 +79,12 @@ Flat timing, the clock latency budgets and the own drop check give release
 +7.4 ps at FF, the combiner's latency window 146.3 to 190.6 ps at SS.
 
 Release 1.1 is not declared, because the clean `make signoff` through ECO1
-that would declare it has not been run, and fbc_comb_eco1 has two
-corner-spacing violations on M3 beside rerouted nets (one of them a DRC
-error), listed in signoff/pending.
+that would declare it has not been run (the new recipe has only been
+dry-run, and each of its stages run by hand on the development build), and
+fbc_comb_eco1 has two corner-spacing violations on M3 beside rerouted nets
+(one of them a DRC error), listed in signoff/pending. The router of the
+ECO's scratch session, where every other net is held as a special net,
+reports no violation there, and a second round on the four nets left both.
 
 ## Targets and results
 
