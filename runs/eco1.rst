@@ -95,12 +95,24 @@ without wires and writes their wires out as codes, which the ECO session
 encodes into its database. Each ECO session compares every clock net's wire
 with the release database's.
 
-The scratch router reported no violation, but sign-off's routing check
-finds two corner-spacing violations on M3 in the combiner, both between a
-rerouted sample net and a held neighbour, and its DRC deck finds one of
-them (M3.S.6). Routing the four nets again together in a second round of the
-scratch session left both, so they stand in signoff/pending. The top's
-route is clean.
+The scratch router reports no violation, but the router's own check in the
+ECO database found two corner-spacing violations on M3 in the combiner,
+each between a rerouted sample net's min-area patch and a via of a held
+neighbour (u_donor/_00146_ beside u_donor/_05536_ at 60.543, 28.218 um and
+u_donor/_00159_ beside u_donor/net3528 at 41.643, 30.720 um); sign-off's
+routing check found both and its DRC deck one (M3.S.6). The scratch router
+does not see them while the neighbour is a special net. An earlier attempt
+that routed the four nets again seemed to leave both, but its check ran a
+second time in the same session, and the router's check reads the wires of
+its first call there. The route is therefore a loop (eco1_route in
+eco/eco1/common.tcl): route, check in a session of its own
+(eco/eco1/check.tcl) over the new nets' area, and where a marker involves a
+new net, destroy that net's wire and route it again with a keep-out on the
+marker's layer 20 nm around the marker, for at most three rounds. In the
+combiner the second round routed the two nets clear of both places and the
+check then found nothing beside the new wires (log of the combiner's ECO,
+``eco1: round 2, 0 violations beside the new wires``). The top's route is
+clean in its first round.
 
 Sign-off
 ========

@@ -237,10 +237,18 @@ proc eco1_place {new_cells room} {
 # routed net as a special net with its wires as special wires, routes the
 # rest (route.tcl) and writes their wires out as wire codes, which are
 # encoded into this database.
-proc eco1_route_once {} {
+proc eco1_route_once {keepouts} {
   set ::env(ECO1_ROUTE_DEF) $::env(RESULTS_DIR)/6_0_eco1_route.def
   set ::env(ECO1_ROUTE_CODES) $::env(RESULTS_DIR)/6_0_eco1_route.codes
-  file delete $::env(ECO1_ROUTE_CODES)
+  set ::env(ECO1_ROUTE_KEEPOUTS) $::env(RESULTS_DIR)/6_0_eco1_route.keepouts
+  file delete $::env(ECO1_ROUTE_CODES) $::env(ECO1_ROUTE_KEEPOUTS)
+  if {[llength $keepouts] > 0} {
+    set handle [open $::env(ECO1_ROUTE_KEEPOUTS) w]
+    foreach keepout $keepouts {
+      puts $handle $keepout
+    }
+    close $handle
+  }
   write_def $::env(ECO1_ROUTE_DEF)
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(ECO1_SCRIPTS)/route.tcl \
     >@ stdout 2>@ stderr
@@ -310,11 +318,13 @@ proc eco1_route_once {} {
   return $names
 }
 
-# Violations that the router's own check finds beside the new wires, as
-# lists of the nets involved. The scratch router reported none where this
-# check and sign-off found two corner-spacing violations on M3 beside new
-# routes in the combiner, and routing the four nets again together in a
-# second round left both.
+# Violations that the router's own check finds beside the new wires, each
+# as a list: the nets involved, the layer and the marker's box in database
+# units. The scratch router, where the other nets are special, reported
+# none where this check and sign-off found two corner-spacing violations on
+# M3 between a new wire's min-area patch and a held net's via, in the
+# combiner. The check runs in a session of its own (check.tcl), since a
+# second check in one session reads the wires of the first.
 proc eco1_violations {names} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -339,29 +349,70 @@ proc eco1_violations {names} {
     return {}
   }
   set report $::env(REPORTS_DIR)/eco1_check_drc.rpt
-  drt::check_drc -box $box -output_file $report -marker_name eco1
+  set ::env(ECO1_CHECK_DB) $::env(RESULTS_DIR)/6_0_eco1_check.odb
+  set ::env(ECO1_CHECK_BOX) $box
+  set ::env(ECO1_CHECK_REPORT) $report
+  file delete $report
+  write_db $::env(ECO1_CHECK_DB)
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(ECO1_SCRIPTS)/check.tcl \
+    >@ stdout 2>@ stderr
+  file delete $::env(ECO1_CHECK_DB)
+  if {![file exists $report]} {
+    error "eco1: the router's check wrote no report"
+  }
   set violations {}
+  set nets {}
   set handle [open $report]
   while {[gets $handle line] >= 0} {
     if {[regexp {^\s*srcs:\s*(.*)$} $line - sources]} {
       set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line - x1 y1 x2 y2 layer]} {
       foreach net $nets {
         if {$net in $names} {
-          lappend violations $nets
+          set marker [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+          lappend violations [list $nets $layer $marker]
           break
         }
       }
+      set nets {}
     }
   }
   close $handle
   return $violations
 }
 
-# Route, then list what the router's own check finds beside the new wires
-proc eco1_route {} {
-  set names [eco1_route_once]
-  set violations [eco1_violations $names]
-  puts "eco1: [llength $violations] violations beside the new wires: $violations"
+# Route, then look for violations beside the new wires. The new nets in a
+# violation lose their wires and are routed again with a keep-out on the
+# marker's layer, KEEPOUT um around the marker, for at most ROUNDS rounds.
+proc eco1_route {{rounds 3} {keepout 0.02}} {
+  set block [ord::get_db_block]
+  set reach [expr {round($keepout * [$block getDbUnitsPerMicron])}]
+  set names {}
+  set keepouts {}
+  for {set round 1} {1} {incr round} {
+    set names [lsort -unique [concat $names [eco1_route_once $keepouts]]]
+    set violations [eco1_violations $names]
+    puts "eco1: round $round, [llength $violations] violations beside the new wires"
+    foreach violation $violations {
+      puts "eco1:   [lindex $violation 1] [lindex $violation 2] [lindex $violation 0]"
+    }
+    if {[llength $violations] == 0 || $round == $rounds} {
+      break
+    }
+    foreach violation $violations {
+      lassign $violation nets layer marker
+      lassign $marker x1 y1 x2 y2
+      lappend keepouts [list $layer [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
+        [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$name in $names && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
   if {![design_is_routed]} {
     error "eco1: the design has unrouted nets"
   }

@@ -47,6 +47,7 @@ top-rtl: src comb
 # GDS, and the timing views one corner a session
 # $(1) level, $(2) release results, $(3) configuration, $(4) other inputs
 eco_inputs = $(2)/6_final.odb $(2)/6_final.spef $(ECO1_DIR)/common.tcl $(ECO1_DIR)/$(1).tcl \
+  $(ECO1_DIR)/route.tcl $(ECO1_DIR)/check.tcl \
   $(ECO1_DIR)/eco1.mk $(3) $(FLOW_DIR)/fbc_$(1)/config.mk $(FLOW_DIR)/common.mk \
   $(FLOW_DIR)/sdc/fbc_$(1).func.sdc $(FLOW_DIR)/scripts/write_views.tcl $(FLOW_DIR)/scripts/view_limits.py $(4)
 eco_stage = stamp=$(call results,fbc_$(1),eco1_db)/eco1.sha; \

@@ -55,6 +55,18 @@ foreach net [$block getNets] {
 }
 puts "eco1 route: [llength $held] nets held, [llength $routed] to route"
 
+# Keep-outs around the markers of an earlier round (eco1_route), one
+# "layer x1 y1 x2 y2" line each in database units
+if {[file exists $::env(ECO1_ROUTE_KEEPOUTS)]} {
+  set handle [open $::env(ECO1_ROUTE_KEEPOUTS)]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+    puts "eco1 route: keep-out on $layer at $x1 $y1 $x2 $y2"
+  }
+  close $handle
+}
+
 proc route_nets {} {
   global_route -verbose
   set route_args ""

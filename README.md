@@ -67,24 +67,19 @@ loses one inverter, the top swaps four AO21s for four NAND2 and NOR2 pairs,
 no other cell moves, and every clock net keeps its wires (record *ECO1*).
 
 On the development build, whose release 1.0 databases are the release
-build's, fbc_comb_eco1 is SIGNOFF OPEN with 27 checks passing ([frozen],
-equiv against the patched RTL's synthesis, timing, mutants and the goals on
-the size of the change among them) and open only on two M3 corner-spacing
-violations beside rerouted nets, one of which the DRC deck also finds.
-fbc_top_eco1 passes every check but ir (the 'tool:' row of release 1.0)
-and levels (open while the tap and the combiner are), power and levels
+build's, fbc_comb_eco1 gives SIGNOFF PASS once the ECO's route checks its
+new wires in a session of its own and routes a net again around each marker
+(record *ECO1*, Route): the first round's two M3 corner-spacing violations,
+which the scratch router does not see beside held special nets, are gone in
+the second round. fbc_top_eco1 passes every check but ir (the 'tool:' row of
+release 1.0) and levels (open while the tap is open), power and levels
 having been run again once the partitions' runs were done (record *ECO1*).
 Flat timing, the clock latency budgets and the own drop check give release
 1.0's figures to within 0.8 ps and 0.01 mW: flat setup +4.4 ps, hold
 +7.4 ps at FF, the combiner's latency window 146.3 to 190.6 ps at SS.
 
-Release 1.1 is not declared, because the clean `make signoff` through ECO1
-that would declare it has not been run (the new recipe has only been
-dry-run, and each of its stages run by hand on the development build), and
-fbc_comb_eco1 has two corner-spacing violations on M3 beside rerouted nets
-(one of them a DRC error), listed in signoff/pending. The router of the
-ECO's scratch session, where every other net is held as a special net,
-reports no violation there, and a second round on the four nets left both.
+Release 1.1 is not declared until the one clean `make signoff` through ECO1
+has given its verdicts (record *ECO1*).
 
 ## Targets and results
 
