@@ -15,6 +15,8 @@
 #   make release    make signoff, and a run with --release at every level
 #   make ci         what CI runs on every landing
 #   make top-ir     the top's IR drop with the partitions' current along their straps
+#   make eco1-pictures  the ECO'd levels' layout pictures, new cells and
+#                   rerouted nets in red (doc/images/fbc_*_eco1_route.png)
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -33,7 +35,7 @@ OUT := build/signoff
 SUBMAKE := $(MAKE)
 ECO1 := $(MAKE) --no-print-directory -f eco/eco1/eco1.mk
 
-.PHONY: cases lint function place early layout views eco1 signoff signoff-1.0 release ci top-ir top-ir-case clean
+.PHONY: cases lint function place early layout views eco1 eco1-pictures signoff signoff-1.0 release ci top-ir top-ir-case clean
 
 # Reference model and cases
 cases:
@@ -112,6 +114,24 @@ signoff-1.0:
 
 release:
 	$(MAKE) signoff SIGNOFF_RELEASE=1
+
+# The rerouted nets are the ECO log's list (eco1_summary in eco/eco1/common.tcl)
+CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+eco1-pictures:
+	mkdir -p build/eco1
+	for level in comb top; do \
+	  results=build/flow/fbc_$$level/results/asap7/fbc_$$level/eco1_db; \
+	  log=build/flow/fbc_$$level/logs/asap7/fbc_$$level/eco1_db/6_0_eco1.log; \
+	  grep '^eco1: nets rerouted' $$log | sed 's/^[^:]*:[^:]*: //' | tr ' ' '\n' > build/eco1/fbc_$${level}_rerouted.txt; \
+	  lefs="$(CELL_LEFS)"; \
+	  if [[ $$level == top ]]; then \
+	    lefs="$$lefs $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+	      build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap.lef \
+	      build/flow/fbc_comb/results/asap7/fbc_comb/eco1_db/fbc_comb.lef"; \
+	  fi; \
+	  python3 scripts/layout_png.py --mark-cells '^eco1_' --mark-nets build/eco1/fbc_$${level}_rerouted.txt \
+	    doc/images/fbc_$${level}_eco1_route.png $$results/6_final.def $$lefs; \
+	done
 
 early: place
 	$(MAKE) -C flow top
