@@ -76,6 +76,7 @@ fbc_top_eco1,exceptions,13
 fbc_top_eco1,hold_slack_ns,0.009626
 fbc_top_eco1,max_delays_ns,7.45
 fbc_top_eco1,period_ns,1
+fbc_top_eco1,power_mw,175.342
 fbc_top_eco1,setup_slack_ns,0.082865
 fbc_top_eco1,synth_cells,4713
 fbc_top_eco1,timed_endpoints,6826
