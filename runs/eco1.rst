@@ -10,13 +10,24 @@ change is made by scripts on the routed release 1.0 databases
 (eco/eco1/comb.tcl, top.tcl), with the RTL, model, testbench and
 specification changes as patches that eco/eco1/apply.sh applies to a copy.
 
-Every figure below comes from the development build, whose release 1.0
-databases are those of runs comb-4 and top-7, byte for byte those of the
-release build. The ECO databases were made with the ECO scripts of commit
-abc7a83. Later commits add the list of violations that the router's own
-check finds beside the new wires, which changes no database. A clean
-``make signoff`` through ECO1 has not been run yet, so release 1.1 is not
-declared.
+The tests were run on the development build. The figures of the change,
+the route, sign-off and the own checks come from the release 1.1 build
+(below), one ``make signoff`` in a fresh clone with an empty build folder,
+whose ECO'd DEFs are byte for byte those that the development build made
+with the same scripts.
+
+Release 1.1 build
+=================
+
+The clone was made at commit e7e3c19 and ``make signoff`` started at once.
+While its first line (the partitions' layout) ran, the route's fix below was
+made on the development build and committed as b5cc279, and the clone was
+moved to that commit before any ECO stage began. The two commits differ in
+eco/eco1 (the route's loop and check.tcl), documents and signoff/pending
+only, and the partitions' layout reads none of them, so the build is that
+of commit b5cc279. It ran 4 hours 29 minutes by make's clock. Its release 1.0 netlists, DEFs,
+abstracts and timing views came out byte for byte those of the release 1.0
+build, and its ECO'd DEFs those of the development build.
 
 Tests
 =====
@@ -70,15 +81,15 @@ scan bypass) gives way to a NAND2 and a NOR2 (D = A1 A2 !R)::
 Repair found nothing to do at either level (``No hold violations found``,
 ``No setup violations found``, no net repaired by repair_design).
 
-========================  ================  ================
-figure                    fbc_comb          fbc_top
-========================  ================  ================
-cells added               28 (TIEHI, TIELO) 8 (NAND2, NOR2)
-cells removed             1 (INVx1)         4 (AO21x1)
-cells resized or moved    0                 0
-nets routed               56                17
-clock nets, wires changed 0 of 292          0 of 424
-========================  ================  ================
+=========================  ==================  ================
+figure                     fbc_comb            fbc_top
+=========================  ==================  ================
+cells added                28 (TIEHI, TIELO)   8 (NAND2, NOR2)
+cells removed              1 (INVx1)           4 (AO21x1)
+cells resized or moved     0                   0
+nets routed                56                  17
+clock nets, wires changed  0 of 292            0 of 424
+=========================  ==================  ================
 
 Route
 =====
@@ -117,50 +128,68 @@ clean in its first round.
 Sign-off
 ========
 
-Runs in build/signoff/fbc_comb_eco1 and fbc_top_eco1 (the figures of both
-are in runs/signoff.csv)::
+Runs of the release 1.1 build (build/signoff/fbc_tap, fbc_comb_eco1 and
+fbc_top_eco1 of that build)::
 
-    SIGNOFF OPEN fbc_comb_eco1 (not signed off): 27 passed; open: routing, drc; not applicable: macros, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL fbc_top_eco1 (not signed off): 27 passed; failed: power, levels; open: ir; not applicable: antenna, rebuilt, faults, record
-    SIGNOFF PARTIAL fbc_top_eco1 (not signed off): 1 passed; open: ir, levels  (--only power,ir,levels)
-    SIGNOFF OPEN fbc_tap (not signed off): 28 passed; open: mutants
+    SIGNOFF PASS fbc_comb_eco1: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN fbc_tap (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL fbc_top_eco1 (not signed off): 27 passed; failed: record; open: ir, levels; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF OPEN fbc_top_eco1 (not signed off): 28 passed; open: ir, levels; not applicable: lock, antenna, rebuilt, faults  (repeated)
 
-The combiner is open on its two corner-spacing violations alone. Its
+lock is not applicable in a clone that has no locked limits beside it; in
+the development checkout the combiner's run of the same databases compared
+them and passed lock with the rest (SIGNOFF PASS, 29 passed). The combiner's
 [frozen] check passes with only the removed inverter excepted, equiv proves
-the ECO netlist against the patched RTL's synthesis, and the goals hold
-(28 cells added of at most 32, 1 removed of at most 4, nets rerouted within
-64). Its mutants pass on the patched RTL.
+the ECO netlist against the patched RTL's synthesis, its mutants pass on
+the patched RTL, and the goals hold: 28 cells added of at most 32, 1
+removed of at most 4, 57 nets rerouted of at most 64 (the ECO's own list
+has 56; which further net the command counts was not traced). Setup +23.8 ps and hold +12.3 ps at FF, power
+13.59 mW, as in release 1.0.
 
-The top's full run was started while the combiner's run was being made
-again, whose folder it reads for the partition's power, so power, ir and
-levels stopped with ``there is no file build/signoff/fbc_comb_eco1/report.json``.
-A run of those three alone, once the combiner's and the tap's runs were
-done, passed power (175.34 mW) and left ir (2.6187% VDD at u_tap3, the
-'tool:' row carried over from release 1.0) and levels (the tap and the
-combiner are open) open. Every other check of the top passed: [frozen]
-(the four AO21s excepted), equiv, routing, drc, timing, mutants and the
-goals (8 cells added, 4 removed, 17 nets). ``make signoff`` starts the top's
-run only after both partitions' runs, so this does not arise there.
+The top's first run failed its record check alone (``1 figures are not in
+runs/signoff.csv (--record writes them): power_mw``): the development
+build's runs had recorded every other figure of the ECO'd top, and the
+power figure had come from a run of power, ir and levels without
+--record. Commit ed2ce64 adds it from a run of power alone with --record
+on the development build, whose ECO'd top is the same DEF (175.342 mW), and
+the top's run, repeated in the release 1.1 build on the same databases
+(build/signoff/fbc_top_eco1.rerun of that build, 28 passed), is open on ir
+and levels alone: ir is the 'tool:' row carried over from release 1.0
+(2.6187% VDD at u_tap3's centre point; the own check stands in), and levels
+stays open while the tap's mutants row stands. Every other check passed:
+[frozen] (the four AO21s excepted), equiv, routing, drc, timing (setup
++82.9 ps, hold +9.6 ps), power (175.34 mW), mutants, record and the goals
+(8 cells added, 4 removed, 17 nets). The own checks of the build read the
+first run's extraction and netlists; the repeated run made its own from
+the same databases.
 
 Own checks
 ==========
 
-``SIGNOFF_ECO=eco1 bash scripts/signoff.sh checks`` on the runs above ended
-``signoff: 16 passed, 3 failed``. Every own check passed: the top's drop
-check and its broken case (1.56% VDD and 1.15% VSS on the top's grid,
-2.10% and 1.67% with the worst partition), flat timing in both modes at SS
-and FF, the clock figures and every latency budget, the boundary paths,
-check_layout and the scan shift at every level, the loop and the
-four-state simulation on the patched RTL. The three failures are the
-levels' verdict lines, read while the tap's and the top's runs were still
-being made (``missing``) and the combiner's OPEN.
+The last line of ``make signoff`` (``SIGNOFF_ECO=eco1 bash scripts/signoff.sh
+top``) ran the top's sign-off and then every own check on the ECO'd design,
+and ended ``signoff: 17 passed, 2 failed``. Every own check passed:
+
+- the top's drop check (1.56% VDD and 1.15% VSS on the top's grid, 2.10%
+  and 1.67% with the worst partition's own drop) and its broken case
+- flat timing in both modes at SS and FF: func setup +4.4 ps and hold
+  +33.5 ps at SS, hold +7.4 ps at FF; shift hold +22.1 ps at SS and +9.6 ps
+  at FF; core_clk insertion 540.8 ps and skew 73.1 ps at SS (51.2 ps at FF)
+- the clock figures and every latency budget in all five instances and the
+  top's own sinks (the combiner's pin to sinks 146.3..190.6 ps at SS,
+  88.3..112.9 ps at FF)
+- the boundary paths, check_layout at every level (hold buffers 3.98% of
+  flat cell area, SLVT 4.59% of logic cells), the scan shift through all
+  chains at every level, the loop (21 cycles) and the four-state simulation
+
+The two failed lines are verdicts: fbc_tap OPEN on mutants, and
+fbc_top_eco1's first run FAIL on record (above).
 
 Before and after
 ================
 
 Release 1.0 from the release build (runs comb-4 and top-7), ECO1 from the
-runs above and the own checks on the ECO'd design (``SIGNOFF_ECO=eco1
-scripts/signoff.sh checks``, build/signoff/eco1):
+release 1.1 build's runs and own checks above:
 
 ===================================  ==================  ==================
 figure                               release 1.0         ECO1

@@ -31,8 +31,9 @@ GDS and its hand-off views, ran `signoff run` and `signoff run --release` at
 every level and the own checks (run record *Release build*). Its
 netlists, DEFs, timing views, abstracts and hand-off SDCs came out byte for
 byte those of runs tap-5, comb-4 and top-7 (GDS and SPEF files differ in
-their date records only), and every figure below is that build's. Later commits change
-documents and the wording of signoff/pending only.
+their date records only), and every figure below is that build's. Later commits add
+ECO1 and change documents and signoff/pending; rtl/, flow/ and release
+1.0's sign-off configurations and design files are unchanged since.
 
 **Release 1.0 is not signed off.**
 
@@ -54,7 +55,7 @@ under build/views, and *Siargao-FBC integration notes* describes them with
 the port budgets, clock latencies, power, scan, resets and timing
 exceptions.
 
-## ECO1 (release 1.1, not declared yet)
+## Release 1.1 (ECO1)
 
 ECO1 mutes a disabled band: its samples leave as zero in the cycle that an
 enabled one would, and after a core reset alone every band stays disabled
@@ -66,20 +67,46 @@ still rebuilds release 1.0 unchanged. The combiner gains 28 tie cells and
 loses one inverter, the top swaps four AO21s for four NAND2 and NOR2 pairs,
 no other cell moves, and every clock net keeps its wires (record *ECO1*).
 
-On the development build, whose release 1.0 databases are the release
-build's, fbc_comb_eco1 gives SIGNOFF PASS once the ECO's route checks its
-new wires in a session of its own and routes a net again around each marker
-(record *ECO1*, Route): the first round's two M3 corner-spacing violations,
-which the scratch router does not see beside held special nets, are gone in
-the second round. fbc_top_eco1 passes every check but ir (the 'tool:' row of
-release 1.0) and levels (open while the tap is open), power and levels
-having been run again once the partitions' runs were done (record *ECO1*).
-Flat timing, the clock latency budgets and the own drop check give release
-1.0's figures to within 0.8 ps and 0.01 mW: flat setup +4.4 ps, hold
-+7.4 ps at FF, the combiner's latency window 146.3 to 190.6 ps at SS.
+Release 1.1 is declared at commit b5cc279. One `make signoff` in a fresh
+clone with an empty build folder built release 1.0 and then ECO1, signed off
+fbc_tap, fbc_comb_eco1 and fbc_top_eco1 and ran every own check on the
+ECO'd design, in 4 hours 29 minutes (record *ECO1*, Release 1.1 build). The clone
+was made at commit e7e3c19 and moved to b5cc279 while the partitions'
+layout ran, before any ECO stage began; the two commits differ in the ECO
+scripts, documents and signoff/pending only, none of which that layout
+reads. Its release 1.0 netlists, DEFs and timing views came out byte for
+byte those of the release 1.0 build, and its ECO'd DEFs those of the
+development build. The top's run in it failed its record check alone,
+because runs/signoff.csv lacked the ECO'd top's power figure; commit
+ed2ce64 added it (a run of power alone with --record), and the top's run,
+repeated in the same build on the same databases, gave SIGNOFF OPEN with 28 checks passing, open on ir (the 'tool:' row) and levels (open while the tap is open) alone. Later
+commits change documents, runs/signoff.csv, the picture generator and its
+make target only.
 
-Release 1.1 is not declared until the one clean `make signoff` through ECO1
-has given its verdicts (record *ECO1*).
+**Release 1.1 is not signed off as a whole**: fbc_comb_eco1 is, fbc_tap and
+fbc_top_eco1 are open on release 1.0's rows.
+
+| level | `signoff run` in that build |
+|---|---|
+| fbc_comb_eco1 | SIGNOFF PASS, 28 checks (lock is not applicable in a clone without the locked limits beside it; the development checkout's run passes it, 29 checks) |
+| fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 26), 27 checks pass |
+| fbc_top_eco1 | first run SIGNOFF FAIL on record alone (the missing power row), open on ir and levels, 27 checks pass; repeated run SIGNOFF OPEN on ir ('tool:' row) and levels (while the tap is open), 28 checks pass |
+
+Every own check passes on the ECO'd design in that build: flat timing in
+both modes at SS and FF (setup +4.4 ps, hold +33.5 ps at SS and +7.4 ps at
+FF in func; shift hold +22.1 and +9.6 ps), the clock figures and every
+latency budget in all five instances (core_clk insertion 540.8 ps, skew
+73.1 ps at SS), the boundary table, check_layout and the scan shift at
+every level, the own drop check (1.56% VDD, 1.15% VSS on the top's grid)
+and its broken case, the loop and the four-state simulation. Each flat
+figure is within 0.5 ps of release 1.0's (record *ECO1*, Before and
+after): the change moves no clock wire and no other cell.
+
+![fbc_comb after ECO1: the 28 tie cells and the 56 rerouted nets in red](doc/images/fbc_comb_eco1_route.png)
+
+The picture is the ECO'd combiner's final DEF, drawn by `make
+eco1-pictures` (scripts/layout_png.py) with the new cells and the rerouted
+nets in red; doc/images/fbc_top_eco1_route.png is the top's.
 
 ## Targets and results
 
@@ -147,11 +174,16 @@ integration notes, the cell table by unit (runs/units.rst) and the
 corrected sizes in the design plan, the flat timing excerpts
 (runs/flat_timing.rst), and release 1.0 from one clean `make release`.
 
-Two rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
+Closed with release 1.1: ECO1 (issue *ECO1 and release 1.1*), with the
+combiner's ECO signed off, the route's corner-spacing misses mended by a
+checked second round, and every own check passing on the ECO'd design.
+
+Three rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
 the five survivors explained, and 24 at a release, where the unit bench
-that catches a sixth does not count. The top's drop is a 'tool:' row, tried
-again in a run of its own with the same 2.6187%. The top's levels check
-stays open while the tap's row stands.
+that catches a sixth does not count. The top's drop is a 'tool:' row for
+release 1.0's top and for the ECO'd top, tried again in runs of their own
+with the same 2.6187% (the last on the development build at commit
+e7e3c19). The top's levels check stays open while the tap's row stands.
 
 Two weaknesses are open without a row. The long routes at the top come from
 the grid's M6 pads over the partitions (closure record, Run top-7). A trial
