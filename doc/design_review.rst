@@ -219,8 +219,9 @@ reviewed by reading only, before the patches were written.
      - Only the nets whose pins changed are routed, in a scratch session in
        which every other net is held as a fixed special net
        (eco/eco1/route.tcl), so the clock nets keep their wires. The router
-       there does not see corner spacing to held nets, so each round is
-       checked in a session of its own and a net beside a marker is routed
+       there reported no violation where a check in the ECO database found
+       two corner-spacing violations to held nets, so each round is checked
+       in a session of its own and a net beside a marker is routed
        again around it (eco/eco1/check.tcl, eco1_route).
      - the ECO's own comparison of every clock net's wire (0 of 292 changed in
        the combiner, 0 of 424 in the top), and the latency budgets and flat
