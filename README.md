@@ -174,9 +174,13 @@ integration notes, the cell table by unit (runs/units.rst) and the
 corrected sizes in the design plan, the flat timing excerpts
 (runs/flat_timing.rst), and release 1.0 from one clean `make release`.
 
-Closed with release 1.1: ECO1 (issue *ECO1 and release 1.1*), with the
+Done with release 1.1: ECO1 (issue *ECO1 and release 1.1*), with the
 combiner's ECO signed off, the route's corner-spacing misses mended by a
 checked second round, and every own check passing on the ECO'd design.
+One part of that issue stays open: in the one clean `make signoff` the
+top's record check failed on a figure missing from runs/signoff.csv, and it
+passed only in the top's run repeated after the figure was added. A fresh
+`make signoff` at a later commit would show it in one run.
 
 Three rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
 the five survivors explained, and 24 at a release, where the unit bench
