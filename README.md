@@ -186,8 +186,8 @@ Three rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
 the five survivors explained, and 24 at a release, where the unit bench
 that catches a sixth does not count. The top's drop is a 'tool:' row for
 release 1.0's top and for the ECO'd top, tried again in runs of their own
-with the same 2.6187% (the last on the development build at commit
-e7e3c19). The top's levels check stays open while the tap's row stands.
+with the same 2.6187% (the last two on the development build at commits
+e7e3c19 and 7f9f58d, with the command's version 1.6d). The top's levels check stays open while the tap's row stands.
 
 Two weaknesses are open without a row. The long routes at the top come from
 the grid's M6 pads over the partitions (closure record, Run top-7). A trial
