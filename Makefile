@@ -64,7 +64,7 @@ layout:
 	$(MAKE) -C flow -j 2 tap-views comb-views
 	$(MAKE) -C flow top-views
 
-# Hand-off views of every level from its final database (doc/integration.rst)
+# Hand-off views of every level from its final database (Siargao-FBC integration notes)
 views: layout
 	$(MAKE) -C flow -o tap-views -o comb-views -o top-views tap-sdc comb-sdc top-sdc
 	bash scripts/collect_views.sh

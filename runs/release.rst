@@ -32,7 +32,7 @@ Comparison with the recorded runs
 Every netlist, DEF, timing view, abstract and hand-off SDC came out byte
 for byte those of runs tap-5, comb-4 and top-7 (``cmp`` against the build
 folder of those runs). The flow's SPEF files differ only in their date line,
-and the GDS files only in their date records. The synthesis statistics are those of runs/units.rst.
+and the GDS files only in their date records. The synthesis statistics are those of the record *Cells and area by unit*.
 
 Verdicts
 ========

@@ -110,11 +110,11 @@ nets in red; doc/images/fbc_top_eco1_route.png is the top's.
 
 ## Targets and results
 
-Figures are from the release build at commit 329573b (runs/runs.rst, the
+Figures are from the release build at commit 329573b (the *Run table*, the
 record *Release build*), whose layouts are those of runs comb-4, tap-5 and
 top-7. Sign-off figures are from `signoff run` on each routed layout, flat
 figures from scripts/flat_timing.tcl on the three levels with sign-off's
-extraction (excerpts in runs/flat_timing.rst).
+extraction (excerpts in the record *Flat timing*).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -128,7 +128,7 @@ extraction (excerpts in runs/flat_timing.rst).
 | flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap0), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | flat timing, release build |
 | insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.8 ps | flat timing, release build |
 | skew across both levels | at most 100 ps at SS and FF | core_clk 73.1 ps (SS) and 51.2 ps (FF), ring_clk 34.0 ps (SS) and 34.6 ps (FF) | flat timing, release build |
-| partition latency budgets | doc/integration.rst | met in all five instances at SS and FF (taps' pins 192.7 to 215.0 ps, combiner's 299.9 to 315.5 ps at SS) | flat timing, release build |
+| partition latency budgets | *Siargao-FBC integration notes* | met in all five instances at SS and FF (taps' pins 192.7 to 215.0 ps, combiner's 299.9 to 315.5 ps at SS) | flat timing, release build |
 | worst paths across partition pins | top's run within 10 ps of flat, or explained | hold within 1.7 ps but two outputs of u_comb (11.1 and 11.2 ps); setup 45 to 48 ps pessimistic in the top's run (views at a 200 ps input slew, pins at 14 to 20 ps) | boundary_paths.py, release build |
 | hold-buffer area | under 10% of cell area | 3.98% flat | check_layout |
 | SLVT share | at most 32% of cells | 4.59% flat | check_layout |
@@ -138,7 +138,7 @@ extraction (excerpts in runs/flat_timing.rst).
 | scan chains | every chain shifts | 12 of 12 chains pass | scan_shift_sim.sh |
 | coverage | 90% of lines and branches | tap 100/100, comb 100/100, top 99.9/99.7 | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 control | tap 25 (open; 24 at a release, without its unit bench), comb and top pass | sign-off mutants |
-| cells | about 129,000 (the first estimates) | 220,560 synthesized, 267,664 routed | runs/units.rst, design plan *Sizes* |
+| cells | about 129,000 (the first estimates) | 220,560 synthesized, 267,664 routed | record *Cells and area by unit*, design plan *Sizes* |
 
 ## RTL freeze
 
@@ -170,9 +170,9 @@ Closed in the closure pass:
 - the delay-line SRAM's power at the requirements' 2 mW
 
 Closed for the hand-off: `make views` with every level's views, the
-integration notes, the cell table by unit (runs/units.rst) and the
+integration notes, the cell table by unit (record *Cells and area by unit*) and the
 corrected sizes in the design plan, the flat timing excerpts
-(runs/flat_timing.rst), and release 1.0 from one clean `make release`.
+(record *Flat timing*), and release 1.0 from one clean `make release`.
 
 Done with release 1.1: ECO1 (issue *ECO1 and release 1.1*), with the
 combiner's ECO signed off, the route's corner-spacing misses mended by a
@@ -229,7 +229,7 @@ off.
 | `make place` | every level through placement |
 | `make early` | the sign-off command's early checks on the placed levels |
 | `make layout` | every level to GDS, with the partitions' LEF and Liberty at each corner, one corner a session |
-| `make views` | `make layout`, then the hand-off views of every level under build/views (doc/integration.rst) |
+| `make views` | `make layout`, then the hand-off views of every level under build/views (*Siargao-FBC integration notes*) |
 | `make eco1` | `make views`, then ECO1 on the release 1.0 databases and the views of release 1.1 under build/views_eco1 |
 | `make signoff` | release 1.0 and ECO1, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_eco1 (the partitions' beside the top's layout) and the own checks on the ECO'd design (scripts/signoff.sh with `SIGNOFF_ECO=eco1`); ends with `signoff: N passed, M failed` |
 | `make signoff-1.0` | release 1.0 alone: `make views`, `signoff run` for fbc_tap, fbc_comb and fbc_top and the own checks on release 1.0 |
