@@ -19,15 +19,18 @@ with the same scripts.
 Release 1.1 build
 =================
 
-The clone was made at commit e7e3c19 and ``make signoff`` started at once.
-While its first line (the partitions' layout) ran, the route's fix below was
-made on the development build and committed as b5cc279, and the clone was
-moved to that commit before any ECO stage began. The two commits differ in
-eco/eco1 (the route's loop and check.tcl), documents and signoff/pending
-only, and the partitions' layout reads none of them, so the build is that
-of commit b5cc279. It ran 4 hours 29 minutes by make's clock. Its release 1.0 netlists, DEFs,
-abstracts and timing views came out byte for byte those of the release 1.0
-build, and its ECO'd DEFs those of the development build.
+A fresh clone of commit 7f9f58d, with an empty build folder, ran ``make
+signoff`` from start to end without a change (3 hours 49 minutes by make's
+clock, ``real 229m9.011s``). Its release 1.0 netlists, DEFs, LEFs, timing
+views and hand-off SDCs came out byte for byte those of the release 1.0
+build (``cmp``), and its ECO'd DEFs and netlists those of the development
+build. Every netlist, DEF, LEF, Liberty view and SDC of both releases is
+also byte for byte that of an earlier clone build of commit b5cc279, whose
+ECO1 scripts are the same; GDS files there have the same geometry
+(KLayout's layout compare) and SPEF files differ in their date line only.
+That earlier build's top run had failed its record check on a figure then
+missing from runs/signoff.csv (power_mw of the ECO'd top, added by commit
+ed2ce64), which the build of 7f9f58d passes.
 
 Tests
 =====
@@ -133,8 +136,7 @@ fbc_top_eco1 of that build)::
 
     SIGNOFF PASS fbc_comb_eco1: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
     SIGNOFF OPEN fbc_tap (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL fbc_top_eco1 (not signed off): 27 passed; failed: record; open: ir, levels; not applicable: lock, antenna, rebuilt, faults
-    SIGNOFF OPEN fbc_top_eco1 (not signed off): 28 passed; open: ir, levels; not applicable: lock, antenna, rebuilt, faults  (repeated)
+    SIGNOFF OPEN fbc_top_eco1 (not signed off): 28 passed; open: ir, levels; not applicable: lock, antenna, rebuilt, faults
 
 lock is not applicable in a clone that has no locked limits beside it; in
 the development checkout the combiner's run of the same databases compared
@@ -143,47 +145,77 @@ them and passed lock with the rest (SIGNOFF PASS, 29 passed). The combiner's
 the ECO netlist against the patched RTL's synthesis, its mutants pass on
 the patched RTL, and the goals hold: 28 cells added of at most 32, 1
 removed of at most 4, 57 nets rerouted of at most 64 (the ECO's own list
-has 56; which further net the command counts was not traced). Setup +23.8 ps and hold +12.3 ps at FF, power
-13.59 mW, as in release 1.0.
+has 56; which further net the command counts was not traced). Setup
++23.8 ps and hold +12.3 ps at FF, power 13.59 mW, as in release 1.0.
 
-The top's first run failed its record check alone (``1 figures are not in
-runs/signoff.csv (--record writes them): power_mw``): the development
-build's runs had recorded every other figure of the ECO'd top, and the
-power figure had come from a run of power, ir and levels without
---record. Commit ed2ce64 adds it from a run of power alone with --record
-on the development build, whose ECO'd top is the same DEF (175.342 mW), and
-the top's run, repeated in the release 1.1 build on the same databases
-(build/signoff/fbc_top_eco1.rerun of that build, 28 passed), is open on ir
-and levels alone: ir is the 'tool:' row carried over from release 1.0
-(2.6187% VDD at u_tap3's centre point; the own check stands in), and levels
-stays open while the tap's mutants row stands. Every other check passed:
-[frozen] (the four AO21s excepted), equiv, routing, drc, timing (setup
-+82.9 ps, hold +9.6 ps), power (175.34 mW), mutants, record and the goals
-(8 cells added, 4 removed, 17 nets). The own checks of the build read the
-first run's extraction and netlists; the repeated run made its own from
-the same databases.
+The top is open on ir and levels alone. ir is the 'tool:' row carried over
+from release 1.0 (2.6187% VDD at u_tap3's centre point, 465.408, 61.584 um;
+the own check stands in), and levels stays open while the tap's mutants row
+stands (``fail fbc_tap: build/signoff/fbc_tap/report.json says OPEN``).
+Every other check passed: [frozen] (the four AO21s excepted), equiv,
+routing, drc, lvs, timing (setup +82.9 ps, hold +9.6 ps), power
+(175.34 mW), mutants, record (19 of 19) and the goals (8 cells added of at
+most 10, 4 removed of at most 4, 17 nets rerouted of at most 24).
+
+The top's checks in that run, in the order they ended (times left out)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  macros       15 of 15 items passed
+    OPEN  ir           1 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  levels       1 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
 
 Own checks
 ==========
 
 The last line of ``make signoff`` (``SIGNOFF_ECO=eco1 bash scripts/signoff.sh
 top``) ran the top's sign-off and then every own check on the ECO'd design,
-and ended ``signoff: 17 passed, 2 failed``. Every own check passed:
+and ended ``signoff: 17 passed, 2 failed``, so make ended with status 2.
+The two failed lines are the verdicts of fbc_tap and fbc_top_eco1, OPEN on
+the rows above, since only SIGNOFF PASS counts as passed. Every own check
+passed:
 
 - the top's drop check (1.56% VDD and 1.15% VSS on the top's grid, 2.10%
   and 1.67% with the worst partition's own drop) and its broken case
 - flat timing in both modes at SS and FF: func setup +4.4 ps and hold
   +33.5 ps at SS, hold +7.4 ps at FF; shift hold +22.1 ps at SS and +9.6 ps
-  at FF; core_clk insertion 540.8 ps and skew 73.1 ps at SS (51.2 ps at FF)
+  at FF; core_clk insertion 540.8 ps and skew 73.1 ps at SS (51.2 ps at FF),
+  ring_clk skew 33.9 ps (SS) and 34.8 ps (FF)
 - the clock figures and every latency budget in all five instances and the
   top's own sinks (the combiner's pin to sinks 146.3..190.6 ps at SS,
   88.3..112.9 ps at FF)
 - the boundary paths, check_layout at every level (hold buffers 3.98% of
   flat cell area, SLVT 4.59% of logic cells), the scan shift through all
   chains at every level, the loop (21 cycles) and the four-state simulation
-
-The two failed lines are verdicts: fbc_tap OPEN on mutants, and
-fbc_top_eco1's first run FAIL on record (above).
 
 Before and after
 ================

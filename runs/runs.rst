@@ -264,9 +264,20 @@ overflow and DRC are given once the stage that measures them has run.
      - 33,511 comb, 7,196 top routed
      - 4,131 comb, 1,051 top's own
      - :doc:`eco1`
-   * - release 1.1
+   * - clone b5cc279
      - every level, ``make signoff`` in a fresh clone, commit b5cc279 (ECO1's route in checked rounds)
      - release 1.0 rebuilt byte for byte, ECO1, views, sign-off of fbc_tap, fbc_comb_eco1, fbc_top_eco1 and every own check. fbc_comb_eco1 passes. fbc_tap is open on mutants. fbc_top_eco1 failed record (a missing power row) and its run, repeated after ed2ce64 added that row, is open on ir ('tool:') and levels
+     - +23.8 comb, +82.9 top (sign-off), +4.4 flat
+     - 0
+     - +12.3 comb, +9.6 top (sign-off, FF), +7.4 flat at FF
+     - 0
+     - 0
+     - 33,511 comb, 7,196 top routed
+     - 4,131 comb, 1,051 top's own
+     - :doc:`eco1`
+   * - release 1.1
+     - every level, ``make signoff`` in a fresh clone, commit 7f9f58d, run unchanged from start to end (3 h 49 min)
+     - release 1.0 rebuilt byte for byte, ECO1, views, sign-off of fbc_tap, fbc_comb_eco1, fbc_top_eco1 and every own check; every view the same as clone b5cc279's. fbc_comb_eco1 passes. fbc_tap is open on mutants. fbc_top_eco1 is open on ir ('tool:') and levels alone
      - +23.8 comb, +82.9 top (sign-off), +4.4 flat
      - 0
      - +12.3 comb, +9.6 top (sign-off, FF), +7.4 flat at FF

@@ -67,30 +67,25 @@ still rebuilds release 1.0 unchanged. The combiner gains 28 tie cells and
 loses one inverter, the top swaps four AO21s for four NAND2 and NOR2 pairs,
 no other cell moves, and every clock net keeps its wires (record *ECO1*).
 
-Release 1.1 is declared at commit b5cc279. One `make signoff` in a fresh
-clone with an empty build folder built release 1.0 and then ECO1, signed off
-fbc_tap, fbc_comb_eco1 and fbc_top_eco1 and ran every own check on the
-ECO'd design, in 4 hours 29 minutes (record *ECO1*, Release 1.1 build). The clone
-was made at commit e7e3c19 and moved to b5cc279 while the partitions'
-layout ran, before any ECO stage began; the two commits differ in the ECO
-scripts, documents and signoff/pending only, none of which that layout
-reads. Its release 1.0 netlists, DEFs and timing views came out byte for
-byte those of the release 1.0 build, and its ECO'd DEFs those of the
-development build. The top's run in it failed its record check alone,
-because runs/signoff.csv lacked the ECO'd top's power figure; commit
-ed2ce64 added it (a run of power alone with --record), and the top's run,
-repeated in the same build on the same databases, gave SIGNOFF OPEN with 28 checks passing, open on ir (the 'tool:' row) and levels (open while the tap is open) alone. Later
-commits change documents, runs/signoff.csv, the picture generator and its
-make target only.
+Release 1.1 is declared at commit 7f9f58d. One `make signoff` in a fresh
+clone at that commit, with an empty build folder (the release 1.1 build),
+built release 1.0 and then ECO1, signed off fbc_tap, fbc_comb_eco1 and
+fbc_top_eco1 and ran every own check on the ECO'd design, in 3 hours 49
+minutes (record *ECO1*, Release 1.1 build). Its release 1.0 netlists, DEFs,
+LEFs, timing views and hand-off SDCs came out byte for byte those of the
+release 1.0 build, and every netlist, DEF, LEF, Liberty view and SDC of both
+releases those of an earlier clone build at commit b5cc279 (GDS and SPEF
+files differ in their date records only). Later commits change documents,
+signoff/pending and a comment in the Makefile only.
 
 **Release 1.1 is not signed off as a whole**: fbc_comb_eco1 is, fbc_tap and
-fbc_top_eco1 are open on release 1.0's rows.
+fbc_top_eco1 are open on release 1.0's rows alone.
 
 | level | `signoff run` in that build |
 |---|---|
 | fbc_comb_eco1 | SIGNOFF PASS, 28 checks (lock is not applicable in a clone without the locked limits beside it; the development checkout's run passes it, 29 checks) |
 | fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 26), 27 checks pass |
-| fbc_top_eco1 | first run SIGNOFF FAIL on record alone (the missing power row), open on ir and levels, 27 checks pass; repeated run SIGNOFF OPEN on ir ('tool:' row) and levels (while the tap is open), 28 checks pass |
+| fbc_top_eco1 | SIGNOFF OPEN: ir ('tool:' row) and levels (while the tap is open), 28 checks pass |
 
 Every own check passes on the ECO'd design in that build: flat timing in
 both modes at SS and FF (setup +4.4 ps, hold +33.5 ps at SS and +7.4 ps at
@@ -176,11 +171,9 @@ corrected sizes in the design plan, the flat timing excerpts
 
 Done with release 1.1: ECO1 (issue *ECO1 and release 1.1*), with the
 combiner's ECO signed off, the route's corner-spacing misses mended by a
-checked second round, and every own check passing on the ECO'd design.
-One part of that issue stays open: in the one clean `make signoff` the
-top's record check failed on a figure missing from runs/signoff.csv, and it
-passed only in the top's run repeated after the figure was added. A fresh
-`make signoff` at a later commit would show it in one run.
+checked second round, the ECO'd top open only on release 1.0's rows, and
+every own check passing on the ECO'd design, all in one clean `make
+signoff` (the release 1.1 build at commit 7f9f58d).
 
 Three rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
 the five survivors explained, and 24 at a release, where the unit bench
