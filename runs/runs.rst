@@ -286,6 +286,7 @@ overflow and DRC are given once the stage that measures them has run.
      - 33,511 comb, 7,196 top routed
      - 4,131 comb, 1,051 top's own
      - :doc:`eco1`
+
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases
 with ideal clocks up to top-2, from their routed databases from top-3). Those views, and every figure that rests on the
