@@ -5,11 +5,18 @@
 #   make place      every level through placement
 #   make early      sign-off's early checks on the placed levels
 #   make layout     every level to GDS, with the partitions' views
-#   make views      the hand-off views of release 1.0, under build/views
+#   make views-1.0  the hand-off views of release 1.0, under build/views
 #   make eco1       ECO1 on the release 1.0 databases, and the views of
 #                   release 1.1 under build/views_eco1
-#   make signoff    release 1.0 and ECO1, sign-off of fbc_tap, fbc_comb_eco1
-#                   and fbc_top_eco1, the own checks on the ECO'd design
+#   make views      release 1.2: the timing views characterized from the
+#                   routed databases (fbc_tap of release 1.0, fbc_comb and
+#                   the top after ECO1) into build/char, and the hand-off
+#                   with them under build/views/release_1.2
+#   make signoff    release 1.2: release 1.0, ECO1 and the characterized
+#                   views, sign-off of fbc_tap, fbc_comb_eco1 and fbc_top_r12,
+#                   the own checks on the ECO'd design with the views' checks
+#   make signoff-1.1  release 1.1 as it was declared: sign-off of fbc_tap,
+#                   fbc_comb_eco1 and fbc_top_eco1, the own checks
 #   make signoff-1.0  release 1.0 alone, sign-off of fbc_tap, fbc_comb and
 #                   fbc_top, the own checks on it
 #   make release    make signoff, and a run with --release at every level
@@ -35,7 +42,7 @@ OUT := build/signoff
 SUBMAKE := $(MAKE)
 ECO1 := $(MAKE) --no-print-directory -f eco/eco1/eco1.mk
 
-.PHONY: cases lint function place early layout views eco1 eco1-pictures signoff signoff-1.0 release ci top-ir top-ir-case clean
+.PHONY: cases lint function place early layout views-1.0 views eco1 eco1-pictures signoff signoff-1.1 signoff-1.0 release ci top-ir top-ir-case clean
 
 # Reference model and cases
 cases:
@@ -65,27 +72,67 @@ layout:
 	$(MAKE) -C flow top-views
 
 # Hand-off views of every level from its final database (Siargao-FBC integration notes)
-views: layout
+views-1.0: layout
 	$(MAKE) -C flow -o tap-views -o comb-views -o top-views tap-sdc comb-sdc top-sdc
 	bash scripts/collect_views.sh
 
 # ECO1 needs release 1.0's views as well as its databases, because the views
 # of release 1.1 take the tap's hand-off SDCs from there.
-eco1: views
+eco1: views-1.0
 	$(ECO1) comb comb-rtl top top-rtl views
+
+# Release 1.2 timing views, one sta session a level, corner and mode
+# (scripts/characterize.sh), and the hand-off with them
+CHARACTERIZE = bash scripts/characterize.sh
+views: eco1
+	CHAR_JOBS=4 $(CHARACTERIZE) fbc_tap
+	CHAR_JOBS=4 $(CHARACTERIZE) fbc_comb
+	CHAR_JOBS=6 $(CHARACTERIZE) fbc_top
+	VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db VIEWS_VARIANT_fbc_top=eco1_db \
+	  bash scripts/collect_views.sh
 
 PARTITION_SIGNOFF = JOBS=$(PARTITION_JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_RECORD=$${SIGNOFF_RECORD:-0} \
   SIGNOFF_ECO=eco1 bash scripts/signoff.sh
 
-# Release 1.1. The tap's sign-off run starts once its views are built, the
-# combiner's once its ECO is done, both beside release 1.0's top and then
-# the top's ECO. The top's run and the own checks follow on release 1.1.
+# Release 1.2. The tap's sign-off run and its characterization start once its
+# layout is built, the combiner's once its ECO is done, both beside release
+# 1.0's top and then the top's ECO. The top's run on the characterized views,
+# the top's own characterization beside it, and the own checks follow.
 signoff:
+	$(MAKE) -C flow -j 2 tap-views comb-views
+	mkdir -p $(OUT)/eco1 $(OUT)/r12
+	$(PARTITION_SIGNOFF) level fbc_tap > $(OUT)/eco1/fbc_tap.log 2>&1 & tap=$$!; \
+	CHAR_JOBS=1 $(CHARACTERIZE) fbc_tap > $(OUT)/r12/characterize_fbc_tap.log 2>&1 & tap_views=$$!; \
+	$(ECO1) comb comb-rtl > $(OUT)/eco1/comb_eco.log 2>&1 & comb_eco=$$!; \
+	$(SUBMAKE) views-1.0 & views=$$!; \
+	status=0; comb=; comb_views=; \
+	if wait $$comb_eco; then \
+	  $(PARTITION_SIGNOFF) level fbc_comb_eco1 > $(OUT)/eco1/fbc_comb_eco1.log 2>&1 & comb=$$!; \
+	  CHAR_JOBS=2 $(CHARACTERIZE) fbc_comb > $(OUT)/r12/characterize_fbc_comb.log 2>&1 & comb_views=$$!; \
+	else \
+	  status=1; echo "eco1: the combiner's ECO failed ($(OUT)/eco1/comb_eco.log)"; \
+	fi; \
+	wait $$views || status=$$?; \
+	if [[ $$status -eq 0 ]]; then $(ECO1) top top-rtl views || status=$$?; fi; \
+	wait $$tap || true; \
+	if [[ -n $$comb ]]; then wait $$comb || true; fi; \
+	wait $$tap_views || { status=1; echo "r12: the tap's characterization failed"; }; \
+	if [[ -n $$comb_views ]]; then wait $$comb_views || { status=1; echo "r12: the combiner's characterization failed"; }; fi; \
+	cat $(OUT)/eco1/comb_eco.log $(OUT)/eco1/fbc_tap.log $(OUT)/r12/characterize_fbc_tap.log; \
+	if [[ -n $$comb ]]; then cat $(OUT)/eco1/fbc_comb_eco1.log $(OUT)/r12/characterize_fbc_comb.log; fi; \
+	exit $$status
+	JOBS=$(JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_ECO=r12 bash scripts/signoff.sh top
+
+# Release 1.1 as declared. The tap's sign-off run starts once its views are
+# built, the combiner's once its ECO is done, both beside release 1.0's top
+# and then the top's ECO. The top's run and the own checks follow on release
+# 1.1.
+signoff-1.1:
 	$(MAKE) -C flow -j 2 tap-views comb-views
 	mkdir -p $(OUT)/eco1
 	$(PARTITION_SIGNOFF) level fbc_tap > $(OUT)/eco1/fbc_tap.log 2>&1 & tap=$$!; \
 	$(ECO1) comb comb-rtl > $(OUT)/eco1/comb_eco.log 2>&1 & comb_eco=$$!; \
-	$(SUBMAKE) views & views=$$!; \
+	$(SUBMAKE) views-1.0 & views=$$!; \
 	status=0; comb=; \
 	if wait $$comb_eco; then \
 	  $(PARTITION_SIGNOFF) level fbc_comb_eco1 > $(OUT)/eco1/fbc_comb_eco1.log 2>&1 & comb=$$!; \
@@ -108,7 +155,7 @@ signoff-1.0:
 	mkdir -p $(OUT)
 	JOBS=$(PARTITION_JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_RECORD=$${SIGNOFF_RECORD:-0} \
 	  bash scripts/signoff.sh partitions > $(OUT)/partitions.log 2>&1 & partitions=$$!; \
-	status=0; $(SUBMAKE) views || status=$$?; \
+	status=0; $(SUBMAKE) views-1.0 || status=$$?; \
 	wait $$partitions || true; cat $(OUT)/partitions.log; exit $$status
 	JOBS=$(JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff.sh top
 
@@ -171,4 +218,4 @@ top-ir-case:
 	grep -q '^top_ir: FAIL .*u_tap[0-9] with the top .* over ' $(TOP_IR_CASE_OUT)/check.log
 
 clean:
-	rm -rf build/flow build/signoff build/ci build/views build/views_eco1 build/eco1
+	rm -rf build/flow build/signoff build/ci build/views build/views_eco1 build/eco1 build/char

@@ -144,8 +144,9 @@ them and passed lock with the rest (SIGNOFF PASS, 29 passed). The combiner's
 [frozen] check passes with only the removed inverter excepted, equiv proves
 the ECO netlist against the patched RTL's synthesis, its mutants pass on
 the patched RTL, and the goals hold: 28 cells added of at most 32, 1
-removed of at most 4, 57 nets rerouted of at most 64 (the ECO's own list
-has 56; which further net the command counts was not traced). Setup
+removed of at most 4, 57 nets rerouted of at most 64. The ECO's own list
+has 56; the 57th net is u_donor/_05823_, which the ECO deleted (see
+*The 57th rerouted net* below). Setup
 +23.8 ps and hold +12.3 ps at FF, power 13.59 mW, as in release 1.0.
 
 The top is open on ir and levels alone. ir is the 'tool:' row carried over
@@ -160,7 +161,7 @@ most 10, 4 removed of at most 4, 17 nets rerouted of at most 24).
 The top's checks in that run, in the order they ended (times left out)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the command's line names the path of the locked limits; there are none beside the clone, so nothing was compared)
     PASS  design       14 of 14 items passed
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed
@@ -243,3 +244,33 @@ The combiner's latency window and flat hold at FF, which E3 was about, are
 unchanged to the tenth of a picosecond. The top's own hold moves by 0.8 ps
 and flat shift hold at FF by 0.5 ps, from the combiner's timing views,
 which differ from release 1.0's by up to 0.7 ps at FF.
+
+The 57th rerouted net
+=====================
+
+The combiner's sign-off counts 57 rerouted nets and the ECO's own list
+(``eco1: nets rerouted`` in the ECO log, from eco1_summary in
+eco/eco1/common.tcl) has 56. The two DEFs that the command's frozen check
+writes (build/signoff/fbc_comb_eco1/frozen/start.def and final.def) were
+compared net by net, pins and every routed segment, via and rectangle, and
+the two databases by their pins and decoded wires. 57 nets differ:
+
+=============================================  ====  ==================
+change                                         nets  on the ECO's list
+=============================================  ====  ==================
+new tie nets (eco1_mute_i0_net to _q13_net)    28    yes
+sample nets that lost the mux pin, rerouted    28    yes
+net in the start database only                 1     no
+=============================================  ====  ==================
+
+The 57th is u_donor/_05823_, the output net of the removed inverter
+u_donor/_11655_, which fed u_donor/_11659_/A1 (the OA21 of out_q[0])
+through one M2 segment and two vias. The ECO placed the TIELO eco1_mute_q0
+where the inverter stood, and its net eco1_mute_q0_net was routed with the
+same wire, point for point. The command counts nets by name, so the old name
+counts as well. The ECO's summary lists only nets that still exist after the
+edit, since eco1_sweep destroys the inverter's output net with the inverter.
+No other net changed through a neighbouring edit, and fill, tie placement
+and special wires changed none. The net count went from 33,547 to 33,574
+(+28, -1). Route guides, access points and instance-pin shapes were not
+compared.

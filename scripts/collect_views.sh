@@ -18,6 +18,9 @@
 # extraction; each corner's delays come from its Liberty.
 # A missing input stops the script with an error. VIEWS_OUT and
 # VIEWS_VARIANT_LEVEL choose another folder and database (release 1.1's).
+# VIEWS_LIBS=r12 takes the timing views of release 1.2 from build/char
+# (scripts/characterize.sh) in place of the flow's: LEVEL_ss|ff|tt.lib for a
+# partition, fbc_top_func|shift_ss|ff|tt.lib for the top.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,6 +39,18 @@ for level in fbc_tap fbc_comb fbc_top; do
   from[${level}_ss.lib]=$src/${level}_slow.lib
   from[${level}_ff.lib]=$src/${level}_fast.lib
   from[${level}_tt.lib]=$src/${level}_typical.lib
+  if [[ ${VIEWS_LIBS:-} == r12 ]]; then
+    for corner in ss ff tt; do
+      unset "from[${level}_$corner.lib]"
+      if [[ $level == fbc_top ]]; then
+        for mode in func shift; do
+          from[${level}_${mode}_$corner.lib]=build/char/$level/${level}_r12_${mode}_$corner.lib
+        done
+      else
+        from[${level}_$corner.lib]=build/char/$level/${level}_r12_$corner.lib
+      fi
+    done
+  fi
   from[$level.v]=$src/6_final.v
   for corner in ss tt ff; do
     from[${level}_$corner.spef]=$src/6_final.spef
@@ -45,7 +60,7 @@ for level in fbc_tap fbc_comb fbc_top; do
   done
   from[$level.scan_chains.txt]=build/flow/$level/results/asap7/$level/base/scan_chains.txt
   {
-    echo "# Hand-off views of $level, written by scripts/collect_views.sh"
+    echo "# Hand-off views of $level${VIEWS_LIBS:+ ($VIEWS_LIBS timing views)}, written by scripts/collect_views.sh"
     echo "# file  origin  sha256"
     for name in $(printf '%s\n' "${!from[@]}" | sort); do
       cp "${from[$name]}" "$dst/$name"

@@ -1,12 +1,12 @@
-# Liberty files of the kit at one corner (ss or ff), for the own timing scripts
+# Liberty files of the kit at one corner (ss, ff or tt), for the own timing scripts
 #
 # The same Vt families and file versions as the flow, and the macros' single
-# typical view at both corners.
+# typical view at every corner.
 
 proc fbc_kit_libraries {corner} {
   set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
   set nldm $flow_home/platforms/asap7/lib/NLDM
-  set kit_corner [dict get {ss SS ff FF} $corner]
+  set kit_corner [dict get {ss SS ff FF tt TT} $corner]
   set libraries {}
   foreach vt {LVT RVT SLVT} {
     foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz

@@ -14,6 +14,15 @@
 #                                       fbc_comb_eco1 and fbc_top_eco1, and the
 #                                       own checks on the ECO'd databases,
 #                                       logged under build/signoff/eco1
+#   SIGNOFF_ECO=r12                     release 1.2: the runs fbc_tap,
+#                                       fbc_comb_eco1 and fbc_top_r12 (the
+#                                       ECO'd top on the characterized
+#                                       partition views), the top's own views
+#                                       characterized beside its run, the
+#                                       hand-off under build/views/release_1.2,
+#                                       and the own checks on the ECO'd
+#                                       databases with the views' checks,
+#                                       logged under build/signoff/r12
 #   SIGNOFF_RECORD=1                    the runs write their figures to
 #                                       runs/signoff.csv (--record)
 #   SIGNOFF_RELEASE=1                   each level also gets a run with
@@ -42,6 +51,13 @@ case ${SIGNOFF_ECO:-} in
     variant[fbc_comb]=eco1_db
     variant[fbc_top]=eco1_db
     checks=$out/eco1
+    package=build/eco1/src/rtl/common/fbc_pkg.sv ;;
+  r12)
+    run[fbc_comb]=fbc_comb_eco1
+    run[fbc_top]=fbc_top_r12
+    variant[fbc_comb]=eco1_db
+    variant[fbc_top]=eco1_db
+    checks=$out/r12
     package=build/eco1/src/rtl/common/fbc_pkg.sv ;;
   *)
     echo "signoff: unknown ECO '$SIGNOFF_ECO'"
@@ -173,6 +189,49 @@ scan_level() {
   esac
 }
 
+# Release 1.2 views against their probes, every level and corner
+view_tables_all() {
+  local status=0 level corner mode
+  for level in fbc_tap fbc_comb fbc_top; do
+    for corner in ss ff tt; do
+      if [[ $level == fbc_top ]]; then
+        for mode in func shift; do
+          python3 scripts/view_tables.py check build/char/$level/${level}_r12_${mode}_$corner.lib \
+            build/char/$level/${corner}_$mode.txt | tail -n 2 || status=1
+        done
+      else
+        python3 scripts/view_tables.py check build/char/$level/${level}_r12_$corner.lib \
+          build/char/$level/${corner}_func.txt build/char/$level/${corner}_shift.txt | tail -n 2 || status=1
+      fi
+    done
+  done
+  return $status
+}
+
+# The check must fail on a bad table: one setup value of the combiner's SS
+# view made 5 ps smaller
+view_tables_case() {
+  local bad=$checks/view_tables_case/fbc_comb_bad_ss.lib
+  mkdir -p $(dirname $bad)
+  python3 - build/char/fbc_comb/fbc_comb_r12_ss.lib $bad <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+match = re.search(r'timing_type : setup_rising;\s*rise_constraint \(check_template\) \{\s*values\("([-0-9.]+)', text)
+if not match:
+    sys.exit("view_tables_case: no setup table found")
+value = float(match.group(1))
+text = text[:match.start(1)] + f"{value - 5:.3f}" + text[match.end(1):]
+open(sys.argv[2], "w").write(text)
+PY
+  if python3 scripts/view_tables.py check $bad build/char/fbc_comb/ss_func.txt build/char/fbc_comb/ss_shift.txt \
+      > $checks/view_tables_case/check.log; then
+    echo "view_tables_case: the check passed a bad table"
+    return 1
+  fi
+  tail -n 3 $checks/view_tables_case/check.log
+  grep -q '^view_tables: FAIL' $checks/view_tables_case/check.log
+}
+
 # One partition alone
 if [[ $scope == level ]]; then
   signoff_and_release $level
@@ -211,6 +270,12 @@ if [[ $scope == checks ]]; then
   else
     echo "FAIL  signoff_$top (run in $out/$top: $verdict)" | tee "$logs/signoff_$top.result"
   fi
+elif [[ ${SIGNOFF_ECO:-} == r12 ]]; then
+  # The top's own views are characterized on the flat design beside its run
+  step characterize_fbc_top env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top &
+  characterize=$!
+  signoff_and_release $top
+  wait $characterize
 else
   signoff_and_release $top
 fi
@@ -236,6 +301,20 @@ step clock_figures python3 scripts/check_clock_figures.py $checks/flat/flat_{fun
 # timing. A difference over 10 ps is listed for the run record to explain.
 step boundary_paths python3 scripts/boundary_paths.py --out $checks/boundary \
   --top-run $top --tap-run ${run[fbc_tap]} --comb-run ${run[fbc_comb]}
+# Release 1.2: each view against the probes that its characterizer timed,
+# a bad table failing that check, the views' accuracy against flat timing,
+# and the hand-off
+if [[ ${SIGNOFF_ECO:-} == r12 ]]; then
+  step view_tables view_tables_all
+  step view_tables_case view_tables_case
+  step view_accuracy python3 scripts/view_accuracy.py --out $checks/accuracy --jobs 6 \
+    --top $(results fbc_top eco1_db) --tap $(results fbc_tap) --comb $(results fbc_comb eco1_db) \
+    --views 'build/char/{level}/{level}_r12_{corner}.lib' \
+    --old-views 'build/flow/{level}/results/asap7/{level}/{old_variant}/{level}_{role}.lib' \
+    --top-view 'build/char/fbc_top/fbc_top_r12_{mode}_{corner}.lib' --listed runs/views_listed.txt
+  step views_release_1.2 env VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db \
+    VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
+fi
 for level in fbc_tap fbc_comb fbc_top; do
   step layout_${run[$level]} layout_level $level
   step scan_shift_${run[$level]} scan_level $level

@@ -1,0 +1,397 @@
+# Timing tables of one level at one corner and one mode, from its routed
+# netlist and extracted parasitics, one session each (sta)
+#
+# The release 1.2 views (integration notes, Timing views). This session
+# times the level at every index point and writes the raw figures; the
+# views' Liberty is written from them by scripts/view_tables.py.
+#
+#   CHAR_LEVEL      fbc_tap, fbc_comb or fbc_top
+#   CHAR_CORNER     ss, ff or tt (the kit's libraries of that corner)
+#   CHAR_MODE       func or shift (the level's SDC of that mode)
+#   CHAR_NETLIST    the level's final netlist; for fbc_top also
+#                   CHAR_TAP_NETLIST and CHAR_COMB_NETLIST, flat
+#   CHAR_SPEF       its extracted parasitics; for fbc_top also
+#                   CHAR_TAP_SPEF and CHAR_COMB_SPEF, one for every instance
+#   CHAR_DATA       the figures written, one line each (see "Output")
+#
+# Frame: every port against its own clock only, with no port delay and no
+# uncertainty, from the clock port's edge at time 0. A data input's setup
+# value is the period less the setup slack, its hold value minus the hold
+# slack, both with the SDC's OCV derates. Clock to output is the output's
+# latest and earliest arrival with the derates taken off, since the top's
+# SDC derates the view's delay arcs itself.
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+proc fail {text} {
+  puts stderr "characterize: $text"
+  exit 1
+}
+foreach name {CHAR_LEVEL CHAR_CORNER CHAR_MODE CHAR_NETLIST CHAR_SPEF CHAR_DATA} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set level $::env(CHAR_LEVEL)
+set corner $::env(CHAR_CORNER)
+set mode $::env(CHAR_MODE)
+if {$level ni {fbc_tap fbc_comb fbc_top} || $corner ni {ss ff tt} || $mode ni {func shift}} {
+  fail "level, corner or mode unknown: $level $corner $mode"
+}
+file delete -force $::env(CHAR_DATA)
+
+# Index points (ps and fF), from what the top presents at the partitions'
+# pins (scripts/boundary_conditions.tcl: data pins up to 188 ps at SS, clock
+# pins 10 to 18 ps, output nets up to 17.3 fF), with room beyond. The top's
+# own ports take the same points.
+set index(input_slew) {2 8 20 40 80 160 320}
+set index(clock_slew) {5 10 20 40 80}
+set index(load) {0.5 1 2 3 5 7.5 10 15 20 30 40}
+
+# Probe points, one in every interval of the index points, so that every
+# table entry bears on some probe: there the level is timed again and
+# compared with the tables' interpolation (scripts/view_tables.py check)
+set probe(input_slew) {5 14 30 60 120 240}
+set probe(clock_slew) {7.5 15 30 60}
+set probe(load) {0.75 1.5 2.5 4 6 8.75 12.5 17.5 25 35}
+
+# Libraries and netlists
+source [file join $project scripts kit_libraries.tcl]
+suppress_msg 1212
+foreach library [fbc_kit_libraries $corner] {
+  read_liberty $library
+}
+set netlists [list $level $::env(CHAR_NETLIST)]
+if {$level eq "fbc_top"} {
+  foreach {cell name} {fbc_tap CHAR_TAP_NETLIST fbc_comb CHAR_COMB_NETLIST} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail "$name is not set for the flat top"
+    }
+    lappend netlists $cell $::env($name)
+  }
+}
+foreach {cell netlist} $netlists {
+  if {![file readable $netlist]} {
+    fail "netlist $netlist is not readable"
+  }
+  read_verilog $netlist
+}
+link_design $level
+
+# Parasitics, a partition's SPEF for each of its instances
+read_spef $::env(CHAR_SPEF)
+set spefs [list $level $::env(CHAR_SPEF)]
+if {$level eq "fbc_top"} {
+  set instances 0
+  foreach instance [get_cells -filter is_hierarchical==1 *] {
+    set cell [get_property $instance ref_name]
+    set name [dict get {fbc_tap CHAR_TAP_SPEF fbc_comb CHAR_COMB_SPEF} $cell]
+    if {![info exists ::env($name)]} {
+      fail "$name is not set for the flat top"
+    }
+    read_spef -path [get_full_name $instance] $::env($name)
+    lappend spefs [get_full_name $instance] $::env($name)
+    incr instances
+  }
+  if {$instances != 5} {
+    fail "$instances partition instances in the flat top, not 5"
+  }
+}
+
+# A cell without a Liberty view would be a black box, with its paths absent
+foreach instance [get_cells -hierarchical *] {
+  if {[get_property $instance is_hierarchical] || [llength [get_lib_cells -quiet -of_objects $instance]]} continue
+  foreach pin [get_pins -quiet -of_objects $instance] {
+    if {[llength [get_nets -quiet -of_objects $pin]]} {
+      fail "[get_full_name $instance] has no timing view"
+    }
+  }
+}
+
+# Constraints
+# The SDC of the mode, with its port delays, drives and loads recorded but
+# not set: the frame above replaces them. Its clocks, case analysis and
+# derates stand.
+set ::clock_tree_built 1
+set ::fbc_timing_view 1
+set port_clock {}
+proc record_delay {args} {
+  set clock ""
+  set objects {}
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    switch -- $word {
+      -clock {incr i; set clock [lindex $args $i]}
+      -reference_pin {incr i}
+      -max - -min - -rise - -fall - -add_delay - -clock_fall - -network_latency_included - -source_latency_included {}
+      default {lappend objects $word}
+    }
+  }
+  if {$clock eq "" || [llength $objects] != 2} {
+    fail "a port delay not read: $args"
+  }
+  foreach port [lindex $objects 1] {
+    set name [get_full_name $port]
+    if {[dict exists $::port_clock $name] && [dict get $::port_clock $name] ne $clock} {
+      fail "$name has delays on two clocks"
+    }
+    dict set ::port_clock $name $clock
+  }
+}
+set constants {}
+foreach command {set_driving_cell set_input_delay set_output_delay set_load set_case_analysis} {
+  rename $command fbc_$command
+}
+proc set_case_analysis {value objects} {
+  foreach port $objects {
+    lappend ::constants [get_full_name $port]
+  }
+  fbc_set_case_analysis $value $objects
+}
+proc set_driving_cell {args} {}
+proc set_load {args} {}
+proc set_input_delay {args} { record_delay {*}$args }
+proc set_output_delay {args} { record_delay {*}$args }
+set sdc $project/flow/sdc/$level.$mode.sdc
+read_sdc $sdc
+foreach command {set_driving_cell set_input_delay set_output_delay set_load set_case_analysis} {
+  rename $command {}
+  rename fbc_$command $command
+}
+
+# Shift: OpenSTA passes no clock edge through an ICG whose test enable is
+# held at 1, so scan_en is left free, as in flat timing (flat_timing.tcl);
+# the gated branches are then timed as their enables allow, which covers the
+# open gate of shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set constants [lsearch -all -inline -not -exact $constants scan_en]
+}
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+  set_clock_uncertainty 0 $clock
+}
+# Each port against its own clock: the crossings between the top's clocks
+# are the hand-off SDC's, not the view's.
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    if {$from ne $to} {
+      set_false_path -from $from -to $to
+    }
+  }
+}
+
+# Ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] [get_name $clock]
+  }
+}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![dict exists $clock_ports $name] && ![dict exists $port_clock $name] && $name ni {VDD VSS}} {
+    fail "$name has no port delay in $sdc"
+  }
+}
+set inputs {}
+set outputs {}
+dict for {name clock} $port_clock {
+  if {[dict exists $clock_ports $name]} continue
+  set port [get_ports $name]
+  set ::port_object($name) $port
+  if {[get_property $port direction] eq "input"} {
+    if {$name in $constants} continue
+    set_input_delay 0 -clock $clock $port
+    lappend inputs $name
+  } else {
+    set_output_delay 0 -clock $clock $port
+    lappend outputs $name
+  }
+}
+set_input_transition 0 [get_ports [dict keys $clock_ports]]
+
+proc period {clock} {
+  return [get_property [get_clocks $clock] period]
+}
+
+# A slack of no path reads as a very large number
+proc value {slack {period 0} {sign 1}} {
+  if {$slack eq "" || abs($slack) > 1e9} {
+    return none
+  }
+  return [format %.3f [expr {$sign * ($period - $slack)}]]
+}
+proc negate {slack} {
+  if {$slack eq "" || abs($slack) > 1e9} {
+    return none
+  }
+  return [format %.3f [expr {-$slack}]]
+}
+
+# Input capacitance: pins and wire of the port's net inside the level
+proc port_capacitance {name} {
+  sta::redirect_string_begin
+  report_net -digits 4 $name
+  set text [sta::redirect_string_end]
+  if {[regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> high] ||
+      [regexp {Total capacitance: ([0-9.]+)\n} $text -> high]} {
+    return $high
+  }
+  if {$name in {VDD VSS}} {
+    return 0.0
+  }
+  fail "no capacitance read for the net of $name"
+}
+
+# Output
+set data [open $::env(CHAR_DATA).partial w]
+puts $data "characterize $level $corner $mode"
+puts $data "sdc $sdc"
+foreach {cell netlist} $netlists {
+  puts $data "netlist $cell $netlist"
+}
+foreach {instance spef} $spefs {
+  puts $data "parasitics $instance $spef"
+}
+foreach kind {input_slew clock_slew load} {
+  puts $data "index $kind $index($kind)"
+}
+foreach kind {input_slew clock_slew load} {
+  puts $data "probe $kind $probe($kind)"
+}
+foreach clock [all_clocks] {
+  puts $data "clock [get_name $clock] [period [get_name $clock]]"
+}
+dict for {name clock} $clock_ports {
+  puts $data "clock_port $name $clock [port_capacitance $name]"
+}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  set capacitance [expr {$direction eq "input" ? [port_capacitance $name] : 0.0}]
+  puts $data "port $name $direction $capacitance"
+}
+
+# Ports that no constrained path reaches get no arc. A path captured on a
+# falling clock edge would need a falling-edge check in the view; none is
+# expected, so one stops the run.
+set_input_transition 20 [get_ports $inputs]
+set timed {}
+foreach name $inputs {
+  set found 0
+  foreach side {max min} {
+    foreach path_end [find_timing_paths -from $::port_object($name) -path_delay $side -group_path_count 1] {
+      incr found
+      if {[[$path_end target_clk_edge] transition] ne "^"} {
+        fail "$name: its worst $side path is captured on a falling edge"
+      }
+    }
+  }
+  if {$found} {
+    lappend timed $name
+  } else {
+    puts $data "untimed $name"
+  }
+}
+set inputs $timed
+set timed {}
+foreach name $outputs {
+  if {[llength [find_timing_paths -to $::port_object($name) -path_delay max -group_path_count 1]]} {
+    lappend timed $name
+  } else {
+    puts $data "untimed $name"
+  }
+}
+set outputs $timed
+foreach name $inputs {
+  puts $data "input $name [dict get $port_clock $name] [port_capacitance $name]"
+}
+foreach name $outputs {
+  puts $data "output $name [dict get $port_clock $name]"
+}
+
+# Setup and hold of every data input, derates on
+proc checks {tag clock_slews input_slews} {
+  global data inputs clock_ports port_clock
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports [dict keys $clock_ports]]
+    foreach input_slew $input_slews {
+      set_input_transition $input_slew [get_ports $inputs]
+      foreach name $inputs {
+        set port $::port_object($name)
+        set period [period [dict get $port_clock $name]]
+        puts $data [join [list $tag $name $clock_slew $input_slew \
+          [value [get_property $port slack_max_rise] $period] [value [get_property $port slack_max_fall] $period] \
+          [negate [get_property $port slack_min_rise]] [negate [get_property $port slack_min_fall]]] " "]
+      }
+    }
+  }
+}
+
+# Clock to output of every output, and the clock tree's latency to the
+# level's own registers, derates off
+# Output loads
+# OpenSTA leaves a port's set_load out of a net with extracted parasitics,
+# so each load is added to the output nets' parasitics instead, at the port's
+# node (scripts/port_load_spef.py), and those nets are read again.
+proc load_outputs {load} {
+  global outputs
+  set spef $::env(CHAR_DATA).load.spef
+  exec python3 [file join $::project scripts port_load_spef.py] $::env(CHAR_SPEF) $load $spef {*}$outputs
+  read_spef $spef
+  file delete $spef
+}
+
+proc delays {tag clock_slews loads} {
+  global data outputs clock_ports port_clock
+  foreach load $loads {
+    load_outputs $load
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew [get_ports [dict keys $clock_ports]]
+      foreach name $outputs {
+        set port $::port_object($name)
+        set period [period [dict get $port_clock $name]]
+        set figures [list [value [get_property $port slack_max_rise] $period] [value [get_property $port slack_max_fall] $period] \
+                       [value [get_property $port slack_min_rise] 0 -1] [value [get_property $port slack_min_fall] 0 -1]]
+        foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+          lappend figures [format %.3f [get_property $port $property]]
+        }
+        puts $data [join [concat $tag $name $clock_slew $load $figures] " "]
+      }
+    }
+  }
+}
+
+proc latencies {clock_slews} {
+  global data clock_ports
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports [dict keys $clock_ports]]
+    foreach clock [all_clocks] {
+      set late ""
+      set early ""
+      foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e9} continue
+        set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
+        set arrival [get_property $pin arrival_min_rise]
+        set early [expr {$early eq "" ? $arrival : min($early, $arrival)}]
+      }
+      if {$late ne ""} {
+        puts $data [format "latency %s %s %.3f %.3f" [get_name $clock] $clock_slew $late $early]
+      }
+    }
+  }
+}
+
+checks check $index(clock_slew) $index(input_slew)
+checks probe_check $probe(clock_slew) $probe(input_slew)
+unset_timing_derate
+delays delay $index(clock_slew) $index(load)
+delays probe_delay $probe(clock_slew) $probe(load)
+load_outputs 0
+latencies $index(clock_slew)
+
+puts $data "end"
+close $data
+file rename -force $::env(CHAR_DATA).partial $::env(CHAR_DATA)
+puts "characterize: wrote $::env(CHAR_DATA) ($level, $corner, $mode: [llength $inputs] inputs, [llength $outputs] outputs)"

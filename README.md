@@ -169,7 +169,7 @@ integration notes, the cell table by unit (record *Cells and area by unit*) and 
 corrected sizes in the design plan, the flat timing excerpts
 (record *Flat timing*), and release 1.0 from one clean `make release`.
 
-Done with release 1.1: ECO1 (issue *ECO1 and release 1.1*), with the
+Done with release 1.1: ECO1 (record *ECO1*), with the
 combiner's ECO signed off, the route's corner-spacing misses mended by a
 checked second round, the ECO'd top open only on release 1.0's rows, and
 every own check passing on the ECO'd design, all in one clean `make
@@ -222,10 +222,12 @@ off.
 | `make place` | every level through placement |
 | `make early` | the sign-off command's early checks on the placed levels |
 | `make layout` | every level to GDS, with the partitions' LEF and Liberty at each corner, one corner a session |
-| `make views` | `make layout`, then the hand-off views of every level under build/views (*Siargao-FBC integration notes*) |
-| `make eco1` | `make views`, then ECO1 on the release 1.0 databases and the views of release 1.1 under build/views_eco1 |
-| `make signoff` | release 1.0 and ECO1, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_eco1 (the partitions' beside the top's layout) and the own checks on the ECO'd design (scripts/signoff.sh with `SIGNOFF_ECO=eco1`); ends with `signoff: N passed, M failed` |
-| `make signoff-1.0` | release 1.0 alone: `make views`, `signoff run` for fbc_tap, fbc_comb and fbc_top and the own checks on release 1.0 |
+| `make views-1.0` | `make layout`, then the hand-off views of release 1.0 under build/views (*Siargao-FBC integration notes*) |
+| `make eco1` | `make views-1.0`, then ECO1 on the release 1.0 databases and the views of release 1.1 under build/views_eco1 |
+| `make views` | `make eco1`, then the release 1.2 timing views characterized from the routed databases into build/char (scripts/characterize.sh) and the hand-off with them under build/views/release_1.2 |
+| `make signoff` | release 1.2: release 1.0, ECO1 and the characterized views, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_r12 (the partitions' beside the top's layout) and the own checks on the ECO'd design with the views' checks (scripts/signoff.sh with `SIGNOFF_ECO=r12`); ends with `signoff: N passed, M failed` |
+| `make signoff-1.1` | release 1.1 as declared: `signoff run` for fbc_tap, fbc_comb_eco1 and fbc_top_eco1 and the own checks (`SIGNOFF_ECO=eco1`) |
+| `make signoff-1.0` | release 1.0 alone: `make views-1.0`, `signoff run` for fbc_tap, fbc_comb and fbc_top and the own checks on release 1.0 |
 | `make release` | `make signoff` with a `signoff run --release` beside each level's run |
 | `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
