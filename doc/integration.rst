@@ -12,10 +12,12 @@ are byte for byte those of runs tap-5, comb-4 and top-7. Each figure names the r
 Hand-off views
 ==============
 
-``make views`` (called by ``make signoff`` and ``make release``) builds
-every level to GDS and gathers its views from the final database under
-``build/views/LEVEL/``: the partitions' routed databases, and the top's
-after its ECO. Nothing under ``build/`` is committed. Each folder's
+``make views-1.0`` (called by ``make signoff`` and ``make release``) builds
+every level to GDS and gathers release 1.0's views from the final database
+under ``build/views/LEVEL/``: the partitions' routed databases, and the
+top's after its ECO. Release 1.2's hand-off, with the characterized timing
+views, is gathered under ``build/views/release_1.2/LEVEL/`` (Timing views
+of release 1.2, below). Nothing under ``build/`` is committed. Each folder's
 ``MANIFEST.txt`` gives every file's origin in the flow and its SHA-256.
 
 ===============================  =================================  ================================================
@@ -45,7 +47,7 @@ of this project or of the command is needed. The hand-off SDCs are the
 sign-off form: ``scan_en`` is held by case analysis in func, where the flow's
 own copy cuts its setup instead (Timing exceptions, below).
 
-The timing views carry one setup and one hold value for each input, taken at
+The timing views of releases 1.0 and 1.1 carry one setup and one hold value for each input, taken at
 an input slew of 200 ps for setup and 10 ps for hold, and a 200 ps limit on
 every data input. Their input values include the OCV derates of the
 partition's SDC, which write_timing_model leaves out (write_views.tcl).

@@ -42,16 +42,17 @@ file delete -force $::env(CHAR_DATA)
 # Index points (ps and fF), from what the top presents at the partitions'
 # pins (scripts/boundary_conditions.tcl: data pins up to 188 ps at SS, clock
 # pins 10 to 18 ps, output nets up to 17.3 fF), with room beyond. The top's
-# own ports take the same points.
+# own ports take the same points; its clock port sees 110 to 125 ps behind
+# the SDC's BUFx4 driver, which the clock index's 160 ps covers.
 set index(input_slew) {2 8 20 40 80 160 320}
-set index(clock_slew) {5 10 20 40 80}
+set index(clock_slew) {5 10 20 40 80 160}
 set index(load) {0.5 1 2 3 5 7.5 10 15 20 30 40}
 
 # Probe points, one in every interval of the index points, so that every
 # table entry bears on some probe: there the level is timed again and
 # compared with the tables' interpolation (scripts/view_tables.py check)
 set probe(input_slew) {5 14 30 60 120 240}
-set probe(clock_slew) {7.5 15 30 60}
+set probe(clock_slew) {7.5 15 30 60 120}
 set probe(load) {0.75 1.5 2.5 4 6 8.75 12.5 17.5 25 35}
 
 # Libraries and netlists

@@ -72,12 +72,13 @@ tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
   step clock_figures_bad_input bash tests/cases/clock_figures/run.sh
   step boundary_paths_bad_input bash tests/cases/boundary_paths/run.sh
   step view_tables_bad_input bash tests/cases/view_tables/run.sh
+  step view_accuracy_bad_input bash tests/cases/view_accuracy/run.sh
 ) > build/ci/group_own.out &
 
 wait
 cat build/ci/group_*.out
 passed=$(cat build/ci/group_*.out | grep -c '^PASS')
-# Twenty-two steps; one that never reported counts as failed
-failed=$((22 - passed))
+# Twenty-three steps; one that never reported counts as failed
+failed=$((23 - passed))
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

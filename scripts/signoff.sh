@@ -304,6 +304,8 @@ step boundary_paths python3 scripts/boundary_paths.py --out $checks/boundary \
 # Release 1.2: each view against the probes that its characterizer timed,
 # a bad table failing that check, the views' accuracy against flat timing,
 # and the hand-off
+# and the hand-off. The accuracy check runs beside the other own checks.
+accuracy=
 if [[ ${SIGNOFF_ECO:-} == r12 ]]; then
   step view_tables view_tables_all
   step view_tables_case view_tables_case
@@ -311,7 +313,8 @@ if [[ ${SIGNOFF_ECO:-} == r12 ]]; then
     --top $(results fbc_top eco1_db) --tap $(results fbc_tap) --comb $(results fbc_comb eco1_db) \
     --views 'build/char/{level}/{level}_r12_{corner}.lib' \
     --old-views 'build/flow/{level}/results/asap7/{level}/{old_variant}/{level}_{role}.lib' \
-    --top-view 'build/char/fbc_top/fbc_top_r12_{mode}_{corner}.lib' --listed runs/views_listed.txt
+    --top-view 'build/char/fbc_top/fbc_top_r12_{mode}_{corner}.lib' --listed runs/views_listed.txt &
+  accuracy=$!
   step views_release_1.2 env VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db \
     VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
 fi
@@ -321,6 +324,10 @@ for level in fbc_tap fbc_comb fbc_top; do
 done
 step loop python3 scripts/check_loop.py $out/$top --package $package
 step fourstate env FOURSTATE_DESIGN=designs/$top.json bash tests/fourstate/run.sh
+
+if [[ -n $accuracy ]]; then
+  wait $accuracy
+fi
 
 total=$(ls "$logs"/*.result | wc -l)
 passed=$(cat "$logs"/*.result | grep -c '^PASS')

@@ -13,12 +13,15 @@ view in a wrapper, both in the view's frame (scripts/view_accuracy.tcl), with
 the same rule on the worst COUNT ports of either run.
 
 A pin outside the rule fails the check unless the record lists it
-(--listed: lines 'check corner mode pin cause'); a listed miss is shown with
-its figure and cause. Every session's report must be complete.
+(--listed: lines 'check corner mode pin limit_ps cause', patterns for the
+first four, the pin as 'partitions:INSTANCE/PIN' or 'top:PORT', and the
+largest difference from flat that the cause explains); a listed miss is
+shown with its figure and cause. Every session's report must be complete.
 """
 
 import argparse
 import concurrent.futures
+import fnmatch
 import os
 import subprocess
 import sys
@@ -129,17 +132,35 @@ def wrapper(view, path):
 
 
 def read_listed(path):
-    listed = {}
+    """Listed misses: 'check corner mode pin limit_ps cause', the first four
+    as patterns (fnmatch), the limit the largest difference the cause explains."""
+    listed = []
     if not path:
         return listed
     for count, line in enumerate(open(path), start=1):
         if not line.strip() or line.startswith("#"):
             continue
-        words = line.split(None, 4)
-        if len(words) != 5 or words[0] not in CHECKS or words[1] not in CORNERS or words[2] not in MODES:
-            raise Failure(f"{path}:{count}: not 'check corner mode pin cause'")
-        listed[tuple(words[:4])] = words[4].strip()
+        words = line.split(None, 5)
+        try:
+            limit = float(words[4])
+        except (IndexError, ValueError):
+            raise Failure(f"{path}:{count}: not 'check corner mode pin limit_ps cause'")
+        if len(words) != 6:
+            raise Failure(f"{path}:{count}: not 'check corner mode pin limit_ps cause'")
+        listed.append((words[0], words[1], words[2], words[3], limit, words[5].strip(), f"{path}:{count}"))
     return listed
+
+
+def listed_cause(listed, label, check, corner, mode, pin, difference):
+    """The cause of the first listed entry that covers this miss, or None."""
+    if difference is None:
+        return None
+    for pattern_check, pattern_corner, pattern_mode, pattern_pin, limit, cause, where in listed:
+        if (fnmatch.fnmatchcase(check, pattern_check) and fnmatch.fnmatchcase(corner, pattern_corner)
+                and fnmatch.fnmatchcase(mode, pattern_mode) and fnmatch.fnmatchcase(f"{label}:{pin}", pattern_pin)
+                and abs(difference) <= limit):
+            return f"{cause} ({where})"
+    return None
 
 
 def fmt(value):
@@ -192,11 +213,11 @@ def compare(label, tested, flat, old, count, listed):
                         row["old_difference"] = (None if row["old"] is None or reference is None
                                                  else row["old"] - reference)
                     if row["flag"]:
-                        key = (check, corner, mode, pin)
-                        if key in listed:
+                        cause = listed_cause(listed, label, check, corner, mode, pin, row["difference"])
+                        if cause:
                             row["flag"] = "listed miss"
                             misses.append(f"listed miss: {label} {check} {corner} {mode} {pin}: view {fmt(view)}, "
-                                          f"flat {fmt(reference)} ps; {listed[key]}")
+                                          f"flat {fmt(reference)} ps; {cause}")
                         else:
                             misses.append(f"miss: {label} {check} {corner} {mode} {pin}: view {fmt(view)}, "
                                           f"flat {fmt(reference)} ps")
@@ -238,6 +259,7 @@ def main():
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tabulate", metavar="FOLDER", help="compare the session reports in FOLDER instead of timing")
     args = parser.parse_args()
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
@@ -262,33 +284,45 @@ def main():
 
     try:
         listed = read_listed(args.listed)
-        sessions = []
+        # Flat runs first: the runs on views take their mean clock arrivals
+        first = []
         for corner in CORNERS:
             for mode in MODES:
-                sessions.append(("flat", corner, mode, flat, "flat"))
-                sessions.append(("views", corner, mode, views(args.views, corner), "views"))
-                if args.old_views:
-                    sessions.append(("views", corner, mode, views(args.old_views, corner), "old"))
+                first.append(("flat", corner, mode, flat, "flat"))
                 if args.top_view:
-                    sessions.append(("topflat", corner, mode, flat, "topflat"))
+                    first.append(("topflat", corner, mode, flat, "topflat"))
         reports = {}
-        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-            jobs = {pool.submit(run_session, out, run, corner, mode, env, tag): (tag, corner, mode)
-                    for run, corner, mode, env, tag in sessions}
-            for job in concurrent.futures.as_completed(jobs):
-                reports[jobs[job]] = job.result()
-            if args.top_view:
-                later = {}
+        if args.tabulate:
+            for run, tag in (("flat", "flat"), ("views", "views"), ("views", "old"), ("topflat", "topflat"),
+                             ("topview", "topview")):
+                if (tag == "old" and not args.old_views) or (tag.startswith("top") and not args.top_view):
+                    continue
                 for corner in CORNERS:
                     for mode in MODES:
-                        view = os.path.abspath(args.top_view.format(mode=mode, corner=corner))
-                        netlist = os.path.join(out, f"wrapper_{corner}_{mode}.v")
-                        wrapper(view, netlist)
-                        env = {"ACC_TOP_NETLIST": netlist, "ACC_TOP_VIEW": view,
-                               "ACC_MEANS": reports[("topflat", corner, mode)]}
-                        later[pool.submit(run_session, out, "topview", corner, mode, env)] = ("topview", corner, mode)
-                for job in concurrent.futures.as_completed(later):
-                    reports[later[job]] = job.result()
+                        reports[(tag, corner, mode)] = os.path.join(args.tabulate, f"{tag}_{corner}_{mode}.txt")
+        else:
+            with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+                jobs = {pool.submit(run_session, out, run, corner, mode, env, tag): (tag, corner, mode)
+                        for run, corner, mode, env, tag in first}
+                for job in concurrent.futures.as_completed(jobs):
+                    reports[jobs[job]] = job.result()
+                later = []
+                for corner in CORNERS:
+                    for mode in MODES:
+                        means = {"ACC_MEANS": reports[("flat", corner, mode)]}
+                        later.append(("views", corner, mode, dict(views(args.views, corner), **means), "views"))
+                        if args.old_views:
+                            later.append(("views", corner, mode, dict(views(args.old_views, corner), **means), "old"))
+                        if args.top_view:
+                            view = os.path.abspath(args.top_view.format(mode=mode, corner=corner))
+                            netlist = os.path.join(out, f"wrapper_{corner}_{mode}.v")
+                            wrapper(view, netlist)
+                            later.append(("topview", corner, mode, {"ACC_TOP_NETLIST": netlist, "ACC_TOP_VIEW": view,
+                                          "ACC_MEANS": reports[("topflat", corner, mode)]}, "topview"))
+                jobs = {pool.submit(run_session, out, run, corner, mode, env, tag): (tag, corner, mode)
+                        for run, corner, mode, env, tag in later}
+                for job in concurrent.futures.as_completed(jobs):
+                    reports[jobs[job]] = job.result()
 
         def loaded(tag, run):
             return {(corner, mode): read_report(reports[(tag, corner, mode)], run)[0]

@@ -12,13 +12,18 @@
 #                ACC_COMB_SPEF (flat, topflat), ACC_TOP_VIEW and ACC_WRAPPER
 #                (topview, whose ACC_TOP_NETLIST is the wrapper), ACC_MEANS
 #                (topview: the mean clock arrivals that topflat wrote)
+#                (views: the mean clock arrivals that flat wrote)
 #   ACC_REPORT   one line a pin: pin NAME DIRECTION SETUP_PS HOLD_PS
 #
 # Shift mode leaves scan_en free, as flat timing does (flat_timing.tcl), so
-# that OpenSTA times the gated branches. The top's ports are timed in the
-# view's frame: the SDC's port delays from the clock port, with the clock's
-# mean arrival at the registers added as a number and no reference pin, and
-# each port against its own clock only (no crossing between the clocks).
+# that OpenSTA times the gated branches. Every run sets the SDC's port
+# delays from the clock port, with the clock's mean arrival at the registers
+# of the flat design as a number (added to an input's delay, taken from an
+# output's) and no reference pin: the SDC's
+# at_mean_arrival would pick its reference among other registers in a run
+# on views than in a flat one, and move every path from or to a port. The
+# top's ports are timed in the view's frame: that, and each port against its
+# own clock only (no crossing between the clocks).
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 proc fail {text} {
@@ -38,7 +43,7 @@ if {$run ni {views flat topflat topview} || $corner ni {ss ff} || $mode ni {func
 }
 file delete -force $::env(ACC_REPORT)
 set required [dict get {
-  views {ACC_TOP_SPEF ACC_TAP_VIEW ACC_COMB_VIEW}
+  views {ACC_TOP_SPEF ACC_TAP_VIEW ACC_COMB_VIEW ACC_MEANS}
   flat {ACC_TOP_SPEF ACC_TAP_NETLIST ACC_TAP_SPEF ACC_COMB_NETLIST ACC_COMB_SPEF}
   topflat {ACC_TOP_SPEF ACC_TAP_NETLIST ACC_TAP_SPEF ACC_COMB_NETLIST ACC_COMB_SPEF}
   topview {ACC_TOP_VIEW ACC_MEANS}
@@ -102,21 +107,17 @@ if {$run in {flat topflat}} {
 # Constraints
 set ::clock_tree_built 1
 set sdc $project/flow/sdc/fbc_top.$mode.sdc
-if {$run in {topflat topview}} {
-  # The port delays are recorded as the SDC gives them and set below in the
-  # view's frame
-  set port_delays {}
-  foreach command {set_input_delay set_output_delay} {
-    rename $command fbc_$command
-    proc $command {args} "lappend ::port_delays \[list $command \$args\]"
-  }
+# The port delays are recorded as the SDC gives them, and set in the frame
+# above once the clocks are propagated
+set port_delays {}
+foreach command {set_input_delay set_output_delay} {
+  rename $command fbc_$command
+  proc $command {args} "lappend ::port_delays \[list $command \$args\]"
 }
 read_sdc $sdc
-if {$run in {topflat topview}} {
-  foreach command {set_input_delay set_output_delay} {
-    rename $command {}
-    rename fbc_$command $command
-  }
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename fbc_$command $command
 }
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
@@ -126,47 +127,49 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 
-if {$run in {topflat topview}} {
-  # Mean arrival of each clock at the registers: measured on the flat
-  # design, and read from its report in the wrapper, which has none
-  set means {}
-  if {$run eq "topflat"} {
-    foreach clock [all_clocks] {
-      dict set means [get_name $clock] [mean_clock_arrival [get_name $clock]]
-    }
-  } else {
-    foreach line [split [read [open $::env(ACC_MEANS)]] "\n"] {
-      if {[lindex $line 0] eq "mean"} {
-        dict set means [lindex $line 1] [lindex $line 2]
-      }
-    }
-  }
+# Mean arrival of each clock at the registers: measured on the flat design,
+# and read from its report in a run on views or the wrapper
+set means {}
+if {$run in {flat topflat}} {
   foreach clock [all_clocks] {
-    if {![dict exists $means [get_name $clock]]} {
-      fail "no mean arrival for [get_name $clock]"
+    dict set means [get_name $clock] [mean_clock_arrival [get_name $clock]]
+  }
+} else {
+  foreach line [split [read [open $::env(ACC_MEANS)]] "\n"] {
+    if {[lindex $line 0] eq "mean"} {
+      dict set means [lindex $line 1] [lindex $line 2]
     }
   }
-  foreach entry $port_delays {
-    lassign $entry command words
-    set clock ""
-    set delay ""
-    set options {}
-    set objects {}
-    for {set i 0} {$i < [llength $words]} {incr i} {
-      set word [lindex $words $i]
-      switch -- $word {
-        -clock {incr i; set clock [lindex $words $i]}
-        -reference_pin {incr i}
-        -max - -min - -rise - -fall - -add_delay {lappend options $word}
-        default {lappend objects $word}
-      }
-    }
-    if {$clock eq "" || [llength $objects] != 2} {
-      fail "a port delay not read: $words"
-    }
-    lassign $objects delay ports
-    $command {*}$options -clock $clock [expr {$delay + [dict get $means $clock]}] $ports
+}
+foreach clock [all_clocks] {
+  if {![dict exists $means [get_name $clock]]} {
+    fail "no mean arrival for [get_name $clock]"
   }
+}
+foreach entry $port_delays {
+  lassign $entry command words
+  set clock ""
+  set options {}
+  set objects {}
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    set word [lindex $words $i]
+    switch -- $word {
+      -clock {incr i; set clock [lindex $words $i]}
+      -reference_pin {incr i}
+      -max - -min - -rise - -fall - -add_delay {lappend options $word}
+      default {lappend objects $word}
+    }
+  }
+  if {$clock eq "" || [llength $objects] != 2} {
+    fail "a port delay not read: $words"
+  }
+  # An input's data arrives the mean arrival later, and an output's is
+  # captured the mean arrival later, so an output's delay is that much less
+  lassign $objects delay ports
+  set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+  $command {*}$options -clock $clock [expr {$delay + $sign * [dict get $means $clock]}] $ports
+}
+if {$run in {topflat topview}} {
   # Each port against its own clock only
   foreach from [all_clocks] {
     foreach to [all_clocks] {
@@ -231,10 +234,8 @@ puts $report "sdc $sdc"
 foreach library $libraries {
   puts $report "library $library"
 }
-if {$run in {topflat topview}} {
-  dict for {clock mean} $means {
-    puts $report "mean $clock $mean"
-  }
+dict for {clock mean} $means {
+  puts $report "mean $clock $mean"
 }
 set count 0
 if {$run in {views flat}} {

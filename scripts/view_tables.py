@@ -326,11 +326,14 @@ def write(args):
                     put(f"{indent}  timing () {{")
                     put(f'{indent}    related_pin : "{related[0]}";')
                     put(f"{indent}    timing_type : rising_edge;")
-                    if arc == "early":
-                        # OpenSTA keeps one of two arcs between the same pins
-                        # with the same type and condition, so the fastest
-                        # path's arc carries a condition that always holds
-                        put(f'{indent}    when : "{related[0]} | !{related[0]}";')
+                    # OpenSTA keeps one of two arcs between the same pins
+                    # with the same type and condition, and times only the
+                    # conditional arcs where one has a condition. So each arc
+                    # carries a condition of its own that always holds; the
+                    # later arc then serves setup, the earlier hold.
+                    clock = related[0]
+                    condition = f"!{clock} | {clock}" if arc == "late" else f"{clock} | !{clock}"
+                    put(f'{indent}    when : "{condition}";')
                     for group, rows in tables.items():
                         if rows is None:
                             continue
