@@ -81,3 +81,20 @@ fbc_top_eco1,setup_slack_ns,0.082865
 fbc_top_eco1,synth_cells,4713
 fbc_top_eco1,timed_endpoints,6826
 fbc_top_eco1,wire_length_um,184980
+fbc_top_r12,bench_cycles,40270
+fbc_top_r12,bench_donor_latency,6
+fbc_top_r12,bench_loop_max,21
+fbc_top_r12,bench_msps,62.5
+fbc_top_r12,cell_area_um2,1050.87
+fbc_top_r12,core_area_um2,72836.5
+fbc_top_r12,die_area_um2,74403.1
+fbc_top_r12,excepted_endpoints,581
+fbc_top_r12,exceptions,13
+fbc_top_r12,hold_slack_ns,0.008544
+fbc_top_r12,max_delays_ns,7.45
+fbc_top_r12,period_ns,1
+fbc_top_r12,power_mw,175.342
+fbc_top_r12,setup_slack_ns,0.082865
+fbc_top_r12,synth_cells,4713
+fbc_top_r12,timed_endpoints,6826
+fbc_top_r12,wire_length_um,184980

@@ -14,8 +14,9 @@ the same rule on the worst COUNT ports of either run.
 
 A pin outside the rule fails the check unless the record lists it
 (--listed: lines 'check corner mode pin limit_ps cause', patterns for the
-first four, the pin as 'partitions:INSTANCE/PIN' or 'top:PORT', and the
-largest difference from flat that the cause explains); a listed miss is
+first four, the pin as 'partitions:DIRECTION:INSTANCE/PIN' or
+'top:DIRECTION:PORT', and the largest difference from flat that the cause
+explains); a listed miss is
 shown with its figure and cause. Every session's report must be complete.
 """
 
@@ -151,13 +152,14 @@ def read_listed(path):
     return listed
 
 
-def listed_cause(listed, label, check, corner, mode, pin, difference):
+def listed_cause(listed, label, check, corner, mode, pin, direction, difference):
     """The cause of the first listed entry that covers this miss, or None."""
     if difference is None:
         return None
     for pattern_check, pattern_corner, pattern_mode, pattern_pin, limit, cause, where in listed:
         if (fnmatch.fnmatchcase(check, pattern_check) and fnmatch.fnmatchcase(corner, pattern_corner)
-                and fnmatch.fnmatchcase(mode, pattern_mode) and fnmatch.fnmatchcase(f"{label}:{pin}", pattern_pin)
+                and fnmatch.fnmatchcase(mode, pattern_mode)
+                and fnmatch.fnmatchcase(f"{label}:{direction}:{pin}", pattern_pin)
                 and abs(difference) <= limit):
             return f"{cause} ({where})"
     return None
@@ -213,7 +215,8 @@ def compare(label, tested, flat, old, count, listed):
                         row["old_difference"] = (None if row["old"] is None or reference is None
                                                  else row["old"] - reference)
                     if row["flag"]:
-                        cause = listed_cause(listed, label, check, corner, mode, pin, row["difference"])
+                        cause = listed_cause(listed, label, check, corner, mode, pin, view_pins[pin]["direction"],
+                                             row["difference"])
                         if cause:
                             row["flag"] = "listed miss"
                             misses.append(f"listed miss: {label} {check} {corner} {mode} {pin}: view {fmt(view)}, "

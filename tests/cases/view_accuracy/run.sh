@@ -33,8 +33,8 @@ expect() {
 for variant in good kinder cut; do
   python3 $cases/make_reports.py "$work/$variant" $([[ $variant != good ]] && echo $variant)
 done
-printf 'setup ss func partitions:u_tap0/* 3.5 a made-up cause\n' > "$work/listed.txt"
-printf 'setup ss func partitions:u_tap0/* 2.0 a made-up cause that explains less\n' > "$work/short.txt"
+printf 'setup ss func partitions:input:u_tap0/* 3.5 a made-up cause\n' > "$work/listed.txt"
+printf 'setup ss func partitions:input:u_tap0/* 2.0 a made-up cause that explains less\n' > "$work/short.txt"
 
 expect good pass "view_accuracy: PASS" --tabulate "$work/good"
 expect kinder fail "miss: partitions setup ss func u_tap0/err_in_band[0]: view 141.0, flat 138.0 ps" --tabulate "$work/kinder"
