@@ -197,11 +197,13 @@ view_tables_all() {
       if [[ $level == fbc_top ]]; then
         for mode in func shift; do
           python3 scripts/view_tables.py check build/char/$level/${level}_r12_${mode}_$corner.lib \
-            build/char/$level/${corner}_$mode.txt | tail -n 2 || status=1
+            build/char/$level/${corner}_$mode.txt > $checks/view_tables.out || status=1
+          tail -n 2 $checks/view_tables.out
         done
       else
         python3 scripts/view_tables.py check build/char/$level/${level}_r12_$corner.lib \
-          build/char/$level/${corner}_func.txt build/char/$level/${corner}_shift.txt | tail -n 2 || status=1
+          build/char/$level/${corner}_func.txt build/char/$level/${corner}_shift.txt > $checks/view_tables.out || status=1
+        tail -n 2 $checks/view_tables.out
       fi
     done
   done
