@@ -59,7 +59,7 @@ expect bad_setup fail "outside 1 ps or 1%" "$work/bad_setup.lib" "$work/ss_func.
 python3 - "$work/good.lib" "$work/bad_delay.lib" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-match = re.search(r'timing_type : rising_edge;\s*cell_rise \(delay_template\) \{\s*values\("([-0-9.]+)', text)
+match = re.search(r'timing_type : rising_edge;\s*when : "[^"]*";\s*cell_rise \(delay_template\) \{\s*values\("([-0-9.]+)', text)
 text = text[:match.start(1)] + f"{float(match.group(1)) + 20:.3f}" + text[match.end(1):]
 open(sys.argv[2], "w").write(text)
 PY
