@@ -31,9 +31,9 @@ timing, SS / FF / TT             LEVEL_ss.lib, _ff.lib, _tt.lib     ``make layou
                                                                     session, with view_limits.py's input slew limit
 netlist                          LEVEL.v                            ``make layout``: the flow's final netlist
 parasitics, SS / TT / FF         LEVEL_ss.spef, _tt.spef, _ff.spef  ``make layout``: the flow's final extraction
-constraints, func / shift        LEVEL.func.sdc, LEVEL.shift.sdc    ``make views``: flow/scripts/write_sdc_view.tcl
+constraints, func / shift        LEVEL.func.sdc, LEVEL.shift.sdc    ``make views-1.0``: write_sdc_view.tcl
 scan chains                      LEVEL.scan_chains.txt              ``make layout``: flow/scripts/scan_stitch.tcl
-index                            MANIFEST.txt                       ``make views``: scripts/collect_views.sh
+index                            MANIFEST.txt                       ``make views-1.0``: collect_views.sh
 ===============================  =================================  ================================================
 
 The kit has one set of extraction rules, which the flow and the sign-off
@@ -85,6 +85,159 @@ are release 1.0's. fbc_comb's and fbc_top's come from the ECO'd databases
 combiner's abstract is release 1.0's, and its timing views differ from
 release 1.0's by at most 1.5 ps (SS), 0.7 ps (FF) and 0.9 ps (TT) in any
 table value, from the nets that were routed and extracted again. The top's GDS merges the ECO'd combiner.
+
+Timing views of release 1.2
+===========================
+
+Release 1.2 replaces the hand-off timing views and changes no layout. The
+views of releases 1.0 and 1.1 (above) stay where they were and keep
+building those releases unchanged. The new views are tables, characterized
+by the project's own scripts from the routed databases and their extracted
+parasitics: fbc_tap from release 1.0, fbc_comb and the top after ECO1.
+
+``make views`` (and ``make signoff``) runs scripts/characterize.sh for each
+level: one sta session a corner (SS, FF, TT, the kit's libraries of that
+corner) and a mode (func, shift), in scripts/characterize.tcl, then
+scripts/view_tables.py writes the Liberty. They land in ``build/char/LEVEL/``
+under names of their own, and the hand-off folder
+``build/views/release_1.2/LEVEL/`` takes them beside release 1.1's layout,
+abstract, netlist, parasitics, hand-off SDCs and scan chains, with a
+``MANIFEST.txt``:
+
+==============================  ===============================================
+file in release_1.2/LEVEL/      what it is
+==============================  ===============================================
+fbc_tap_ss.lib, _ff, _tt        fbc_tap, both modes in one view a corner
+fbc_comb_ss.lib, _ff, _tt       fbc_comb, both modes in one view a corner
+fbc_top_func_ss.lib, ...        the top, one view a mode and corner
+                                (func, shift; SS, FF, TT)
+==============================  ===============================================
+
+What a view holds
+-----------------
+
+Each session times the level in a frame of its own: every port against its
+own clock only, with no port delay and no clock uncertainty, from the clock
+port's edge at time 0, and the SDC's clocks, case analysis and derates.
+Shift mode leaves ``scan_en`` free, as flat timing does, since OpenSTA
+passes no clock edge through a clock gate whose test enable is held at 1.
+
+- Setup and hold of every data input, from the slowest and the fastest path
+  inside: the period less the worst setup slack, and minus the worst hold
+  slack, over the clock pin's transition (index 1) and the input's
+  (index 2), rising and falling data. These tables include the SDC's OCV
+  derates (5%, 10% on the regfiles).
+- Clock to output of every output as two arcs, the latest and the earliest
+  arrival, delay and transition over the clock pin's transition and the
+  load on the output. These carry no derate: the top's SDCs derate every
+  cell arc by 5%, the views' delay arcs included. An integrator derates the
+  delay arcs and not the setup and hold tables.
+- OpenSTA keeps only one of two arcs between the same pins with the same
+  type and condition, and where one arc has a condition it times only the
+  conditional ones. So each clock-to-output arc carries a condition of its
+  own that always holds (``!core_clk | core_clk`` on the later,
+  ``core_clk | !core_clk`` on the earlier); a timer then takes the later
+  for setup and the earlier for hold, at every corner.
+- The clock pin's latency to the level's registers (min and max clock tree
+  path, without derates), over its transition.
+- Input capacitance: the pins and wire of the port's net inside the level
+  (the larger of rise and fall). An output's own capacitance is 0, since
+  the tables' load is what the top hangs on it.
+- max_transition at the tables' top index on every input (320 ps on data,
+  160 ps on a clock), and max_capacitance 40 fF on every output.
+- A partition's view is the worst of its two modes at each index point (the
+  later setup, hold and slowest arc, the earlier fastest arc), since the
+  sign-off command reads one view a corner for both modes. The two modes
+  differ by under 0.01 ps where both time a pin. The top's views are one a
+  mode, and hold no path between core_clk and ring_clk: those crossings
+  are the hand-off SDC's.
+
+OpenSTA leaves an output port's ``set_load`` out of a net that carries
+extracted parasitics, until the load passes the net's own capacitance, and
+then times the load alone: a tap output whose net holds 21 fF kept the same
+delay from 0.5 to 20 fF and then stepped by about 20 ps. The characterizer
+therefore puts each load on the output's own node inside the extracted net
+(scripts/port_load_spef.py writes those nets again with the load added, and
+the session reads them over the full SPEF).
+
+Index points
+------------
+
+The index points span what the top presents at the partitions' pins, with
+room beyond (scripts/boundary_conditions.tcl on the ECO'd top with release
+1.1's views, development build):
+
+============================  ===============  ===============  ================================
+figure at the partition pins  SS               FF               index points
+============================  ===============  ===============  ================================
+data input slew               up to 187.6 ps   up to 118.7 ps   2, 8, 20, 40, 80, 160, 320 ps
+                              (99% under       (99% under
+                              156.6 ps)        75.8 ps)
+clock pin slew                15.3 to 18.3 ps  9.9 to 11.4 ps   5, 10, 20, 40, 80, 160 ps
+load on an output's net       up to 17.2 fF    up to 17.3 fF    0.5, 1, 2, 3, 5, 7.5, 10, 15,
+                                                                20, 30, 40 fF
+============================  ===============  ===============  ================================
+
+The top's own ports take the same points. Its clock port sees 110 to 125 ps
+of transition behind the SDC's BUFx4 driver, which the clock index's 160 ps
+covers; its data ports stay under 320 ps and its outputs under 40 fF with
+the SDC's loads.
+
+The characterizer also times the level at probe points, one in every
+interval of each index (input slews 5, 14, 30, 60, 120, 240 ps; clock
+slews 7.5, 15, 30, 60, 120 ps; loads 0.75 to 35 fF), and
+``view_tables.py check`` compares each with the view's bilinear
+interpolation: within 1 ps or 1% of the figure, whichever is larger, and
+2 ps or 2% for a transition, which reaches a timing figure only through the
+next stage's delay. Since every table entry bears on the probe in the middle
+of each interval next to it, an entry off by more than four times the
+tolerance fails the check; it fails on a setup entry made 5 ps smaller and
+a delay entry made 20 ps larger (tests/cases/view_tables, and
+``view_tables_case`` in make signoff on the combiner's SS view).
+
+Accuracy
+--------
+
+``make signoff`` times the top with its partitions on these views and flat,
+at SS and FF in func and shift (scripts/view_accuracy.py), and holds each
+pin's slack on the views within 5 ps of flat timing's and never more than
+1 ps kinder, on the worst ten partition pins of either run for each check,
+corner and mode. The top's own view is held to the same at its ports, in a
+wrapper, against the flat top in the view's frame: port delays from the
+clock port, with flat timing's mean clock arrival as a number (added to an
+input's delay, taken from an output's) and no reference pin, each port
+against its own clock. On those pins the views' slack is from 2.5 ps below
+to 2.8 ps above flat timing's at the partition pins, and from 3.7 ps below
+to 10.2 ps above at the top's ports (release 1.2 build; record *Timing
+views*, Accuracy). Every pin more than 1 ps kinder is a listed miss of one
+cause, the lumped clock pin (below).
+
+The old views of release 1.1, timed the same way, were 45 to 48 ps
+pessimistic in setup at the tap inputs and 17 to 26 ps kinder in hold at
+u_comb's outputs at SS (10 to 13 ps at FF). The tables are in the record
+*Timing views*, Accuracy.
+
+A user of these views:
+
+- derates the clock-to-output arcs and the clock tree paths by the SDC's
+  OCV (5%), and not the setup and hold tables, which already hold it;
+- gives each port the SDC's drive and load, and times each port against
+  its own clock, with the crossings between core_clk and ring_clk from the
+  hand-off SDC;
+- keeps in mind that a view's clock pin is one lumped capacitance, which
+  makes a capture in a partition up to 3 ps kinder in setup and a launch up
+  to 3 ps kinder in hold than flat timing, and at the top's own core_clk
+  port (30.2 fF behind a BUFx4) up to 10 ps (listed misses above and in the
+  record).
+
+Flat timing stays the sign-off of the clock targets.
+
+The typical views of releases 1.0 and 1.1 have a fault of their own: the
+top's typical view was timed through the partitions' slow views, since the
+top's typical library list in the flow takes the partitions' slow files.
+Those views stay as they were built; release 1.2's typical views are
+characterized at TT on the flat design.
+
 
 Port budgets
 ============

@@ -507,43 +507,57 @@ short scripts of our own, which ``make signoff`` runs after the sign-off
 runs (``scripts/signoff.sh``). Each one has a broken input under
 ``tests/cases`` that it must reject.
 
-=========================  ==================================================
-script                     what it holds
-=========================  ==================================================
-``flat_timing.tcl``        the whole design linked flat in OpenSTA from each
-                           level's final netlist and parasitics, one mode and
-                           corner a session: setup and hold, and the clock
-                           arrival at every flop and SRAM clock pin
-``check_clock_figures.py`` those reports against flat setup and hold, the
-                           595 ps insertion limit, the 100 ps skew limit and
-                           each partition's latency budget in all five
-                           instances (*Siargao-FBC integration notes*, section
-                           Clock latency budgets)
-``scan_shift_sim.sh``      a random stream shifted through every chain of a
-                           level's final netlist in four-state Icarus, with
-                           each chain's length, polarity and flop order held
-                           to the flow's ``scan_chains.txt``
-``check_layout.tcl``       hold-buffer area under 10% of the cell area, SLVT
-                           at most 32% of the cells, the partitions'
-                           utilization, and at the top the channel widths and
-                           the die's aspect
-``check_loop.py``          the pass offset in its window of 21 to 23 and the
-                           bench's loop of at most 22 cycles at a spacing of
-                           68
-``tests/fourstate``        no control output unknown after the minimum resets
-``boundary_paths.py``      the ten worst setup (SS) and hold (FF) paths across
-                           partition pins, timed on the partitions' views as
-                           the top's sign-off does and flat, side by side; a
-                           difference over 10 ps is listed for the run record
-``check_top_ir.tcl``       the top's static drop with each partition's current
-                           drawn along its own supply straps: at most 2% on
-                           the top's grid and 3% with the partition's own drop
-=========================  ==================================================
+==========================  ==================================================
+script                      what it holds
+==========================  ==================================================
+``flat_timing.tcl``         the whole design linked flat in OpenSTA from each
+                            level's final netlist and parasitics, one mode and
+                            corner a session: setup and hold, and the clock
+                            arrival at every flop and SRAM clock pin
+``check_clock_figures.py``  those reports against flat setup and hold, the
+                            595 ps insertion limit, the 100 ps skew limit and
+                            each partition's latency budget in all five
+                            instances (*Siargao-FBC integration notes*, section
+                            Clock latency budgets)
+``scan_shift_sim.sh``       a random stream shifted through every chain of a
+                            level's final netlist in four-state Icarus, with
+                            each chain's length, polarity and flop order held
+                            to the flow's ``scan_chains.txt``
+``check_layout.tcl``        hold-buffer area under 10% of the cell area, SLVT
+                            at most 32% of the cells, the partitions'
+                            utilization, and at the top the channel widths and
+                            the die's aspect
+``check_loop.py``           the pass offset in its window of 21 to 23 and the
+                            bench's loop of at most 22 cycles at a spacing of
+                            68
+``tests/fourstate``         no control output unknown after the minimum resets
+``boundary_paths.py``       the ten worst setup (SS) and hold (FF) paths across
+                            partition pins, timed on the partitions' views as
+                            the top's sign-off does and flat, side by side; a
+                            difference over 10 ps is listed for the run record
+``check_top_ir.tcl``        the top's static drop with each partition's current
+                            drawn along its own supply straps: at most 2% on
+                            the top's grid and 3% with the partition's own drop
+``view_tables.py check``    release 1.2: each characterized view against the
+                            level timed at a probe in every interval of its
+                            index points, within 1 ps or 1% (2 ps or 2% for a
+                            transition)
+``view_accuracy.py``        release 1.2: slack at every partition pin on the
+                            views and flat, and at every top port on the
+                            top's view and flat, at SS and FF in both modes;
+                            within 5 ps of flat and never over 1 ps kinder on
+                            the worst ten pins of either run, or a listed
+                            miss with its cause
+==========================  ==================================================
 
 The boundary table passes when every pair agrees within 10 ps and otherwise
 reports the count, and fails only when a session cannot run or a report
 cannot be read. Its broken inputs run in CI. The drop check's broken input is
-ten times the partitions' power (``make top-ir-case``).
+ten times the partitions' power (``make top-ir-case``). The views' probe check
+fails on a setup entry 5 ps too small and a delay entry 20 ps too large, and
+the accuracy check on a pin 3 ps kinder than flat, on a listed miss beyond its
+limit and on a report cut short (tests/cases/view_tables and view_accuracy,
+in CI; ``view_tables_case`` in make signoff on the combiner's SS view).
 
 The scan simulation keeps only the logic that can reach a scan input, a clock
 pin or a test enable (about 3,600 of 54,000 instances in a tap partition),
