@@ -235,3 +235,77 @@ reviewed by reading only, before the patches were written.
      - the testbench's latency check on every output, muted ones included. It
        was seen to fail on a copy of a case with the muted records moved one
        cycle earlier (``donor cycle 7835 left after 7 cycles``).
+
+Release 1.2 timing views
+========================
+
+The plan for release 1.2's views was reviewed by reading only, before the
+characterizer was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The sign-off command reads one view a corner for both checks, so a
+       slow view built on each arc's slowest path times hold at SS on the
+       slowest clock to output: on u_comb's err_out_slow_q[18], already
+       11.3 ps kinder than flat at FF, the error would be near 20 ps at SS,
+       and the plan's rule never measured hold at SS or setup at FF.
+     - high
+     - Every view carries two clock-to-output arcs, the slowest and the
+       fastest path, each with a condition that always holds (OpenSTA keeps
+       one of two arcs alike, and times only the conditional ones where one
+       has a condition), and setup and hold from the slowest and the
+       fastest path. The rule covers both checks at both corners in both
+       modes, on the worst pins of either run.
+     - the accuracy table (record *Timing views*, Accuracy): hold at u_comb's outputs within 2.8 ps of flat timing at SS and 1.5 ps
+       at FF, where release 1.1's views were 17 to 26 ps and 10 to 13 ps
+       kinder; what stays over 1 ps is a listed miss of the lumped clock pin
+   * - V2
+     - The top's SDCs derate every cell arc by 5%, the partitions' arcs
+       included, so derates folded into the clock-to-output tables would
+       count OCV twice.
+     - medium
+     - The derates go into the setup and hold tables only; the delay arcs
+       carry none, and the integration notes tell a user to derate the delay
+       arcs and not the checks.
+     - the accuracy table: the worst setup and hold pins at SS and FF within 2.8 ps of flat
+       timing, with the top's 5% on the views' delay arcs
+   * - V3
+     - Writing the new views where the released ones lie, or editing
+       write_views.tcl or view_limits.py, would rerun the top's ECO1 and
+       change release 1.1's layout and sign-off figures.
+     - high
+     - A new script and new files in a folder of their own (build/char), a
+       sign-off configuration of its own for the top (fbc_top_r12), and the
+       released scripts and configurations untouched.
+     - the release 1.2 build against release 1.1's: REVIEW_V3
+   * - V4
+     - The top's own view, written in the flow's session, is timed through
+       the partitions' old views, and its typical view through their slow
+       ones.
+     - medium
+     - The top's view is characterized on the flat design with each
+       corner's kit libraries. The old typical view's fault is recorded as
+       a weakness of releases 1.0 and 1.1 (record *Timing views*, Cause).
+     - the top's port table (record *Timing views*, Accuracy): the top's ports within 3.8 ps of flat timing where pessimistic and up
+       to 10.2 ps kinder at SS (a listed miss of the lumped 30.2 fF core_clk
+       port)
+   * - V5
+     - Flat port delays refer to one top register's clock pin, so the top's
+       view cannot match them in the SDC's frame; with two clocks the old
+       method also times don_* from ring_clk; shift-only arcs are missing
+       from a func view.
+     - medium
+     - Compare in the view's frame (port delays from the clock port with
+       the mean arrival as a number), characterize each port against its
+       own clock only, keep the crossings in the hand-off SDC, and write the
+       top's view per mode.
+     - the top's port table: the ring_clk ports within the rule, and every port timed in both
+       modes at SS and FF

@@ -50,7 +50,7 @@ four-state simulation. Flat timing meets setup and hold in both modes at SS
 and FF, the insertion and skew targets, and every clock latency budget.
 
 The hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, the
-SDC of each mode and the scan chains of every level) come from `make views`
+SDC of each mode and the scan chains of every level) come from `make views-1.0` (named `make views` at that commit)
 under build/views, and *Siargao-FBC integration notes* describes them with
 the port budgets, clock latencies, power, scan, resets and timing
 exceptions.
@@ -102,6 +102,22 @@ after): the change moves no clock wire and no other cell.
 The picture is the ECO'd combiner's final DEF, drawn by `make
 eco1-pictures` (scripts/layout_png.py) with the new cells and the rerouted
 nets in red; doc/images/fbc_top_eco1_route.png is the top's.
+
+## Release 1.2 (characterized timing views)
+
+Release 1.2 replaces the hand-off timing views and changes no layout
+(*Siargao-FBC integration notes*, Timing views of release 1.2; record
+*Timing views*). The project's own characterizer times each level from its
+routed netlist and extracted parasitics, one sta session a corner and mode,
+and writes table views: setup and hold over input and clock-pin slew with
+the SDC's derates, and clock to output as a slowest-path and a
+fastest-path arc over clock slew and load without them. fbc_tap's views come
+from release 1.0's database, fbc_comb's from ECO1's, and the top's from the
+flat ECO'd top, one view a mode. The top is signed off on the new partition
+views as fbc_top_r12, on fbc_top_eco1's database. Releases 1.0 and 1.1
+still build unchanged from the same commit.
+
+RELEASE_1_2_BUILD
 
 ## Targets and results
 
@@ -164,7 +180,7 @@ Closed in the closure pass:
   that the router took the long way round
 - the delay-line SRAM's power at the requirements' 2 mW
 
-Closed for the hand-off: `make views` with every level's views, the
+Closed for the hand-off: `make views` (now `make views-1.0`) with every level's views, the
 integration notes, the cell table by unit (record *Cells and area by unit*) and the
 corrected sizes in the design plan, the flat timing excerpts
 (record *Flat timing*), and release 1.0 from one clean `make release`.
