@@ -285,7 +285,7 @@ characterizer was written.
      - A new script and new files in a folder of their own (build/char), a
        sign-off configuration of its own for the top (fbc_top_r12), and the
        released scripts and configurations untouched.
-     - the release 1.2 build against release 1.1's: REVIEW_V3
+     - the release 1.2 build against release 1.1's: open until that build ends
    * - V4
      - The top's own view, written in the flow's session, is timed through
        the partitions' old views, and its typical view through their slow

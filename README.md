@@ -117,7 +117,9 @@ flat ECO'd top, one view a mode. The top is signed off on the new partition
 views as fbc_top_r12, on fbc_top_eco1's database. Releases 1.0 and 1.1
 still build unchanged from the same commit.
 
-RELEASE_1_2_BUILD
+Release 1.2 is not declared yet. Its build (`make signoff` in a fresh clone
+of commit 570da26, with an empty build folder) is running; the development
+build's figures are in the record *Timing views*.
 
 ## Targets and results
 
