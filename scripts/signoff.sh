@@ -275,9 +275,9 @@ if [[ $scope == checks ]]; then
 elif [[ ${SIGNOFF_ECO:-} == r12 ]]; then
   # The top's own views are characterized on the flat design beside its run
   step characterize_fbc_top env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top &
-  characterize=$!
+  # signoff_and_release waits for every job of this shell, the
+  # characterization's too
   signoff_and_release $top
-  wait $characterize
 else
   signoff_and_release $top
 fi
@@ -325,7 +325,11 @@ for level in fbc_tap fbc_comb fbc_top; do
   step scan_shift_${run[$level]} scan_level $level
 done
 step loop python3 scripts/check_loop.py $out/$top --package $package
-step fourstate env FOURSTATE_DESIGN=designs/$top.json bash tests/fourstate/run.sh
+# The design file that the top's configuration names (release 1.2's top is
+# fbc_top_eco1's design)
+top_design=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' \
+  signoff/$top.toml 2>/dev/null || echo "no design in signoff/$top.toml")
+step fourstate env FOURSTATE_DESIGN=$top_design bash tests/fourstate/run.sh
 
 if [[ -n $accuracy ]]; then
   wait $accuracy
