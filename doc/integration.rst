@@ -208,8 +208,8 @@ clock port, with flat timing's mean clock arrival as a number (added to an
 input's delay, taken from an output's) and no reference pin, each port
 against its own clock. On those pins the views' slack is from 2.5 ps below
 to 2.8 ps above flat timing's at the partition pins, and from 3.7 ps below
-to 10.2 ps above at the top's ports (development build; record *Timing
-views*, Accuracy). Every pin more than 1 ps kinder is a listed miss of one
+to 10.2 ps above at the top's ports (development build, and the same in
+the release 1.2 candidate build; record *Timing views*, Accuracy). Every pin more than 1 ps kinder is a listed miss of one
 cause, the lumped clock pin (below).
 
 The old views of release 1.1, timed the same way, were 45 to 48 ps

@@ -286,6 +286,28 @@ overflow and DRC are given once the stage that measures them has run.
      - 33,511 comb, 7,196 top routed
      - 4,131 comb, 1,051 top's own
      - :doc:`eco1`
+   * - views r12
+     - fbc_tap, fbc_comb after ECO1 and the flat top: release 1.2 timing views characterized at SS, FF and TT in func and shift (development build, commits 570da26 and earlier)
+     - views, probe check, accuracy against flat timing, fbc_top_r12 timing and figures recorded
+     - +82.9 top (sign-off on the new views), +4.4 flat
+     - 0
+     - +8.5 top (sign-off, FF), +7.4 flat at FF
+     - 0
+     - 0
+     - unchanged (no layout change)
+     - unchanged
+     - :doc:`views`
+   * - release 1.2 candidate
+     - every level, ``make signoff`` in a fresh clone, commit 570da26, run unchanged from start to end (3 h 5 min)
+     - releases 1.0 and 1.1 rebuilt (netlists, DEFs, LEFs by SHA-256, GDS by geometry, as release 1.1's build), views characterized (byte for byte the development build's), sign-off of fbc_tap, fbc_comb_eco1 and fbc_top_r12, own checks. fbc_comb_eco1 passes, fbc_tap is open on mutants, fbc_top_r12 on ir ('tool:') and levels alone. The four-state check failed on a script fault (a design file named after the run), fixed at fa82f3c, so release 1.2 is not declared on this build
+     - +82.9 top (sign-off), +4.4 flat
+     - 0
+     - +8.5 top (sign-off, FF), +7.4 flat at FF
+     - 0
+     - 0
+     - 33,511 comb, 7,196 top routed
+     - 4,131 comb, 1,051 top's own
+     - :doc:`views`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases

@@ -117,9 +117,39 @@ flat ECO'd top, one view a mode. The top is signed off on the new partition
 views as fbc_top_r12, on fbc_top_eco1's database. Releases 1.0 and 1.1
 still build unchanged from the same commit.
 
-Release 1.2 is not declared yet. Its build (`make signoff` in a fresh clone
-of commit 570da26, with an empty build folder) is running; the development
-build's figures are in the record *Timing views*.
+**Release 1.2 is not declared.** Its candidate build, `make signoff` in a
+fresh clone of commit 570da26 with an empty build folder, ran unchanged from
+start to end in 3 hours 5 minutes (record *Timing views*, The release 1.2
+candidate build). It built releases 1.0 and 1.1 with every netlist, DEF and
+LEF the same by SHA-256 as release 1.1's build and every GDS the same in
+geometry, characterized every view (each byte for byte the development
+build's), and signed off:
+
+| level | `signoff run` in that build |
+|---|---|
+| fbc_comb_eco1 | SIGNOFF PASS, 28 checks (lock is not applicable in a clone) |
+| fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 26), 27 checks pass |
+| fbc_top_r12 | SIGNOFF OPEN: ir ('tool:' row) and levels (while the tap is open), 27 checks pass; record 19 of 19 |
+
+Every own check passed there but one: the views' probe check and its broken
+case, the views' accuracy (within the rule or a listed miss, below), flat
+timing, the clock figures and latency budgets, the boundary table, the
+layout and scan checks, the loop and the drop check. The four-state check
+failed, because scripts/signoff.sh gave it a design file named after the
+top's run, designs/fbc_top_r12.json, which does not exist. Commit fa82f3c
+gives it the design that the configuration names, and the check passes on
+the development build. A clean `make signoff` at that commit or later is
+still needed to declare release 1.2.
+
+On the worst ten partition pins of either run, the top's slack on the new
+views is from 2.5 ps below to 2.8 ps above flat timing's, where release
+1.1's views were up to 47.7 ps below in setup and 26.3 ps above in hold; at
+the top's own ports, on its view in a wrapper, from 3.7 ps below to 10.2 ps
+above. Every pin more than 1 ps kinder than flat is a listed miss of one
+cause: a view's clock pin is one lumped capacitance, which the top's clock
+driver reaches later than the distributed net that flat timing sees (up to
+2.8 ps at the partitions' pins, 10.2 ps at the top's 30.2 fF core_clk
+port).
 
 ## Targets and results
 
@@ -200,13 +230,25 @@ release 1.0's top and for the ECO'd top, tried again in runs of their own
 with the same 2.6187% (the last two on the development build at commits
 e7e3c19 and 7f9f58d, with the command's version 1.6d). The top's levels check stays open while the tap's row stands.
 
-Two weaknesses are open without a row. The long routes at the top come from
-the grid's M6 pads over the partitions (closure record, Run top-7). A trial
-with two-row stacks still left 91 of 595 long nets detoured and doubled the
-top's drop, so the ECO mends the nets instead. The timing views take setup
-at 200 ps of input slew, which makes the top's run 45 to 48 ps pessimistic
-on the boundary paths. A view with setup tables over input slew would
-remove that.
+Release 1.2 (record *Timing views*): the characterized views, the probe
+and accuracy checks and fbc_top_r12 are built and ran in one clean build at
+570da26, with the four-state check failing on a script fault since fixed;
+release 1.2 is not declared until a clean build at fa82f3c or later passes.
+
+Weaknesses open without a row. The long routes at the top come from the
+grid's M6 pads over the partitions (closure record, Run top-7). A trial with
+two-row stacks still left 91 of 595 long nets detoured and doubled the top's
+drop, so the ECO mends the nets instead. The timing views of releases 1.0 and
+1.1 take setup at 200 ps of input slew (45 to 48 ps pessimistic on the
+boundary paths), and their top's typical view was timed through the
+partitions' slow views. Release 1.2's views give every clock pin as one
+lumped capacitance, which makes them up to 2.8 ps kinder than flat timing at
+the partitions' pins and up to 10.2 ps at the top's core_clk port (listed
+misses); an effective capacitance for the driver (about 4.9 fF for the trunk
+buffer before u_comb, whose net holds 9.3 fF, in flat timing at SS) would
+close that. Off the worst pins the views differ from flat by up to 121.6 ps
+(pessimistic, setup) and 71.4 ps (kinder, hold) on pins with 93 ps of slack
+or more, not analyzed.
 
 ## Layout of the repository
 
