@@ -76,7 +76,11 @@ LEFs, timing views and hand-off SDCs came out byte for byte those of the
 release 1.0 build, and every netlist, DEF, LEF, Liberty view and SDC of both
 releases those of an earlier clone build at commit b5cc279 (GDS and SPEF
 files differ in their date records only). Later commits change documents,
-signoff/pending and a comment in the Makefile only.
+signoff/pending and a comment in the Makefile, and add release 1.2's
+scripts, configuration and make targets; release 1.1's inputs (rtl/, flow/,
+eco/eco1/, signoff/fbc_top_eco1.toml) are unchanged, release 1.1's sign-off
+is now `make signoff-1.1`, and the release 1.2 candidate build rebuilt every
+netlist, DEF, LEF and GDS of release 1.1 the same.
 
 **Release 1.1 is not signed off as a whole**: fbc_comb_eco1 is, fbc_tap and
 fbc_top_eco1 are open on release 1.0's rows alone.
