@@ -93,10 +93,13 @@ if {[dict size $partitions] != 5} {
 # Parasitics
 set spefs [list top $::env(BOUNDARY_TOP_SPEF)]
 read_spef $::env(BOUNDARY_TOP_SPEF)
+# Each partition's SPEF with its coupling capacitors grounded on their own
+# nets, as in the partition's own sessions (scripts/partition_spef.tcl)
 if {$level eq "flat"} {
+  source [file join $project scripts partition_spef.tcl]
   dict for {instance cell} $partitions {
     set spef [dict get {fbc_tap BOUNDARY_TAP_SPEF fbc_comb BOUNDARY_COMB_SPEF} $cell]
-    read_spef -path $instance $::env($spef)
+    fbc_read_partition_spef $instance $::env($spef)
     lappend spefs $instance $::env($spef)
   }
 }

@@ -73,6 +73,7 @@ tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
   step boundary_paths_bad_input bash tests/cases/boundary_paths/run.sh
   step view_tables_bad_input bash tests/cases/view_tables/run.sh
   step view_accuracy_bad_input bash tests/cases/view_accuracy/run.sh
+  step ground_coupling_bad_input bash tests/cases/ground_coupling/run.sh
 ) > build/ci/group_own.out &
 
 wait

@@ -68,10 +68,13 @@ if {[dict get $spefs top] ne ""} {
   read_spef [dict get $spefs top]
 }
 dict set parasitics top [dict get $spefs top]
+# Each partition's SPEF with its coupling capacitors grounded on their own
+# nets, as in the partition's own sessions (scripts/partition_spef.tcl)
+source [file join $project scripts partition_spef.tcl]
 dict for {instance cell} $partitions {
   set spef [expr {[dict exists $spefs $cell] ? [dict get $spefs $cell] : ""}]
   if {$spef ne ""} {
-    read_spef -path $instance $spef
+    fbc_read_partition_spef $instance $spef
   }
   dict set parasitics $instance $spef
 }

@@ -34,7 +34,7 @@ MODES = ("func", "shift")
 CHECKS = ("setup", "hold")
 PESSIMISM_PS = 5.0
 KINDER_PS = 1.0
-SESSION_SECONDS = 3600
+SESSION_SECONDS = 5400
 
 
 class Failure(Exception):

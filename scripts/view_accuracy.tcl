@@ -98,9 +98,12 @@ if {$run ne "topview" && [dict size $partitions] != 5} {
 if {$run ne "topview"} {
   read_spef $::env(ACC_TOP_SPEF)
 }
+# Each partition's SPEF with its coupling capacitors grounded on their own nets,
+# as in the partition's own sessions (scripts/partition_spef.tcl)
 if {$run in {flat topflat}} {
+  source [file join $project scripts partition_spef.tcl]
   dict for {instance cell} $partitions {
-    read_spef -path $instance $::env([dict get {fbc_tap ACC_TAP_SPEF fbc_comb ACC_COMB_SPEF} $cell])
+    fbc_read_partition_spef $instance $::env([dict get {fbc_tap ACC_TAP_SPEF fbc_comb ACC_COMB_SPEF} $cell])
   }
 }
 
@@ -187,12 +190,21 @@ proc ps {value} {
   return [format %.2f $value]
 }
 
-# The worst slack through a set of leaf pins
+# The worst slack through a set of leaf pins, or of the paths from or to a
+# port: the slack of the worst path through any of them (find_timing_paths,
+# one path a path group), with that path's own clock reconvergence
+# pessimism removed. The pin slack properties (slack_max, slack_min) are not
+# used: on a pin inside a path they can hold a reconvergence credit that the
+# worst path through the pin does not have, and agree with it once the
+# removal is turned off (record *Timing views*, Pin slack and path slack).
 proc worst {pins side} {
   set found ""
-  foreach pin $pins {
-    set slack [get_property $pin slack_$side]
-    if {$slack eq "" || abs($slack) > 1e9} continue
+  if {![llength $pins]} {
+    return $found
+  }
+  foreach path_end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {abs($slack) > 1e9} continue
     set found [expr {$found eq "" ? $slack : min($found, $slack)}]
   }
   return $found
