@@ -79,7 +79,7 @@ tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
 wait
 cat build/ci/group_*.out
 passed=$(cat build/ci/group_*.out | grep -c '^PASS')
-# Twenty-three steps; one that never reported counts as failed
-failed=$((23 - passed))
+# Twenty-four steps; one that never reported counts as failed
+failed=$((24 - passed))
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
