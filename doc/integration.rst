@@ -199,10 +199,12 @@ Accuracy
 --------
 
 ``make signoff`` times the top with its partitions on these views and flat,
-at SS and FF in func and shift (scripts/view_accuracy.py), and holds each
-pin's slack on the views within 5 ps of flat timing's and never more than
-1 ps kinder, on the worst ten partition pins of either run for each check,
-corner and mode. The top's own view is held to the same at its ports, in a
+at SS and FF in func and shift (scripts/view_accuracy.py), and holds the
+slack of the worst path through each pin on the views within 5 ps of flat
+timing's and never more than 1 ps kinder, on the worst ten partition pins
+of either run for each check, corner and mode. The flat runs read each
+partition's SPEF with its coupling capacitors grounded on their own nets,
+as the partition's own sessions do. The top's own view is held to the same at its ports, in a
 wrapper, against the flat top in the view's frame: port delays from the
 clock port, with flat timing's mean clock arrival as a number (added to an
 input's delay, taken from an output's) and no reference pin, each port
@@ -228,7 +230,12 @@ A user of these views:
   makes a capture in a partition up to 3 ps kinder in setup and a launch up
   to 3 ps kinder in hold than flat timing, and at the top's own core_clk
   port (30.2 fF behind a BUFx4) up to 10 ps (listed misses above and in the
-  record).
+  record);
+- keeps in mind that the top's view was characterized on a flat read that
+  left out part of the partitions' port nets, so its clock-to-output arcs
+  are up to 1.85 ps fast at SS (1.47 ps at FF) on scan_out[0], [2], [4] and
+  [6] and up to 0.64 ps on out_i and out_q (record *Timing views*,
+  Partition parasitics in a flat session).
 
 Flat timing stays the sign-off of the clock targets.
 

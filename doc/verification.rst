@@ -513,7 +513,11 @@ script                      what it holds
 ``flat_timing.tcl``         the whole design linked flat in OpenSTA from each
                             level's final netlist and parasitics, one mode and
                             corner a session: setup and hold, and the clock
-                            arrival at every flop and SRAM clock pin
+                            arrival at every flop and SRAM clock pin. Each
+                            partition's SPEF is read with its coupling
+                            capacitors grounded on their own nets
+                            (``ground_coupling.py``), as in the partition's
+                            own sessions; so in every flat session
 ``check_clock_figures.py``  those reports against flat setup and hold, the
                             595 ps insertion limit, the 100 ps skew limit and
                             each partition's latency budget in all five
@@ -542,9 +546,10 @@ script                      what it holds
                             level timed at a probe in every interval of its
                             index points, within 1 ps or 1% (2 ps or 2% for a
                             transition)
-``view_accuracy.py``        release 1.2: slack at every partition pin on the
-                            views and flat, and at every top port on the
-                            top's view and flat, at SS and FF in both modes;
+``view_accuracy.py``        release 1.2: the worst path's slack through every
+                            partition pin on the views and flat, and at every
+                            top port on the top's view and flat, at SS and FF
+                            in both modes;
                             within 5 ps of flat and never over 1 ps kinder on
                             the worst ten pins of either run, or a listed
                             miss with its cause
@@ -558,6 +563,8 @@ fails on a setup entry 5 ps too small and a delay entry 20 ps too large, and
 the accuracy check on a pin 3 ps kinder than flat, on a listed miss beyond its
 limit and on a report cut short (tests/cases/view_tables and view_accuracy,
 in CI; ``view_tables_case`` in make signoff on the combiner's SS view).
+``ground_coupling.py`` stops on a coupling capacitor with no node on its
+net and on a file without nets (tests/cases/ground_coupling, in CI).
 
 The scan simulation keeps only the logic that can reach a scan input, a clock
 pin or a test enable (about 3,600 of 54,000 instances in a tap partition),

@@ -110,17 +110,27 @@ distributed net (an effective capacitance for the top's trunk buffer, and
 for the SDC's BUFx4 at the top's ports) would close both classes. It is not
 in release 1.2.
 
-Off the worst lists the views differ more. Over every partition pin, the
-views' setup slack is from 121.6 ps below flat timing's to 2.6 ps above at
-SS (u_tap1's chain_out_fast_q[27] into u_tap2, 456.5 against 578.1 ps), and
-hold from 54.6 ps below to 71.4 ps above (u_comb's sts_reloads[0], 165.0
-against 93.5 ps). Those pins have 93 ps of slack or more, and the
-differences were not analyzed in this release.
+Off the worst lists the candidate build's check showed larger differences:
+over every partition pin, setup from 121.6 ps below flat timing's to 2.6 ps
+above at SS (u_tap1's chain_out_fast_q[27] into u_tap2, 456.5 against
+578.1 ps) and hold from 54.6 ps below to 71.4 ps above (u_comb's
+sts_reloads[0], 165.0 against 93.5 ps). Both came from the check's own
+measures, not from the views: a pin slack that OpenSTA gives with a
+reconvergence credit the path does not get, and a flat read that leaves
+out most of a partition port net's coupling capacitance (sections Pin slack
+and path slack, and Partition parasitics in a flat session, below). With
+both fixed, every partition pin's view is within 3.4 ps below and 3.7 ps
+above flat timing at SS, and 1.8 ps below and 1.7 ps above at FF.
 
 Accuracy
 ========
 
-The accuracy check's output in the release 1.2 candidate build (below; build/signoff/r12/accuracy/view_accuracy.txt), without its 107 lines of listed misses. The development build's output was the same, row for row, but for the order of equal rows. The old columns time release 1.1's views in the same frame.
+The accuracy check's output in the release 1.2 candidate build (below;
+build/signoff/r12/accuracy/view_accuracy.txt), without its 107 lines of
+listed misses. That check read OpenSTA's pin slack and the flat runs read
+the partitions' SPEFs as they are; the table after both fixes, on the
+release 1.2 build's databases, is in the section The accuracy check after
+both fixes. The development build's output was the same, row for row, but for the order of equal rows. The old columns time release 1.1's views in the same frame.
 
 ::
 
@@ -389,3 +399,115 @@ What the build repeats, compared file by file with release 1.1's build:
   files) are the same, SPEF files but for their date line
 - the twelve views of release 1.2 are byte for byte those of the
   development build, whose figures the rest of this record gives
+
+Pin slack and path slack
+========================
+
+The accuracy check of the candidate build, and of the release 1.2 build,
+read each pin's slack from OpenSTA's pin properties (``slack_max``,
+``slack_min``). On a pin inside a path that is not the slack of the worst
+path through it. At u_comb/sts_reloads[0], in the top's run on the new views
+at SS in func, the property gave a hold slack of 164.9 ps, and
+``report_checks -through`` the pin 96.0 ps, on the path from u_comb's clock
+pin through hold6349 and _4898_ to u_status.snapshot[5]; the pin's early
+arrival, 560.7 ps, is the same in both. With the removal of clock
+reconvergence pessimism turned off (``sta::set_crpr_enabled 0``) the
+property gives 96.0 ps too: it holds a reconvergence credit that the worst
+path through the pin does not get (that path's own is 0.0 ps).
+
+The same comparison over every pin, on the candidate build's databases
+(that build's check, with the property, beside a scratch run of the fixed
+check, with the worst path, on the same files): the property was
+never below the worst path's slack, and it was above it by more than
+0.05 ps at
+
+- flat runs: setup at 2143 of 2841 pins at SS (by up to 66.4 ps) and 2133
+  at FF (35.6 ps), hold at 29 (func) and 23 (shift) pins at SS (70.4 ps)
+  and 57 and 55 at FF (39.4 ps)
+- runs on the new views: hold at 7 pins at SS in func (u_comb's
+  sts_mix[7], [15], [23], [31] and sts_reloads[0], [4], [16], by 68.9 to
+  70.4 ps) and 2 at FF in func, none in setup or in shift
+- runs on release 1.1's views: hold at 43 pins at SS and 40 at FF, in func
+- the top's ports, where every path starts or ends: none. scan_mode, which
+  the SDC holds constant in both modes, and scan_en, constant in func, had
+  a property of -974.2 ps in setup at SS (-5474.2 ps in shift) and no path
+  at all.
+
+The characterizer reads ports alone. At every port of fbc_tap and fbc_comb
+at SS in func (a session of each, at 20 ps of clock slew and 40 ps of input
+slew) the properties equal the worst path's slack from or to the port, in
+setup and in hold, so the views' tables are not affected.
+
+Fix (scripts/view_accuracy.tcl): a pin's slack is the worst path's through
+any of its leaf pins (``find_timing_paths -through``, one path a path
+group), with that path's own reconvergence credit. A flat session now takes
+about 32 minutes instead of 2, so a session's time-out is 90 minutes. On
+the candidate build's databases, the table on the worst ten pins is the
+same but for the order of two equal rows, and the check passes with 109
+listed misses (the top view's don_q[2] and don_q[4] enter the worst ten in
+setup at SS in shift, at 5.9 and 1.2 ps, within the class's limit). Off the
+worst lists, the partition pins' spread narrows to -62.1 to +2.6 ps in
+setup and -2.3 to +51.3 ps in hold at SS (from -121.6 to +2.6 and -54.6 to
++71.4), and to -38.4 to +1.4 and -1.2 to +35.1 ps at FF.
+
+Partition parasitics in a flat session
+======================================
+
+The spread that stays comes from the flat runs' parasitics. In a flat
+session each partition's SPEF is read into its instance (``read_spef
+-path``), and OpenSTA then keeps only part of the coupling capacitance of a
+partition's port nets. u_tap1's chain_out_fast_q[27] holds 20.67 fF in the
+tap's SPEF, 4.14 fF to ground and 16.53 fF coupling, most of it to the
+neighbouring chain bits. Read into the tap alone, OpenSTA grounds every
+coupling capacitor on the net and ``report_dcalc`` of its driver,
+u_tap1/output605, gives ``Pi model C2=2.68 Rpi=1.73 C1=17.99`` (20.67 fF).
+In a flat session with the top's SPEF and u_tap1's read it gives ``C2=1.33
+Rpi=0.93 C1=7.88`` (9.21 fF), and ``C2=2.23 Rpi=1.43 C1=10.31`` (12.54 fF)
+in the accuracy check's flat session, with every partition read. Nets
+inside a partition keep theirs: u_tap1's clock buffers and the inverter
+before output605 load the same capacitance flat as alone.
+
+scripts/ground_coupling.py writes the SPEF with each coupling capacitor
+grounded on its own net's node, as OpenSTA treats it in the partition's own
+sessions. Read alone, that file gives the tap's SS func characterization
+byte for byte (every figure of 10,170 lines; the file's names differ). Read
+flat into u_tap1, the driver's network is ``C2=2.73 Rpi=1.76 C1=19.26``
+(21.99 fF): the tap's 20.67 fF and the top's 1.33 fF stub between the
+partitions. u_tap2's side of the net (2.82 fF from its pin to its first
+buffer) is still not in the driver's network, so a flat session still
+under-counts a port net by the receiving partition's part.
+
+Flat sessions now read every partition's SPEF so (scripts/partition_spef.tcl,
+in flat timing, the boundary table and the accuracy check). On the
+candidate build's sign-off extraction, with the working tree's scripts:
+
+- flat timing gives the same reports in func and shift at SS and FF, figure
+  for figure (setup +4.4 ps and hold +33.5 ps at SS, hold +7.4 ps at FF in
+  func; shift hold +22.1 and +9.6 ps; every clock entry and sink the same)
+- the boundary table is the same but for two hold rows at FF, where flat
+  timing's slack rises by 0.2 ps (u_comb/err_out_slow_q[8], 27.4 to 27.6 ps)
+- the top's own view, characterized with the grounded files (scratch runs
+  at SS and FF in func): the same setup and hold tables, capacitances and
+  latencies, and clock-to-output delays up to 1.85 ps larger at SS and
+  1.47 ps at FF on scan_out[0], [2], [4] and [6], the taps' scan chains,
+  and up to 0.64 ps on out_i and out_q. Release 1.2's top view keeps the
+  flat read of its build (scripts/characterize.tcl is unchanged), so its
+  clock-to-output arcs on those ports are up to 1.85 ps fast; that is
+  inside the characterizer's tolerance of 1% and a weakness of release 1.2.
+
+With both fixes, the accuracy check on the candidate build's databases
+(scratch run at commit 5bd674d, 45 minutes with four sessions side by side)
+passes with 109 listed misses. Its worst-ten rows move by 0.4 ps at most
+but at FF in setup, where flat timing's slack at the scan outputs of the
+taps falls by 1.4 ps and each row's view minus flat goes from -2.5 to
+-1.1 ps. Over every partition pin the views are within 3.4 ps below and
+3.7 ps above flat timing at SS and 1.8 ps below and 1.7 ps above at FF. Three
+pins off the worst lists are kinder than the partition class's 3 ps limit,
+in hold at SS: u_comb's sts_reloads[4] (3.7 ps), sts_mix[7] (3.1 ps) and
+sts_mix[4] (3.0 ps), with 78 to 127 ps of slack; the rule does not reach
+them. sts_reloads[4]'s worst hold path (scratch runs at SS in func) goes to
+u_status.snapshot[9] through a net of 17.0 fF, the largest load of
+u_comb's outputs, and arrives at the top's AO21 output 3.7 ps later on the
+view (633.4 ps) than flat (629.7 ps). The lumped clock pin gives about
+2.5 ps at u_comb's other outputs; the rest was not traced. At the top's ports nothing passes a
+limit: the scan outputs' setup rows move from -3.3 to -1.5 ps.
