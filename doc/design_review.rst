@@ -285,10 +285,11 @@ characterizer was written.
      - A new script and new files in a folder of their own (build/char), a
        sign-off configuration of its own for the top (fbc_top_r12), and the
        released scripts and configurations untouched.
-     - the release 1.2 candidate build (commit 570da26) against release
-       1.1's: every netlist, DEF and LEF the same by SHA-256, every GDS the
-       same in geometry, and release 1.0's and 1.1's Liberty views, SDCs and
-       SPEFs the same (record *Timing views*)
+     - the release 1.2 build (commit 317073d) against release 1.1's: every
+       netlist, DEF and LEF the same by SHA-256, every GDS the same in
+       geometry, and release 1.0's and 1.1's hand-off views the same but for
+       the date in GDS and SPEF files (record *Timing views*, The release
+       1.2 build); the candidate build at 570da26 gave the same
    * - V4
      - The top's own view, written in the flow's session, is timed through
        the partitions' old views, and its typical view through their slow

@@ -308,6 +308,17 @@ overflow and DRC are given once the stage that measures them has run.
      - 33,511 comb, 7,196 top routed
      - 4,131 comb, 1,051 top's own
      - :doc:`views`
+   * - release 1.2
+     - every level, ``make signoff`` in a fresh clone, commit 317073d, run unchanged from start to end (3 h 43 min)
+     - releases 1.0 and 1.1 rebuilt (netlists, DEFs, LEFs by SHA-256, GDS by geometry, hand-off views, as release 1.1's build), views characterized (byte for byte the candidate build's), sign-off of fbc_tap, fbc_comb_eco1 and fbc_top_r12, every own check passing. fbc_comb_eco1 passes, fbc_tap is open on mutants, fbc_top_r12 on ir ('tool:') and levels alone. Release 1.2 is declared on this build
+     - +82.9 top (sign-off), +4.4 flat
+     - 0
+     - +8.5 top (sign-off, FF), +7.4 flat at FF
+     - 0
+     - 0
+     - 33,511 comb, 7,196 top routed
+     - 4,131 comb, 1,051 top's own
+     - :doc:`views`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases

@@ -400,6 +400,59 @@ What the build repeats, compared file by file with release 1.1's build:
 - the twelve views of release 1.2 are byte for byte those of the
   development build, whose figures the rest of this record gives
 
+The release 1.2 build
+=====================
+
+A fresh clone of commit 317073d (the fix of the four-state check is
+fa82f3c; later commits change documents alone), with an empty build folder,
+ran ``make signoff`` from start to end without any change, in 3 h 43 min
+(``real 223m9.703s``; scratch sessions of the next two sections and a CI
+run shared the machine for most of it). Make ended with status 2
+(``signoff: 22 passed, 2 failed``): the two failed lines are the OPEN
+verdicts of fbc_tap and fbc_top_r12, since only SIGNOFF PASS counts as
+passed.
+
+::
+
+    SIGNOFF PASS fbc_comb_eco1: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN fbc_tap (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN fbc_top_r12 (not signed off): 27 passed; open: ir, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+fbc_top_r12 is open on release 1.1's rows alone, ir (the 'tool:' row) and
+levels (``fail fbc_tap: build/signoff/fbc_tap/report.json says OPEN``). Its
+record check passed, 19 of 19, with setup +82.9 ps and hold +8.5 ps at the
+top. Every own check passed: the top's own drop check and its broken case,
+flat timing in both modes at SS and FF (func setup +4.4 ps, hold +33.5 ps
+at SS and +7.4 ps at FF; shift hold +22.1 and +9.6 ps), the clock figures
+and every latency budget (core_clk insertion 540.8 ps, skew 73.1 ps at SS),
+the boundary table, view_tables, view_tables_case, the hand-off under
+build/views/release_1.2, check_layout and the scan shift at every level,
+the loop, the four-state check (``fourstate: PASS``) and view_accuracy
+(``PASS (107 listed misses)``, the candidate build's table row for row but
+for the order of equal rows).
+
+Compared with release 1.1's build, file by file:
+
+- every netlist, DEF and LEF of release 1.0 and ECO1 (26 files) is the same
+  by SHA-256, and every GDS (12 files) has the same geometry (KLayout's
+  LayoutDiff)
+- release 1.0's and 1.1's hand-off views (78 files under build/views and
+  build/views_eco1) are the same but for the GDS and SPEF checksums in each
+  MANIFEST, since those files carry their date; the SPEF files are the same
+  without their date line
+- seven SDC files that the tap's flow writes between stages
+  (1_synth.sdc to 6_final.sdc and updated_clks.sdc) hold the same lines in
+  another order: two blocks of three derate lines, one for the history
+  regfile's cell and one for the coefficient regfiles', trade places. The
+  tap's netlists, DEFs, views and hand-off SDCs are the same.
+- the twelve views of release 1.2 are byte for byte those of the candidate
+  build and of the development build.
+
+The accuracy check in this build read OpenSTA's pin slack, and its flat
+runs read the partitions' SPEFs as they are; the next two sections give the
+faults that this session found in both, and the last one the fixed check
+on this build's databases.
+
 Pin slack and path slack
 ========================
 
