@@ -208,11 +208,16 @@ as the partition's own sessions do. The top's own view is held to the same at it
 wrapper, against the flat top in the view's frame: port delays from the
 clock port, with flat timing's mean clock arrival as a number (added to an
 input's delay, taken from an output's) and no reference pin, each port
-against its own clock. On those pins the views' slack is from 2.5 ps below
-to 2.8 ps above flat timing's at the partition pins, and from 3.7 ps below
-to 10.2 ps above at the top's ports (development build, and the same in
-the release 1.2 candidate build; record *Timing views*, Accuracy). Every pin more than 1 ps kinder is a listed miss of one
-cause, the lumped clock pin (below).
+against its own clock. On those pins the views' slack is from 1.3 ps below
+to 2.6 ps above flat timing's at the partition pins, and from 3.7 ps below
+to 10.2 ps above at the top's ports; over every partition pin, from 3.4 ps
+below to 3.7 ps above at SS and from 1.8 ps below to 1.7 ps above at FF
+(the own checks of commit acdaaab on the release 1.2 build's databases;
+record *Timing views*, The accuracy check after both fixes). The release 1.2
+build's own check, which read OpenSTA's pin slack and the partitions' SPEFs
+as they are, gave 2.5 ps below to 2.8 ps above on the worst partition pins
+(record *Timing views*, Accuracy). Every pin more than 1 ps kinder is a
+listed miss of one cause, the lumped clock pin (below).
 
 The old views of release 1.1, timed the same way, were 45 to 48 ps
 pessimistic in setup at the tap inputs and 17 to 26 ps kinder in hold at

@@ -319,6 +319,17 @@ overflow and DRC are given once the stage that measures them has run.
      - 33,511 comb, 7,196 top routed
      - 4,131 comb, 1,051 top's own
      - :doc:`views`
+   * - checks acdaaab
+     - own checks of commit acdaaab (the accuracy check on the worst path through each pin, flat sessions with the partitions' coupling capacitors grounded) on a copy of the release 1.2 build's folder
+     - every own check passes; flat timing and clock figures as the build's, boundary table 0.2 ps apart on two rows, accuracy PASS with 109 listed misses and every partition pin's view within -3.4..+3.7 ps of flat at SS
+     - +82.9 top (sign-off, the build's run), +4.4 flat
+     - 0
+     - +8.5 top (sign-off, FF), +7.4 flat at FF
+     - 0
+     - 0
+     - unchanged (no layout change)
+     - unchanged
+     - :doc:`views`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases

@@ -121,29 +121,30 @@ flat ECO'd top, one view a mode. The top is signed off on the new partition
 views as fbc_top_r12, on fbc_top_eco1's database. Releases 1.0 and 1.1
 still build unchanged from the same commit.
 
-**Release 1.2 is not declared.** Its candidate build, `make signoff` in a
-fresh clone of commit 570da26 with an empty build folder, ran unchanged from
-start to end in 3 hours 5 minutes (record *Timing views*, The release 1.2
-candidate build). It built releases 1.0 and 1.1 with every netlist, DEF and
-LEF the same by SHA-256 as release 1.1's build and every GDS the same in
-geometry, characterized every view (each byte for byte the development
-build's), and signed off:
+Release 1.2 is declared at commit 317073d. One `make signoff` in a fresh
+clone at that commit, with an empty build folder (the release 1.2 build),
+built releases 1.0 and 1.1, characterized every view, signed off fbc_tap,
+fbc_comb_eco1 and fbc_top_r12 and ran every own check, in 3 hours 43
+minutes (record *Timing views*, The release 1.2 build). Every netlist, DEF
+and LEF came out the same by SHA-256 as release 1.1's build, every GDS the
+same in geometry, release 1.0's and 1.1's hand-off views the same (GDS and
+SPEF files but for their date), and the twelve new views byte for byte
+those of the candidate build at 570da26 and of the development build.
+
+**Release 1.2 is not signed off as a whole**: fbc_comb_eco1 is, fbc_tap and
+fbc_top_r12 are open on release 1.0's rows alone.
 
 | level | `signoff run` in that build |
 |---|---|
 | fbc_comb_eco1 | SIGNOFF PASS, 28 checks (lock is not applicable in a clone) |
 | fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 26), 27 checks pass |
-| fbc_top_r12 | SIGNOFF OPEN: ir ('tool:' row) and levels (while the tap is open), 27 checks pass; record 19 of 19 |
+| fbc_top_r12 | SIGNOFF OPEN: ir ('tool:' row) and levels (while the tap is open), 27 checks pass; record 19 of 19, setup +82.9 ps, hold +8.5 ps |
 
-Every own check passed there but one: the views' probe check and its broken
-case, the views' accuracy (within the rule or a listed miss, below), flat
-timing, the clock figures and latency budgets, the boundary table, the
-layout and scan checks, the loop and the drop check. The four-state check
-failed, because scripts/signoff.sh gave it a design file named after the
-top's run, designs/fbc_top_r12.json, which does not exist. Commit fa82f3c
-gives it the design that the configuration names, and the check passes on
-the development build. A clean `make signoff` at that commit or later is
-still needed to declare release 1.2.
+Every own check passed in that build: the views' probe check and its
+broken case, the views' accuracy (107 listed misses), flat timing, the
+clock figures and latency budgets, the boundary table, the layout and scan
+checks, the loop, the four-state check, the drop check and the hand-off
+under build/views/release_1.2.
 
 On the worst ten partition pins of either run, the top's slack on the new
 views is from 2.5 ps below to 2.8 ps above flat timing's, where release
@@ -154,6 +155,27 @@ cause: a view's clock pin is one lumped capacitance, which the top's clock
 driver reaches later than the distributed net that flat timing sees (up to
 2.8 ps at the partitions' pins, 10.2 ps at the top's 30.2 fF core_clk
 port).
+
+Found while that build ran, and fixed in the own checks at commit 5bd674d
+(record *Timing views*, Pin slack and path slack, and Partition parasitics
+in a flat session): the accuracy check read OpenSTA's pin slack, which on a
+pin inside a path can hold a clock reconvergence credit that the worst path
+through the pin does not get (up to 70.4 ps), and every flat session read
+each partition's SPEF in a way that kept only part of the coupling
+capacitance of the partition's port nets (9.21 or 12.54 of 20.67 fF on a
+tap's chain output). Neither touches a view of the partitions, which are
+characterized on their own and at their ports. The own checks of commit
+acdaaab, run on a copy of the release 1.2 build's folder, all pass: flat
+timing and the clock figures the same figure for figure, the boundary
+table 0.2 ps apart on two rows, and the accuracy check with 109 listed
+misses, its worst-ten partition rows as before within 0.4 ps (1.4 ps at
+the taps' scan outputs at FF), and every partition pin's view now within 3.4 ps below
+and 3.7 ps above flat timing at SS (it read 121.6 ps below and 71.4 ps
+above before). The top's own view keeps its build's flat read: its clock-to-output arcs
+are up to 1.85 ps fast on four scan outputs, within the characterizer's 1%
+tolerance, and a weakness of release 1.2. `make signoff` at later commits
+still builds and characterizes release 1.2 as declared (the characterizer
+and every input of the views are unchanged) and runs the fixed own checks.
 
 ## Targets and results
 
@@ -227,17 +249,21 @@ checked second round, the ECO'd top open only on release 1.0's rows, and
 every own check passing on the ECO'd design, all in one clean `make
 signoff` (the release 1.1 build at commit 7f9f58d).
 
-Three rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
+Four rows stay in signoff/pending. The tap catches 25 of 30 mutants, with
 the five survivors explained, and 24 at a release, where the unit bench
 that catches a sixth does not count. The top's drop is a 'tool:' row for
-release 1.0's top and for the ECO'd top, tried again in runs of their own
-with the same 2.6187% (the last two on the development build at commits
-e7e3c19 and 7f9f58d, with the command's version 1.6d). The top's levels check stays open while the tap's row stands.
+release 1.0's top, the ECO'd top and release 1.2's fbc_top_r12 on the same
+database, tried again in runs of their own with the same 2.6187% (the last
+on the development build at commits d8b5ce0 and 8ee53f8, with the command's
+version 1.6d). The top's levels check stays open while the tap's row stands.
 
-Release 1.2 (record *Timing views*): the characterized views, the probe
-and accuracy checks and fbc_top_r12 are built and ran in one clean build at
-570da26, with the four-state check failing on a script fault since fixed;
-release 1.2 is not declared until a clean build at fa82f3c or later passes.
+Done with release 1.2 (record *Timing views*): the characterized views of
+every level with their probe check, the accuracy check against flat timing,
+the hand-off under build/views/release_1.2 and the top's sign-off on the new
+views as fbc_top_r12, open only on release 1.0's rows, all in one clean
+`make signoff` (the release 1.2 build at commit 317073d), with every layout
+that of release 1.1. After it, commit 5bd674d fixed two faults of the own
+checks' measures that the off-worst differences led to.
 
 Weaknesses open without a row. The long routes at the top come from the
 grid's M6 pads over the partitions (closure record, Run top-7). A trial with
@@ -250,9 +276,15 @@ lumped capacitance, which makes them up to 2.8 ps kinder than flat timing at
 the partitions' pins and up to 10.2 ps at the top's core_clk port (listed
 misses); an effective capacitance for the driver (about 4.9 fF for the trunk
 buffer before u_comb, whose net holds 9.3 fF, in flat timing at SS) would
-close that. Off the worst pins the views differ from flat by up to 121.6 ps
-(pessimistic, setup) and 71.4 ps (kinder, hold) on pins with 93 ps of slack
-or more, not analyzed.
+close that. The top's view of release 1.2 was characterized on a flat read
+that kept only part of the partitions' port nets: its clock-to-output arcs
+are up to 1.85 ps fast on scan_out[0], [2], [4] and [6] (0.64 ps on
+out_i and out_q); scripts/characterize.tcl keeps that read, so that `make`
+rebuilds release 1.2 as declared. A flat session still leaves out the
+receiving partition's part of a port net (2.82 fF of 24.8 fF on a tap's
+chain output). Three partition pins off the worst lists are 3.0 to 3.7 ps
+kinder than flat in hold at SS, beyond the listed class's 3 ps, with the
+rest of their cause not traced.
 
 ## Layout of the repository
 
@@ -296,8 +328,6 @@ off.
 | `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine, with an empty HOME, it passed all 21 steps (the ECO'd levels'
-bench, coverage and mutants among them) at commit 89b1f37, in 43 minutes
-beside two sign-off runs; alone it took about 12 minutes at 18 steps. Later
-commits change documents, the pending list and the own checks' `checks`
-scope of scripts/signoff.sh, which CI does not run.
+machine, with an empty HOME, it passed all 24 steps (the ECO'd levels'
+bench, coverage and mutants, and the SPEF grounding's broken inputs among
+them) at commit 0f22f90, in 17 minutes beside a sign-off run.
