@@ -79,8 +79,13 @@ files differ in their date records only). Later commits change documents,
 signoff/pending and a comment in the Makefile, and add release 1.2's
 scripts, configuration and make targets; release 1.1's inputs (rtl/, flow/,
 eco/eco1/, signoff/fbc_top_eco1.toml) are unchanged, release 1.1's sign-off
-is now `make signoff-1.1`, and the release 1.2 candidate build rebuilt every
-netlist, DEF, LEF and GDS of release 1.1 the same.
+is now `make signoff-1.1`, and the release 1.2 candidate build and the
+release 1.2 build rebuilt every netlist, DEF, LEF and GDS of release 1.1 the
+same. Commit 5bd674d changes how the own checks' flat sessions read the
+partitions' SPEFs (record *Timing views*, Partition parasitics in a flat
+session); on the same layouts, in the release 1.2 build's folder, flat
+timing and the clock figures came out the same figure for figure and the
+boundary table 0.2 ps apart on two rows.
 
 **Release 1.1 is not signed off as a whole**: fbc_comb_eco1 is, fbc_tap and
 fbc_top_eco1 are open on release 1.0's rows alone.
