@@ -517,7 +517,7 @@ script                      what it holds
                             partition's SPEF is read with its coupling
                             capacitors grounded on their own nets
                             (``ground_coupling.py``), as in the partition's
-                            own sessions; so in every flat session
+                            own sessions; every flat session reads them so
 ``check_clock_figures.py``  those reports against flat setup and hold, the
                             595 ps insertion limit, the 100 ps skew limit and
                             each partition's latency budget in all five
