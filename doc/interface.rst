@@ -288,6 +288,32 @@ ref_in_word            in     56     ``{r(m), r(m-1)}``, each {I, Q}
 ref_out_*              out           as ``ref_in_*``, towards the east
 =====================  =====  =====  ============================================
 
+Let cycle X be the first core_clk cycle in which the partition's
+``core_rst_n`` is sampled low. The partition registers its reset, so
+``chain_out_valid`` and ``ref_out_valid`` are low from cycle X+2 until the
+first word after the reset leaves. The data outputs are defined in every
+cycle:
+
+=================================================  ===========================================
+output                                             value while its valid is low
+=================================================  ===========================================
+``chain_out_band``, ``chain_out_fast_i/_q``,       the last word sent with ``chain_out_valid``,
+``chain_out_slow_i/_q``, ``chain_out_power``       or 0 from cycle X+2 of a core reset
+``ref_out_band``, ``ref_out_word``                 the last word sent with ``ref_out_valid``,
+                                                   or 0 from cycle X+2 of a core reset
+=================================================  ===========================================
+
+``scan_out`` has no functional value. In the scan netlist it is the last flop
+of a chain.
+
+The partition clears its regfiles while the reset lasts, one word a cycle,
+after a first cycle that loads the address counter. ``core_rst_n`` must
+therefore stay low for at least 129 consecutive core_clk cycles, one more than
+the 128 words of the history. A shorter reset can leave history words from
+before it, and is outside this specification. The top holds the partitions in
+reset for at least the 300 cycles of its own ``core_rst_n`` (*Reset timing*
+above).
+
 fbc_comb
 --------
 
