@@ -48,7 +48,9 @@ top = "fbc_tap_tb"
 files = ["tb/fbc_tap_tb_pkg.sv", "tb/fbc_tap_tb_reset.sv", "tb/fbc_tap_tb_errors.sv",
          "tb/fbc_tap_tb_ref_source.sv", "tb/fbc_tap_tb_chain_source.sv",
          "tb/fbc_tap_tb_chain_check.sv", "tb/fbc_tap_tb_ref_check.sv", "tb/fbc_tap_tb.sv"]
-plusargs = ["+test=tap_westmost", "+test=tap_chain", "+test=tap_reset"]
+plusargs = ["+test=tap_westmost", "+test=tap_chain", "+test=tap_reset",
+            "+test=tap_reset_early", "+test=tap_reset_late", "+test=tap_idle_westmost",
+            "+test=tap_idle_chain", "+test=tap_history"]
 
 [[coverage.exclude]]
 module = "fbc_tap_queue"

@@ -77,7 +77,7 @@ module fbc_tap_tb;
       $finish;
     end else if (cycles == 0 || error_count > DEPTH || ref_in_count > DEPTH
                  || chain_in_count > DEPTH || chain_out_count > DEPTH || ref_out_count > DEPTH
-                 || reset_count > 64) begin
+                 || reset_count > 256) begin
       $display("BENCH FAIL: case '%s' is missing or too large", test);
       $finish;
     end
@@ -194,6 +194,7 @@ module fbc_tap_tb;
     .core_cycle       (core_cycle),
     .count            (chain_out_count),
     .last_cycle       (cycles - 1),
+    .core_rst_n       (core_rst_n),
     .chain_out_valid  (chain_out_valid),
     .chain_out_band   (chain_out_band),
     .chain_out_fast_i (chain_out_fast_i),
@@ -210,6 +211,7 @@ module fbc_tap_tb;
     .core_cycle    (core_cycle),
     .count         (ref_out_count),
     .last_cycle    (cycles - 1),
+    .core_rst_n    (core_rst_n),
     .ref_out_valid (ref_out_valid),
     .ref_out_band  (ref_out_band),
     .ref_out_word  (ref_out_word),

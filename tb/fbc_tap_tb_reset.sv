@@ -8,7 +8,7 @@ module fbc_tap_tb_reset
   output logic core_rst_n
 );
 
-  logic [31:0] toggles [64];
+  logic [31:0] toggles [256];
   int          index;
 
   initial begin
