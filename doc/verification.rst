@@ -402,8 +402,16 @@ cycles of a pass start of its band, a chain word driven outside cycles E + 46
 to E + 60 of its pass, error words closer than 16 cycles, or errors of one
 band closer than 64 cycles. The reset run also keeps
 expected outputs away from the cycle in which the pin falls and the cycle
-after it. The chain and history data are not judged while their valid is low,
-because the documents define no value there.
+after it.
+
+The interface defines every data output in every cycle. While its valid is
+low, each of ``chain_out_band``, ``chain_out_fast_*``, ``chain_out_slow_*``,
+``chain_out_power``, ``ref_out_band`` and ``ref_out_word`` keeps the last
+word sent with its valid, or reads 0 from two cycles after the pin falls.
+The checkers hold the last expected word of each stream and compare the data
+pins with it in every cycle with the valid low. ``scan_out`` is not judged.
+The partition's reset must last at least 129 cycles, so every reset of these
+runs is either 129 cycles (the newer runs) or 300 (the older ones).
 
 ``python3 model/gen_tap_cases.py`` writes the runs into
 ``tests/cases/tap_<run>/`` in under a second. Every file starts with a
@@ -431,8 +439,9 @@ drive phases as the top's bench. Support modules (``fbc_tap_tb_reset``,
 ``fbc_tap_tb_chain_source``, ``fbc_tap_tb_chain_check`` and
 ``fbc_tap_tb_ref_check``) drive and check the ports. Idle cycles carry
 pseudo-random filler on every data pin. In every cycle from cycle 3 on, both
-output valids must be exactly as the model gives them, and a valid word must
-match in every field. The run is chosen with ``+test=tap_NAME``. The bench is
+output valids must be exactly as the model gives them, a valid word must
+match in every field, and the data pins of an output whose valid is low must
+hold the word given above. The run is chosen with ``+test=tap_NAME``. The bench is
 an extra bench of the ``fbc_tap`` sign-off configuration, so it counts for
 the partition's mutants and coverage but not at a release.
 
@@ -457,43 +466,92 @@ run               content
                   the partition takes, and the band of the history word offered
                   in the last reset cycle has its first pass second, so that
                   word would show if it were taken.
+``tap_reset_      A first reset of 129 cycles and 140 samples, which write all
+early``           32 history words of every band, then 33 resets of exactly
+                  129 cycles, the pin falling k cycles after an error word
+                  reaches the input register (k = -1 to 31), with four more
+                  samples in flight behind it. Each reset is followed by 72
+                  samples with chain and history words.
+``tap_reset_      As ``tap_reset_early`` for k = 32 to 63, past the last
+late``            write-back (E + 42) and the latest chain output (E + 62).
+``tap_idle_       ``cfg_westmost`` high, error words at every spacing from 16 to
+westmost``        178 cycles, each once in a shuffled order, so that the pass
+                  clock gate sees back-to-back passes and idle tails from 0 to
+                  about 115 cycles after a pass ends.
+``tap_idle_       As ``tap_idle_westmost`` with ``cfg_westmost`` low and a
+chain``           chain word for every pass at the timing of ``u_tap1`` to
+                  ``u_tap3``.
+``tap_history``   Passes 80 cycles apart, each with a history word at an
+                  offset of 0 to 79 cycles from its error word, once in the
+                  pass's own band (another band within 3 cycles of the pass
+                  start) and once in another band, with bursts of 2 to 4 words
+                  now and then.
 ================  ==============================================================
 
-Every run passes on the RTL in the checkout, and the three take under a
-second together. The mutant figures below come from the full sign-off run of
-the tap partition on run tap-5's layout (recorded in runs/signoff.csv), with
-the top's twelve runs and these three.
+Only the first reset of ``tap_reset_early`` and ``tap_reset_late`` follows a
+full history. Between later resets a band's history fills one word a pass,
+so about 18 of its 32 words are nonzero when the next reset comes.
+
+Every run passes on the RTL in the checkout, also from random starts in
+Verilator (seeds 2 to 5), and the eight take under half a second together.
+The sign-off command runs an extra bench on RTL only, so none of these runs
+is simulated on the partition's netlists. The mutant figures below come
+from a run of the command's bench, coverage and mutant checks on the
+development checkout at commit ebaca39, with the top's twelve runs and these
+eight. Before the every-cycle check and the five newer runs, the full
+sign-off run of the tap partition on run tap-5's layout (recorded in
+runs/signoff.csv) caught 25 of 30 and 17 of 20.
 
 =======  =========  ============================  ==========  ======
 draw     bar        caught, top's runs alone      caught      result
 =======  =========  ============================  ==========  ======
 all      26 of 30   24 of 30                      25 of 30    fail
-control  14 of 20   16 of 20                      17 of 20    pass
+control  14 of 20   16 of 20                      18 of 20    pass
 =======  =========  ============================  ==========  ======
 
 ``tap_westmost`` catches a westmost partition that adds its chain input
 (``westmost`` stuck at 0 in ``send_sum``), and ``tap_reset`` catches an error
-input register whose valid ignores the reset. The full draw stays one below
-its bar. We know of no test at the partition's ports that would catch the
-eight survivors:
+input register whose valid ignores the reset and, with the every-cycle
+check, chain sums that load in every cycle (control, 94). The every-cycle
+check was seen to fail on that change made by hand in a scratch copy of the
+RTL: ``tap_westmost``, ``tap_chain`` and ``tap_reset`` each stop with
+``BENCH FAIL: too many mismatches`` from cycle 312 or 322 on (``MISMATCH
+chain_out cycle 322: valid low, got 0101ef1f...``). The full draw stays one
+below its bar. The newer runs were written against the survivors below, and
+none of them is caught:
+
+=========================================  ==================================
+survivor                                   runs aimed at it
+=========================================  ==================================
+pass clock gate held open (all, 8)         ``tap_idle_westmost``,
+                                           ``tap_idle_chain``
+history write enable stuck at 1 (all, 9)   ``tap_history``
+tap index reset value (all, 11)            ``tap_reset_early``,
+                                           ``tap_reset_late``
+history pointer reset values (all, 15      ``tap_reset_early``,
+and 31)                                    ``tap_reset_late``
+=========================================  ==================================
+
+We know of no test at the partition's ports, within the interface, that
+would catch the seven survivors:
 
 * The pass clock gate held open (all, 8), and the queue term of its enable
   inverted (control, 97). Every register on the pass clock has its own
   enable or is refilled by each pass before it is read, so passes still
   start 22 cycles after their errors, also after the idle tails in which the
-  gate closes.
+  gate closes, and the output registers on that clock load only with their
+  valid.
 * The history regfile's write enable stuck at 1 (all, 9). Its write clock
   only runs in write cycles and in reset.
 * The history write clocked on the falling edge (control, 96). The write
   lands half a cycle early, which only a read of the same word on the same
   edge could see, and a pass never reads ``h + 1``.
-* Reset values of the history pointers (all, 15 and 31). The history is
-  swept to zero and addressed relative to ``h``, so a pointer that starts
-  elsewhere gives the same words.
+* Reset values of the history pointers (all, 15 and 31). A reset of at
+  least 129 cycles sweeps the history to zero, and it is addressed relative
+  to ``h``, so a pointer that starts elsewhere gives the same words. A
+  shorter reset, which the interface rules out, can leave words behind.
 * A reset value of the tap index in the control pipeline (all, 11), which
   no output shows before the first pass after the reset has written it.
-* Chain sums that load on every cycle (control, 94). They change only while
-  ``chain_out_valid`` is low, where no value is defined.
 
 Note that at a release only the design's own bench counts, and there the
 partition stays at 24 of 30.
