@@ -313,3 +313,65 @@ characterizer was written.
        top's view per mode.
      - the top's port table: the ring_clk ports within the rule, and every port timed in both
        modes at SS and FF
+
+Release 1.3 tests of the tap partition
+======================================
+
+The plan for release 1.3's tests of the tap partition was reviewed by
+reading only, before the tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A stated hold "while valid is low" fails on the unchanged design: the
+       tap clears ``chain_out_*``, ``ref_out_band`` and ``ref_out_word`` to 0
+       in the third cycle of a core reset, with the valid low. In the scan
+       netlist ``scan_out`` is the last flop of a chain.
+     - medium
+     - The interface states each data output as the last valid word, or 0
+       from cycle X+2 of a core reset, and gives ``scan_out`` no statement.
+       The tap's bench checks that in every cycle of every run.
+     - every run of the tap's bench on the unchanged RTL; a scratch copy
+       whose chain sums load in every cycle fails ``tap_westmost``,
+       ``tap_chain`` and ``tap_reset``, and the command's mutant 94 is
+       caught (run of commit ebaca39)
+   * - M2
+     - The interface gave the tap's core reset no minimum length. A
+       3-cycle reset after traffic leaves history words in place, so a test
+       could catch pointer survivors on stimulus that no top sends.
+     - medium
+     - The interface states a minimum of 129 cycles (the history sweep and
+       the cycle that loads its counter), which the top's 300 cycles meet.
+       Only resets of at least that length are applied.
+     - ``tap_reset_early`` and ``tap_reset_late``: resets of exactly 129
+       cycles at every offset from -1 to 63 cycles after an error word
+   * - M3
+     - A formal search over the whole tap cannot reach the depth of two
+       passes after the top's reset with two copies of a 45,914-cell tap,
+       and the latch clock gates need a multiclock model.
+     - medium
+     - No search. Directed tests from the interface aim at each survivor's
+       mechanism.
+     - ``tap_idle_westmost``, ``tap_idle_chain`` (pass gate), ``tap_history``
+       (history write enable), the two reset runs (tap index and pointers);
+       none of the five survivors is caught (signoff/pending)
+   * - M4
+     - The tap's own bench has no workload run, so taking the tap's power
+       from it would move the 38.36 mW record and the top's own drop check.
+     - medium
+     - The design's bench stays the top's; the new runs join the tap's own
+       bench only.
+     - designs/fbc_tap.json unchanged since release 1.2
+   * - M5
+     - Changing the design file's bench in place would change what the
+       sign-off of releases 1.0 to 1.2 reports for power and coverage.
+     - low
+     - The design file's bench and power entries stay as they are.
+     - designs/fbc_tap.json unchanged since release 1.2
