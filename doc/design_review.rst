@@ -368,10 +368,10 @@ reading only, before the tests were written.
      - medium
      - The design's bench stays the top's; the new runs join the tap's own
        bench only.
-     - designs/fbc_tap.json unchanged since release 1.2
+     - designs/fbc_tap.json, unchanged since release 1.0
    * - M5
      - Changing the design file's bench in place would change what the
        sign-off of releases 1.0 to 1.2 reports for power and coverage.
      - low
      - The design file's bench and power entries stay as they are.
-     - designs/fbc_tap.json unchanged since release 1.2
+     - designs/fbc_tap.json, unchanged since release 1.0
