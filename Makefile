@@ -8,11 +8,18 @@
 #   make views-1.0  the hand-off views of release 1.0, under build/views
 #   make eco1       ECO1 on the release 1.0 databases, and the views of
 #                   release 1.1 under build/views_eco1
-#   make views      release 1.2: the timing views characterized from the
+#   make views      release 1.3: release 1.2's views, the top's own views
+#                   characterized again with the partitions' SPEFs read
+#                   grounded (fbc_top_r13), and the hand-offs under
+#                   build/views/release_1.2 and build/views/release_1.3
+#   make views-1.2  release 1.2: the timing views characterized from the
 #                   routed databases (fbc_tap of release 1.0, fbc_comb and
 #                   the top after ECO1) into build/char, and the hand-off
 #                   with them under build/views/release_1.2
-#   make signoff    release 1.2: release 1.0, ECO1 and the characterized
+#   make signoff    release 1.3: as signoff-1.2, with the top's r13 views
+#                   characterized beside the top's run, the own checks on
+#                   them and both hand-offs
+#   make signoff-1.2  release 1.2: release 1.0, ECO1 and the characterized
 #                   views, sign-off of fbc_tap, fbc_comb_eco1 and fbc_top_r12,
 #                   the own checks on the ECO'd design with the views' checks
 #   make signoff-1.1  release 1.1 as it was declared: sign-off of fbc_tap,
@@ -42,7 +49,8 @@ OUT := build/signoff
 SUBMAKE := $(MAKE)
 ECO1 := $(MAKE) --no-print-directory -f eco/eco1/eco1.mk
 
-.PHONY: cases lint function place early layout views-1.0 views eco1 eco1-pictures signoff signoff-1.1 signoff-1.0 release ci top-ir top-ir-case clean
+.PHONY: cases lint function place early layout views-1.0 views views-1.2 eco1 eco1-pictures signoff signoff-1.2 signoff-1.1 \
+  signoff-1.0 release ci top-ir top-ir-case clean
 
 # Reference model and cases
 cases:
@@ -84,21 +92,58 @@ eco1: views-1.0
 # Release 1.2 timing views, one sta session a level, corner and mode
 # (scripts/characterize.sh), and the hand-off with them
 CHARACTERIZE = bash scripts/characterize.sh
-views: eco1
+COLLECT_1.2 = VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db \
+  VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
+COLLECT_1.3 = VIEWS_LIBS=r13 VIEWS_OUT=build/views/release_1.3 VIEWS_VARIANT_fbc_comb=eco1_db \
+  VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
+views-1.2: eco1
 	CHAR_JOBS=4 $(CHARACTERIZE) fbc_tap
 	CHAR_JOBS=4 $(CHARACTERIZE) fbc_comb
 	CHAR_JOBS=6 $(CHARACTERIZE) fbc_top
-	VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db VIEWS_VARIANT_fbc_top=eco1_db \
-	  bash scripts/collect_views.sh
+	$(COLLECT_1.2)
+
+# Release 1.3: release 1.2's views and hand-off, then the top's r13 views and
+# their hand-off
+views: views-1.2
+	CHAR_JOBS=6 $(CHARACTERIZE) fbc_top r13
+	$(COLLECT_1.3)
 
 PARTITION_SIGNOFF = JOBS=$(PARTITION_JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_RECORD=$${SIGNOFF_RECORD:-0} \
   SIGNOFF_ECO=eco1 bash scripts/signoff.sh
+
+# Release 1.3, as release 1.2 below but for the top's r13 views, characterized
+# beside the top's run with its r12 views, and the checks logged under
+# $(OUT)/r13
+signoff:
+	$(MAKE) -C flow -j 2 tap-views comb-views
+	mkdir -p $(OUT)/eco1 $(OUT)/r13
+	$(PARTITION_SIGNOFF) level fbc_tap > $(OUT)/eco1/fbc_tap.log 2>&1 & tap=$$!; \
+	CHAR_JOBS=1 $(CHARACTERIZE) fbc_tap > $(OUT)/r13/characterize_fbc_tap.log 2>&1 & tap_views=$$!; \
+	$(ECO1) comb comb-rtl > $(OUT)/eco1/comb_eco.log 2>&1 & comb_eco=$$!; \
+	$(SUBMAKE) views-1.0 & views=$$!; \
+	status=0; comb=; comb_views=; \
+	if wait $$comb_eco; then \
+	  $(PARTITION_SIGNOFF) level fbc_comb_eco1 > $(OUT)/eco1/fbc_comb_eco1.log 2>&1 & comb=$$!; \
+	  CHAR_JOBS=2 $(CHARACTERIZE) fbc_comb > $(OUT)/r13/characterize_fbc_comb.log 2>&1 & comb_views=$$!; \
+	else \
+	  status=1; echo "eco1: the combiner's ECO failed ($(OUT)/eco1/comb_eco.log)"; \
+	fi; \
+	wait $$views || status=$$?; \
+	if [[ $$status -eq 0 ]]; then $(ECO1) top top-rtl views || status=$$?; fi; \
+	wait $$tap || true; \
+	if [[ -n $$comb ]]; then wait $$comb || true; fi; \
+	wait $$tap_views || { status=1; echo "r13: the tap's characterization failed"; }; \
+	if [[ -n $$comb_views ]]; then wait $$comb_views || { status=1; echo "r13: the combiner's characterization failed"; }; fi; \
+	cat $(OUT)/eco1/comb_eco.log $(OUT)/eco1/fbc_tap.log $(OUT)/r13/characterize_fbc_tap.log; \
+	if [[ -n $$comb ]]; then cat $(OUT)/eco1/fbc_comb_eco1.log $(OUT)/r13/characterize_fbc_comb.log; fi; \
+	exit $$status
+	JOBS=$(JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_ECO=r13 bash scripts/signoff.sh top
 
 # Release 1.2. The tap's sign-off run and its characterization start once its
 # layout is built, the combiner's once its ECO is done, both beside release
 # 1.0's top and then the top's ECO. The top's run on the characterized views,
 # the top's own characterization beside it, and the own checks follow.
-signoff:
+signoff-1.2:
 	$(MAKE) -C flow -j 2 tap-views comb-views
 	mkdir -p $(OUT)/eco1 $(OUT)/r12
 	$(PARTITION_SIGNOFF) level fbc_tap > $(OUT)/eco1/fbc_tap.log 2>&1 & tap=$$!; \

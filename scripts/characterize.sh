@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Release 1.2 timing views of one level (integration notes, Timing views)
+# Timing views of one level (integration notes, Timing views)
 #
-#   bash scripts/characterize.sh LEVEL     fbc_tap, fbc_comb or fbc_top
-#   CHAR_JOBS=N                            sessions side by side (default 6)
+#   bash scripts/characterize.sh LEVEL       release 1.2: fbc_tap, fbc_comb or fbc_top
+#   bash scripts/characterize.sh fbc_top r13 release 1.3: the top alone, with the
+#                                            partitions' SPEFs read grounded
+#   CHAR_JOBS=N                              sessions side by side (default 6)
 #
 # One sta session a corner and mode (scripts/characterize.tcl) on the
 # level's routed netlist and extracted parasitics: fbc_tap from release 1.0,
@@ -10,11 +12,15 @@
 # the views into build/char/LEVEL, with names of their own:
 #   fbc_tap_r12_CORNER.lib, fbc_comb_r12_CORNER.lib   both modes in one view
 #   fbc_top_r12_MODE_CORNER.lib                        one view a mode
-# and checks each against the probes (LEVEL_r12_*.check). A session runs
-# again only when the content of its inputs changes (its .sha, written last).
+#   fbc_top_r13_MODE_CORNER.lib                        release 1.3's top
+# and checks each against the probes (LEVEL_r12_*.check, fbc_top_r13_*.check).
+# A session runs again only when the content of its inputs changes (its .sha,
+# written last). Release 1.3's sessions keep their figures, logs and stamps
+# apart, as r13_CORNER_MODE.*.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 level=${1:-}
+views=${2:-r12}
 jobs=${CHAR_JOBS:-6}
 results=build/flow
 tap=$results/fbc_tap/results/asap7/fbc_tap/base
@@ -26,6 +32,10 @@ case $level in
   fbc_comb) own=$comb ;;
   fbc_top) own=$top ;;
   *) echo "characterize: level must be fbc_tap, fbc_comb or fbc_top, not '$level'"; exit 1 ;;
+esac
+case $level/$views in
+  */r12 | fbc_top/r13) ;;
+  *) echo "characterize: views must be r12, or r13 for fbc_top, not '$views'"; exit 1 ;;
 esac
 mkdir -p "$out"
 
@@ -46,24 +56,57 @@ inputs_of() {
   if [[ $level == fbc_top ]]; then
     files="$files $tap/6_final.v $tap/6_final.spef $comb/6_final.v $comb/6_final.spef"
   fi
-  { cat $files; sta -version; } | sha256sum
+  if [[ $views == r13 ]]; then
+    { cat $files scripts/partition_spef.tcl scripts/ground_coupling.py; echo "$grounded_read"; sta -version; } | sha256sum
+  else
+    { cat $files; sta -version; } | sha256sum
+  fi
 }
 
+# Release 1.3 reads every partition instance's SPEF through
+# fbc_read_partition_spef (scripts/partition_spef.tcl), as the flat sessions
+# do. characterize.tcl is left as release 1.2 built its views, so that those
+# keep their stamps and bytes, and its read_spef -path is sent to the proc
+# here instead. The proc's own read_spef -path goes to the timer's command.
+grounded_read='source scripts/partition_spef.tcl
+rename read_spef fbc_timer_read_spef
+set fbc_grounding 0
+proc read_spef {args} {
+  if {[lindex $args 0] ne "-path" || $::fbc_grounding} {
+    return [fbc_timer_read_spef {*}$args]
+  }
+  set ::fbc_grounding 1
+  fbc_read_partition_spef {*}[lrange $args 1 end]
+  set ::fbc_grounding 0
+}
+source scripts/characterize.tcl'
+
+prefix=
+[[ $views == r13 ]] && prefix=r13_
+
 session() {
-  local corner=$1 mode=$2 data=$out/${corner}_$mode.txt stamp=$out/${corner}_$mode.sha inputs
+  local corner=$1 mode=$2 name=$prefix${corner}_$mode inputs status
+  local data=$out/$name.txt stamp=$out/$name.sha log=$out/$name.log
   inputs=$(inputs_of $mode)
   if [[ -f $data && -f $stamp && $inputs == "$(cat $stamp)" ]]; then
-    echo "characterize: $level $corner $mode, inputs unchanged"
+    echo "characterize: $level $views $corner $mode, inputs unchanged"
     return 0
   fi
   rm -f "$stamp"
-  if env $(env_of) CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
-      sta -no_init -no_splash -exit scripts/characterize.tcl > $out/${corner}_$mode.log 2>&1; then
-    echo "$inputs" > "$stamp"
-    tail -n 1 $out/${corner}_$mode.log
+  status=0
+  if [[ $views == r13 ]]; then
+    env $(env_of) CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
+      sta -no_init -no_splash -exit /dev/stdin <<< "$grounded_read" > $log 2>&1 || status=$?
   else
-    echo "characterize: $level $corner $mode failed ($out/${corner}_$mode.log):"
-    tail -n 3 $out/${corner}_$mode.log | sed 's/^/  /'
+    env $(env_of) CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
+      sta -no_init -no_splash -exit scripts/characterize.tcl > $log 2>&1 || status=$?
+  fi
+  if [[ $status -eq 0 ]]; then
+    echo "$inputs" > "$stamp"
+    tail -n 1 $log
+  else
+    echo "characterize: $level $views $corner $mode failed ($log):"
+    tail -n 3 $log | sed 's/^/  /'
     return 1
   fi
 }
@@ -89,9 +132,10 @@ lef=$own/$level.lef
 for corner in ss ff tt; do
   if [[ $level == fbc_top ]]; then
     for mode in func shift; do
-      view=$out/${level}_r12_${mode}_$corner.lib
-      python3 scripts/view_tables.py write --cell $level --corner $corner --lef $lef --out $view $out/${corner}_$mode.txt
-      python3 scripts/view_tables.py check $view $out/${corner}_$mode.txt > ${view%.lib}.check || true
+      view=$out/${level}_${views}_${mode}_$corner.lib
+      data=$out/$prefix${corner}_$mode.txt
+      python3 scripts/view_tables.py write --cell $level --corner $corner --lef $lef --out $view $data
+      python3 scripts/view_tables.py check $view $data > ${view%.lib}.check || true
       tail -n 2 ${view%.lib}.check
     done
   else

@@ -20,9 +20,14 @@
 # VIEWS_VARIANT_LEVEL choose another folder and database (release 1.1's).
 # VIEWS_LIBS=r12 takes the timing views of release 1.2 from build/char
 # (scripts/characterize.sh) in place of the flow's: LEVEL_ss|ff|tt.lib for a
-# partition, fbc_top_func|shift_ss|ff|tt.lib for the top.
+# partition, fbc_top_func|shift_ss|ff|tt.lib for the top. VIEWS_LIBS=r13 is
+# release 1.3, the same but with the top's r13 views.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+case ${VIEWS_LIBS:-} in
+  "" | r12 | r13) ;;
+  *) echo "views: VIEWS_LIBS must be r12 or r13, not '$VIEWS_LIBS'"; exit 1 ;;
+esac
 
 for level in fbc_tap fbc_comb fbc_top; do
   variant=base
@@ -39,15 +44,21 @@ for level in fbc_tap fbc_comb fbc_top; do
   from[${level}_ss.lib]=$src/${level}_slow.lib
   from[${level}_ff.lib]=$src/${level}_fast.lib
   from[${level}_tt.lib]=$src/${level}_typical.lib
-  if [[ ${VIEWS_LIBS:-} == r12 ]]; then
+  libs=${VIEWS_LIBS:-}
+  release=
+  if [[ $libs == r13 ]]; then
+    release=" for release 1.3"
+    [[ $level == fbc_top ]] || libs=r12
+  fi
+  if [[ -n $libs ]]; then
     for corner in ss ff tt; do
       unset "from[${level}_$corner.lib]"
       if [[ $level == fbc_top ]]; then
         for mode in func shift; do
-          from[${level}_${mode}_$corner.lib]=build/char/$level/${level}_r12_${mode}_$corner.lib
+          from[${level}_${mode}_$corner.lib]=build/char/$level/${level}_${libs}_${mode}_$corner.lib
         done
       else
-        from[${level}_$corner.lib]=build/char/$level/${level}_r12_$corner.lib
+        from[${level}_$corner.lib]=build/char/$level/${level}_${libs}_$corner.lib
       fi
     done
   fi
@@ -60,7 +71,7 @@ for level in fbc_tap fbc_comb fbc_top; do
   done
   from[$level.scan_chains.txt]=build/flow/$level/results/asap7/$level/base/scan_chains.txt
   {
-    echo "# Hand-off views of $level${VIEWS_LIBS:+ ($VIEWS_LIBS timing views)}, written by scripts/collect_views.sh"
+    echo "# Hand-off views of $level$release${libs:+ ($libs timing views)}, written by scripts/collect_views.sh"
     echo "# file  origin  sha256"
     for name in $(printf '%s\n' "${!from[@]}" | sort); do
       cp "${from[$name]}" "$dst/$name"

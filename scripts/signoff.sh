@@ -23,6 +23,13 @@
 #                                       and the own checks on the ECO'd
 #                                       databases with the views' checks,
 #                                       logged under build/signoff/r12
+#   SIGNOFF_ECO=r13                     release 1.3: the runs of release 1.2,
+#                                       the top's r12 and r13 views
+#                                       characterized beside the top's run,
+#                                       the own checks with the r13 top view,
+#                                       both hand-offs (release_1.2 and
+#                                       release_1.3), logged under
+#                                       build/signoff/r13
 #   SIGNOFF_RECORD=1                    the runs write their figures to
 #                                       runs/signoff.csv (--record)
 #   SIGNOFF_RELEASE=1                   each level also gets a run with
@@ -58,6 +65,13 @@ case ${SIGNOFF_ECO:-} in
     variant[fbc_comb]=eco1_db
     variant[fbc_top]=eco1_db
     checks=$out/r12
+    package=build/eco1/src/rtl/common/fbc_pkg.sv ;;
+  r13)
+    run[fbc_comb]=fbc_comb_eco1
+    run[fbc_top]=fbc_top_r12
+    variant[fbc_comb]=eco1_db
+    variant[fbc_top]=eco1_db
+    checks=$out/r13
     package=build/eco1/src/rtl/common/fbc_pkg.sv ;;
   *)
     echo "signoff: unknown ECO '$SIGNOFF_ECO'"
@@ -189,7 +203,8 @@ scan_level() {
   esac
 }
 
-# Release 1.2 views against their probes, every level and corner
+# Release 1.2 views against their probes, every level and corner, and with
+# r13 the top's r13 views against theirs
 view_tables_all() {
   local status=0 level corner mode
   for level in fbc_tap fbc_comb fbc_top; do
@@ -199,6 +214,11 @@ view_tables_all() {
           python3 scripts/view_tables.py check build/char/$level/${level}_r12_${mode}_$corner.lib \
             build/char/$level/${corner}_$mode.txt > $checks/view_tables.out || status=1
           tail -n 2 $checks/view_tables.out
+          if [[ $SIGNOFF_ECO == r13 ]]; then
+            python3 scripts/view_tables.py check build/char/$level/${level}_r13_${mode}_$corner.lib \
+              build/char/$level/r13_${corner}_$mode.txt > $checks/view_tables.out || status=1
+            tail -n 2 $checks/view_tables.out
+          fi
         done
       else
         python3 scripts/view_tables.py check build/char/$level/${level}_r12_$corner.lib \
@@ -278,6 +298,12 @@ elif [[ ${SIGNOFF_ECO:-} == r12 ]]; then
   # signoff_and_release waits for every job of this shell, the
   # characterization's too
   signoff_and_release $top
+elif [[ ${SIGNOFF_ECO:-} == r13 ]]; then
+  # Both sets of the top's views beside its run, twelve flat sessions of about
+  # 2.8 GB each in one round
+  step characterize_fbc_top env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top &
+  step characterize_fbc_top_r13 env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top r13 &
+  signoff_and_release $top
 else
   signoff_and_release $top
 fi
@@ -303,22 +329,26 @@ step clock_figures python3 scripts/check_clock_figures.py $checks/flat/flat_{fun
 # timing. A difference over 10 ps is listed for the run record to explain.
 step boundary_paths python3 scripts/boundary_paths.py --out $checks/boundary \
   --top-run $top --tap-run ${run[fbc_tap]} --comb-run ${run[fbc_comb]}
-# Release 1.2: each view against the probes that its characterizer timed,
-# a bad table failing that check, the views' accuracy against flat timing,
-# and the hand-off
-# and the hand-off. The accuracy check runs beside the other own checks.
+# Releases 1.2 and 1.3: each view against the probes that its characterizer
+# timed, a bad table failing that check, the views' accuracy against flat
+# timing, and the hand-offs. The accuracy check runs beside the other own
+# checks.
 accuracy=
-if [[ ${SIGNOFF_ECO:-} == r12 ]]; then
+if [[ ${SIGNOFF_ECO:-} == r12 || ${SIGNOFF_ECO:-} == r13 ]]; then
   step view_tables view_tables_all
   step view_tables_case view_tables_case
   step view_accuracy python3 scripts/view_accuracy.py --out $checks/accuracy --jobs 6 \
     --top $(results fbc_top eco1_db) --tap $(results fbc_tap) --comb $(results fbc_comb eco1_db) \
     --views 'build/char/{level}/{level}_r12_{corner}.lib' \
     --old-views 'build/flow/{level}/results/asap7/{level}/{old_variant}/{level}_{role}.lib' \
-    --top-view 'build/char/fbc_top/fbc_top_r12_{mode}_{corner}.lib' --listed runs/views_listed.txt &
+    --top-view "build/char/fbc_top/fbc_top_${SIGNOFF_ECO}_{mode}_{corner}.lib" --listed runs/views_listed.txt &
   accuracy=$!
   step views_release_1.2 env VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db \
     VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
+  if [[ $SIGNOFF_ECO == r13 ]]; then
+    step views_release_1.3 env VIEWS_LIBS=r13 VIEWS_OUT=build/views/release_1.3 VIEWS_VARIANT_fbc_comb=eco1_db \
+      VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
+  fi
 fi
 for level in fbc_tap fbc_comb fbc_top; do
   step layout_${run[$level]} layout_level $level
