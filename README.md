@@ -325,8 +325,10 @@ off.
 | `make layout` | every level to GDS, with the partitions' LEF and Liberty at each corner, one corner a session |
 | `make views-1.0` | `make layout`, then the hand-off views of release 1.0 under build/views (*Siargao-FBC integration notes*) |
 | `make eco1` | `make views-1.0`, then ECO1 on the release 1.0 databases and the views of release 1.1 under build/views_eco1 |
-| `make views` | `make eco1`, then the release 1.2 timing views characterized from the routed databases into build/char (scripts/characterize.sh) and the hand-off with them under build/views/release_1.2 |
-| `make signoff` | release 1.2: release 1.0, ECO1 and the characterized views, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_r12 (the partitions' beside the top's layout) and the own checks on the ECO'd design with the views' checks (scripts/signoff.sh with `SIGNOFF_ECO=r12`); ends with `signoff: N passed, M failed` |
+| `make views-1.2` | `make eco1`, then the release 1.2 timing views characterized from the routed databases into build/char (scripts/characterize.sh) and the hand-off with them under build/views/release_1.2 |
+| `make views` | release 1.3: `make views-1.2`, then the top's own views characterized again with the partitions' SPEFs read grounded (`characterize.sh fbc_top r13`) and the hand-off with them under build/views/release_1.3 |
+| `make signoff` | release 1.3: release 1.0, ECO1 and the characterized views, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_r12 (the partitions' beside the top's layout), the top's release 1.2 and 1.3 views beside the top's run, and the own checks on the ECO'd design with the views' checks on the release 1.3 top view and both hand-offs (scripts/signoff.sh with `SIGNOFF_ECO=r13`); ends with `signoff: N passed, M failed` |
+| `make signoff-1.2` | release 1.2 as declared: as `make signoff` without the top's release 1.3 views (`SIGNOFF_ECO=r12`) |
 | `make signoff-1.1` | release 1.1 as declared: `signoff run` for fbc_tap, fbc_comb_eco1 and fbc_top_eco1 and the own checks (`SIGNOFF_ECO=eco1`) |
 | `make signoff-1.0` | release 1.0 alone: `make views-1.0`, `signoff run` for fbc_tap, fbc_comb and fbc_top and the own checks on release 1.0 |
 | `make release` | `make signoff` with a `signoff run --release` beside each level's run |
