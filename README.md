@@ -279,17 +279,25 @@ boundary paths), and their top's typical view was timed through the
 partitions' slow views. Release 1.2's views give every clock pin as one
 lumped capacitance, which makes them up to 2.8 ps kinder than flat timing at
 the partitions' pins and up to 10.2 ps at the top's core_clk port (listed
-misses); an effective capacitance for the driver (about 4.9 fF for the trunk
-buffer before u_comb, whose net holds 9.3 fF, in flat timing at SS) would
-close that. The top's view of release 1.2 was characterized on a flat read
-that kept only part of the partitions' port nets: its clock-to-output arcs
-are up to 1.85 ps fast on scan_out[0], [2], [4] and [6] (0.64 ps on
-out_i and out_q); scripts/characterize.tcl keeps that read, so that `make`
-rebuilds release 1.2 as declared. A flat session still leaves out the
-receiving partition's part of a port net (2.82 fF of 24.8 fF on a tap's
-chain output). Three partition pins off the worst lists are 3.0 to 3.7 ps
-kinder than flat in hold at SS, beyond the listed class's 3 ps, with the
-rest of their cause not traced.
+misses). Giving the clock pin the driver's effective capacitance instead
+(4.83 fF before u_comb, whose net holds 9.3 fF, in flat timing at SS) does
+not close it: on scratch copies of the combiner's SS view the outputs' hold
+then comes right, but every input pin leaves the rule in hold. Three u_comb outputs off the worst lists (sts_reloads[4],
+sts_mix[7] and sts_mix[4]) are 3.0 to 3.7 ps kinder than flat timing in hold
+at SS, beyond that class's 3 ps: 2.57 ps of it is the lumped clock pin with
+the characterizer's ideal clock edge at the combiner's first tree buffer,
+and 0.43 to 0.99 ps the output buffer's load given as one capacitance
+(record *Timing views*, Three combiner pins in hold). The top's view of
+release 1.2 was characterized on a flat read that kept only part of the
+partitions' port nets: its clock-to-output arcs are up to 1.85 ps fast on
+scan_out[0], [2], [4] and [6] (0.64 ps on out_i and out_q).
+scripts/characterize.tcl keeps that read, so that `make` rebuilds release
+1.2 as declared, and release 1.3 gives the top's view again from the
+grounded read. Release 1.2 also listed that a flat session left out the
+receiving partition's part of a port net; that came from a probe that timed
+the driver between two SPEF reads, and every flat session of the project
+counts the whole net (record *Timing views*, The receiving partition's part
+of a port net).
 
 ## Layout of the repository
 
