@@ -17,7 +17,8 @@ every level to GDS and gathers release 1.0's views from the final database
 under ``build/views/LEVEL/``: the partitions' routed databases, and the
 top's after its ECO. Release 1.2's hand-off, with the characterized timing
 views, is gathered under ``build/views/release_1.2/LEVEL/`` (Timing views
-of release 1.2, below). Nothing under ``build/`` is committed. Each folder's
+of release 1.2, below), and release 1.3's, the same with the top's own view
+characterized again, under ``build/views/release_1.3/LEVEL/``. Nothing under ``build/`` is committed. Each folder's
 ``MANIFEST.txt`` gives every file's origin in the flow and its SHA-256.
 
 ===============================  =================================  ================================================
@@ -95,8 +96,8 @@ building those releases unchanged. The new views are tables, characterized
 by the project's own scripts from the routed databases and their extracted
 parasitics: fbc_tap from release 1.0, fbc_comb and the top after ECO1.
 
-``make views`` (and ``make signoff``) runs scripts/characterize.sh for each
-level: one sta session a corner (SS, FF, TT, the kit's libraries of that
+``make views-1.2`` (and ``make views`` and ``make signoff``) runs
+scripts/characterize.sh for each level: one sta session a corner (SS, FF, TT, the kit's libraries of that
 corner) and a mode (func, shift), in scripts/characterize.tcl, then
 scripts/view_tables.py writes the Liberty. They land in ``build/char/LEVEL/``
 under names of their own, and the hand-off folder
@@ -236,11 +237,15 @@ A user of these views:
   to 3 ps kinder in hold than flat timing, and at the top's own core_clk
   port (30.2 fF behind a BUFx4) up to 10 ps (listed misses above and in the
   record);
-- keeps in mind that the top's view was characterized on a flat read that
-  left out part of the partitions' port nets, so its clock-to-output arcs
-  are up to 1.85 ps fast at SS (1.47 ps at FF) on scan_out[0], [2], [4] and
-  [6] and up to 0.64 ps on out_i and out_q (record *Timing views*,
-  Partition parasitics in a flat session).
+- takes the top's own view from release 1.3. Release 1.2's was
+  characterized on a flat read that left out part of the partitions' port
+  nets, so its clock-to-output arcs are up to 1.85 ps fast at SS (1.47 ps at
+  FF) on scan_out[0], [2], [4] and [6] and up to 0.64 ps on out_i and out_q
+  (record *Timing views*, Partition parasitics in a flat session).
+  Release 1.3's view reads every partition's SPEF grounded, as flat timing
+  does, and differs from release 1.2's in those arcs alone (record *Timing
+  views*, Release 1.3's top view). Its library names and header line are
+  still release 1.2's.
 
 Flat timing stays the sign-off of the clock targets.
 
