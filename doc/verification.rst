@@ -554,7 +554,10 @@ would catch the seven survivors:
   no output shows before the first pass after the reset has written it.
 
 Note that at a release only the design's own bench counts, and there the
-partition stays at 24 of 30.
+partition stays at 24 of 30. A full ``signoff run --release`` of the tap on
+the development build at commit cb70a76 gave SIGNOFF FAIL on mutants alone,
+24 of 30 and 17 of 20 control (the top's runs leave mutant 94 and the
+westmost survivor), with the other 28 checks passing, in 29 minutes.
 
 Own checks of the layout
 ========================
