@@ -330,6 +330,39 @@ overflow and DRC are given once the stage that measures them has run.
      - unchanged (no layout change)
      - unchanged
      - :doc:`views`
+   * - tap bench ebaca39
+     - fbc_tap: the command's design, bench, coverage and mutant checks with the tap bench's every-cycle check and five directed runs (development checkout, commit ebaca39, 3 min), and gatesim (6 min)
+     - mutants 25 of 30 (survivors 8, 9, 11, 15 and 31), control 18 of 20 (94 now caught); bench, coverage and gatesim pass
+     - unchanged (no layout change)
+     - 0
+     - unchanged
+     - 0
+     - 0
+     - unchanged
+     - unchanged
+     - *Siargao-FBC verification plan*, tap partition bench
+   * - tap release cb70a76
+     - fbc_tap, a full ``signoff run --release`` on the development build (commit cb70a76, 29 min)
+     - SIGNOFF FAIL on mutants alone: 24 of 30, control 17 of 20 (the design's bench only); 28 checks pass
+     - +4.4 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - unchanged
+     - *Siargao-FBC verification plan*, tap partition bench
+   * - top view r13
+     - the top's own views characterized with the partitions' SPEFs read grounded (development build, commit 968e37c, six sessions of 37 to 43 min)
+     - probe checks pass; only clock-to-output arcs move (+1.6 to +1.85 ps on the taps' scan outputs at SS); release 1.2's sessions unchanged; the accuracy check's top sessions with it PASS (109 listed misses)
+     - unchanged (no layout change)
+     - 0
+     - unchanged
+     - 0
+     - 0
+     - unchanged
+     - unchanged
+     - :doc:`views`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases
