@@ -112,6 +112,63 @@ The picture is the ECO'd combiner's final DEF, drawn by `make
 eco1-pictures` (scripts/layout_png.py) with the new cells and the rerouted
 nets in red; doc/images/fbc_top_eco1_route.png is the top's.
 
+## Release 1.3 (the tap's directed tests and the top's grounded view)
+
+Release 1.3 changes no layout and no RTL. The interface now states each tap
+output's value while its valid is low and the tap's minimum core reset of
+129 cycles. The tap partition's own bench checks every data output in every
+cycle against that, and five directed runs aim at the mechanisms of the
+five mutants that have survived since release 1.0: resets of exactly 129
+cycles in every phase of a pass, idle tails of every length between passes,
+and history words in every phase of the history write (*Siargao-FBC
+verification plan*, tap partition bench; design review rows M1 to M5). The
+top's own timing view is characterized again with every partition's SPEF
+read grounded, as flat timing reads them, into build/views/release_1.3
+(record *Timing views*, Release 1.3's top view). Releases 1.0 to 1.2 still
+build unchanged from the same commit.
+
+The release 1.3 build is one `make signoff` in a fresh clone at commit
+968e37c, with an empty build folder, started at 03:56 UTC on the 28th.
+Every netlist, DEF and LEF came out the same by SHA-256 as the release 1.2
+build's (26 files), every GDS the same in geometry (12), release 1.0's and
+1.1's hand-off views the same but for the date in GDS and SPEF files, every
+release 1.2 view byte for byte, and the top's six release 1.3 views byte for
+byte those of the development build.
+
+**Release 1.3 is not yet declared**: when this was written the build's own
+accuracy check was still running. Every other part of the build had
+finished, with the results below.
+
+| level | `signoff run` in that build |
+|---|---|
+| fbc_comb_eco1 | SIGNOFF PASS, 28 checks (lock is not applicable in a clone) |
+| fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 26), control 18 of 20; 27 checks pass |
+| fbc_top_r12 | SIGNOFF OPEN: ir ('tool:' row, 2.6187% VDD at u_tap3) and levels (while the tap is open), 27 checks pass; record 19 of 19, setup +82.9 ps, hold +8.5 ps |
+
+The tap's five survivors (pass gate held open, history write enable stuck
+at 1, the control pipeline's tap index reset value and the two history
+pointer reset values) are not caught by any of the runs aimed at them. Each
+stays in its pending row with the runs tried and the reason it changes no
+port within the interface. The new every-cycle check catches control mutant
+94 (chain sums that load in every cycle), and was seen to fail on that
+change made by hand. At a release, where only the design's bench counts,
+the tap stays at 24 of 30 (a full `signoff run --release` on the
+development build at commit cb70a76: SIGNOFF FAIL on mutants alone).
+The sign-off command runs an extra bench on RTL only, so the tap's own runs
+are not simulated on its netlists.
+
+Every own check that had finished passed in that build: flat timing in both
+modes at SS and FF (the reports line for line those of the fixed checks on
+the release 1.2 build's databases: func setup +4.4 ps, hold +33.5 ps at SS
+and +7.4 ps at FF), the clock figures and latency budgets, the boundary
+table (the same), the views' probe checks (release 1.2's and the top's
+release 1.3 views) and their broken case, the layout and scan checks at
+every level, the own drop check and its broken case, the loop, the
+four-state check and both hand-offs. Release 1.3's hand-off is release
+1.2's with the top's six views replaced. Memory during the twelve top
+sessions beside the top's run reached 44 of 47 GB, so a 12 GB swap file was
+added as a guard; it was not used.
+
 ## Release 1.2 (characterized timing views)
 
 Release 1.2 replaces the hand-off timing views and changes no layout
