@@ -327,6 +327,14 @@ views as fbc_top_r12, open only on release 1.0's rows, all in one clean
 that of release 1.1. After it, commit 5bd674d fixed two faults of the own
 checks' measures that the off-worst differences led to.
 
+Done with release 1.3: the tap's outputs stated and checked in every cycle,
+its minimum reset stated and applied in every phase of a pass, directed runs
+against each of the five survivors (none caught; control mutant 94 now
+caught), the top's own view characterized again on the grounded read, and
+the causes of release 1.2's last two view findings (the three u_comb pins,
+and the port-net under-count, which was the probe's). The tap's row and
+the top's drop and levels rows stand as before.
+
 Weaknesses open without a row. The long routes at the top come from the
 grid's M6 pads over the partitions (closure record, Run top-7). A trial with
 two-row stacks still left 91 of 595 long nets detoured and doubled the top's
