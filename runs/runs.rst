@@ -363,6 +363,17 @@ overflow and DRC are given once the stage that measures them has run.
      - unchanged
      - unchanged
      - :doc:`views`
+   * - release 1.3
+     - every level, ``make signoff`` in a fresh clone, commit 968e37c, run unchanged from start to end
+     - releases 1.0 to 1.2 rebuilt (26 netlists, DEFs and LEFs by SHA-256 and 12 GDS by geometry as release 1.2's build, hand-off views of releases 1.0 to 1.2 the same but for GDS and SPEF dates), the top's release 1.3 views byte for byte the development build's, sign-off of fbc_tap, fbc_comb_eco1 and fbc_top_r12. fbc_comb_eco1 passes, fbc_tap is open on mutants (25 of 30, control 18 of 20), fbc_top_r12 on ir ('tool:') and levels alone
+     - +82.9 top (sign-off), +4.4 flat
+     - 0
+     - +8.5 top (sign-off, FF), +7.4 flat at FF
+     - 0
+     - 0
+     - 33,511 comb, 7,196 top routed
+     - 4,131 comb, 1,051 top's own
+     - :doc:`views`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases
