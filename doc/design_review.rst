@@ -341,7 +341,7 @@ reading only, before the tests were written.
      - every run of the tap's bench on the unchanged RTL; a scratch copy
        whose chain sums load in every cycle fails ``tap_westmost``,
        ``tap_chain`` and ``tap_reset``, and the command's mutant 94 is
-       caught (run of commit ebaca39)
+       caught (run of commit ebaca39 and the release 1.3 build)
    * - M2
      - The interface gave the tap's core reset no minimum length. A
        3-cycle reset after traffic leaves history words in place, so a test
@@ -361,7 +361,8 @@ reading only, before the tests were written.
        mechanism.
      - ``tap_idle_westmost``, ``tap_idle_chain`` (pass gate), ``tap_history``
        (history write enable), the two reset runs (tap index and pointers);
-       none of the five survivors is caught (signoff/pending)
+       none of the five survivors is caught, also in the release 1.3 build
+       (signoff/pending)
    * - M4
      - The tap's own bench has no workload run, so taking the tap's power
        from it would move the 38.36 mW record and the top's own drop check.

@@ -500,7 +500,9 @@ from a run of the command's bench, coverage and mutant checks on the
 development checkout at commit ebaca39, with the top's twelve runs and these
 eight. Before the every-cycle check and the five newer runs, the full
 sign-off run of the tap partition on run tap-5's layout (recorded in
-runs/signoff.csv) caught 25 of 30 and 17 of 20.
+runs/signoff.csv) caught 25 of 30 and 17 of 20. The full sign-off run of
+the tap in the release 1.3 build (commit 968e37c) gives the same figures as
+the table.
 
 =======  =========  ============================  ==========  ======
 draw     bar        caught, top's runs alone      caught      result
