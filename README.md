@@ -135,9 +135,13 @@ build's (26 files), every GDS the same in geometry (12), release 1.0's and
 release 1.2 view byte for byte, and the top's six release 1.3 views byte for
 byte those of the development build.
 
-**Release 1.3 is not yet declared**: when this was written the build's own
-accuracy check was still running. Every other part of the build had
-finished, with the results below.
+Release 1.3 is declared at commit 968e37c, on that build, which ran from
+start to end unchanged in 4 hours 57 minutes (`real 297m28.775s`) and
+ended `signoff: 24 passed, 2 failed`, the two failed lines being the
+tap's and the top's OPEN verdicts.
+
+**Release 1.3 is not signed off as a whole**: fbc_comb_eco1 is, fbc_tap and
+fbc_top_r12 are open on release 1.0's rows alone.
 
 | level | `signoff run` in that build |
 |---|---|
@@ -157,7 +161,9 @@ development build at commit cb70a76: SIGNOFF FAIL on mutants alone).
 The sign-off command runs an extra bench on RTL only, so the tap's own runs
 are not simulated on its netlists.
 
-Every own check that had finished passed in that build: flat timing in both
+Every own check passed in that build: the views' accuracy against flat
+timing with the top's release 1.3 view (PASS, 109 listed misses, 51
+minutes), flat timing in both
 modes at SS and FF (the reports line for line those of the fixed checks on
 the release 1.2 build's databases: func setup +4.4 ps, hold +33.5 ps at SS
 and +7.4 ps at FF), the clock figures and latency budgets, the boundary
