@@ -29,6 +29,8 @@
 #   make release    make signoff, and a run with --release at every level
 #   make ci         what CI runs on every landing
 #   make top-ir     the top's IR drop with the partitions' current along their straps
+#   make long-nets  release 1.4's long nets on the routed fbc_top_r14
+#   make m6-rows    router rows with no M6 track over each partition
 #   make eco1-pictures  the ECO'd levels' layout pictures, new cells and
 #                   rerouted nets in red (doc/images/fbc_*_eco1_route.png)
 
@@ -50,7 +52,7 @@ SUBMAKE := $(MAKE)
 ECO1 := $(MAKE) --no-print-directory -f eco/eco1/eco1.mk
 
 .PHONY: cases lint function place early layout views-1.0 views views-1.2 eco1 eco1-pictures signoff signoff-1.2 signoff-1.1 \
-  signoff-1.0 release ci top-ir top-ir-case clean
+  signoff-1.0 release ci top-ir top-ir-case long-nets long-nets-case m6-rows m6-rows-case clean
 
 # Reference model and cases
 cases:
@@ -261,6 +263,40 @@ top-ir:
 top-ir-case:
 	! TOP_IR_PARTITION_SCALE=10 $(MAKE) --no-print-directory top-ir TOP_IR_OUT=$(TOP_IR_CASE_OUT)
 	grep -q '^top_ir: FAIL .*u_tap[0-9] with the top .* over ' $(TOP_IR_CASE_OUT)/check.log
+
+# The long nets of the repeater plan, followed through every buffer on the
+# routed database (release 1.4's fbc_top_r14 by default). The case runs the
+# check on release 1.3's top, which it must fail.
+R14 = build/flow/fbc_top/results/asap7/fbc_top
+LONG_NETS_PLAN_DB ?= $(R14)/r14/3_place.odb
+LONG_NETS_PLAN ?= build/flow/fbc_top/reports/asap7/fbc_top/r14/3_repeaters.rpt
+LONG_NETS_DB ?= $(R14)/r14_eco/6_final.odb
+LONG_NETS_OUT ?= $(OUT)/long_nets
+long-nets:
+	mkdir -p $(LONG_NETS_OUT)
+	LONG_NETS_PLAN_DB=$(LONG_NETS_PLAN_DB) LONG_NETS_PLAN=$(LONG_NETS_PLAN) LONG_NETS_DB=$(LONG_NETS_DB) \
+	LONG_NETS_OUT=$(LONG_NETS_OUT) timeout 600 openroad -no_init -no_splash -exit scripts/long_nets.tcl \
+	  > $(LONG_NETS_OUT)/check.log 2>&1 || status=$$?; \
+	grep '^long_nets:' $(LONG_NETS_OUT)/check.log || true; \
+	[[ $${status:-0} -eq 0 ]] && grep -q '^long_nets: PASS' $(LONG_NETS_OUT)/check.log
+
+long-nets-case:
+	! $(SUBMAKE) --no-print-directory long-nets LONG_NETS_PLAN_DB=$(R14)/base/3_place.odb \
+	  LONG_NETS_PLAN=build/flow/fbc_top/reports/asap7/fbc_top/base/3_repeaters.rpt \
+	  LONG_NETS_DB=$(R14)/eco1_db/6_final.odb LONG_NETS_OUT=$(OUT)/long_nets_case
+	grep -q '^long_nets: FAIL .*buffers off a gap' $(OUT)/long_nets_case/check.log
+
+# Router rows over each partition with no M6 track, on a database's grid.
+# The case is release 1.0's grid, whose pads straddle the rows.
+M6_ROWS_DB ?= $(R14)/r14/2_floorplan.odb
+m6-rows:
+	M6_ROWS_DB=$(M6_ROWS_DB) timeout 600 openroad -no_init -no_splash -exit scripts/m6_rows.tcl > $(OUT)/m6_rows.log 2>&1 || status=$$?; \
+	grep '^m6_rows:' $(OUT)/m6_rows.log || true; \
+	[[ $${status:-0} -eq 0 ]] && grep -q '^m6_rows: PASS' $(OUT)/m6_rows.log
+
+m6-rows-case:
+	! $(SUBMAKE) --no-print-directory m6-rows M6_ROWS_DB=$(R14)/base/2_floorplan.odb OUT=$(OUT)/m6_rows_case
+	grep -q '^m6_rows: FAIL .* lie across two rows' $(OUT)/m6_rows_case/m6_rows.log
 
 clean:
 	rm -rf build/flow build/signoff build/ci build/views build/views_eco1 build/eco1 build/char

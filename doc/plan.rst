@@ -655,6 +655,60 @@ donor sample words into u_comb               19          channels 3 and 4
 core reset, scan enable, scan mode           12          channels 1 to 4
 ===========================================  ==========  =====================
 
+Bus plan of fbc_top_r14
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lays the top out again (level ``fbc_top_r14``) on a grid whose M6
+pads each fill one global-routing row (Power), and plans the buses against
+the free rows. The repeater script of this level
+(flow/scripts/repeaters_r14.tcl) chains the same nets as before, one net a
+bit, and puts each net on a bus by its pins. Each bus gets a band of rows,
+and each net one row of its band, taken in the order of its sinks' mean
+height so that the jogs in a gap do not cross. Every repeater of the net sits
+at the middle of that row in its gap, and the router brings the net down to
+the pins that it drives on M7 in the gap. The rows are the router's, 0.57 um
+from the die's south edge, less rows 2 and 7 of every ten, which the pads
+fill, and rows 11 and 204, which hold the partitions' strap ends.
+
+==================  =====  =============  ===========  ==================
+bus                 nets   band (um)      free rows    nets a row, most
+==================  =====  =============  ===========  ==================
+reset and scan      4      7.5 to 13.0    8            1
+error words         100    22.5 to 47.5   35           3
+donor words         27     48.5 to 56.0   10           3
+delay-line words    8      58.0 to 72.0   19           1
+configuration and   37     74.0 to 112.0  53           1
+status
+==================  =====  =============  ===========  ==================
+
+The counts are those of the release 1.4 layout's plan (3_bus_bands.rpt).
+The error band is centred on the taps' ``err_in`` pins (30.5 to 40.0 um), so
+the last jog of each error hop is short. The delay-line words are the nets
+that the script finds from ``u_comb``'s ``dly_*`` pins or the
+``u_delay_line`` logic. Synthesis and placement put the first gates of most
+of those words beside ``u_comb`` in channel 4, so only 8 of them cross a
+partition as chained nets. The return channel's words run from channel 4 to
+channel 3 without a repeater, since they cross one partition, and the plan
+gives them no row.
+
+The fit was judged on the router's own capacity, which is smaller than the
+rows suggest. A free row holds 8.9 M6 tracks, and over a gap the router's
+congestion reports give it 7 after the 15% adjustment, but over a partition
+they give 3 (every overflow of the attempts reads ``capacity:3`` over a
+partition). So a band may carry at most three nets a row, and less where the
+unplanned crossings of one partition share its rows. The attempts and their
+figures are in *Siargao-FBC closure record*, section fbc_top_r14.
+
+The plan is made on legal positions in the gaps. Placement blockages close
+the north and south margins beside the partitions from the tap cells to the
+end of the resize step, around the tap cells and a 2 um window at each
+south pin, so the legalization ahead of the plan moves the cells that global
+placement left there into the gaps (up to 150 um). The margins then open
+again, since the clock trunks run along the south margin. Keeping them
+closed through global route, and closing M2 to M4 there for the router,
+cut the buffers off a gap but put the top's status and scan paths up to
+250 ps late (attempts 4 to 6).
+
 Power
 -----
 
@@ -663,6 +717,21 @@ M1 to M7 and power on M8 and M9, joined to the partitions' M5 straps. The
 static drop limit of 3% a rail is shared as 1% inside a partition and 2% at the
 top. SRAM power comes from the Liberty's 1.345 pJ for each edge of each clock
 pin and the workload's activity.
+
+The grid of ``fbc_top_r14`` (flow/scripts/pdn_top_r14.tcl) keeps the 0.8 um
+M8 straps and the seven-row stacks, but at a 5.7 um pitch, ten of the global
+router's 0.57 um rows, with 2.85 um (five rows) from each VSS strap to its
+VDD strap. The first VSS strap's middle is 4.275 um from the die's south
+edge, 0.285 um into row 7, so every strap's middle sits in the middle of a
+row and its 0.534 um M6 pad lies inside that row with 18 nm to spare. The
+kit's M8 spacing of 0.5 um is met with 2.05 um. Over each partition 39 of
+198 rows then hold no M6 track, 35 lose one track at their edge to a pad's
+spacing and 124 are wholly free. Release 1.0's 5.4 um grid closed 8 rows,
+took part of 73 more and left 47 with half their tracks or fewer (make
+m6-rows). About 78% of the M6 tracks are free on either grid; the new one
+gathers the taken tracks into whole rows. A partition strap meets about 5%
+fewer M8 straps at the wider pitch, so the own drop check is run again on
+this grid.
 
 Verification
 ============

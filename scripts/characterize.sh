@@ -4,6 +4,7 @@
 #   bash scripts/characterize.sh LEVEL       release 1.2: fbc_tap, fbc_comb or fbc_top
 #   bash scripts/characterize.sh fbc_top r13 release 1.3: the top alone, with the
 #                                            partitions' SPEFs read grounded
+#   bash scripts/characterize.sh fbc_top r14 release 1.4: as r13, on fbc_top_r14
 #   CHAR_JOBS=N                              sessions side by side (default 6)
 #
 # One sta session a corner and mode (scripts/characterize.tcl) on the
@@ -13,10 +14,11 @@
 #   fbc_tap_r12_CORNER.lib, fbc_comb_r12_CORNER.lib   both modes in one view
 #   fbc_top_r12_MODE_CORNER.lib                        one view a mode
 #   fbc_top_r13_MODE_CORNER.lib                        release 1.3's top
+#   fbc_top_r14_MODE_CORNER.lib                        release 1.4's top
 # and checks each against the probes (LEVEL_r12_*.check, fbc_top_r13_*.check).
 # A session runs again only when the content of its inputs changes (its .sha,
 # written last). Release 1.3's sessions keep their figures, logs and stamps
-# apart, as r13_CORNER_MODE.*.
+# apart, as r13_CORNER_MODE.*, and release 1.4's as r14_CORNER_MODE.*.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 level=${1:-}
@@ -26,6 +28,7 @@ results=build/flow
 tap=$results/fbc_tap/results/asap7/fbc_tap/base
 comb=$results/fbc_comb/results/asap7/fbc_comb/eco1_db
 top=$results/fbc_top/results/asap7/fbc_top/eco1_db
+[[ $views == r14 ]] && top=$results/fbc_top/results/asap7/fbc_top/r14_eco
 out=build/char/$level
 case $level in
   fbc_tap) own=$tap ;;
@@ -34,8 +37,8 @@ case $level in
   *) echo "characterize: level must be fbc_tap, fbc_comb or fbc_top, not '$level'"; exit 1 ;;
 esac
 case $level/$views in
-  */r12 | fbc_top/r13) ;;
-  *) echo "characterize: views must be r12, or r13 for fbc_top, not '$views'"; exit 1 ;;
+  */r12 | fbc_top/r13 | fbc_top/r14) ;;
+  *) echo "characterize: views must be r12, or r13 or r14 for fbc_top, not '$views'"; exit 1 ;;
 esac
 mkdir -p "$out"
 
@@ -56,7 +59,7 @@ inputs_of() {
   if [[ $level == fbc_top ]]; then
     files="$files $tap/6_final.v $tap/6_final.spef $comb/6_final.v $comb/6_final.spef"
   fi
-  if [[ $views == r13 ]]; then
+  if [[ $views == r13 || $views == r14 ]]; then
     { cat $files scripts/partition_spef.tcl scripts/ground_coupling.py; echo "$grounded_read"; sta -version; } | sha256sum
   else
     { cat $files; sta -version; } | sha256sum
@@ -82,7 +85,7 @@ proc read_spef {args} {
 source scripts/characterize.tcl'
 
 prefix=
-[[ $views == r13 ]] && prefix=r13_
+[[ $views == r13 || $views == r14 ]] && prefix=${views}_
 
 session() {
   local corner=$1 mode=$2 name=$prefix${corner}_$mode inputs status
@@ -94,7 +97,7 @@ session() {
   fi
   rm -f "$stamp"
   status=0
-  if [[ $views == r13 ]]; then
+  if [[ $views == r13 || $views == r14 ]]; then
     env $(env_of) CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
       sta -no_init -no_splash -exit /dev/stdin <<< "$grounded_read" > $log 2>&1 || status=$?
   else

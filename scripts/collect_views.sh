@@ -21,12 +21,13 @@
 # VIEWS_LIBS=r12 takes the timing views of release 1.2 from build/char
 # (scripts/characterize.sh) in place of the flow's: LEVEL_ss|ff|tt.lib for a
 # partition, fbc_top_func|shift_ss|ff|tt.lib for the top. VIEWS_LIBS=r13 is
-# release 1.3, the same but with the top's r13 views.
+# release 1.3, the same but with the top's r13 views, and VIEWS_LIBS=r14
+# release 1.4, with fbc_top_r14's views and scan chains.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 case ${VIEWS_LIBS:-} in
-  "" | r12 | r13) ;;
-  *) echo "views: VIEWS_LIBS must be r12 or r13, not '$VIEWS_LIBS'"; exit 1 ;;
+  "" | r12 | r13 | r14) ;;
+  *) echo "views: VIEWS_LIBS must be r12, r13 or r14, not '$VIEWS_LIBS'"; exit 1 ;;
 esac
 
 for level in fbc_tap fbc_comb fbc_top; do
@@ -46,8 +47,8 @@ for level in fbc_tap fbc_comb fbc_top; do
   from[${level}_tt.lib]=$src/${level}_typical.lib
   libs=${VIEWS_LIBS:-}
   release=
-  if [[ $libs == r13 ]]; then
-    release=" for release 1.3"
+  if [[ $libs == r13 || $libs == r14 ]]; then
+    release=" for release ${libs/r1/1.}"
     [[ $level == fbc_top ]] || libs=r12
   fi
   if [[ -n $libs ]]; then
@@ -69,7 +70,9 @@ for level in fbc_tap fbc_comb fbc_top; do
   for mode in func shift; do
     from[$level.$mode.sdc]=$src/$level.$mode.sdc
   done
-  from[$level.scan_chains.txt]=build/flow/$level/results/asap7/$level/base/scan_chains.txt
+  chains=base
+  [[ $level == fbc_top && ${VIEWS_LIBS:-} == r14 ]] && chains=r14
+  from[$level.scan_chains.txt]=build/flow/$level/results/asap7/$level/$chains/scan_chains.txt
   {
     echo "# Hand-off views of $level$release${libs:+ ($libs timing views)}, written by scripts/collect_views.sh"
     echo "# file  origin  sha256"

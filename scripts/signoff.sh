@@ -30,6 +30,11 @@
 #                                       both hand-offs (release_1.2 and
 #                                       release_1.3), logged under
 #                                       build/signoff/r13
+#   SIGNOFF_ECO=r14                     release 1.4: the runs fbc_tap,
+#                                       fbc_comb_eco1 and fbc_top_r14 (the top
+#                                       laid out again), the own checks on
+#                                       them with the long-net check, logged
+#                                       under build/signoff/r14
 #   SIGNOFF_RECORD=1                    the runs write their figures to
 #                                       runs/signoff.csv (--record)
 #   SIGNOFF_RELEASE=1                   each level also gets a run with
@@ -72,6 +77,13 @@ case ${SIGNOFF_ECO:-} in
     variant[fbc_comb]=eco1_db
     variant[fbc_top]=eco1_db
     checks=$out/r13
+    package=build/eco1/src/rtl/common/fbc_pkg.sv ;;
+  r14)
+    run[fbc_comb]=fbc_comb_eco1
+    run[fbc_top]=fbc_top_r14
+    variant[fbc_comb]=eco1_db
+    variant[fbc_top]=r14_eco
+    checks=$out/r14
     package=build/eco1/src/rtl/common/fbc_pkg.sv ;;
   *)
     echo "signoff: unknown ECO '$SIGNOFF_ECO'"
@@ -194,8 +206,11 @@ scan_level() {
   [[ -n ${SIGNOFF_ECO:-} ]] && work=(--work build/scan_sim/$SIGNOFF_ECO/$1)
   case $1 in
     fbc_top)
+      # fbc_top_r14 stitches its own chains
+      local chains=$(results fbc_top)/scan_chains.txt
+      [[ ${SIGNOFF_ECO:-} == r14 ]] && chains=$(results fbc_top r14)/scan_chains.txt
       bash scripts/scan_shift_sim.sh "${work[@]}" \
-        $out/$top/layout/final.v $(results fbc_top)/scan_chains.txt \
+        $out/$top/layout/final.v $chains \
         $out/${run[fbc_tap]}/layout/final.v $(results fbc_tap)/scan_chains.txt \
         $out/${run[fbc_comb]}/layout/final.v $(results fbc_comb)/scan_chains.txt ;;
     *)
@@ -314,6 +329,14 @@ top_ir=(TOP_IR_DB=$(results fbc_top ${variant[fbc_top]})/6_final.odb TOP_IR_TOP_
         "TOP_IR_RUNS=fbc_tap=${run[fbc_tap]} fbc_comb=${run[fbc_comb]}")
 step top_ir make --no-print-directory top-ir "${top_ir[@]}" TOP_IR_OUT=$checks/top_ir
 step top_ir_case make --no-print-directory top-ir-case "${top_ir[@]}" TOP_IR_CASE_OUT=$checks/top_ir_case
+
+# Release 1.4: the long nets of the top's repeater plan on its routed
+# database, the check failing on release 1.3's top, and the grid's rows
+if [[ ${SIGNOFF_ECO:-} == r14 ]]; then
+  step long_nets make --no-print-directory long-nets LONG_NETS_OUT=$checks/long_nets
+  step long_nets_case make --no-print-directory long-nets-case OUT=$checks
+  step m6_rows make --no-print-directory m6-rows
+fi
 
 # Own checks
 mkdir -p $checks/flat

@@ -1,0 +1,82 @@
+# fbc_top_r14, release 1.4's top (make -f flow/r14.mk from the project's root)
+#
+#   place    synthesis of ECO1's RTL through placement, with the floorplan check
+#   grt      on through the clock tree and global route, where an attempt is judged
+#   final    detailed route, fill, final report and GDS
+#   eco      the two timing ECO rounds on the routed database, then GDS
+#
+# Release 1.0's partitions and ECO1's combiner must be built first (make eco1).
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR := $(PROJECT_DIR)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+CORES_fbc_top ?= 8
+CONFIG := $(FLOW_DIR)/fbc_top_r14/config.mk
+
+# As in flow/Makefile
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD_DIR)/fbc_top \
+  NUM_CORES=$(CORES_fbc_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_VARIANT=$(1)
+results = $(BUILD_DIR)/fbc_top/results/asap7/fbc_top/$(1)
+
+.PHONY: place grt final eco
+
+place:
+	$(call orfs,r14) $(call results,r14)/2_1_floorplan.odb
+	$(call orfs,r14) place
+	$(call orfs,r14) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place
+	CHECK_CONFIG=$(FLOW_DIR)/fbc_top/config.mk openroad -no_init -no_splash -exit \
+	  -db $(call results,r14)/3_place.odb $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+grt: place
+	$(call orfs,r14) $(call results,r14)/5_1_grt.odb
+
+final: grt
+	$(call orfs,r14) finish
+
+# Two ECO rounds, as the top of release 1.0 takes them (flow/Makefile). A
+# round runs again only when the content of its inputs changes.
+eco_inputs = $(call results,$(2))/6_final.odb $(call results,$(2))/6_final.spef \
+  $(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_util.tcl cts_util.tcl) \
+  $(FLOW_DIR)/sdc/fbc_top.func.sdc $(FLOW_DIR)/common.mk $(FLOW_DIR)/fbc_top/config.mk $(CONFIG)
+# $(1) variant, $(2) source variant, $(3) round, $(4) report targets
+eco_stage = stamp=$(call results,$(1))/eco.sha; \
+  inputs="$$({ echo "round $(3): $(4)"; cat $(call eco_inputs,$(1),$(2)); } | sha256sum)"; \
+  if [ -f $$stamp ] && [ "$$inputs" = "$$(cat $$stamp)" ]; then \
+    echo "fbc_top $(1): inputs unchanged"; exit 0; fi; \
+  rm -f $$stamp; \
+  $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+    FBC_ECO_ROUND=$(3) FBC_ECO_DB=$(call results,$(2))/6_final.odb \
+    FBC_ECO_SPEF_SLOW=$(call results,$(2))/6_final.spef FBC_ECO_SPEF_FAST=$(call results,$(2))/6_final.spef && \
+  $(call orfs,$(1)) $(4) && \
+  echo "$$inputs" > $$stamp
+
+eco: final
+	$(call eco_stage,r14_eco1,r14,1,do-6_report)
+	$(call eco_stage,r14_eco,r14_eco1,2,do-6_report do-gds)
+
+# The top's abstract, flow views and hand-off SDCs from the ECO'd database,
+# one corner a session, written again only when the content of their inputs
+# changes
+view_inputs = $(call results,r14_eco)/6_final.odb $(call results,r14_eco)/6_final.spef \
+  $(FLOW_DIR)/scripts/write_views.tcl $(FLOW_DIR)/scripts/view_limits.py $(FLOW_DIR)/scripts/write_sdc_view.tcl \
+  $(FLOW_DIR)/sdc/fbc_top.func.sdc $(FLOW_DIR)/sdc/fbc_top.shift.sdc $(FLOW_DIR)/common.mk $(CONFIG)
+.PHONY: views
+views: eco
+	stamp=$(call results,r14_eco)/views.sha; \
+	inputs="$$(cat $(view_inputs) | sha256sum)"; \
+	if [ -f $$stamp ] && [ "$$inputs" = "$$(cat $$stamp)" ]; then \
+	  echo "fbc_top r14 views: inputs unchanged"; exit 0; fi; \
+	rm -f $$stamp; \
+	for corner in slow fast typical; do \
+	  $(call orfs,r14_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner || exit 1; \
+	done; \
+	for mode in func shift; do \
+	  $(call orfs,r14_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_sdc_view.tcl RUN_LOG_NAME_STEM=7_sdc_$$mode \
+	    CORNERS=slow FBC_VIEW_MODE=$$mode FBC_VIEW_SDC=$(FLOW_DIR)/sdc/fbc_top.$$mode.sdc || exit 1; \
+	done; \
+	echo "$$inputs" > $$stamp

@@ -1,0 +1,169 @@
+==============================================
+fbc_top_r14: grid, bus plan and attempts
+==============================================
+
+Release 1.4 lays the top out again from ECO1's RTL as level ``fbc_top_r14``
+(``make -f flow/r14.mk``, 8 threads, build folder
+``build/flow/fbc_top/results/asap7/fbc_top/r14``). The die, the partitions'
+and the SRAM's places and the pins are release 1.3's (fixed outline,
+flow/scripts/outline_top_r14.tcl). What changes is the grid
+(flow/scripts/pdn_top_r14.tcl), the bus plan (flow/scripts/repeaters_r14.tcl)
+and the margins beside the partitions (flow/scripts/margins_r14.tcl). Each
+attempt below was built from the floorplan or from placement through the
+clock tree and judged at global route, before any detailed route. The long-net
+figures are those of scripts/long_nets.tcl on the global route's guides
+(``LONG_NETS_GLOBAL=1``), against the plan of the same attempt.
+
+The grid
+========
+
+``make m6-rows`` counts, over each partition, the router rows (0.57 um from
+the die's south edge) whose M6 tracks a supply shape takes within M6's
+spacing, and fails when a shape lies across two rows. The figures are the
+same for every tap (u_comb alike, on 198 rows):
+
+=================================  ==================  ================
+per partition, 198 rows            release 1.0 grid    fbc_top_r14 grid
+=================================  ==================  ================
+rows without an M6 track           8                   39 (rows 2, 7)
+rows with some tracks taken        73                  35
+rows with half or fewer free       47                  39
+M6 tracks free                     77%                 78%
+supply shapes across two rows      2,530               0
+check                              FAIL                PASS
+=================================  ==================  ================
+
+So each pad now fills one row, and the rest stay whole, as planned. The
+global router does not see it that way, though. Its congestion reports give
+a free row over a partition a capacity of 3 M6 tracks, against 7 over a gap
+(every overflow of the attempts below over a partition reads
+``capacity:3``). We did not find what takes the other four tracks; the
+partitions' abstracts block M1 to M5 only, and the database has no M6 shape
+in those rows. The bands were sized to that capacity from attempt 2 on.
+
+Attempts
+========
+
+=========  ======================================  ========  =======  ========  =====  =======  ======  ======  ========
+attempt    change                                  overflow  setup    hold      hops   over     margin  off a   split
+                                                             (ps)     buffers          1.25     nets    gap     buffers
+=========  ======================================  ========  =======  ========  =====  =======  ======  ======  ========
+1          grid, bands, margins closed through     0         +0.7     34        1004   190      246     79      129
+           the resize step
+2          bands at 3 a row, M2 to M4 closed in    0         n/a      n/a       1165   196      279     192     290
+           the margins at global route
+3          margins closed on to global route       stopped at the repair's legalization (DPL-0036)
+4          3 a row, error band on its pins,        0         -41.6    168       1170   221      193     13      261
+           legalization reaching into the gaps
+5          2 a row, bands over 15 to 112 um        0         -137.0   468       1264   238      202     16      355
+6          attempt 4's bands, a window at each     0         -257.2   330       1293   282      279     48      296
+           south pin
+7          attempt 1's margins and bands, with     see below
+           the windows and scan-output repeaters
+=========  ======================================  ========  =======  ========  =====  =======  ======  ======  ========
+
+Setup is the worst slack after the global route's repair, from its log, and
+hold buffers are that repair's. Hops are the nets between a plan net's
+driver, its buffers and its sinks; "over 1.25" counts hops routed over 1.25
+times their half perimeter, "margin nets" hops with a guide on M1 to M4 in a
+margin beside a partition, and "split buffers" buffers on the paths that the
+plan did not make. Attempt 2's build shared its folder with the start of the
+next for a few minutes, and its make stopped after the global route had
+written its database, so its timing is not given.
+
+Attempt 1
+---------
+
+The new grid, and bands (reset and scan 7.5 to 13 um, error words 22 to 41,
+donor words 41.5 to 47, delay-line words 50 to 64, configuration and status
+70 to 112) with up to four nets a row. The margins were closed to placement
+until the end of the resize step, with windows at the pins on both edges.
+Global route had one overflow at its fifth iteration (``capacity:3 usage:4``
+at u_tap2's east edge) and none at the end, and timing was met after its
+repair. But the long nets went down into the margins: the error words'
+first hop from channel 4 ran down M3 to y = 3 um, west along the south
+margin on M2 and up again (net4466, 40 um longer than its half perimeter),
+and the repair then put a buffer there (wire6577 at 512.5, 3.2 um). 246
+hops had wire on M1 to M4 in a margin, and 79 buffers were off a gap, most
+of them the repair's in the south margin.
+
+.. image:: ../doc/images/fbc_top_r14_attempt1_grt.png
+   :width: 100%
+
+(Global route usage, M6 above and M2 to M4 below, darker for more nets in a
+router cell, partitions in blue; the same for every picture here.)
+
+Next: close the margins' lower layers to the router, and spread the bands so
+that no row carries more than the router's three tracks.
+
+Attempt 2
+---------
+
+Bands at most three a row (error words 15 to 44.5 um) and M2 to M4 closed in
+the margins during global route, with a 1 um window at each cell in them.
+Detailed placement's optimization had by then moved 255 cells back into the
+margins, so the windows covered much of them, and the margin hops rose to
+279, with 192 buffers off a gap.
+
+Next: keep the margins closed on to global route.
+
+Attempt 3
+---------
+
+The margins stayed closed from the tap cells on, opened for the clock
+trunks and closed again round the tree's cells. The global route's repair
+then put buffers over the partitions, and the flow's detailed placement
+found no legal site within its default reach (DPL-0036, 16 cells). Keeping
+the nets over the partitions from the repair stopped it on ODB-0373 instead.
+No figures.
+
+Attempt 4
+---------
+
+The repair's legalization was given a reach of 150 um, so its buffers went
+to the gaps, and the error band was centred on the taps' pins (22.5 to
+47.5 um). Buffers off a gap fell to 13, the best of all attempts, and margin
+hops to 193. But 296 nets needed the repair for slew and 31 endpoints
+missed setup, the worst u_tap3's chain input (-41.6 ps): its port buffer
+stood a gap away from the port. The first overflow report listed 708 cells,
+``capacity:3 usage:4`` along the donor band's rows over u_tap3. The same
+database with M2 to M4 closed out to the die's edge (the router had also
+used the rows below the core) stopped in the hold repair.
+
+Attempt 5
+---------
+
+At most two nets a row, the bands over 15 to 112 um. The first overflow
+report still listed 702 cells, each ``capacity:3 usage:4`` over a
+partition, where two band nets met two unplanned crossings (the return
+channel's words from channel 4 to channel 3 cross u_tap3 with no repeater,
+so the plan gives them no row). The error band's far rows lengthened the
+jogs, and the error words to u_tap0 missed by 137 ps.
+
+Attempt 6
+---------
+
+Attempt 4's bands with a 2 um window at each south pin, and repeaters for
+the top's scan output (``scan_out[10]``, whose last flop stood two
+partitions from its pin). The closed margins had by now pushed the status
+snapshot registers and the chain's end far from their drivers and pins: 69
+endpoints missed setup, the worst -257 ps at ``scan_out[10]`` and -250 ps
+at ``u_status.snapshot``.
+
+What limits the target
+======================
+
+No attempt met the long-net target, which asks for no hop over 1.25 times its
+half perimeter, no margin wire and no buffer off a gap. Three things hold it
+back. The router gives a row over a partition three M6 tracks, so bands of
+more than two nets a row overflow and the overflow passes push hops round
+through the margins. Nets that cross one partition between neighbouring gaps
+need no repeater and get no row. And the margins cannot stay closed: the
+clock trunks need the south margin, and the top's logic, once pushed out of
+them, misses setup by up to 250 ps. Attempt 1 had the fewest hops over the
+ratio and met timing at global route, so it went on to detailed route as
+attempt 7 (below); attempt 4 had the fewest buffers off a gap.
+
+About half of the hops over the ratio have more than one load (a fanout
+tree, whose routed length is more than its half perimeter by nature), but
+the target counts them, and so does the check.
