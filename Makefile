@@ -16,7 +16,12 @@
 #                   routed databases (fbc_tap of release 1.0, fbc_comb and
 #                   the top after ECO1) into build/char, and the hand-off
 #                   with them under build/views/release_1.2
-#   make signoff    release 1.3: as signoff-1.2, with the top's r13 views
+#   make signoff    release 1.4: fbc_tap and fbc_comb_eco1 as release 1.3
+#                   builds them, the top laid out again as fbc_top_r14
+#                   (flow/r14.mk), its r14 views characterized beside its
+#                   run, the own checks with the long-net check, and the
+#                   hand-off under build/views/release_1.4
+#   make signoff-1.3  release 1.3: as signoff-1.2, with the top's r13 views
 #                   characterized beside the top's run, the own checks on
 #                   them and both hand-offs
 #   make signoff-1.2  release 1.2: release 1.0, ECO1 and the characterized
@@ -51,7 +56,7 @@ OUT := build/signoff
 SUBMAKE := $(MAKE)
 ECO1 := $(MAKE) --no-print-directory -f eco/eco1/eco1.mk
 
-.PHONY: cases lint function place early layout views-1.0 views views-1.2 eco1 eco1-pictures signoff signoff-1.2 signoff-1.1 \
+.PHONY: cases lint function place early layout views-1.0 views views-1.2 eco1 eco1-pictures signoff signoff-1.3 signoff-1.2 signoff-1.1 \
   signoff-1.0 release ci top-ir top-ir-case long-nets long-nets-case m6-rows m6-rows-case clean
 
 # Reference model and cases
@@ -113,10 +118,38 @@ views: views-1.2
 PARTITION_SIGNOFF = JOBS=$(PARTITION_JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_RECORD=$${SIGNOFF_RECORD:-0} \
   SIGNOFF_ECO=eco1 bash scripts/signoff.sh
 
+# Release 1.4: the partitions as release 1.3 builds them (fbc_tap's release
+# 1.0 layout and characterized views, ECO1's combiner and its views), the
+# top laid out again as fbc_top_r14 beside them, then the top's run with its
+# r14 views characterized beside it and the own checks, the long-net check
+# among them, logged under $(OUT)/r14
+R14_FLOW := $(MAKE) --no-print-directory -f flow/r14.mk
+signoff:
+	$(MAKE) -C flow -j 2 tap-views comb-views
+	mkdir -p $(OUT)/eco1 $(OUT)/r14
+	$(PARTITION_SIGNOFF) level fbc_tap > $(OUT)/eco1/fbc_tap.log 2>&1 & tap=$$!; \
+	CHAR_JOBS=1 $(CHARACTERIZE) fbc_tap > $(OUT)/r14/characterize_fbc_tap.log 2>&1 & tap_views=$$!; \
+	status=0; comb=; comb_views=; \
+	if $(ECO1) comb comb-rtl > $(OUT)/eco1/comb_eco.log 2>&1; then \
+	  $(PARTITION_SIGNOFF) level fbc_comb_eco1 > $(OUT)/eco1/fbc_comb_eco1.log 2>&1 & comb=$$!; \
+	  CHAR_JOBS=2 $(CHARACTERIZE) fbc_comb > $(OUT)/r14/characterize_fbc_comb.log 2>&1 & comb_views=$$!; \
+	  $(R14_FLOW) views || status=$$?; \
+	else \
+	  status=1; echo "eco1: the combiner's ECO failed ($(OUT)/eco1/comb_eco.log)"; \
+	fi; \
+	wait $$tap || true; \
+	if [[ -n $$comb ]]; then wait $$comb || true; fi; \
+	wait $$tap_views || { status=1; echo "r14: the tap's characterization failed"; }; \
+	if [[ -n $$comb_views ]]; then wait $$comb_views || { status=1; echo "r14: the combiner's characterization failed"; }; fi; \
+	cat $(OUT)/eco1/comb_eco.log $(OUT)/eco1/fbc_tap.log $(OUT)/r14/characterize_fbc_tap.log; \
+	if [[ -n $$comb ]]; then cat $(OUT)/eco1/fbc_comb_eco1.log $(OUT)/r14/characterize_fbc_comb.log; fi; \
+	exit $$status
+	JOBS=$(JOBS) SIGNOFF_ECO=r14 bash scripts/signoff.sh top
+
 # Release 1.3, as release 1.2 below but for the top's r13 views, characterized
 # beside the top's run with its r12 views, and the checks logged under
 # $(OUT)/r13
-signoff:
+signoff-1.3:
 	$(MAKE) -C flow -j 2 tap-views comb-views
 	mkdir -p $(OUT)/eco1 $(OUT)/r13
 	$(PARTITION_SIGNOFF) level fbc_tap > $(OUT)/eco1/fbc_tap.log 2>&1 & tap=$$!; \

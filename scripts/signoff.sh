@@ -226,12 +226,15 @@ view_tables_all() {
     for corner in ss ff tt; do
       if [[ $level == fbc_top ]]; then
         for mode in func shift; do
-          python3 scripts/view_tables.py check build/char/$level/${level}_r12_${mode}_$corner.lib \
-            build/char/$level/${corner}_$mode.txt > $checks/view_tables.out || status=1
-          tail -n 2 $checks/view_tables.out
-          if [[ $SIGNOFF_ECO == r13 ]]; then
-            python3 scripts/view_tables.py check build/char/$level/${level}_r13_${mode}_$corner.lib \
-              build/char/$level/r13_${corner}_$mode.txt > $checks/view_tables.out || status=1
+          # Release 1.4 builds no release 1.2 top
+          if [[ $SIGNOFF_ECO != r14 ]]; then
+            python3 scripts/view_tables.py check build/char/$level/${level}_r12_${mode}_$corner.lib \
+              build/char/$level/${corner}_$mode.txt > $checks/view_tables.out || status=1
+            tail -n 2 $checks/view_tables.out
+          fi
+          if [[ $SIGNOFF_ECO == r13 || $SIGNOFF_ECO == r14 ]]; then
+            python3 scripts/view_tables.py check build/char/$level/${level}_${SIGNOFF_ECO}_${mode}_$corner.lib \
+              build/char/$level/${SIGNOFF_ECO}_${corner}_$mode.txt > $checks/view_tables.out || status=1
             tail -n 2 $checks/view_tables.out
           fi
         done
@@ -313,6 +316,10 @@ elif [[ ${SIGNOFF_ECO:-} == r12 ]]; then
   # signoff_and_release waits for every job of this shell, the
   # characterization's too
   signoff_and_release $top
+elif [[ ${SIGNOFF_ECO:-} == r14 ]]; then
+  # fbc_top_r14's views beside its run
+  step characterize_fbc_top_r14 env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top r14 &
+  signoff_and_release $top
 elif [[ ${SIGNOFF_ECO:-} == r13 ]]; then
   # Both sets of the top's views beside its run, twelve flat sessions of about
   # 2.8 GB each in one round
@@ -357,20 +364,26 @@ step boundary_paths python3 scripts/boundary_paths.py --out $checks/boundary \
 # timing, and the hand-offs. The accuracy check runs beside the other own
 # checks.
 accuracy=
-if [[ ${SIGNOFF_ECO:-} == r12 || ${SIGNOFF_ECO:-} == r13 ]]; then
+if [[ ${SIGNOFF_ECO:-} == r12 || ${SIGNOFF_ECO:-} == r13 || ${SIGNOFF_ECO:-} == r14 ]]; then
   step view_tables view_tables_all
   step view_tables_case view_tables_case
   step view_accuracy python3 scripts/view_accuracy.py --out $checks/accuracy --jobs 6 \
-    --top $(results fbc_top eco1_db) --tap $(results fbc_tap) --comb $(results fbc_comb eco1_db) \
+    --top $(results fbc_top ${variant[fbc_top]}) --tap $(results fbc_tap) --comb $(results fbc_comb eco1_db) \
     --views 'build/char/{level}/{level}_r12_{corner}.lib' \
     --old-views 'build/flow/{level}/results/asap7/{level}/{old_variant}/{level}_{role}.lib' \
     --top-view "build/char/fbc_top/fbc_top_${SIGNOFF_ECO}_{mode}_{corner}.lib" --listed runs/views_listed.txt &
   accuracy=$!
-  step views_release_1.2 env VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db \
-    VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
+  if [[ $SIGNOFF_ECO != r14 ]]; then
+    step views_release_1.2 env VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db \
+      VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
+  fi
   if [[ $SIGNOFF_ECO == r13 ]]; then
     step views_release_1.3 env VIEWS_LIBS=r13 VIEWS_OUT=build/views/release_1.3 VIEWS_VARIANT_fbc_comb=eco1_db \
       VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
+  fi
+  if [[ $SIGNOFF_ECO == r14 ]]; then
+    step views_release_1.4 env VIEWS_LIBS=r14 VIEWS_OUT=build/views/release_1.4 VIEWS_VARIANT_fbc_comb=eco1_db \
+      VIEWS_VARIANT_fbc_top=r14_eco bash scripts/collect_views.sh
   fi
 fi
 for level in fbc_tap fbc_comb fbc_top; do
