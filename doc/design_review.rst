@@ -376,3 +376,64 @@ reading only, before the tests were written.
      - low
      - The design file's bench and power entries stay as they are.
      - designs/fbc_tap.json, unchanged since release 1.0
+
+Release 1.4 top
+===============
+
+The plan for release 1.4's top (``fbc_top_r14``: the top laid out again with a
+grid on the global router's rows and the buses in bands) was reviewed before
+its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Pairing the VDD and VSS straps frees no rows: a pair's two 0.534 um
+       pads span three or four of the router's 0.57 um rows, and a 5.4 um
+       pitch is 9.47 rows, so any band slips against the rows.
+     - high
+     - M8 at a 5.7 um pitch (ten rows) with 2.85 um from VSS to VDD, every
+       strap's middle in the middle of a row (flow/scripts/pdn_top_r14.tcl).
+     - ``make m6-rows``: every M6 supply shape over a partition inside one
+       row (release 1.0's grid: 2,530 a partition across two rows, and the
+       check fails on it); ``make top-ir`` on fbc_top_r14 before its ECO,
+       1.27% VDD and 1.69% VSS, 2.21% with a tap's own
+   * - G2
+     - The demand was misnamed: one error bus of 100 nets crosses u_tap3,
+       and the heights that collide are u_comb's west-edge rows.
+     - high
+     - One band per bus as the repeater script builds it, spread over the
+       partitions' height, one net a bit (flow/scripts/repeaters_r14.tcl).
+     - run record *fbc_top_r14: grid, bus plan and attempts*, detours and
+       overflow per bus in each attempt; the target is not met (signoff/pending)
+   * - G3
+     - The long-net target could not see its own failure: an ECO buffer that
+       splits a hop leaves two nets with pins in one gap each.
+     - high
+     - The long nets come from the repeater plan at placement and are
+       followed through every buffer on the routed database
+       (scripts/long_nets.tcl).
+     - ``make long-nets-case``: FAIL on release 1.3's top (226 hops over
+       1.25, 492 margin hops, 208 buffers off a gap, 13 of them the ECO's
+       split buffers)
+   * - G4
+     - Counting a regrid of an old clock-tree database as an attempt tests
+       the grid without the bus plan.
+     - medium
+     - An attempt is built from the floorplan or placement through the
+       clock tree with its grid and plan, and judged at global route.
+     - run record *fbc_top_r14: grid, bus plan and attempts*, attempts 1 to 7
+   * - G5
+     - The clock-tree step takes each partition's latency from scalar values
+       in the flow views, which the characterized views give as tables.
+     - medium
+     - The flow reads the single-value flow views of ECO1's top; the
+       characterized views serve sign-off, accuracy and the hand-off.
+     - ``make -f flow/r14.mk grt``, every attempt through the clock tree;
+       signoff/fbc_top_r14.toml reads the release 1.2 views

@@ -374,6 +374,28 @@ overflow and DRC are given once the stage that measures them has run.
      - 33,511 comb, 7,196 top routed
      - 4,131 comb, 1,051 top's own
      - :doc:`views`
+   * - top-r14, attempts 1 to 6
+     - fbc_top_r14, new grid and bus plan, development build
+     - global route, each attempt from the floorplan or placement
+     - +0.7 (1), -41.6 (4), -137.0 (5), -257.2 (6), after the global route's repair
+     - not recorded
+     - 34 to 468 hold buffers
+     - 0 in every attempt
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_r14`
+   * - top-r14, attempt 7
+     - fbc_top_r14, attempt 1's margins and bands with the south-pin windows, development build
+     - detailed route, ECO rounds 1 and 2
+     - -70.3 at global route (scan_out[10], 1 endpoint); -20.5 in the command's run before the ECO
+     - -1,087 at global route
+     - 51 hold buffers at global route; -3.1 at FF before the ECO (2 endpoints)
+     - 0
+     - 0 after detailed route; the command's DRC see the closing note
+     - not recorded
+     - not recorded
+     - :doc:`top_r14`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases

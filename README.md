@@ -112,6 +112,33 @@ The picture is the ECO'd combiner's final DEF, drawn by `make
 eco1-pictures` (scripts/layout_png.py) with the new cells and the rerouted
 nets in red; doc/images/fbc_top_eco1_route.png is the top's.
 
+## Release 1.4 (the top laid out again): in progress, not declared
+
+Release 1.4 lays the top out again from synthesis as level `fbc_top_r14`
+(flow/r14.mk, designs/fbc_top_r14.json, signoff/fbc_top_r14.toml), with
+ECO1's RTL, release 1.3's die, partition and SRAM places and pins, a grid
+whose M8 straps sit on the global router's rows, and the buses in bands
+(design plan, *Bus plan of fbc_top_r14* and *Power*). Nothing that a
+released layout or view reads has changed; release 1.3's characterization
+of the top finds its six sessions unchanged and writes the same views
+(fbc_top_r13_func_ss.lib byte for byte as the release 1.3 build's).
+`make signoff` is now release 1.4's recipe and has not yet been run end to
+end; release 1.3's is `make signoff-1.3`.
+
+State of the development build, whose fbc_top_r14 layout is the flow of commit 92fa5a7 (attempt 7):
+
+| item | state | source |
+|---|---|---|
+| grid: every M6 pad over a partition inside one router row | met (0 shapes across two rows; release 1.0's grid 2,530 a partition) | `make m6-rows`, `make m6-rows-case` |
+| own drop check on the new grid | met: top 1.27% VDD, 1.69% VSS; with a tap's own 2.21% (release 1.3: 1.56%, 1.15%, 2.10%) | `make top-ir` on fbc_top_r14's routed database before its ECO |
+| the command's drop | 2.6994% VDD at u_tap3's centre point (release 1.3: 2.6187%), the lumped model of the 'tool:' row | probe run of the layout checks on the same database |
+| bus plan, detours and overflow per bus | seven attempts judged at global route, overflow 0 in each | run record *fbc_top_r14: grid, bus plan and attempts* |
+| long-net target | not met: 175 of 1,159 hops over 1.25, 355 margin hops, 117 buffers off a gap on the routed database of attempt 7 | `make long-nets`, listed in signoff/pending |
+| long-net check fails on release 1.3's top | met: 226 hops over 1.25, 492 margin hops, 208 buffers off a gap | `make long-nets-case` |
+| function checks on fbc_top_r14's netlist | design, bench, coverage, mutants and size pass | `signoff run --only` in build/signoff/fbc_top_r14.function |
+| layout checks | see the closing lines below | build/signoff/fbc_top_r14.probe |
+| `signoff run signoff/fbc_top_r14.toml`, views, accuracy, release build | not run | next session |
+
 ## Release 1.3 (the tap's directed tests and the top's grounded view)
 
 Release 1.3 changes no layout and no RTL. The interface now states each tap
