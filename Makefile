@@ -57,7 +57,7 @@ SUBMAKE := $(MAKE)
 ECO1 := $(MAKE) --no-print-directory -f eco/eco1/eco1.mk
 
 .PHONY: cases lint function place early layout views-1.0 views views-1.2 eco1 eco1-pictures signoff signoff-1.3 signoff-1.2 signoff-1.1 \
-  signoff-1.0 release ci top-ir top-ir-case long-nets long-nets-case m6-rows m6-rows-case clean
+  signoff-1.0 release ci top-ir top-ir-case long-nets long-nets-case m6-rows m6-rows-case lef-pins lef-pins-case clean
 
 # Reference model and cases
 cases:
@@ -318,6 +318,14 @@ long-nets-case:
 	  LONG_NETS_PLAN=build/flow/fbc_top/reports/asap7/fbc_top/base/3_repeaters.rpt \
 	  LONG_NETS_DB=$(R14)/eco1_db/6_final.odb LONG_NETS_OUT=$(OUT)/long_nets_case
 	grep -q '^long_nets: FAIL .*buffers off a gap' $(OUT)/long_nets_case/check.log
+
+# fbc_top_r14's pins against release 1.3's top (the ECO'd top of release
+# 1.1), and the case: the tap's abstract must fail against it
+lef-pins:
+	python3 scripts/lef_pins.py $(R14)/r14_eco/fbc_top.lef $(R14)/eco1_db/fbc_top.lef
+
+lef-pins-case:
+	! python3 scripts/lef_pins.py build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap.lef $(R14)/eco1_db/fbc_top.lef
 
 # Router rows over each partition with no M6 track, on a database's grid.
 # The case is release 1.0's grid, whose pads straddle the rows.

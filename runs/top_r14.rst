@@ -58,7 +58,7 @@ attempt    change                                  overflow  setup    hold      
 5          2 a row, bands over 15 to 112 um        0         -137.0   468       1264   238      202     16      355
 6          attempt 4's bands, a window at each     0         -257.2   330       1293   282      279     48      296
            south pin
-7          attempt 1's margins and bands, with     see below
+7          attempt 1's margins and bands, with     0         -70.3    51        1159   179      336     117     164
            the windows and scan-output repeaters
 =========  ======================================  ========  =======  ========  =====  =======  ======  ======  ========
 
@@ -163,6 +163,48 @@ clock trunks need the south margin, and the top's logic, once pushed out of
 them, misses setup by up to 250 ps. Attempt 1 had the fewest hops over the
 ratio and met timing at global route, so it went on to detailed route as
 attempt 7 (below); attempt 4 had the fewest buffers off a gap.
+
+Attempt 7, routed
+=================
+
+Attempt 1's margins (closed through the resize step only) and bands (up to
+four nets a row), with the 2 um windows at the south pins and repeaters for
+the top's scan output. At global route: overflow 0, 221 repair buffers, 51
+hold buffers, setup -70.3 ps on one endpoint (``scan_out[10]``), and 179
+hops over the ratio, the fewest of all attempts. Detailed route finished
+with no violation.
+
+================================  ============  ==========  ==========
+figure                            global route  routed      after ECO
+================================  ============  ==========  ==========
+hops                              1,159         1,159       1,185
+over 1.25 times the half perim.   179           175         162
+worst, one load                   3.10          1.73        1.72
+hops with M1 to M4 in a margin    336           355         372
+buffers off a gap                 117           117         132
+split buffers (off a gap)         164 (102)     164 (102)   190 (117)
+================================  ============  ==========  ==========
+
+The command's timing checks on the routed database, before the ECO: setup
+-20.5 ps at ``scan_out[10]`` (1 endpoint), hold -3.1 ps at FF (2 endpoints,
+u_ring_node.status chain), 3 pins over the slew limit. The ECO's first round
+read -13.5 ps and -3.1 ps on the flow's extraction and changed 175 cells,
+the second read -61.2 ps after the first and changed 32. After both, the
+command reads setup -30.8 ps at SS in func on 5 endpoints, all from the core
+reset's synchronizer (u_core_reset.stage2) across the die, hold +10.8 ps,
+and no slew miss. The ECO split 26 more hops, 15 of them in a margin. The
+drop is in the README's release 1.4 table.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 59 s
+           fail setup/func/SS: -0.030764 ns (at least 0), u_core_reset.stage2$_DFF_P_/QN
+           to u_return_channel.q[24]$_SDFF_PN0_/D; 5 of 3361 endpoints miss, by 0.06108 ns in all
+   PASS  electrical   13 of 13 items passed, 59 s
+   PASS  clocks       16 of 16 items passed, 86 s
+
+Open after this session: the five reset paths (a third ECO round or a
+reset repeater in the plan), and the full sign-off run.
 
 About half of the hops over the ratio have more than one load (a fanout
 tree, whose routed length is more than its half perimeter by nature), but

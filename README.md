@@ -133,11 +133,18 @@ State of the development build, whose fbc_top_r14 layout is the flow of commit 9
 | own drop check on the new grid | met: top 1.27% VDD, 1.69% VSS; with a tap's own 2.21% (release 1.3: 1.56%, 1.15%, 2.10%) | `make top-ir` on fbc_top_r14's routed database before its ECO |
 | the command's drop | 2.6994% VDD at u_tap3's centre point (release 1.3: 2.6187%), the lumped model of the 'tool:' row | probe run of the layout checks on the same database |
 | bus plan, detours and overflow per bus | seven attempts judged at global route, overflow 0 in each | run record *fbc_top_r14: grid, bus plan and attempts* |
-| long-net target | not met: 175 of 1,159 hops over 1.25, 355 margin hops, 117 buffers off a gap on the routed database of attempt 7 | `make long-nets`, listed in signoff/pending |
+| long-net target | not met: 162 of 1,185 hops over 1.25, 372 margin hops, 132 buffers off a gap (15 of them the ECO's) on the ECO'd database of attempt 7 | `make long-nets`, listed in signoff/pending |
 | long-net check fails on release 1.3's top | met: 226 hops over 1.25, 492 margin hops, 208 buffers off a gap | `make long-nets-case` |
-| function checks on fbc_top_r14's netlist | design, bench, coverage, mutants and size pass | `signoff run --only` in build/signoff/fbc_top_r14.function |
-| layout checks | see the closing lines below | build/signoff/fbc_top_r14.probe |
-| `signoff run signoff/fbc_top_r14.toml`, views, accuracy, release build | not run | next session |
+| top pins the same as release 1.3's | met: 112 pins, same name, layer and shape | `make lef-pins` (and `make lef-pins-case` fails on the tap's abstract) |
+| function checks on fbc_top_r14's netlist | design, bench, coverage, mutants and size pass | `signoff run --only`, build/signoff/fbc_top_r14.function |
+| setup and hold after the two ECO rounds | setup -30.8 ps at SS in func (5 endpoints, all from the core reset's synchronizer, u_core_reset.stage2, e.g. to u_return_channel.q[24]); hold +10.8 ps; slew and clock checks pass | `signoff run --only` timing checks, build/signoff/fbc_top_r14.timing |
+| layout checks before the ECO | placement, grid, routing, macros, power, gatesim, equiv, LVS pass; ir open as above; DRC did not finish in this session | build/signoff/fbc_top_r14.probe |
+| `signoff run signoff/fbc_top_r14.toml` in full, flat timing, clock targets, views, accuracy, release build | not run | next session |
+
+![fbc_top_r14 after detailed routing, before its ECO: the top's cells in the gaps](doc/images/fbc_top_r14_route.png)
+
+The picture is drawn by scripts/layout_png.py from fbc_top_r14's routed DEF
+(attempt 7, before its ECO).
 
 ## Release 1.3 (the tap's directed tests and the top's grounded view)
 
