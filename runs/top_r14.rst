@@ -203,8 +203,28 @@ drop is in the README's release 1.4 table.
    PASS  electrical   13 of 13 items passed, 59 s
    PASS  clocks       16 of 16 items passed, 86 s
 
+Flat timing across the hierarchy on the timing run's extraction
+(scripts/flat_timing.tcl, scripts/check_clock_figures.py):
+
+.. code-block:: text
+
+   report       setup ps    hold ps  clock     insertion ps   skew ps
+   func ss         -30.8       20.4  core_clk         540.8      74.5
+                                     ring_clk         431.4      66.7
+   func ff         144.2        9.3  core_clk         323.4      58.0
+   shift ss        292.6       24.3  core_clk         540.8      74.5
+   shift ff        700.9        9.3  core_clk         323.4      58.0
+   func ff        clock pin ps    budget
+   u_tap2           99.3..110.5  100..140
+   miss  func ss: flat setup slack -30.8 ps is negative
+   miss  func ff: u_tap2 clock pin arrival 99.3 to 110.5 ps, outside 100 to 140 ps
+
+check_layout.tcl on the ECO'd database: hold buffers 3.96% of the flat cell
+area, SLVT 4.58% of the logic cells, channels 10.01 um, PASS.
+
 Open after this session: the five reset paths (a third ECO round or a
-reset repeater in the plan), and the full sign-off run.
+reset repeater in the plan), u_tap2's clock pin 0.7 ps early at FF, and the
+full sign-off run.
 
 About half of the hops over the ratio have more than one load (a fanout
 tree, whose routed length is more than its half perimeter by nature), but
