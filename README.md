@@ -140,7 +140,7 @@ State of the development build, whose fbc_top_r14 layout is the flow of commit 9
 | setup and hold after the two ECO rounds | setup -30.8 ps at SS in func (5 endpoints, all from the core reset's synchronizer, u_core_reset.stage2, e.g. to u_return_channel.q[24]); hold +10.8 ps; slew and clock checks pass | `signoff run --only` timing checks, build/signoff/fbc_top_r14.timing |
 | flat timing and clock targets (own scripts on the timing run's extraction) | setup -30.8 ps func SS (release 1.3: +4.4), hold +9.3 ps FF (+7.4); insertion 540.8 ps (540.8); skew core_clk 74.5 / 58.0 ps, ring_clk 66.7 / 45.9 ps (73.1 / 51.2, 34.0 / 34.6); budgets met but u_tap2's clock pin at FF, 99.3 ps against 100 to 140 ps | flat_timing.tcl and check_clock_figures.py, build/signoff/r14/flat |
 | hold buffers and SLVT | 3.96% of cell area (3.98%), SLVT 4.58% (4.59%) | check_layout.tcl on the ECO'd database |
-| layout checks before the ECO | placement, grid, routing, macros, power, gatesim, equiv, LVS pass; ir open as above; DRC did not finish in this session | build/signoff/fbc_top_r14.probe |
+| layout checks before the ECO | placement, grid, routing, macros, power, gatesim, equiv, LVS and DRC pass (DRC on the 159 of 793 windows the command draws); ir open as above; slack and electrical failed there and were mended by the ECO but for the reset paths | build/signoff/fbc_top_r14.probe |
 | `signoff run signoff/fbc_top_r14.toml` in full, flat timing, clock targets, views, accuracy, release build | not run | next session |
 
 ![fbc_top_r14 after detailed routing, before its ECO: the top's cells in the gaps](doc/images/fbc_top_r14_route.png)
