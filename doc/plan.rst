@@ -377,9 +377,9 @@ yf, ys stored by S + 3 at 64   o <= 23            2 cycles spare
 Q, L stored by S + 4 at 64     o <= 23            2 cycles spare
 =============================  =================  ===============
 
-The window for the pass offset is three cycles wide (21 to 23). We reached this
-by moving the mix onto the donor path (the errors do not depend on it), by
-folding the step into the reciprocal's exponent, and by computing the
+The window for the pass offset is three cycles wide (21 to 23). It comes
+from moving the mix onto the donor path (the errors do not depend on it),
+folding the step into the reciprocal's exponent, and computing the
 reciprocal in two cycles straight from the chain register. No register may be
 added to the chain, to the error path (cycles 3 to 9) or to the reciprocal
 without moving the pass offset and checking this table again.
@@ -534,8 +534,8 @@ about 0.11 um2 a cell, which at 52% utilization gives about 84 x 80 um, with a
 combiner of about 45 x 80 um and a die of about 450 x 90 um.
 
 The first syntheses came out larger. The tap partition gave 46,652 cells at
-``COEF_W`` = 14, and since every accepted width is above the estimate we took
-the narrowest, 12. We keep one core height for every partition, 110.16 um
+``COEF_W`` = 14, and since every accepted width is above the estimate the design
+takes the narrowest, 12. Every partition has one core height for every partition, 110.16 um
 (102 rows of 1.08 um), so that the partitions line up and the buses cross the
 channels as straight wires.
 
@@ -622,7 +622,7 @@ its channel, 124.2 um from gap centre to gap centre.
 
 M6 has 11.9 ohm and 0.176 fF per um in the platform's layer table, so that hop
 is 1.48 kohm and 21.9 fF. With the next repeater's input and up to two
-partition pins, a repeater drives about 26 fF. We use BUFx6f_ASAP7_75t_L,
+partition pins, a repeater drives about 26 fF. The repeater is BUFx6f_ASAP7_75t_L,
 which at SS and 40 ps of input slew drives that in about 45 ps with 55 ps of
 output slew. The wire adds about 21 ps (half its own RC, plus its resistance
 into the far pins), so a hop takes about 66 ps and its far end sees about
@@ -674,29 +674,32 @@ fill, and rows 11 and 204, which hold the partitions' strap ends.
 bus                 nets   band (um)      free rows    nets a row, most
 ==================  =====  =============  ===========  ==================
 reset and scan      4      7.5 to 13.0    8            1
-error words         100    22.5 to 47.5   35           3
-donor words         27     48.5 to 56.0   10           3
-delay-line words    8      58.0 to 72.0   19           1
-configuration and   37     74.0 to 112.0  53           1
+error words         100    22.0 to 41.0   27           4
+donor words         27     41.5 to 47.0   8            4
+delay-line words    17     50.0 to 64.0   20           1
+configuration and   47     70.0 to 112.0  59           1
 status
 ==================  =====  =============  ===========  ==================
 
-The counts are those of the release 1.4 layout's plan (3_bus_bands.rpt).
-The error band is centred on the taps' ``err_in`` pins (30.5 to 40.0 um), so
-the last jog of each error hop is short. The delay-line words are the nets
-that the script finds from ``u_comb``'s ``dly_*`` pins or the
-``u_delay_line`` logic. Synthesis and placement put the first gates of most
-of those words beside ``u_comb`` in channel 4, so only 8 of them cross a
-partition as chained nets. The return channel's words run from channel 4 to
-channel 3 without a repeater, since they cross one partition, and the plan
-gives them no row.
+The bands are those of attempt 7, the layout that release 1.4 signs off
+(flow/fbc_top_r14/config.mk, FBC_BUS_BANDS), and the counts those of its
+plan (3_bus_bands.rpt of that layout). The error band lies over the taps'
+``err_in`` pins (30.5 to 40.0 um), so the last jog of each error hop is
+short. The delay-line words are the nets that the script finds from
+``u_comb``'s ``dly_*`` pins or the ``u_delay_line`` logic; synthesis and
+placement put the first gates of most of those words beside ``u_comb`` in
+channel 4, so only 17 of them cross a partition as chained nets. The return
+channel's words run from channel 4 to channel 3 without a repeater, since
+they cross one partition, and the plan gives them no row.
 
 The fit was judged on the router's own capacity, which is smaller than the
 rows suggest. A free row holds 8.9 M6 tracks, and over a gap the router's
 congestion reports give it 7 after the 15% adjustment, but over a partition
 they give 3 (every overflow of the attempts reads ``capacity:3`` over a
-partition). So a band may carry at most three nets a row, and less where the
-unplanned crossings of one partition share its rows. The attempts and their
+partition). So a band should carry at most three nets a row, and less where the
+unplanned crossings of one partition share its rows. Attempts 2 to 4 held
+three a row and attempt 7 four a row in the error and donor bands; the
+closure record gives the overflow and detours of each. The attempts and their
 figures are in *Siargao-FBC closure record*, section fbc_top_r14.
 
 The plan is made on legal positions in the gaps. Placement blockages close

@@ -3,7 +3,7 @@
 #   place    synthesis of ECO1's RTL through placement, with the floorplan check
 #   grt      on through the clock tree and global route, where an attempt is judged
 #   final    detailed route, fill, final report and GDS
-#   eco      the two timing ECO rounds on the routed database, then GDS
+#   eco      the three timing ECO rounds on the routed database, then GDS
 #
 # Release 1.0's partitions and ECO1's combiner must be built first (make eco1).
 
@@ -37,26 +37,36 @@ grt: place
 final: grt
 	$(call orfs,r14) finish
 
-# Two ECO rounds, as the top of release 1.0 takes them (flow/Makefile). A
-# round runs again only when the content of its inputs changes.
+# ECO rounds as the top of release 1.0 takes them (flow/Makefile), and a
+# third like the second. Each round's repair_design changes nets whose
+# extraction it then drops for a wire-load estimate, and after the second
+# round's route the core reset's synchronizer missed setup at SS by 30.8 ps
+# on five paths to u_return_channel and u_image, which that round had found
+# met. The third round starts from the second's own extraction and repairs
+# setup to 15 ps of slack (sdc/fbc_top_r14.eco.sdc), since its own route
+# costs some of it. A round runs again only when the content of its inputs
+# changes.
 eco_inputs = $(call results,$(2))/6_final.odb $(call results,$(2))/6_final.spef \
   $(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_util.tcl cts_util.tcl) \
   $(FLOW_DIR)/sdc/fbc_top.func.sdc $(FLOW_DIR)/common.mk $(FLOW_DIR)/fbc_top/config.mk $(CONFIG)
-# $(1) variant, $(2) source variant, $(3) round, $(4) report targets
+# $(1) variant, $(2) source variant, $(3) round, $(4) report targets, $(5)
+# the round's own SDC, if any
 eco_stage = stamp=$(call results,$(1))/eco.sha; \
-  inputs="$$({ echo "round $(3): $(4)"; cat $(call eco_inputs,$(1),$(2)); } | sha256sum)"; \
+  inputs="$$({ echo "round $(3): $(4)"; cat $(call eco_inputs,$(1),$(2)) $(5); } | sha256sum)"; \
   if [ -f $$stamp ] && [ "$$inputs" = "$$(cat $$stamp)" ]; then \
     echo "fbc_top $(1): inputs unchanged"; exit 0; fi; \
   rm -f $$stamp; \
   $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
     FBC_ECO_ROUND=$(3) FBC_ECO_DB=$(call results,$(2))/6_final.odb \
-    FBC_ECO_SPEF_SLOW=$(call results,$(2))/6_final.spef FBC_ECO_SPEF_FAST=$(call results,$(2))/6_final.spef && \
+    FBC_ECO_SPEF_SLOW=$(call results,$(2))/6_final.spef FBC_ECO_SPEF_FAST=$(call results,$(2))/6_final.spef \
+    $(if $(5),FBC_SDC=$(5)) && \
   $(call orfs,$(1)) $(4) && \
   echo "$$inputs" > $$stamp
 
 eco: final
 	$(call eco_stage,r14_eco1,r14,1,do-6_report)
-	$(call eco_stage,r14_eco,r14_eco1,2,do-6_report do-gds)
+	$(call eco_stage,r14_eco2,r14_eco1,2,do-6_report)
+	$(call eco_stage,r14_eco,r14_eco2,3,do-6_report do-gds,$(FLOW_DIR)/sdc/fbc_top_r14.eco.sdc)
 
 # The top's abstract, flow views and hand-off SDCs from the ECO'd database,
 # one corner a session, written again only when the content of their inputs

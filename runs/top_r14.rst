@@ -37,7 +37,7 @@ So each pad now fills one row, and the rest stay whole, as planned. The
 global router does not see it that way, though. Its congestion reports give
 a free row over a partition a capacity of 3 M6 tracks, against 7 over a gap
 (every overflow of the attempts below over a partition reads
-``capacity:3``). We did not find what takes the other four tracks; the
+``capacity:3``). What takes the other four tracks was not found; the
 partitions' abstracts block M1 to M5 only, and the database has no M6 shape
 in those rows. The bands were sized to that capacity from attempt 2 on.
 

@@ -248,6 +248,15 @@ view_tables_all() {
   return $status
 }
 
+# The views' accuracy against flat timing, from the flow's databases
+view_accuracy() {
+  python3 scripts/view_accuracy.py --out $checks/accuracy --jobs 6 \
+    --top $(results fbc_top ${variant[fbc_top]}) --tap $(results fbc_tap) --comb $(results fbc_comb eco1_db) \
+    --views 'build/char/{level}/{level}_r12_{corner}.lib' \
+    --old-views 'build/flow/{level}/results/asap7/{level}/{old_variant}/{level}_{role}.lib' \
+    --top-view "build/char/fbc_top/fbc_top_${SIGNOFF_ECO}_{mode}_{corner}.lib" --listed runs/views_listed.txt
+}
+
 # The check must fail on a bad table: one setup value of the combiner's SS
 # view made 5 ps smaller
 view_tables_case() {
@@ -317,8 +326,10 @@ elif [[ ${SIGNOFF_ECO:-} == r12 ]]; then
   # characterization's too
   signoff_and_release $top
 elif [[ ${SIGNOFF_ECO:-} == r14 ]]; then
-  # fbc_top_r14's views beside its run
-  step characterize_fbc_top_r14 env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top r14 &
+  # fbc_top_r14's views beside its run, and their accuracy check after them,
+  # since it reads the flow's databases and views and nothing of the run
+  { step characterize_fbc_top_r14 env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top r14
+    step view_accuracy view_accuracy; } &
   signoff_and_release $top
 elif [[ ${SIGNOFF_ECO:-} == r13 ]]; then
   # Both sets of the top's views beside its run, twelve flat sessions of about
@@ -338,11 +349,12 @@ step top_ir make --no-print-directory top-ir "${top_ir[@]}" TOP_IR_OUT=$checks/t
 step top_ir_case make --no-print-directory top-ir-case "${top_ir[@]}" TOP_IR_CASE_OUT=$checks/top_ir_case
 
 # Release 1.4: the long nets of the top's repeater plan on its routed
-# database, the check failing on release 1.3's top, and the grid's rows
+# database, and the grid's rows. The long-net check's case (make
+# long-nets-case) reads release 1.3's top, which release 1.4 does not build,
+# so it is not run here; it runs on a build that has both tops.
 if [[ ${SIGNOFF_ECO:-} == r14 ]]; then
   step long_nets make --no-print-directory long-nets LONG_NETS_OUT=$checks/long_nets
-  step long_nets_case make --no-print-directory long-nets-case OUT=$checks
-  step m6_rows make --no-print-directory m6-rows
+  step m6_rows make --no-print-directory m6-rows OUT=$checks
 fi
 
 # Own checks
@@ -367,12 +379,11 @@ accuracy=
 if [[ ${SIGNOFF_ECO:-} == r12 || ${SIGNOFF_ECO:-} == r13 || ${SIGNOFF_ECO:-} == r14 ]]; then
   step view_tables view_tables_all
   step view_tables_case view_tables_case
-  step view_accuracy python3 scripts/view_accuracy.py --out $checks/accuracy --jobs 6 \
-    --top $(results fbc_top ${variant[fbc_top]}) --tap $(results fbc_tap) --comb $(results fbc_comb eco1_db) \
-    --views 'build/char/{level}/{level}_r12_{corner}.lib' \
-    --old-views 'build/flow/{level}/results/asap7/{level}/{old_variant}/{level}_{role}.lib' \
-    --top-view "build/char/fbc_top/fbc_top_${SIGNOFF_ECO}_{mode}_{corner}.lib" --listed runs/views_listed.txt &
-  accuracy=$!
+  # Release 1.4's ran beside the top's run
+  if [[ $SIGNOFF_ECO != r14 ]]; then
+    step view_accuracy view_accuracy &
+    accuracy=$!
+  fi
   if [[ $SIGNOFF_ECO != r14 ]]; then
     step views_release_1.2 env VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db \
       VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
