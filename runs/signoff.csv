@@ -98,3 +98,20 @@ fbc_top_r12,setup_slack_ns,0.082865
 fbc_top_r12,synth_cells,4713
 fbc_top_r12,timed_endpoints,6826
 fbc_top_r12,wire_length_um,184980
+fbc_top_r14,bench_cycles,40270
+fbc_top_r14,bench_donor_latency,6
+fbc_top_r14,bench_loop_max,21
+fbc_top_r14,bench_msps,62.5
+fbc_top_r14,cell_area_um2,1114.8
+fbc_top_r14,core_area_um2,72836.5
+fbc_top_r14,die_area_um2,74403.1
+fbc_top_r14,excepted_endpoints,581
+fbc_top_r14,exceptions,13
+fbc_top_r14,hold_slack_ns,0.010671
+fbc_top_r14,max_delays_ns,7.45
+fbc_top_r14,period_ns,1
+fbc_top_r14,power_mw,174.941
+fbc_top_r14,setup_slack_ns,0.019548
+fbc_top_r14,synth_cells,4713
+fbc_top_r14,timed_endpoints,6826
+fbc_top_r14,wire_length_um,196067
