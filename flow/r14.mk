@@ -44,29 +44,31 @@ final: grt
 # on five paths to u_return_channel and u_image, which that round had found
 # met. The third round starts from the second's own extraction and repairs
 # setup to 15 ps of slack (sdc/fbc_top_r14.eco.sdc), since its own route
-# costs some of it. A round runs again only when the content of its inputs
-# changes.
+# costs some of it. It also trims the trunks to 478 ps at SS, not 475 ps:
+# u_tap2's branch, at 473.3 ps and so inside the trim's 2.5 ps, reached
+# u_tap2's clock pin at 99.3 ps at FF, under the pin's 100 ps budget. A
+# round runs again only when the content of its inputs changes.
 eco_inputs = $(call results,$(2))/6_final.odb $(call results,$(2))/6_final.spef \
   $(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_util.tcl cts_util.tcl) \
   $(FLOW_DIR)/sdc/fbc_top.func.sdc $(FLOW_DIR)/common.mk $(FLOW_DIR)/fbc_top/config.mk $(CONFIG)
 # $(1) variant, $(2) source variant, $(3) round, $(4) report targets, $(5)
-# the round's own SDC, if any
+# the round's own SDC, if any, $(6) its own settings
 eco_stage = stamp=$(call results,$(1))/eco.sha; \
-  inputs="$$({ echo "round $(3): $(4)"; cat $(call eco_inputs,$(1),$(2)) $(5); } | sha256sum)"; \
+  inputs="$$({ echo "round $(3): $(4)$(if $(6), $(6))"; cat $(call eco_inputs,$(1),$(2)) $(5); } | sha256sum)"; \
   if [ -f $$stamp ] && [ "$$inputs" = "$$(cat $$stamp)" ]; then \
     echo "fbc_top $(1): inputs unchanged"; exit 0; fi; \
   rm -f $$stamp; \
   $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
     FBC_ECO_ROUND=$(3) FBC_ECO_DB=$(call results,$(2))/6_final.odb \
     FBC_ECO_SPEF_SLOW=$(call results,$(2))/6_final.spef FBC_ECO_SPEF_FAST=$(call results,$(2))/6_final.spef \
-    $(if $(5),FBC_SDC=$(5)) && \
+    $(if $(5),FBC_SDC=$(5)) $(6) && \
   $(call orfs,$(1)) $(4) && \
   echo "$$inputs" > $$stamp
 
 eco: final
 	$(call eco_stage,r14_eco1,r14,1,do-6_report)
 	$(call eco_stage,r14_eco2,r14_eco1,2,do-6_report)
-	$(call eco_stage,r14_eco,r14_eco2,3,do-6_report do-gds,$(FLOW_DIR)/sdc/fbc_top_r14.eco.sdc)
+	$(call eco_stage,r14_eco,r14_eco2,3,do-6_report do-gds,$(FLOW_DIR)/sdc/fbc_top_r14.eco.sdc,FBC_SINK_TARGET=478)
 
 # The top's abstract, flow views and hand-off SDCs from the ECO'd database,
 # one corner a session, written again only when the content of their inputs
