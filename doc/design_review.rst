@@ -402,8 +402,9 @@ its layout.
        strap's middle in the middle of a row (flow/scripts/pdn_top_r14.tcl).
      - ``make m6-rows``: every M6 supply shape over a partition inside one
        row (release 1.0's grid: 2,530 a partition across two rows, and the
-       check fails on it); ``make top-ir`` on fbc_top_r14 before its ECO,
-       1.27% VDD and 1.69% VSS, 2.21% with a tap's own
+       check fails on it); ``make top-ir`` on fbc_top_r14 after its ECO
+       (make signoff's top_ir step), 1.27% VDD and 1.69% VSS, 2.21% with a
+       tap's own
    * - G2
      - The demand was misnamed: one error bus of 100 nets crosses u_tap3,
        and the heights that collide are u_comb's west-edge rows.
@@ -421,7 +422,8 @@ its layout.
        (scripts/long_nets.tcl).
      - ``make long-nets-case``: FAIL on release 1.3's top (226 hops over
        1.25, 492 margin hops, 208 buffers off a gap, 13 of them the ECO's
-       split buffers)
+       split buffers); ``make long-nets`` on fbc_top_r14, whose target is
+       not met (signoff/pending)
    * - G4
      - Counting a regrid of an old clock-tree database as an attempt tests
        the grid without the bus plan.
@@ -436,4 +438,6 @@ its layout.
      - The flow reads the single-value flow views of ECO1's top; the
        characterized views serve sign-off, accuracy and the hand-off.
      - ``make -f flow/r14.mk grt``, every attempt through the clock tree;
-       signoff/fbc_top_r14.toml reads the release 1.2 views
+       signoff/fbc_top_r14.toml reads the release 1.2 views; every
+       partition's latency budget in all five instances (clock_figures in
+       make signoff's own checks, PASS on the third ECO round's layout)

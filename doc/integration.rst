@@ -18,7 +18,11 @@ under ``build/views/LEVEL/``: the partitions' routed databases, and the
 top's after its ECO. Release 1.2's hand-off, with the characterized timing
 views, is gathered under ``build/views/release_1.2/LEVEL/`` (Timing views
 of release 1.2, below), and release 1.3's, the same with the top's own view
-characterized again, under ``build/views/release_1.3/LEVEL/``. Nothing under ``build/`` is committed. Each folder's
+characterized again, under ``build/views/release_1.3/LEVEL/``. Release 1.4's
+hand-off, under ``build/views/release_1.4/LEVEL/``, holds the partitions'
+release 1.2 views beside the top laid out again (level ``fbc_top_r14``) with
+its own characterized views and scan chains. Nothing under ``build/`` is
+committed. Each folder's
 ``MANIFEST.txt`` gives every file's origin in the flow and its SHA-256.
 
 ===============================  =================================  ================================================

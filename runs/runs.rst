@@ -386,15 +386,15 @@ overflow and DRC are given once the stage that measures them has run.
      - not recorded
      - :doc:`top_r14`
    * - top-r14, attempt 7
-     - fbc_top_r14, attempt 1's margins and bands with the south-pin windows, development build
-     - detailed route, ECO rounds 1 and 2
-     - -70.3 at global route (scan_out[10], 1 endpoint); -20.5 in the command's run before the ECO
-     - -1,087 at global route
-     - 51 hold buffers at global route; -3.1 at FF before the ECO (2 endpoints)
+     - fbc_top_r14, attempt 1's margins and bands with the south-pin windows, development build, commit 9ad4b79
+     - detailed route and three ECO rounds, the top's full run (SIGNOFF OPEN on ir and levels, 28 checks pass)
+     - -70.3 at global route (scan_out[10]); -20.5 before the ECO; +19.7 after it (sign-off), +4.4 flat
+     - -1,087 at global route; 0 after the ECO
+     - +10.7 after the ECO (sign-off, FF), +9.3 flat at FF
      - 0
-     - 0 after detailed route; the command's DRC see the closing note
-     - not recorded
-     - not recorded
+     - 0 (the command's deck on 159 of 793 windows)
+     - 7,620 top placed
+     - 1,114.8 top's own
      - :doc:`top_r14`
 
 The partitions' slack inside the top's run covers only the top's own paths,

@@ -178,53 +178,94 @@ with no violation.
 figure                            global route  routed      after ECO
 ================================  ============  ==========  ==========
 hops                              1,159         1,159       1,185
-over 1.25 times the half perim.   179           175         162
+over 1.25 times the half perim.   179           175         161
 worst, one load                   3.10          1.73        1.72
 hops with M1 to M4 in a margin    336           355         372
 buffers off a gap                 117           117         132
 split buffers (off a gap)         164 (102)     164 (102)   190 (117)
 ================================  ============  ==========  ==========
 
-The command's timing checks on the routed database, before the ECO: setup
--20.5 ps at ``scan_out[10]`` (1 endpoint), hold -3.1 ps at FF (2 endpoints,
-u_ring_node.status chain), 3 pins over the slew limit. The ECO's first round
-read -13.5 ps and -3.1 ps on the flow's extraction and changed 175 cells,
-the second read -61.2 ps after the first and changed 32. After both, the
-command reads setup -30.8 ps at SS in func on 5 endpoints, all from the core
-reset's synchronizer (u_core_reset.stage2) across the die, hold +10.8 ps,
-and no slew miss. The ECO split 26 more hops, 15 of them in a margin. The
-drop is in the README's release 1.4 table.
+The command's timing checks on the routed database, before the ECO, gave
+setup -20.5 ps at ``scan_out[10]`` (1 endpoint), hold -3.1 ps at FF (2
+endpoints on the u_ring_node.status chain) and 3 pins over the slew limit.
+The ECO's first round read -13.5 ps and -3.1 ps on the flow's extraction and
+changed 175 cells, and the second changed 32. After both, the command read
+setup -30.8 ps at SS in func on 5 endpoints, all from the core reset's
+synchronizer (u_core_reset.stage2) across the die to u_return_channel and
+u_image, with hold +10.8 ps and no slew miss.
+
+The flow's extraction gives the same -30.8 ps, so this was not a
+correlation gap. Each round runs repair_design first, and the nets it
+changes are then timed on a wire-load estimate instead of their extraction
+(``EST-0027 no estimated parasitics. Using wire load models``). On that
+estimate the first round found no setup violation at all, and the route
+that followed put the reset paths back. A third round like the second
+(flow/r14.mk) read -30.8 ps, resized 7 cells and estimated +1.4 ps before
+its route, but the routed database read -6.3 ps. So the third round now
+repairs setup against 15 ps more uncertainty, in an SDC that only this
+round reads (flow/sdc/fbc_top_r14.eco.sdc). It resized 13 cells, 6 of them
+up and 7 to a faster flavour, and the routed database reads +19.7 ps.
+
+The same run's clock figures showed u_tap2's clock pin at 99.3 ps at FF,
+0.7 ps under its 100 ps budget. Its trunk branch sat at 473.3 ps at SS,
+inside the trim's 2.5 ps of the 475 ps target, and at FF its pin sees the
+clock up to 22 ps earlier than u_tap0's does. The third round therefore trims to 478 ps: one
+threshold-voltage swap each brought u_tap2's branch to 479.1 ps, u_tap1's to
+479.6 ps and two of the top's region roots to about 478 ps, and u_tap2's
+pin now sees 101.1 ps at FF. The ECO split 26 hops in all, 15 of them in a
+margin.
+
+The top's full run on the development build at commit 9ad4b79
+(build/signoff/fbc_top_r14, 48 minutes, DRC the longest at 2,865 s on the
+159 of 793 windows that the command draws):
 
 .. code-block:: text
 
-   FAIL  slack        35 of 36 items passed, 59 s
-           fail setup/func/SS: -0.030764 ns (at least 0), u_core_reset.stage2$_DFF_P_/QN
-           to u_return_channel.q[24]$_SDFF_PN0_/D; 5 of 3361 endpoints miss, by 0.06108 ns in all
-   PASS  electrical   13 of 13 items passed, 59 s
-   PASS  clocks       16 of 16 items passed, 86 s
+   OPEN  ir           1 of 2 items passed, 481 s
+           fail drop/VDD: 2.6994 % (at most 2), 18.9 mV at u_tap3 (465.408, 61.584) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 736 s
+   PASS  mutants      2 of 2 items passed, 1717 s
+   PASS  drc          3 of 3 items passed, 2865 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN fbc_top_r14 (not signed off): 28 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults
 
-Flat timing across the hierarchy on the timing run's extraction
-(scripts/flat_timing.tcl, scripts/check_clock_figures.py):
+Flat timing across the hierarchy on that run's extraction
+(scripts/flat_timing.tcl, scripts/check_clock_figures.py), with release
+1.3's figures beside:
 
 .. code-block:: text
 
    report       setup ps    hold ps  clock     insertion ps   skew ps
-   func ss         -30.8       20.4  core_clk         540.8      74.5
-                                     ring_clk         431.4      66.7
-   func ff         144.2        9.3  core_clk         323.4      58.0
-   shift ss        292.6       24.3  core_clk         540.8      74.5
-   shift ff        700.9        9.3  core_clk         323.4      58.0
+   func ss           4.4       20.8  core_clk         544.3      74.9
+                                     ring_clk         431.3      66.7
+   func ff         145.5        9.3  core_clk         323.5      56.0
+   shift ss        290.5       24.6  core_clk         544.3      74.9
+   shift ff        700.2        9.3  core_clk         323.5      56.0
    func ff        clock pin ps    budget
-   u_tap2           99.3..110.5  100..140
-   miss  func ss: flat setup slack -30.8 ps is negative
-   miss  func ff: u_tap2 clock pin arrival 99.3 to 110.5 ps, outside 100 to 140 ps
+   u_tap2          101.1..112.5  100..140
+   clock_figures: PASS
 
-check_layout.tcl on the ECO'd database: hold buffers 3.96% of the flat cell
-area, SLVT 4.58% of the logic cells, channels 10.01 um, PASS.
+==========================  ==================  ==================
+figure                      release 1.3         fbc_top_r14
+==========================  ==================  ==================
+setup, func SS (flat)       +4.4 ps             +4.4 ps
+hold, FF (flat)             +7.4 ps             +9.3 ps
+core_clk insertion, SS      540.8 ps            544.3 ps
+core_clk skew, SS / FF      73.1 / 51.2 ps      74.9 / 56.0 ps
+ring_clk skew, SS / FF      34.0 / 34.6 ps      66.7 / 44.5 ps
+setup, the command's run    +82.9 ps            +19.7 ps
+hold, the command's run     +8.5 ps             +10.7 ps
+hold buffers, cell area     3.98%               3.96%
+SLVT share                  4.59%               4.59%
+==========================  ==================  ==================
 
-Open after this session: the five reset paths (a third ECO round or a
-reset repeater in the plan), u_tap2's clock pin 0.7 ps early at FF, and the
-full sign-off run.
+Every latency budget holds in all five instances in both modes, and
+check_layout passes. The scan shift simulation runs every chain of the three
+levels, and the four-state check, the loop check and the own drop check
+(1.27% VDD, 1.69% VSS, 2.21% with a tap's own) pass. ring_clk's skew nearly
+doubles against release 1.3's but stays inside its 100 ps target. Its cause
+was not traced.
 
 About half of the hops over the ratio have more than one load (a fanout
 tree, whose routed length is more than its half perimeter by nature), but

@@ -122,31 +122,48 @@ whose M8 straps sit on the global router's rows, and the buses in bands
 released layout or view reads has changed; release 1.3's characterization
 of the top finds its six sessions unchanged and writes the same views
 (fbc_top_r13_func_ss.lib byte for byte as the release 1.3 build's).
-`make signoff` is now release 1.4's recipe and has not yet been run end to
-end; release 1.3's is `make signoff-1.3`.
+`make signoff` is now release 1.4's recipe; release 1.3's is `make
+signoff-1.3`. Its top phase (`SIGNOFF_ECO=r14 scripts/signoff.sh top`) has
+run end to end on the development build, but the recipe has not yet run in
+a fresh clone, so release 1.4 is not declared.
 
-State of the development build, whose fbc_top_r14 layout is the flow of commit 92fa5a7 (attempt 7):
+State of the development build at commit 9ad4b79, whose fbc_top_r14 is attempt 7 with three ECO rounds (run record *fbc_top_r14*), beside release 1.3's figures:
 
-| item | state | source |
-|---|---|---|
-| grid: every M6 pad over a partition inside one router row | met (0 shapes across two rows; release 1.0's grid 2,530 a partition) | `make m6-rows`, `make m6-rows-case` |
-| own drop check on the new grid | met: top 1.27% VDD, 1.69% VSS; with a tap's own 2.21% (release 1.3: 1.56%, 1.15%, 2.10%) | `make top-ir` on fbc_top_r14's routed database before its ECO |
-| the command's drop | 2.6994% VDD at u_tap3's centre point (release 1.3: 2.6187%), the lumped model of the 'tool:' row | probe run of the layout checks on the same database |
-| bus plan, detours and overflow per bus | seven attempts judged at global route, overflow 0 in each | run record *fbc_top_r14: grid, bus plan and attempts* |
-| long-net target | not met: 162 of 1,185 hops over 1.25, 372 margin hops, 132 buffers off a gap (15 of them the ECO's) on the ECO'd database of attempt 7 | `make long-nets`, listed in signoff/pending |
-| long-net check fails on release 1.3's top | met: 226 hops over 1.25, 492 margin hops, 208 buffers off a gap | `make long-nets-case` |
-| top pins the same as release 1.3's | met: 112 pins, same name, layer and shape | `make lef-pins` (and `make lef-pins-case` fails on the tap's abstract) |
-| function checks on fbc_top_r14's netlist | design, bench, coverage, mutants and size pass | `signoff run --only`, build/signoff/fbc_top_r14.function |
-| setup and hold after the two ECO rounds | setup -30.8 ps at SS in func (5 endpoints, all from the core reset's synchronizer, u_core_reset.stage2, e.g. to u_return_channel.q[24]); hold +10.8 ps; slew and clock checks pass | `signoff run --only` timing checks, build/signoff/fbc_top_r14.timing |
-| flat timing and clock targets (own scripts on the timing run's extraction) | setup -30.8 ps func SS (release 1.3: +4.4), hold +9.3 ps FF (+7.4); insertion 540.8 ps (540.8); skew core_clk 74.5 / 58.0 ps, ring_clk 66.7 / 45.9 ps (73.1 / 51.2, 34.0 / 34.6); budgets met but u_tap2's clock pin at FF, 99.3 ps against 100 to 140 ps | flat_timing.tcl and check_clock_figures.py, build/signoff/r14/flat |
-| hold buffers and SLVT | 3.96% of cell area (3.98%), SLVT 4.58% (4.59%) | check_layout.tcl on the ECO'd database |
-| layout checks before the ECO | placement, grid, routing, macros, power, gatesim, equiv, LVS and DRC pass (DRC on the 159 of 793 windows the command draws); ir open as above; slack and electrical failed there and were mended by the ECO but for the reset paths | build/signoff/fbc_top_r14.probe |
-| `signoff run signoff/fbc_top_r14.toml` in full, flat timing, clock targets, views, accuracy, release build | not run | next session |
+| item | fbc_top_r14 | release 1.3 | source |
+|---|---|---|---|
+| `signoff run signoff/fbc_top_r14.toml` | SIGNOFF OPEN on ir ('tool:' row, 2.6994% VDD at u_tap3's strap middle) and levels (while the tap is open); 28 checks pass, DRC and LVS among them | fbc_top_r12 OPEN on ir and levels | build/signoff/fbc_top_r14 |
+| setup and hold in the command's run | +19.7 ps, +10.7 ps | +82.9 ps, +8.5 ps | same run |
+| flat timing, func SS setup / FF hold | +4.4 ps / +9.3 ps | +4.4 ps / +7.4 ps | own checks, build/signoff/r14/flat |
+| core_clk insertion at SS (at most 595 ps) | 544.3 ps | 540.8 ps | clock_figures |
+| skew core_clk SS / FF, ring_clk SS / FF (at most 100 ps) | 74.9 / 56.0, 66.7 / 44.5 ps | 73.1 / 51.2, 34.0 / 34.6 ps | clock_figures |
+| latency budgets, all five instances | met (u_tap2's pin 101.1 ps at FF against 100 ps) | met | clock_figures |
+| hold buffers, SLVT | 3.96%, 4.59% | 3.98%, 4.59% | check_layout.tcl |
+| scan shift, four-state, loop | pass, every chain of the three levels | pass | own checks |
+| own drop check | 1.27% VDD, 1.69% VSS; 2.21% with a tap's own | 1.56%, 1.15%; 2.10% | `make top-ir` |
+| grid rows: every M6 pad over a partition inside one router row | met (release 1.0's grid: 2,530 pads a partition across two rows) | not met | `make m6-rows`, `make m6-rows-case` |
+| bus plan, detours and overflow per bus | seven attempts judged at global route, overflow 0 in each | - | run record *fbc_top_r14* |
+| long-net target | not met: 161 of 1,185 hops over 1.25, 372 margin hops, 132 buffers off a gap (15 of them the ECO's); listed in signoff/pending | 226, 492, 208 | `make long-nets`, `make long-nets-case` |
+| top pins the same as release 1.3's | met, 112 pins in name, layer and shape | - | `make lef-pins` (the case fails on the tap's abstract) |
+| top views, accuracy against flat timing | characterized (34 min), view tables pass; accuracy passes with 107 listed misses, three lines new for this top's long input port nets, which the characterizer counts twice (the view up to 18 ps kind in hold at ports with at least 30 ps of flat hold slack) | pass, 109 listed | record *Timing views*, Release 1.4's top view |
+| hand-off folder | build/views/release_1.4 | build/views/release_1.3 | *Siargao-FBC integration notes* |
+| `make signoff` in a fresh clone | not run; it takes about five hours, so it must start early in a session | 4 h 57 min | - |
 
-![fbc_top_r14 after detailed routing, before its ECO: the top's cells in the gaps](doc/images/fbc_top_r14_route.png)
+`scripts/signoff.sh top` with `SIGNOFF_ECO=r14` ended `signoff: 23 passed,
+3 failed`, the three being the tap's OPEN verdict, fbc_top_r14's OPEN
+verdict and the long-net check. The long-net case reads release 1.3's top,
+which release 1.4's recipe does not build, so it runs on the development
+build only; lef-pins likewise.
 
-The picture is drawn by scripts/layout_png.py from fbc_top_r14's routed DEF
-(attempt 7, before its ECO).
+Open: the clean release build, the long-net target (signoff/pending, with
+its attempts), the 'tool:' drop row, the tap's mutants row (which keeps the
+levels check open), and a characterizer of this level's own for its long
+input port nets.
+
+![fbc_top_r14 after its three ECO rounds: the top's cells in the gaps](doc/images/fbc_top_r14_eco_route.png)
+
+The picture is drawn by scripts/layout_png.py from fbc_top_r14's final DEF
+on the development build at commit 9ad4b79;
+doc/images/fbc_top_r14_route.png is the same layout before its ECO.
 
 ## Release 1.3 (the tap's directed tests and the top's grounded view)
 
