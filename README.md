@@ -127,7 +127,7 @@ signoff-1.3`. Its top phase (`SIGNOFF_ECO=r14 scripts/signoff.sh top`) has
 run end to end on the development build, but the recipe has not yet run in
 a fresh clone, so release 1.4 is not declared.
 
-State of the development build at commit 9ad4b79, whose fbc_top_r14 is attempt 7 with three ECO rounds (run record *fbc_top_r14*), beside release 1.3's figures:
+State of the development build at commit 9ad4b79, whose fbc_top_r14 is attempt 7 with three ECO rounds (run record *fbc_top_r14: grid, bus plan and attempts*), beside release 1.3's figures:
 
 | item | fbc_top_r14 | release 1.3 | source |
 |---|---|---|---|
@@ -141,7 +141,7 @@ State of the development build at commit 9ad4b79, whose fbc_top_r14 is attempt 7
 | scan shift, four-state, loop | pass, every chain of the three levels | pass | own checks |
 | own drop check | 1.27% VDD, 1.69% VSS; 2.21% with a tap's own | 1.56%, 1.15%; 2.10% | `make top-ir` |
 | grid rows: every M6 pad over a partition inside one router row | met (release 1.0's grid: 2,530 pads a partition across two rows) | not met | `make m6-rows`, `make m6-rows-case` |
-| bus plan, detours and overflow per bus | seven attempts judged at global route, overflow 0 in each | - | run record *fbc_top_r14* |
+| bus plan, detours and overflow per bus | seven attempts judged at global route, overflow 0 in each | - | run record *fbc_top_r14: grid, bus plan and attempts* |
 | long-net target | not met: 161 of 1,185 hops over 1.25, 372 margin hops, 132 buffers off a gap (15 of them the ECO's); listed in signoff/pending | 226, 492, 208 | `make long-nets`, `make long-nets-case` |
 | top pins the same as release 1.3's | met, 112 pins in name, layer and shape | - | `make lef-pins` (the case fails on the tap's abstract) |
 | top views, accuracy against flat timing | characterized (34 min), view tables pass; accuracy passes with 107 listed misses, three lines new for this top's long input port nets, which the characterizer counts twice (the view up to 18 ps kind in hold at ports with at least 30 ps of flat hold slack) | pass, 109 listed | record *Timing views*, Release 1.4's top view |
