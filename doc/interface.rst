@@ -263,30 +263,30 @@ top are used.
 fbc_tap
 -------
 
-=====================  =====  =====  ============================================
-port                   dir    width  function
-=====================  =====  =====  ============================================
-core_clk               in     1      core clock
-core_rst_n             in     1      synchronized core reset from the top
-scan_en, scan_mode     in     1      scan controls
-scan_in, scan_out      in/out 2      scan chains
-cfg_westmost           in     1      tied high on u_tap0, low elsewhere
-err_in_valid           in     1      scaled errors present
-err_in_band            in     2      their band
-err_in_reload          in     1      reload the slow set in this pass
-err_in_fast_i/_q       in     24     gf
-err_in_slow_i/_q       in     24     gs
-chain_in_valid         in     1      partial sums from the west
-chain_in_band          in     2      their band
-chain_in_fast_i/_q     in     36     fast partial sums
-chain_in_slow_i/_q     in     36     slow partial sums
-chain_in_power         in     34     window power
-chain_out_*            out           as ``chain_in_*``, towards the east
-ref_in_valid           in     1      history word from the west
-ref_in_band            in     2      its band
-ref_in_word            in     56     ``{r(m), r(m-1)}``, each {I, Q}
-ref_out_*              out           as ``ref_in_*``, towards the east
-=====================  =====  =====  ============================================
+=====================  ======  =====  ============================================
+port                   dir     width  function
+=====================  ======  =====  ============================================
+core_clk               in      1      core clock
+core_rst_n             in      1      synchronized core reset from the top
+scan_en, scan_mode     in      1      scan controls
+scan_in, scan_out      in/out  2      scan chains
+cfg_westmost           in      1      tied high on u_tap0, low elsewhere
+err_in_valid           in      1      scaled errors present
+err_in_band            in      2      their band
+err_in_reload          in      1      reload the slow set in this pass
+err_in_fast_i/_q       in      24     gf
+err_in_slow_i/_q       in      24     gs
+chain_in_valid         in      1      partial sums from the west
+chain_in_band          in      2      their band
+chain_in_fast_i/_q     in      36     fast partial sums
+chain_in_slow_i/_q     in      36     slow partial sums
+chain_in_power         in      34     window power
+chain_out_*            out            as ``chain_in_*``, towards the east
+ref_in_valid           in      1      history word from the west
+ref_in_band            in      2      its band
+ref_in_word            in      56     ``{r(m), r(m-1)}``, each {I, Q}
+ref_out_*              out            as ``ref_in_*``, towards the east
+=====================  ======  =====  ============================================
 
 Let cycle X be the first core_clk cycle in which the partition's
 ``core_rst_n`` is sampled low. The partition registers its reset, so
@@ -317,33 +317,33 @@ above).
 fbc_comb
 --------
 
-=====================  =====  =====  ============================================
-port                   dir    width  function
-=====================  =====  =====  ============================================
-core_clk               in     1      core clock
-core_rst_n             in     1      synchronized core reset from the top
-scan_en, scan_mode     in     1      scan controls
-scan_in, scan_out      in/out 2      scan chains
-smp_valid              in     1      accepted donor sample
-smp_band               in     2      its band
-smp_enable             in     1      the band's enable, sampled at acceptance
-smp_i, smp_q           in     14     donor sample
-chain_in_*             in            as on fbc_tap, from u_tap3
-cfg_step_fast          in     4      applied image fields
-cfg_step_slow          in     4
-cfg_delta              in     16
-cfg_mix_step           in     8
-cfg_reload_shift       in     3
-cfg_reload_count       in     8
-out_valid, out_band    out    1, 2   corrected sample, drives the east port
-out_i, out_q           out    14
-dly_valid              out    1      output of an enabled band, to the delay line
-dly_band               out    2
-dly_i, dly_q           out    14
-err_out_*              out           as ``err_in_*`` on fbc_tap
-sts_mix                out    32     lam of bands 3 to 0, 8 bits each
-sts_reloads            out    32     reloads of bands 3 to 0
-=====================  =====  =====  ============================================
+=====================  ======  =====  ============================================
+port                   dir     width  function
+=====================  ======  =====  ============================================
+core_clk               in      1      core clock
+core_rst_n             in      1      synchronized core reset from the top
+scan_en, scan_mode     in      1      scan controls
+scan_in, scan_out      in/out  2      scan chains
+smp_valid              in      1      accepted donor sample
+smp_band               in      2      its band
+smp_enable             in      1      the band's enable, sampled at acceptance
+smp_i, smp_q           in      14     donor sample
+chain_in_*             in             as on fbc_tap, from u_tap3
+cfg_step_fast          in      4      applied image fields
+cfg_step_slow          in      4
+cfg_delta              in      16
+cfg_mix_step           in      8
+cfg_reload_shift       in      3
+cfg_reload_count       in      8
+out_valid, out_band    out     1, 2   corrected sample, drives the east port
+out_i, out_q           out     14
+dly_valid              out     1      output of an enabled band, to the delay line
+dly_band               out     2
+dly_i, dly_q           out     14
+err_out_*              out            as ``err_in_*`` on fbc_tap
+sts_mix                out     32     lam of bands 3 to 0, 8 bits each
+sts_reloads            out     32     reloads of bands 3 to 0
+=====================  ======  =====  ============================================
 
 The combiner's ``chain_in_`` register is in cycle 63 and its ``smp_`` register
 in cycle 3 of a sample, its ``cfg_`` inputs are registered too, and the top

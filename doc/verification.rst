@@ -102,20 +102,20 @@ Every file starts with a comment line naming the generator and holds one
 hexadecimal record a line, for ``$readmemh``. All runs together take about
 1.2 MB, and the testbench takes up to 8192 records a file.
 
-================  =====  =====================================================
-file              bits   record
-================  =====  =====================================================
-``info.hex``      32     run length in core cycles, last ring cycle judged,
-                         the record count of the six files below, run flags,
-                         the record count of ``scan_mode.hex``
-``don.hex``       64     core cycle, band, I, Q of each donor sample presented
-``out.hex``       96     donor cycle, output cycle, band, I, Q of each output
-``ring_in.hex``   40     ring cycle and byte of each valid ring input byte
-``ring_out.hex``  40     ring cycle and byte of each expected ring output byte
-``core_rst.hex``  32     core cycles in which ``core_rst_n`` toggles
-``ring_rst.hex``  32     ring cycles in which ``ring_rst_n`` toggles
-``scan_mode.hex`` 32     core cycles in which ``scan_mode`` toggles
-================  =====  =====================================================
+=================  =====  =====================================================
+file               bits   record
+=================  =====  =====================================================
+``info.hex``       32     run length in core cycles, last ring cycle judged,
+                          the record count of the six files below, run flags,
+                          the record count of ``scan_mode.hex``
+``don.hex``        64     core cycle, band, I, Q of each donor sample presented
+``out.hex``        96     donor cycle, output cycle, band, I, Q of each output
+``ring_in.hex``    40     ring cycle and byte of each valid ring input byte
+``ring_out.hex``   40     ring cycle and byte of each expected ring output byte
+``core_rst.hex``   32     core cycles in which ``core_rst_n`` toggles
+``ring_rst.hex``   32     ring cycles in which ``ring_rst_n`` toggles
+``scan_mode.hex``  32     core cycles in which ``scan_mode`` toggles
+=================  =====  =====================================================
 
 Most runs use a closed-loop donor signal: a random wanted signal plus the
 block's own output fed back through a coupling channel of two or three
@@ -445,48 +445,48 @@ hold the word given above. The run is chosen with ``+test=tap_NAME``. The bench 
 an extra bench of the ``fbc_tap`` sign-off configuration, so it counts for
 the partition's mutants and coverage but not at a release.
 
-================  ==============================================================
-run               content
-================  ==============================================================
-``tap_westmost``  ``cfg_westmost`` high, 150 samples 16 to 20 cycles apart with
-                  a few idle tails of 50 to 400 cycles, the newest history word
-                  two cycles after the errors (as from the top) and 40 more at
-                  random cycles. The chain input carries a random word in
-                  about half of all cycles, which must not change any result.
-``tap_chain``     ``cfg_westmost`` low, 200 samples as above over four bands,
-                  random errors of every size, reload flags in a quarter of the
-                  passes, history words at the neighbour's timing (E + 25) and
-                  60 at random cycles. Each pass gets its chain word at the
-                  timing that ``u_tap1``, ``u_tap2`` or ``u_tap3`` sees (driven
-                  in E + 47, E + 49 or E + 51).
-``tap_reset``     As ``tap_chain`` for 150 samples, then a core reset of 300
-                  cycles that starts inside a pass, with error, chain and
-                  history words offered all through it and in its last cycle.
-                  An error and a history word come in the first cycle that
-                  the partition takes, and the band of the history word offered
-                  in the last reset cycle has its first pass second, so that
-                  word would show if it were taken.
-``tap_reset_      A first reset of 129 cycles and 140 samples, which write all
-early``           32 history words of every band, then 33 resets of exactly
-                  129 cycles, the pin falling k cycles after an error word
-                  reaches the input register (k = -1 to 31), with four more
-                  samples in flight behind it. Each reset is followed by 72
-                  samples with chain and history words.
-``tap_reset_      As ``tap_reset_early`` for k = 32 to 63, past the last
-late``            write-back (E + 42) and the latest chain output (E + 62).
-``tap_idle_       ``cfg_westmost`` high, error words at every spacing from 16 to
-westmost``        178 cycles, each once in a shuffled order, so that the pass
-                  clock gate sees back-to-back passes and idle tails from 0 to
-                  about 115 cycles after a pass ends.
-``tap_idle_       As ``tap_idle_westmost`` with ``cfg_westmost`` low and a
-chain``           chain word for every pass at the timing of ``u_tap1`` to
-                  ``u_tap3``.
-``tap_history``   Passes 80 cycles apart, each with a history word at an
-                  offset of 0 to 79 cycles from its error word, once in the
-                  pass's own band (another band within 3 cycles of the pass
-                  start) and once in another band, with bursts of 2 to 4 words
-                  now and then.
-================  ==============================================================
+======================  ==============================================================
+run                     content
+======================  ==============================================================
+``tap_westmost``        ``cfg_westmost`` high, 150 samples 16 to 20 cycles apart with
+                        a few idle tails of 50 to 400 cycles, the newest history word
+                        two cycles after the errors (as from the top) and 40 more at
+                        random cycles. The chain input carries a random word in
+                        about half of all cycles, which must not change any result.
+``tap_chain``           ``cfg_westmost`` low, 200 samples as above over four bands,
+                        random errors of every size, reload flags in a quarter of the
+                        passes, history words at the neighbour's timing (E + 25) and
+                        60 at random cycles. Each pass gets its chain word at the
+                        timing that ``u_tap1``, ``u_tap2`` or ``u_tap3`` sees (driven
+                        in E + 47, E + 49 or E + 51).
+``tap_reset``           As ``tap_chain`` for 150 samples, then a core reset of 300
+                        cycles that starts inside a pass, with error, chain and
+                        history words offered all through it and in its last cycle.
+                        An error and a history word come in the first cycle that
+                        the partition takes, and the band of the history word offered
+                        in the last reset cycle has its first pass second, so that
+                        word would show if it were taken.
+``tap_reset_early``     A first reset of 129 cycles and 140 samples, which write all
+                        32 history words of every band, then 33 resets of exactly
+                        129 cycles, the pin falling k cycles after an error word
+                        reaches the input register (k = -1 to 31), with four more
+                        samples in flight behind it. Each reset is followed by 72
+                        samples with chain and history words.
+``tap_reset_late``      As ``tap_reset_early`` for k = 32 to 63, past the last
+                        write-back (E + 42) and the latest chain output (E + 62).
+``tap_idle_westmost``   ``cfg_westmost`` high, error words at every spacing from 16 to
+                        178 cycles, each once in a shuffled order, so that the pass
+                        clock gate sees back-to-back passes and idle tails from 0 to
+                        about 115 cycles after a pass ends.
+``tap_idle_chain``      As ``tap_idle_westmost`` with ``cfg_westmost`` low and a
+                        chain word for every pass at the timing of ``u_tap1`` to
+                        ``u_tap3``.
+``tap_history``         Passes 80 cycles apart, each with a history word at an
+                        offset of 0 to 79 cycles from its error word, once in the
+                        pass's own band (another band within 3 cycles of the pass
+                        start) and once in another band, with bursts of 2 to 4 words
+                        now and then.
+======================  ==============================================================
 
 Only the first reset of ``tap_reset_early`` and ``tap_reset_late`` follows a
 full history. Between later resets a band's history fills one word a pass,

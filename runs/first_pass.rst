@@ -1,6 +1,6 @@
-=========================================
+==========================================
 First pass from scan to GDS at every level
-=========================================
+==========================================
 
 These runs took every level from the scan netlist through clock trees,
 routing and GDS, with the flow of commits 2566eb9 onwards. The partitions
@@ -75,19 +75,19 @@ output by the arithmetic; with those listed it passed:
     SIGNOFF PASS fbc_comb: 26 passed; not applicable: frozen, macros,
     antenna, rebuilt, levels, goals, faults, record
 
-=================================  ==============
-fbc_comb, sign-off run             value
-=================================  ==============
-setup slack, worst mode and corner +17.9 ps (func, SS)
-hold slack, worst mode and corner  +16.7 ps (FF)
-clock latency at SS, skew          187 ps, 36 ps
-utilization (sign-off's measure)   60.6%
-power on the workload              13.7 mW
-static drop                        0.19%
-DRC, LVS, antenna                  0, pass, no rules in the kit
-lines and branches covered         100%, 100%
-mutants caught                     29 of 30, 14 of 20
-=================================  ==============
+==================================  ==============
+fbc_comb, sign-off run              value
+==================================  ==============
+setup slack, worst mode and corner  +17.9 ps (func, SS)
+hold slack, worst mode and corner   +16.7 ps (FF)
+clock latency at SS, skew           187 ps, 36 ps
+utilization (sign-off's measure)    60.6%
+power on the workload               13.7 mW
+static drop                         0.19%
+DRC, LVS, antenna                   0, pass, no rules in the kit
+lines and branches covered          100%, 100%
+mutants caught                      29 of 30, 14 of 20
+==================================  ==============
 
 Global route
 ============

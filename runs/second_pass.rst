@@ -1,6 +1,6 @@
-===================================================
+======================================================
 Second pass: balanced macro clocks and a tree a region
-===================================================
+======================================================
 
 These runs rebuilt every level from the committed flow on an empty build
 folder, with the clock changes that the first pass called for, and put the
@@ -30,22 +30,22 @@ inputs at the foot of its west edge, by 43 with 0.55 on M2 and by 6 with
 Setup at global route was -14.4 ps after repair, and detailed routing ended
 with no violations.
 
-=================================  ==============  ==============
-sign-off run                       fbc_tap (tap-5) fbc_comb (comb-4)
-=================================  ==============  ==============
-verdict                            OPEN (mutants)  PASS
-checks passed                      27              27
-setup slack, worst                 +4.4 ps         +23.8 ps
-hold slack, worst                  +13.2 ps        +12.3 ps
-clock latency at SS, skew          298 ps, 40 ps   192 ps, 35 ps
-port register skew                 28.0 ps         13.6 ps
-worst clock pin slew at TT         18.9 ps         29.7 ps
-power on the workload              38.4 mW         13.6 mW
-static drop                        0.54%           0.19%
-logic cells, hold buffers          56,747, 3,710   33,484, 1,830
-hold buffer area, SLVT share       4.03%, 5.19%    3.23%, 0.35%
-utilization after routing          59.7%           60.5%
-=================================  ==============  ==============
+=================================  ===============  ==============
+sign-off run                       fbc_tap (tap-5)  fbc_comb (comb-4)
+=================================  ===============  ==============
+verdict                            OPEN (mutants)   PASS
+checks passed                      27               27
+setup slack, worst                 +4.4 ps          +23.8 ps
+hold slack, worst                  +13.2 ps         +12.3 ps
+clock latency at SS, skew          298 ps, 40 ps    192 ps, 35 ps
+port register skew                 28.0 ps          13.6 ps
+worst clock pin slew at TT         18.9 ps          29.7 ps
+power on the workload              38.4 mW          13.6 mW
+static drop                        0.54%            0.19%
+logic cells, hold buffers          56,747, 3,710    33,484, 1,830
+hold buffer area, SLVT share       4.03%, 5.19%     3.23%, 0.35%
+utilization after routing          59.7%            60.5%
+=================================  ===============  ==============
 
 The tap's first sign-off run of this pass failed only on the four pending
 rows of the history gate's slew and the clock pins' slew at TT, which no

@@ -52,7 +52,7 @@ attempt    change                                  overflow  setup    hold      
            the resize step
 2          bands at 3 a row, M2 to M4 closed in    0         n/a      n/a       1165   196      279     192     290
            the margins at global route
-3          margins closed on to global route       stopped at the repair's legalization (DPL-0036)
+3          margins closed on to global route       stopped   n/a      n/a       n/a    n/a      n/a     n/a     n/a
 4          3 a row, error band on its pins,        0         -41.6    168       1170   221      193     13      261
            legalization reaching into the gaps
 5          2 a row, bands over 15 to 112 um        0         -137.0   468       1264   238      202     16      355
@@ -69,7 +69,8 @@ times their half perimeter, "margin nets" hops with a guide on M1 to M4 in a
 margin beside a partition, and "split buffers" buffers on the paths that the
 plan did not make. Attempt 2's build shared its folder with the start of the
 next for a few minutes, and its make stopped after the global route had
-written its database, so its timing is not given.
+written its database, so its timing is not given. Attempt 3 stopped at the repair's
+legalization (DPL-0036) before its global route, so it has no figures.
 
 Attempt 1
 ---------
@@ -264,9 +265,47 @@ Every latency budget holds in all five instances in both modes, and
 check_layout passes. The scan shift simulation runs every chain of the three
 levels, and the four-state check, the loop check and the own drop check
 (1.27% VDD, 1.69% VSS, 2.21% with a tap's own) pass. ring_clk's skew nearly
-doubles against release 1.3's but stays inside its 100 ps target. Its cause
-was not traced.
+doubles against release 1.3's but stays inside its 100 ps target.
 
 About half of the hops over the ratio have more than one load (a fanout
 tree, whose routed length is more than its half perimeter by nature), but
 the target counts them, and so does the check.
+
+ring_clk's skew, traced
+-----------------------
+
+scripts/ring_leaves.tcl (a probe that prints figures and passes no verdict)
+read each of ring_clk's 33 leaf buffers on the databases of fbc_top_r14
+before its ECO, after round 1 and after round 3, each with its own
+extraction and the SDC of the routed top, at SS with the SDC's derates.
+The latest arrival over each leaf's sinks spread 331.1 to 431.0 ps before
+the ECO, 373.7 to 430.6 ps after round 1 and 374.9 to 431.3 ps after
+round 3. Rounds 2 and 3 moved no leaf by more than 2 ps; round 1's leaf
+balance (cts_util.tcl, 82 delay buffers of about 20 ps each at the leaves'
+inputs, counted from one measurement on the routed extraction) left the
+spread at 57 ps:
+
+===================================  =====  ==============  ==============
+leaves (parent)                      steps  before the ECO  after round 3
+===================================  =====  ==============  ==============
+21 to 30, 3, 5 (clkbuf_2_2__f)       4      331.1 to 339.7  400.7 to 416.6
+4, 6 to 9, 11 to 13 (clkbuf_2_1__f)  2      374.0 to 378.2  374.9 to 380.8
+14 to 20 (clkbuf_2_3__f)             1      400.9 to 404.1  387.2 to 390.5
+1, 2 (clkbuf_2_0__f)                 3      358.6 to 359.2  390.7 to 391.6
+10 (max_length5801)                  3      373.1 to 373.4  430.9 to 431.3
+0, 31, 32 (wire5800)                 0, 1   414.5 to 431.0  412.0 to 416.3
+===================================  =====  ==============  ==============
+
+The leaves under clkbuf_2_1__f and clkbuf_2_3__f sit 70 and 120 um from
+their parent, and took their input at 110 and 200 ps of slew before the
+ECO (clkbuf_leaf_9 and clkbuf_leaf_14; 10.8 and 16.5 ps after it). A
+delay buffer at the leaf's input gives it a sharp edge, so the leaf's own
+delay fell from 50 to 29 ps and from 60 to 31 ps: two steps added about
+1 ps to the eight leaves of clkbuf_2_1__f, and one step took 14 ps off
+the seven of clkbuf_2_3__f. Leaf 10 (behind the resizer's
+max_length5801, on a 100 um net from clkbuf_2_0__f) took its three steps
+in full and ends at the latest. The balance counts 20 ps a step and does
+not measure again, since a changed net loses its extraction; a balance
+that measures each leaf again after a route would close the gap. The
+partitions' core_clk budgets do not depend on ring_clk, and the skew is
+inside its target, so this layout keeps it; the change is left open.
