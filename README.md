@@ -459,11 +459,16 @@ off.
 | `make eco1` | `make views-1.0`, then ECO1 on the release 1.0 databases and the views of release 1.1 under build/views_eco1 |
 | `make views-1.2` | `make eco1`, then the release 1.2 timing views characterized from the routed databases into build/char (scripts/characterize.sh) and the hand-off with them under build/views/release_1.2 |
 | `make views` | release 1.3: `make views-1.2`, then the top's own views characterized again with the partitions' SPEFs read grounded (`characterize.sh fbc_top r13`) and the hand-off with them under build/views/release_1.3 |
-| `make signoff` | release 1.3: release 1.0, ECO1 and the characterized views, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_r12 (the partitions' beside the top's layout), the top's release 1.2 and 1.3 views beside the top's run, and the own checks on the ECO'd design with the views' checks on the release 1.3 top view and both hand-offs (scripts/signoff.sh with `SIGNOFF_ECO=r13`); ends with `signoff: N passed, M failed` |
-| `make signoff-1.2` | release 1.2 as declared: as `make signoff` without the top's release 1.3 views (`SIGNOFF_ECO=r12`) |
+| `make signoff` | release 1.4: fbc_tap and fbc_comb_eco1 as release 1.3 builds them, the top laid out again from synthesis as fbc_top_r14 (flow/r14.mk, three ECO rounds), `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_r14, the top's r14 views characterized and checked for accuracy beside the top's run, and the own checks with the long-net check and the hand-off under build/views/release_1.4 (scripts/signoff.sh with `SIGNOFF_ECO=r14`); ends with `signoff: N passed, M failed` |
+| `make signoff-1.3` | release 1.3 as declared: release 1.0, ECO1 and the characterized views, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_r12, the top's release 1.2 and 1.3 views beside the top's run, and the own checks with the views' checks on the release 1.3 top view and both hand-offs (`SIGNOFF_ECO=r13`) |
+| `make signoff-1.2` | release 1.2 as declared: as `make signoff-1.3` without the top's release 1.3 views (`SIGNOFF_ECO=r12`) |
 | `make signoff-1.1` | release 1.1 as declared: `signoff run` for fbc_tap, fbc_comb_eco1 and fbc_top_eco1 and the own checks (`SIGNOFF_ECO=eco1`) |
 | `make signoff-1.0` | release 1.0 alone: `make views-1.0`, `signoff run` for fbc_tap, fbc_comb and fbc_top and the own checks on release 1.0 |
 | `make release` | `make signoff` with a `signoff run --release` beside each level's run |
+| `make top-ir` | the top's own drop check with each partition's current along its straps, on release 1.0's top by default; scripts/signoff.sh sets TOP_IR_DB, TOP_IR_TOP_RUN and TOP_IR_RUNS for the release's top (`make top-ir-case` sees it fail on a tenfold partition current) |
+| `make long-nets` | the long-net check on fbc_top_r14's routed database (`make long-nets-case` runs it on release 1.3's top, where it fails) |
+| `make m6-rows` | router rows with no M6 track over each partition on fbc_top_r14's floorplan (`make m6-rows-case`: release 1.0's grid, which fails) |
+| `make lef-pins` | fbc_top_r14's LEF pins against release 1.3's top in name, layer and shape (`make lef-pins-case` fails on the tap's abstract) |
 | `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
