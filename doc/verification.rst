@@ -102,20 +102,20 @@ Every file starts with a comment line naming the generator and holds one
 hexadecimal record a line, for ``$readmemh``. All runs together take about
 1.2 MB, and the testbench takes up to 8192 records a file.
 
-=================  =====  =====================================================
-file               bits   record
-=================  =====  =====================================================
-``info.hex``       32     run length in core cycles, last ring cycle judged,
-                          the record count of the six files below, run flags,
-                          the record count of ``scan_mode.hex``
-``don.hex``        64     core cycle, band, I, Q of each donor sample presented
-``out.hex``        96     donor cycle, output cycle, band, I, Q of each output
-``ring_in.hex``    40     ring cycle and byte of each valid ring input byte
-``ring_out.hex``   40     ring cycle and byte of each expected ring output byte
-``core_rst.hex``   32     core cycles in which ``core_rst_n`` toggles
-``ring_rst.hex``   32     ring cycles in which ``ring_rst_n`` toggles
-``scan_mode.hex``  32     core cycles in which ``scan_mode`` toggles
-=================  =====  =====================================================
+================  =====  =====================================================
+file              bits   record
+================  =====  =====================================================
+``info.hex``      32     run length in core cycles, last ring cycle judged,
+                         the record count of the six files below, run flags,
+                         the record count of ``scan_mode.hex``
+``don.hex``       64     core cycle, band, I, Q of each donor sample presented
+``out.hex``       96     donor cycle, output cycle, band, I, Q of each output
+``ring_in.hex``   40     ring cycle and byte of each valid ring input byte
+``ring_out.hex``  40     ring cycle and byte of each expected ring output byte
+``core_rst.hex``  32     core cycles in which ``core_rst_n`` toggles
+``ring_rst.hex``  32     ring cycles in which ``ring_rst_n`` toggles
+``scan_mode.hex`` 32     core cycles in which ``scan_mode`` toggles
+================  =====  =====================================================
 
 Most runs use a closed-loop donor signal: a random wanted signal plus the
 block's own output fed back through a coupling channel of two or three
