@@ -124,13 +124,18 @@ PARTITION_SIGNOFF = JOBS=$(PARTITION_JOBS) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SI
 # r14 views characterized beside it and the own checks, the long-net check
 # among them, logged under $(OUT)/r14
 R14_FLOW := $(MAKE) --no-print-directory -f flow/r14.mk
+# The hand-off SDCs of ECO1's combiner, as ECO1's views target writes them,
+# without that target's top ECO
+COMB_ECO1_SDC := $(ECO1) --eval 'comb-sdc: ; $$(call sdc_views,comb)' comb-sdc
 signoff:
 	$(MAKE) -C flow -j 2 tap-views comb-views
+	$(MAKE) -C flow -o tap-views tap-sdc
 	mkdir -p $(OUT)/eco1 $(OUT)/r14
 	$(PARTITION_SIGNOFF) level fbc_tap > $(OUT)/eco1/fbc_tap.log 2>&1 & tap=$$!; \
 	CHAR_JOBS=1 $(CHARACTERIZE) fbc_tap > $(OUT)/r14/characterize_fbc_tap.log 2>&1 & tap_views=$$!; \
 	status=0; comb=; comb_views=; \
-	if $(ECO1) comb comb-rtl > $(OUT)/eco1/comb_eco.log 2>&1; then \
+	if $(ECO1) comb comb-rtl > $(OUT)/eco1/comb_eco.log 2>&1 && \
+	   $(COMB_ECO1_SDC) >> $(OUT)/eco1/comb_eco.log 2>&1; then \
 	  $(PARTITION_SIGNOFF) level fbc_comb_eco1 > $(OUT)/eco1/fbc_comb_eco1.log 2>&1 & comb=$$!; \
 	  CHAR_JOBS=2 $(CHARACTERIZE) fbc_comb > $(OUT)/r14/characterize_fbc_comb.log 2>&1 & comb_views=$$!; \
 	  $(R14_FLOW) views || status=$$?; \
