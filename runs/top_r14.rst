@@ -309,3 +309,44 @@ not measure again, since a changed net loses its extraction; a balance
 that measures each leaf again after a route would close the gap. The
 partitions' core_clk budgets do not depend on ring_clk, and the skew is
 inside its target, so this layout keeps it; the change is left open.
+
+Release 1.4 build
+=================
+
+``make signoff`` in a fresh clone at commit 231c297, with an empty build
+folder, started at 04:10 UTC on the 29th and ran unchanged from start to
+end in 3 hours 58 minutes (``real 238m2.278s``). fbc_top_r14 was laid out
+from synthesis through the three ECO rounds beside the partitions'
+sign-off runs. Every figure of this level came out the development
+build's at commit 9ad4b79: the top's run (build/signoff/fbc_top_r14, 43
+minutes, DRC 2,554 s), the flat timing and clock tables above line for
+line, the own drop check, the long-net totals of the table under *Attempt 7, routed*, the grid rows,
+and the accuracy check's 107 listed misses. Both layout pictures, drawn
+again from this build's final DEFs, are byte for byte the committed ones.
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 388 s
+           fail drop/VDD: 2.6994 % (at most 2), 18.9 mV at u_tap3 (465.408, 61.584) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 655 s
+   PASS  mutants      2 of 2 items passed, 1518 s
+   PASS  drc          3 of 3 items passed, 2554 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=1114.8 ... setup_slack_ns=0.019737 hold_slack_ns=0.010745
+   SIGNOFF OPEN fbc_top_r14 (not signed off): 27 passed; open: ir, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   long_nets: FAIL 161 hops over ratio 1.25, 372 hops with margin wires, 132 buffers off a gap
+   m6_rows: PASS every supply shape on M6 over the partitions lies inside one row
+   view_accuracy: PASS (107 listed misses)
+   signoff: 22 passed, 4 failed
+
+The fourth failed line is the hand-off step, which stopped on the tap's
+missing hand-off SDC (``fbc_tap.func.sdc``): release 1.3's recipe writes
+the partitions' SDCs through ``make views-1.0`` and ECO1's views target,
+and release 1.4's recipe called neither. Commit b19dbef adds the tap's
+``tap-sdc`` and the combiner's ECO1 SDC step to ``make signoff``. Run by
+hand in the same build folder after the build, the two steps took 84 s,
+and the hand-off step then wrote build/views/release_1.4. So the build
+does not declare release 1.4; a clean build at the fixed recipe has not
+run.

@@ -112,58 +112,101 @@ The picture is the ECO'd combiner's final DEF, drawn by `make
 eco1-pictures` (scripts/layout_png.py) with the new cells and the rerouted
 nets in red; doc/images/fbc_top_eco1_route.png is the top's.
 
-## Release 1.4 (the top laid out again): in progress, not declared
+## Release 1.4 (the top laid out again): built, not declared
 
 Release 1.4 lays the top out again from synthesis as level `fbc_top_r14`
 (flow/r14.mk, designs/fbc_top_r14.json, signoff/fbc_top_r14.toml), with
 ECO1's RTL, release 1.3's die, partition and SRAM places and pins, a grid
 whose M8 straps sit on the global router's rows, and the buses in bands
-(design plan, *Bus plan of fbc_top_r14* and *Power*). Nothing that a
-released layout or view reads has changed; release 1.3's characterization
-of the top finds its six sessions unchanged and writes the same views
-(fbc_top_r13_func_ss.lib byte for byte as the release 1.3 build's).
-`make signoff` is now release 1.4's recipe; release 1.3's is `make
-signoff-1.3`. Its top phase (`SIGNOFF_ECO=r14 scripts/signoff.sh top`) has
-run end to end on the development build, but the recipe has not yet run in
-a fresh clone, so release 1.4 is not declared.
+(design plan, *Bus plan of fbc_top_r14* and *Power*; run record
+*fbc_top_r14: grid, bus plan and attempts*). The partitions are release
+1.3's: fbc_tap's release 1.0 layout and fbc_comb_eco1's, with their
+release 1.2 views. Since release 1.3 (commit 968e37c), of rtl/, models/,
+eco/, the partitions' and the released tops' flow configurations, SDCs
+and scripts, characterize.tcl and the released design files and sign-off
+configurations, only files new to fbc_top_r14 differ (`git diff --stat
+968e37c` over those paths). `make signoff` is release 1.4's recipe;
+release 1.3's is `make signoff-1.3`.
 
-State of the development build at commit 9ad4b79, whose fbc_top_r14 is attempt 7 with three ECO rounds (run record *fbc_top_r14: grid, bus plan and attempts*), beside release 1.3's figures:
+**Release 1.4 is not declared.** Its build is one `make signoff` in a fresh
+clone at commit 231c297, with an empty build folder, started at 04:10 UTC
+on the 29th. It ran from start to end unchanged in 3 hours 58 minutes
+(`real 238m2.278s`) and ended `signoff: 22 passed, 4 failed`. Three failed
+lines are the listed ones (the tap's and fbc_top_r14's OPEN verdicts and
+the long-net check, whose target is not met); the fourth is the hand-off
+step (views_release_1.4), which stopped at once on `cp: cannot stat
+'build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap.func.sdc'`. Release
+1.3's recipe writes the partitions' hand-off SDCs through `make views-1.0`
+and ECO1's views target, and release 1.4's recipe left both out; the
+development build still had them from earlier recipes. Commit b19dbef adds
+the two steps to `make signoff` (`make -C flow tap-sdc` and ECO1's
+`sdc_views` for the combiner). Run by hand in that build folder after it
+ended, they took 84 s, and the hand-off step then wrote
+build/views/release_1.4 (12, 12 and 15 files). A clean build at b19dbef
+or later is what declares release 1.4; it has not run.
 
-| item | fbc_top_r14 | release 1.3 | source |
+A first start at commit 50eb120 was stopped after 24 minutes: a table fix
+in the verification plan had broken the context of ECO1's document patch,
+which the combiner's ECO applies (CI's eco1_sources step failed on it the
+same way). Commit 231c297 puts the table back.
+
+In that build, fbc_tap's and fbc_comb_eco1's netlists, DEFs and LEFs came
+out the same by SHA-256 (13 files) and their GDS files the same in
+geometry (6) as release 1.3's partition stages (`make -C flow tap-views
+comb-views` and ECO1's combiner) built again at commit 968e37c in a fresh
+clone on this machine, since release 1.3's own build folder did not
+outlast the machine that made it. The combiner's ECO1 synthesis netlist
+differs from that one only in the build folder's path in its `src`
+attributes, the Liberty views are the same byte for byte, and the SPEFs
+differ only in their date line. Every fbc_top_r14 figure below is the
+development build's at commit 9ad4b79, figure for figure, and both layout
+pictures of fbc_top_r14, drawn again from this build's final DEFs by
+scripts/layout_png.py, are byte for byte the committed ones.
+
+| level | `signoff run` in that build |
+|---|---|
+| fbc_comb_eco1 | SIGNOFF PASS, 28 checks (lock is not applicable in a clone) |
+| fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 26), control 18 of 20; 27 checks pass |
+| fbc_top_r14 | SIGNOFF OPEN: ir ('tool:' row, 2.6994% VDD at u_tap3 (465.408, 61.584)) and levels (while the tap is open); 27 checks pass, DRC (2,554 s) and LVS among them; record 19 of 19 |
+
+Figures of that build, with release 1.3's build beside:
+
+| item | fbc_top_r14, release 1.4 build | release 1.3 build | source |
 |---|---|---|---|
-| `signoff run signoff/fbc_top_r14.toml` | SIGNOFF OPEN on ir ('tool:' row, 2.6994% VDD at u_tap3's strap middle) and levels (while the tap is open); 28 checks pass, DRC and LVS among them | fbc_top_r12 OPEN on ir and levels | build/signoff/fbc_top_r14 |
-| setup and hold in the command's run | +19.7 ps, +10.7 ps | +82.9 ps, +8.5 ps | same run |
-| flat timing, func SS setup / FF hold | +4.4 ps / +9.3 ps | +4.4 ps / +7.4 ps | own checks, build/signoff/r14/flat |
+| setup and hold in the command's run | +19.7 ps, +10.7 ps | +82.9 ps, +8.5 ps | build/signoff/fbc_top_r14 |
+| flat timing, func SS setup / FF hold | +4.4 ps / +9.3 ps (shift +290.5 / +9.3 ps) | +4.4 ps / +7.4 ps | own checks, build/signoff/r14/flat |
 | core_clk insertion at SS (at most 595 ps) | 544.3 ps | 540.8 ps | clock_figures |
 | skew core_clk SS / FF, ring_clk SS / FF (at most 100 ps) | 74.9 / 56.0, 66.7 / 44.5 ps | 73.1 / 51.2, 34.0 / 34.6 ps | clock_figures |
-| latency budgets, all five instances | met (u_tap2's pin 101.1 ps at FF against 100 ps) | met | clock_figures |
+| latency budgets, all five instances | met in both modes (u_tap2's pin 101.1 ps at FF against 100 ps) | met | clock_figures |
 | hold buffers, SLVT | 3.96%, 4.59% | 3.98%, 4.59% | check_layout.tcl |
-| scan shift, four-state, loop | pass, every chain of the three levels | pass | own checks |
-| own drop check | 1.27% VDD, 1.69% VSS; 2.21% with a tap's own | 1.56%, 1.15%; 2.10% | `make top-ir` |
-| grid rows: every M6 pad over a partition inside one router row | met (release 1.0's grid: 2,530 pads a partition across two rows) | not met | `make m6-rows`, `make m6-rows-case` |
-| bus plan, detours and overflow per bus | seven attempts judged at global route, overflow 0 in each | - | run record *fbc_top_r14: grid, bus plan and attempts* |
-| long-net target | not met: 161 of 1,185 hops over 1.25, 372 margin hops, 132 buffers off a gap (15 of them the ECO's); listed in signoff/pending | 226, 492, 208 | `make long-nets`, `make long-nets-case` |
-| top pins the same as release 1.3's | met, 112 pins in name, layer and shape | - | `make lef-pins` (the case fails on the tap's abstract) |
-| top views, accuracy against flat timing | characterized (34 min), view tables pass; accuracy passes with 107 listed misses, three lines new for this top's long input port nets, which the characterizer counts twice (the view up to 18 ps kind in hold at ports with at least 30 ps of flat hold slack) | pass, 109 listed | record *Timing views*, Release 1.4's top view |
-| hand-off folder | build/views/release_1.4 | build/views/release_1.3 | *Siargao-FBC integration notes* |
-| `make signoff` in a fresh clone | not run; it takes about five hours, so it must start early in a session | 4 h 57 min | - |
+| scan shift, four-state, loop | pass, 12 top chains and every partition chain | pass | own checks |
+| own drop check | 1.27% VDD, 1.69% VSS; 2.21% with a tap's own | 1.56%, 1.15%; 2.10% | top_ir step (`make top-ir`), its case failing as it should |
+| grid rows: every M6 pad over a partition inside one router row | met, 195 rows without an M6 track over the partitions | not met (release 1.0's grid: 2,530 pads a partition across two rows, development build) | m6_rows step (`make m6-rows`) |
+| long-net target | not met: 161 of 1,185 hops over 1.25 (worst with one load 1.72), 372 margin hops, 132 buffers off a gap; 190 split buffers, 117 of them off a gap; listed in signoff/pending | 226, 492, 208 (development build, `make long-nets-case`) | long_nets step (`make long-nets`) |
+| top views, accuracy against flat timing | characterized in 30 min beside the top's run; view tables pass; accuracy PASS with 107 listed misses | PASS with 109 listed | view_accuracy step |
+| hand-off folder | build/views/release_1.4, written only after the two SDC steps above | build/views/release_1.3 | *Siargao-FBC integration notes* |
+| build time | 3 h 58 min | 4 h 57 min | `real` of `time make signoff` |
 
-`scripts/signoff.sh top` with `SIGNOFF_ECO=r14` ended `signoff: 23 passed,
-3 failed`, the three being the tap's OPEN verdict, fbc_top_r14's OPEN
-verdict and the long-net check. The long-net case reads release 1.3's top,
-which release 1.4's recipe does not build, so it runs on the development
-build only; lef-pins likewise.
+The long-net case and the top-pin check read release 1.3's top, which
+this recipe does not build, so they ran on the development build only
+(`make long-nets-case`, `make lef-pins`: 112 pins the same in name, layer
+and shape).
 
-Open: the clean release build, the long-net target (signoff/pending, with
-its attempts), the 'tool:' drop row, the tap's mutants row (which keeps the
-levels check open), and a characterizer of this level's own for its long
-input port nets.
+Open: the clean release build at the fixed recipe, the long-net target
+(signoff/pending, a comment with its seven attempts and what limits it),
+the 'tool:' drop row (fbc_top_r14's run in this build read the same
+2.6994%), the tap's mutants row (which keeps the levels check open), a
+characterizer of this level's own for its long input port nets (three
+listed lines of the accuracy check), and a leaf balance for ring_clk that
+measures each leaf again after a route (run record, *ring_clk's skew,
+traced*; 66.7 ps at SS, inside the target).
 
 ![fbc_top_r14 after its three ECO rounds: the top's cells in the gaps](doc/images/fbc_top_r14_eco_route.png)
 
 The picture is drawn by scripts/layout_png.py from fbc_top_r14's final DEF
-on the development build at commit 9ad4b79;
-doc/images/fbc_top_r14_route.png is the same layout before its ECO.
+on the development build at commit 9ad4b79, and drawn again byte for byte
+from the release 1.4 build's; doc/images/fbc_top_r14_route.png is the same
+layout before its ECO.
 
 ## Release 1.3 (the tap's directed tests and the top's grounded view)
 
@@ -393,6 +436,19 @@ caught), the top's own view characterized again on the grounded read, and
 the causes of release 1.2's last two view findings (the three u_comb pins,
 and the port-net under-count, which was the probe's). The tap's row and
 the top's drop and levels rows stand as before.
+
+Worked for release 1.4, not yet declared: fbc_top_r14 laid out again
+with its grid on the router's rows and the buses in bands (seven attempts
+judged at global route), the long-net check and its failing case, the
+top's full run open only on the drop's 'tool:' row and the levels row,
+flat timing and every clock target, the same top pins as release 1.3's,
+the r14 views with the accuracy check, and ring_clk's skew traced to the
+ECO's leaf balance, all rebuilt the same in the release 1.4 build at
+commit 231c297. That build's hand-off step failed on a recipe fault, fixed
+at b19dbef, so release 1.4 waits for a clean build. The long-net target is
+not met (a comment in signoff/pending), and a characterizer for the top's
+long input port nets and a leaf balance that measures again after a route
+are open.
 
 Weaknesses open without a row. The long routes at the top come from the
 grid's M6 pads over the partitions (closure record, Run top-7). A trial with
