@@ -151,14 +151,19 @@ which the combiner's ECO applies (CI's eco1_sources step failed on it the
 same way). Commit 231c297 puts the table back.
 
 In that build, fbc_tap's and fbc_comb_eco1's netlists, DEFs and LEFs came
-out the same by SHA-256 (13 files) and their GDS files the same in
+out the same by SHA-256 (12 files) and their GDS files the same in
 geometry (6) as release 1.3's partition stages (`make -C flow tap-views
 comb-views` and ECO1's combiner) built again at commit 968e37c in a fresh
 clone on this machine, since release 1.3's own build folder did not
 outlast the machine that made it. The combiner's ECO1 synthesis netlist
 differs from that one only in the build folder's path in its `src`
 attributes, the Liberty views are the same byte for byte, and the SPEFs
-differ only in their date line. Every fbc_top_r14 figure below is the
+differ only in their date line. Not shown on this machine: that release
+1.3's recipes find nothing to do on a release 1.3 build folder. ECO1's
+source copy is stamped with the three documents that its patch changes
+(design plan, interface, verification plan), which have changed since, so
+that copy would be made again; the combiner's synthesis from it gave the
+same netlist but for `src` paths in this build. Every fbc_top_r14 figure below is the
 development build's at commit 9ad4b79, figure for figure, and both layout
 pictures of fbc_top_r14, drawn again from this build's final DEFs by
 scripts/layout_png.py, are byte for byte the committed ones.
