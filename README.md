@@ -535,4 +535,8 @@ off.
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
 machine, with an empty HOME, it passed all 24 steps (the ECO'd levels'
 bench, coverage and mutants, and the SPEF grounding's broken inputs among
-them) at commit 0f22f90, in 17 minutes beside a sign-off run.
+them) at commit b19dbef, in 14 minutes on an otherwise idle machine, and
+at commit 231c297 in 20 minutes beside the release 1.4 build. At commit
+50eb120 it failed 3 of 24 steps (ECO1's sources, whose document patch no
+longer applied, and the two ECO'd levels' function runs that read them);
+231c297 fixed that.
