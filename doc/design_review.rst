@@ -404,8 +404,8 @@ its layout.
        row (release 1.0's grid: 2,530 a partition across two rows, and the
        check fails on it); ``make top-ir`` on fbc_top_r14 after its ECO
        (make signoff's top_ir step), 1.27% VDD and 1.69% VSS, 2.21% with a
-       tap's own; the same figures, and m6_rows PASS, in the release 1.4
-       build at commit 231c297
+       tap's own; the same figures, and m6_rows PASS, in both release 1.4
+       builds (commits 231c297 and 30384f5)
    * - G2
      - The demand was misnamed: one error bus of 100 nets crosses u_tap3,
        and the heights that collide are u_comb's west-edge rows.
@@ -414,7 +414,7 @@ its layout.
        partitions' height, one net a bit (flow/scripts/repeaters_r14.tcl).
      - run record *fbc_top_r14: grid, bus plan and attempts*, detours and
        overflow per bus in each attempt; the target is not met (signoff/pending),
-       also in the release 1.4 build at commit 231c297
+       also in both release 1.4 builds (commits 231c297 and 30384f5)
    * - G3
      - The long-net target could not see its own failure: an ECO buffer that
        splits a hop leaves two nets with pins in one gap each.
@@ -426,8 +426,8 @@ its layout.
        1.25, 492 margin hops, 208 buffers off a gap, 13 of them the ECO's
        split buffers); ``make long-nets`` on fbc_top_r14, whose target is
        not met (signoff/pending): 161 hops over 1.25, 372 margin hops, 132
-       buffers off a gap on the development build and in the release 1.4
-       build at commit 231c297 (its long_nets step)
+       buffers off a gap on the development build and in both release 1.4
+       builds at commits 231c297 and 30384f5 (their long_nets step)
    * - G4
      - Counting a regrid of an old clock-tree database as an attempt tests
        the grid without the bus plan.
@@ -435,8 +435,8 @@ its layout.
      - An attempt is built from the floorplan or placement through the
        clock tree with its grid and plan, and judged at global route.
      - run record *fbc_top_r14: grid, bus plan and attempts*, attempts 1 to 7;
-       the release 1.4 build at commit 231c297 built attempt 7 again from
-       synthesis with the same figures
+       both release 1.4 builds (commits 231c297 and 30384f5) built attempt 7
+       again from synthesis with the same figures
    * - G5
      - The clock-tree step takes each partition's latency from scalar values
        in the flow views, which the characterized views give as tables.
@@ -447,4 +447,4 @@ its layout.
        signoff/fbc_top_r14.toml reads the release 1.2 views; every
        partition's latency budget in all five instances (clock_figures in
        make signoff's own checks, PASS on the third ECO round's layout, and
-       again in the release 1.4 build at commit 231c297)
+       again in both release 1.4 builds, commits 231c297 and 30384f5)

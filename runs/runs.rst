@@ -396,9 +396,20 @@ overflow and DRC are given once the stage that measures them has run.
      - 7,620 top placed
      - 1,114.8 top's own
      - :doc:`top_r14`
-   * - release 1.4 build
+   * - release 1.4 build, first
      - every level, ``make signoff`` in a fresh clone, commit 231c297, run unchanged from start to end (3 h 58 min)
      - fbc_tap and fbc_comb_eco1 rebuilt (12 netlists, DEFs and LEFs by SHA-256, the combiner's ECO1 synthesis netlist but for src paths, and 6 GDS by geometry as release 1.3's partition stages built again at 968e37c), fbc_top_r14 from synthesis through its three ECO rounds (every figure the development build's at 9ad4b79), sign-off of fbc_tap, fbc_comb_eco1 and fbc_top_r14, the r14 views with the accuracy check (PASS, 107 listed misses), own checks with the long-net check: ``signoff: 22 passed, 4 failed``. fbc_comb_eco1 passes, fbc_tap is open on mutants (25 of 30, control 18 of 20), fbc_top_r14 on ir ('tool:') and levels alone; the long-net target is not met; the hand-off step failed on the partitions' hand-off SDCs, which the recipe did not write (fixed at b19dbef), so release 1.4 is not declared on this build
+     - +19.7 top (sign-off), +4.4 flat
+     - 0
+     - +10.7 top (sign-off, FF), +9.3 flat at FF
+     - 0
+     - 0 (the command's deck)
+     - 33,511 comb, 7,620 top routed
+     - 4,131 comb, 1,114.8 top's own
+     - :doc:`top_r14`
+   * - release 1.4 build
+     - every level, ``make signoff`` in a fresh clone, commit 30384f5, run unchanged from start to end (4 h 24 min); release 1.4 is declared on it
+     - fbc_tap and fbc_comb_eco1 rebuilt (the same 12 netlists, DEFs and LEFs by SHA-256, the combiner's ECO1 synthesis netlist but for src paths, and 6 GDS by geometry as release 1.3's partition stages built again at 968e37c and as the first release 1.4 build), fbc_top_r14 from synthesis through its three ECO rounds (netlists, DEFs and LEF the same by SHA-256 as the first release 1.4 build's, every figure the development build's at 9ad4b79), sign-off of fbc_tap, fbc_comb_eco1 and fbc_top_r14, the r14 views with the accuracy check (PASS, 107 listed misses), own checks with the long-net check, the hand-off under build/views/release_1.4: ``signoff: 23 passed, 3 failed``. fbc_comb_eco1 passes, fbc_tap is open on mutants (25 of 30, control 18 of 20), fbc_top_r14 on ir ('tool:') and levels alone; the long-net target is not met
      - +19.7 top (sign-off), +4.4 flat
      - 0
      - +10.7 top (sign-off, FF), +9.3 flat at FF

@@ -313,24 +313,29 @@ inside its target, so this layout keeps it; the change is left open.
 Release 1.4 build
 =================
 
-``make signoff`` in a fresh clone at commit 231c297, with an empty build
-folder, started at 04:10 UTC on the 29th and ran unchanged from start to
-end in 3 hours 58 minutes (``real 238m2.278s``). fbc_top_r14 was laid out
-from synthesis through the three ECO rounds beside the partitions'
-sign-off runs. Every figure of this level came out the development
-build's at commit 9ad4b79: the top's run (build/signoff/fbc_top_r14, 43
-minutes, DRC 2,554 s), the flat timing and clock tables above line for
-line, the own drop check, the long-net totals of the table under *Attempt 7, routed*, the grid rows,
-and the accuracy check's 107 listed misses. Both layout pictures, drawn
-again from this build's final DEFs, are byte for byte the committed ones.
+``make signoff`` in a fresh clone at commit 30384f5, with an empty build
+folder, started at 14:33 UTC on the 29th and ran unchanged from start to
+end in 4 hours 24 minutes (``real 264m1.086s``); release 1.4 is declared
+on it. fbc_top_r14 was laid out from synthesis through the three ECO
+rounds beside the partitions' sign-off runs. Its netlists and DEFs after
+the route and after each ECO round, and its LEF, came out the same by
+SHA-256 as the first release 1.4 build's (below; the synthesis netlist but
+for ``src`` paths), its final GDS files the same in geometry, and every figure of this level the development
+build's at commit 9ad4b79: the top's run (build/signoff/fbc_top_r14, 51
+minutes, DRC 3,034 s), the flat timing and clock tables above line for
+line, the own drop check, the long-net totals of the table under *Attempt
+7, routed*, the grid rows, and the accuracy check's 107 listed misses (the
+own checks' logs are those of the first build but for paths, dates, run
+times and the Makefile's line numbers). Both layout pictures, drawn again
+from this build's final DEFs, are byte for byte the committed ones.
 
 .. code-block:: text
 
-   OPEN  ir           1 of 2 items passed, 388 s
+   OPEN  ir           1 of 2 items passed, 462 s
            fail drop/VDD: 2.6994 % (at most 2), 18.9 mV at u_tap3 (465.408, 61.584) [open: tool: ...]
-   PASS  lvs          7 of 7 items passed, 655 s
-   PASS  mutants      2 of 2 items passed, 1518 s
-   PASS  drc          3 of 3 items passed, 2554 s
+   PASS  lvs          7 of 7 items passed, 737 s
+   PASS  mutants      2 of 2 items passed, 1885 s
+   PASS  drc          3 of 3 items passed, 3034 s
    OPEN  levels       1 of 2 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    figures: ... cell_area_um2=1114.8 ... setup_slack_ns=0.019737 hold_slack_ns=0.010745
@@ -339,14 +344,18 @@ again from this build's final DEFs, are byte for byte the committed ones.
    long_nets: FAIL 161 hops over ratio 1.25, 372 hops with margin wires, 132 buffers off a gap
    m6_rows: PASS every supply shape on M6 over the partitions lies inside one row
    view_accuracy: PASS (107 listed misses)
-   signoff: 22 passed, 4 failed
+   views: fbc_tap, 12 files in build/views/release_1.4/fbc_tap
+   views: fbc_comb, 12 files in build/views/release_1.4/fbc_comb
+   views: fbc_top, 15 files in build/views/release_1.4/fbc_top
+   signoff: 23 passed, 3 failed
 
-The fourth failed line is the hand-off step, which stopped on the tap's
-missing hand-off SDC (``fbc_tap.func.sdc``): release 1.3's recipe writes
-the partitions' SDCs through ``make views-1.0`` and ECO1's views target,
-and release 1.4's recipe called neither. Commit b19dbef adds the tap's
-``tap-sdc`` and the combiner's ECO1 SDC step to ``make signoff``. Run by
-hand in the same build folder after the build, the two steps took 84 s,
-and the hand-off step then wrote build/views/release_1.4. So the build
-does not declare release 1.4; a clean build at the fixed recipe has not
-run.
+The first release 1.4 build, ``make signoff`` in a fresh clone at commit
+231c297 (started at 04:10 UTC on the 29th, ``real 238m2.278s``), gave the
+same figures and ended ``signoff: 22 passed, 4 failed``. Its fourth failed
+line was the hand-off step, which stopped on the tap's missing hand-off
+SDC (``fbc_tap.func.sdc``): release 1.3's recipe writes the partitions'
+SDCs through ``make views-1.0`` and ECO1's views target, and release 1.4's
+recipe called neither. Commit b19dbef adds the tap's ``tap-sdc`` and the
+combiner's ECO1 SDC step to ``make signoff``; run by hand in that build
+folder, the two steps took 84 s, and the build at 30384f5 ran them in its
+recipe.

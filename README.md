@@ -112,7 +112,7 @@ The picture is the ECO'd combiner's final DEF, drawn by `make
 eco1-pictures` (scripts/layout_png.py) with the new cells and the rerouted
 nets in red; doc/images/fbc_top_eco1_route.png is the top's.
 
-## Release 1.4 (the top laid out again): built, not declared
+## Release 1.4 (the top laid out again)
 
 Release 1.4 lays the top out again from synthesis as level `fbc_top_r14`
 (flow/r14.mk, designs/fbc_top_r14.json, signoff/fbc_top_r14.toml), with
@@ -128,51 +128,61 @@ configurations, only files new to fbc_top_r14 differ (`git diff --stat
 968e37c` over those paths). `make signoff` is release 1.4's recipe;
 release 1.3's is `make signoff-1.3`.
 
-**Release 1.4 is not declared.** Its build is one `make signoff` in a fresh
-clone at commit 231c297, with an empty build folder, started at 04:10 UTC
-on the 29th. It ran from start to end unchanged in 3 hours 58 minutes
-(`real 238m2.278s`) and ended `signoff: 22 passed, 4 failed`. Three failed
-lines are the listed ones (the tap's and fbc_top_r14's OPEN verdicts and
-the long-net check, whose target is not met); the fourth is the hand-off
-step (views_release_1.4), which stopped at once on `cp: cannot stat
-'build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap.func.sdc'`. Release
-1.3's recipe writes the partitions' hand-off SDCs through `make views-1.0`
-and ECO1's views target, and release 1.4's recipe left both out; the
-development build still had them from earlier recipes. Commit b19dbef adds
-the two steps to `make signoff` (`make -C flow tap-sdc` and ECO1's
-`sdc_views` for the combiner). Run by hand in that build folder after it
-ended, they took 84 s, and the hand-off step then wrote
-build/views/release_1.4 (12, 12 and 15 files). A clean build at b19dbef
-or later is what declares release 1.4; it has not run.
+The release 1.4 build is one `make signoff` in a fresh clone at commit
+30384f5, with an empty build folder, started at 14:33 UTC on the 29th. It
+ran from start to end unchanged in 4 hours 24 minutes (`real
+264m1.086s`) and ended `signoff: 23 passed, 3 failed`, the three failed
+lines being the tap's and fbc_top_r14's OPEN verdicts and the long-net
+check, whose target is not met. Release 1.4 is declared on that build, at
+the commit that records it; that commit changes only the README, the run
+records, the design review and the reasons in signoff/pending, whose row
+names stay the same.
 
-A first start at commit 50eb120 was stopped after 24 minutes: a table fix
-in the verification plan had broken the context of ECO1's document patch,
-which the combiner's ECO applies (CI's eco1_sources step failed on it the
-same way). Commit 231c297 puts the table back.
-
-In that build, fbc_tap's and fbc_comb_eco1's netlists, DEFs and LEFs came
-out the same by SHA-256 (12 files) and their GDS files the same in
-geometry (6) as release 1.3's partition stages (`make -C flow tap-views
-comb-views` and ECO1's combiner) built again at commit 968e37c in a fresh
-clone on this machine, since release 1.3's own build folder did not
-outlast the machine that made it. The combiner's ECO1 synthesis netlist
-differs from that one only in the build folder's path in its `src`
-attributes, the Liberty views are the same byte for byte, and the SPEFs
-differ only in their date line. Not shown on this machine: that release
-1.3's recipes find nothing to do on a release 1.3 build folder. ECO1's
-source copy is stamped with the three documents that its patch changes
-(design plan, interface, verification plan), which have changed since, so
-that copy would be made again; the combiner's synthesis from it gave the
-same netlist but for `src` paths in this build. Every fbc_top_r14 figure below is the
-development build's at commit 9ad4b79, figure for figure, and both layout
-pictures of fbc_top_r14, drawn again from this build's final DEFs by
-scripts/layout_png.py, are byte for byte the committed ones.
+**Release 1.4 is not signed off as a whole**: fbc_comb_eco1 is; fbc_tap is
+open on its mutants row, fbc_top_r14 on the drop's 'tool:' row and on its
+levels check while the tap's row stands, and the long-net target is not
+met (a comment in signoff/pending, with its seven attempts and what limits
+it).
 
 | level | `signoff run` in that build |
 |---|---|
 | fbc_comb_eco1 | SIGNOFF PASS, 28 checks (lock is not applicable in a clone) |
 | fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 26), control 18 of 20; 27 checks pass |
-| fbc_top_r14 | SIGNOFF OPEN: ir ('tool:' row, 2.6994% VDD at u_tap3 (465.408, 61.584)) and levels (while the tap is open); 27 checks pass, DRC (2,554 s) and LVS among them; record 19 of 19 |
+| fbc_top_r14 | SIGNOFF OPEN: ir ('tool:' row, 2.6994% VDD at u_tap3 (465.408, 61.584), 1.52% VSS) and levels (while the tap is open); 27 checks pass, DRC (3,034 s) and LVS among them; record 19 of 19 |
+
+What the build was compared with:
+
+- fbc_tap's and fbc_comb_eco1's netlists, DEFs and LEFs (12 files) are the
+  same by SHA-256, and their GDS files (6) the same in geometry, as those of
+  release 1.3's partition stages (`make -C flow tap-views comb-views` and
+  ECO1's combiner) built again at commit 968e37c in a fresh clone on this
+  machine, since release 1.3's own build folder did not outlast the machine
+  that made it. The combiner's ECO1 synthesis netlist differs only in the
+  build folder's path in its `src` attributes, the partitions' Liberty views
+  are the same byte for byte and their SPEFs differ only in their date line.
+  The comparison with the earlier release 1.4 build below gives the same.
+- fbc_top_r14's netlists and DEFs after the route and after each of its
+  three ECO rounds, and its LEF, are the same by SHA-256 as that earlier
+  build's (its synthesis netlist but for `src` paths), and its two final
+  GDS files the same in geometry. Every figure of the
+  top's run and of the own checks below equals that build's and the
+  development build's at commit 9ad4b79, and both layout pictures of
+  fbc_top_r14, drawn again from this build's final DEFs by
+  scripts/layout_png.py, are byte for byte the committed ones.
+- Release 1.3's recipes on a release 1.3 build: on the partition build of
+  commit 968e37c named above, with the checkout moved to commit 30384f5,
+  release 1.3's partition steps (`make -C flow -j 2 tap-views comb-views`,
+  then ECO1's `comb comb-rtl`, as `make signoff-1.3` runs them) ran in 3
+  minutes. The flow found every floorplan, placement, route and view
+  stage up to date ("inputs unchanged" for both partitions' views) and ran
+  only the placement report that its recipe always runs, whose reports
+  came out the same. ECO1's combiner found its inputs unchanged. ECO1's
+  source copy was made again, because the three documents that its patch
+  changes (design plan, interface, verification plan) have changed; the
+  copy differs from one made at 968e37c in those three documents alone,
+  and the combiner's synthesis from it, which ran again on the new copy's
+  dates, gave the same netlist but for `src` paths. The top's stages of
+  release 1.3 were not run, since that build holds no top.
 
 Figures of that build, with release 1.3's build beside:
 
@@ -188,29 +198,43 @@ Figures of that build, with release 1.3's build beside:
 | own drop check | 1.27% VDD, 1.69% VSS; 2.21% with a tap's own | 1.56%, 1.15%; 2.10% | top_ir step (`make top-ir`), its case failing as it should |
 | grid rows: every M6 pad over a partition inside one router row | met, 195 rows without an M6 track over the partitions | not met (release 1.0's grid: 2,530 pads a partition across two rows, development build) | m6_rows step (`make m6-rows`) |
 | long-net target | not met: 161 of 1,185 hops over 1.25 (worst with one load 1.72), 372 margin hops, 132 buffers off a gap; 190 split buffers, 117 of them off a gap; listed in signoff/pending | 226, 492, 208 (development build, `make long-nets-case`) | long_nets step (`make long-nets`) |
-| top views, accuracy against flat timing | characterized in 30 min beside the top's run; view tables pass; accuracy PASS with 107 listed misses | PASS with 109 listed | view_accuracy step |
-| hand-off folder | build/views/release_1.4, written only after the two SDC steps above | build/views/release_1.3 | *Siargao-FBC integration notes* |
-| build time | 3 h 58 min | 4 h 57 min | `real` of `time make signoff` |
+| top views, accuracy against flat timing | characterized in 36 min beside the top's run; view tables pass; accuracy PASS with 107 listed misses | PASS with 109 listed | view_accuracy step |
+| hand-off folder | build/views/release_1.4: 12, 12 and 15 files; Liberty, LEF, netlists and SDCs the same as those written by hand after the earlier build, GDS and SPEF files not byte for byte (the SPEFs differ in their date line) | build/views/release_1.3 | views_release_1.4 step, *Siargao-FBC integration notes* |
+| build time | 4 h 24 min | 4 h 57 min | `real` of `time make signoff` |
 
 The long-net case and the top-pin check read release 1.3's top, which
 this recipe does not build, so they ran on the development build only
 (`make long-nets-case`, `make lef-pins`: 112 pins the same in name, layer
 and shape).
 
-Open: the clean release build at the fixed recipe, the long-net target
-(signoff/pending, a comment with its seven attempts and what limits it),
-the 'tool:' drop row (fbc_top_r14's run in this build read the same
-2.6994%), the tap's mutants row (which keeps the levels check open), a
-characterizer of this level's own for its long input port nets (three
-listed lines of the accuracy check), and a leaf balance for ring_clk that
-measures each leaf again after a route (run record, *ring_clk's skew,
-traced*; 66.7 ps at SS, inside the target).
+The earlier release 1.4 build, one `make signoff` in a fresh clone at
+commit 231c297 (started at 04:10 UTC on the 29th, 3 hours 58 minutes),
+ended `signoff: 22 passed, 4 failed`: its fourth failed line was the
+hand-off step, which stopped on `cp: cannot stat
+'build/flow/fbc_tap/results/asap7/fbc_tap/base/fbc_tap.func.sdc'`, since
+release 1.4's recipe had left out the partitions' hand-off SDCs, which
+release 1.3's writes through `make views-1.0` and ECO1's views target.
+Commit b19dbef adds both steps to `make signoff` (`make -C flow tap-sdc`
+and ECO1's `sdc_views` for the combiner), and the build above wrote the
+hand-off with them. A start before that, at commit 50eb120, was stopped
+after 24 minutes: a table fix in the verification plan had broken the
+context of ECO1's document patch, which the combiner's ECO applies; commit
+231c297 puts the table back.
+
+Open: the long-net target (signoff/pending, a comment with its seven
+attempts and what limits it), the 'tool:' drop row (fbc_top_r14's run in
+this build, with the command's version 1.6d, read the same 2.6994%), the
+tap's mutants row (which keeps the levels check open), a characterizer of
+this level's own for its long input port nets (three listed lines of the
+accuracy check), and a leaf balance for ring_clk that measures each leaf
+again after a route (run record, *ring_clk's skew, traced*; 66.7 ps at SS,
+inside the target).
 
 ![fbc_top_r14 after its three ECO rounds: the top's cells in the gaps](doc/images/fbc_top_r14_eco_route.png)
 
 The picture is drawn by scripts/layout_png.py from fbc_top_r14's final DEF
 on the development build at commit 9ad4b79, and drawn again byte for byte
-from the release 1.4 build's; doc/images/fbc_top_r14_route.png is the same
+from both release 1.4 builds'; doc/images/fbc_top_r14_route.png is the same
 layout before its ECO.
 
 ## Release 1.3 (the tap's directed tests and the top's grounded view)
@@ -442,18 +466,21 @@ the causes of release 1.2's last two view findings (the three u_comb pins,
 and the port-net under-count, which was the probe's). The tap's row and
 the top's drop and levels rows stand as before.
 
-Worked for release 1.4, not yet declared: fbc_top_r14 laid out again
-with its grid on the router's rows and the buses in bands (seven attempts
-judged at global route), the long-net check and its failing case, the
-top's full run open only on the drop's 'tool:' row and the levels row,
+Done with release 1.4 (section *Release 1.4*): fbc_top_r14 laid out
+again with its grid on the router's rows and the buses in bands (seven
+attempts judged at global route), the long-net check and its failing case,
+the top's full run open only on the drop's 'tool:' row and the levels row,
 flat timing and every clock target, the same top pins as release 1.3's,
-the r14 views with the accuracy check, and ring_clk's skew traced to the
-ECO's leaf balance, all rebuilt the same in the release 1.4 build at
-commit 231c297. That build's hand-off step failed on a recipe fault, fixed
-at b19dbef, so release 1.4 waits for a clean build. The long-net target is
-not met (a comment in signoff/pending), and a characterizer for the top's
-long input port nets and a leaf balance that measures again after a route
-are open.
+the r14 views with the accuracy check and their hand-off, ring_clk's skew
+traced to the ECO's leaf balance, and release 1.3's partition recipes
+shown to rebuild no layout, all in one clean `make signoff` (the release
+1.4 build at commit 30384f5). Open with it: the long-net target (a comment
+in signoff/pending), the drop's 'tool:' rows (the command is still at
+version 1.6d; fbc_top_r14's row read the same figure in that build, and the
+rows of fbc_top, fbc_top_eco1 and fbc_top_r12 were not run again, since
+their databases are not built by release 1.4's recipe), the tap's mutants
+row with the levels rows it keeps open, a characterizer for the top's long
+input port nets, and a leaf balance that measures again after a route.
 
 Weaknesses open without a row. The long routes at the top come from the
 grid's M6 pads over the partitions (closure record, Run top-7). A trial with
@@ -535,8 +562,8 @@ off.
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
 machine, with an empty HOME, it passed all 24 steps (the ECO'd levels'
 bench, coverage and mutants, and the SPEF grounding's broken inputs among
-them) at commit b19dbef, in 14 minutes on an otherwise idle machine, and
-at commit 231c297 in 20 minutes beside the release 1.4 build. At commit
-50eb120 it failed 3 of 24 steps (ECO1's sources, whose document patch no
-longer applied, and the two ECO'd levels' function runs that read them);
-231c297 fixed that.
+them) at commit 30384f5 in 18 minutes beside the release 1.4 build, at
+b19dbef in 14 minutes on an otherwise idle machine, and at 231c297 in 20
+minutes beside the first release 1.4 build. At commit 50eb120 it failed 3
+of 24 steps (ECO1's sources, whose document patch no longer applied, and
+the two ECO'd levels' function runs that read them); 231c297 fixed that.
