@@ -133,10 +133,10 @@ The release 1.4 build is one `make signoff` in a fresh clone at commit
 ran from start to end unchanged in 4 hours 24 minutes (`real
 264m1.086s`) and ended `signoff: 23 passed, 3 failed`, the three failed
 lines being the tap's and fbc_top_r14's OPEN verdicts and the long-net
-check, whose target is not met. Release 1.4 is declared on that build, at
-the commit that records it; that commit changes only the README, the run
-records, the design review and the reasons in signoff/pending, whose row
-names stay the same.
+check, whose target is not met. Release 1.4 is declared on that build at
+commit 9c4c4c0, which changes only the README, the run records, the design
+review and the reasons in signoff/pending (whose row names stay the same)
+since 30384f5; the commit after it changes only the README.
 
 **Release 1.4 is not signed off as a whole**: fbc_comb_eco1 is; fbc_tap is
 open on its mutants row, fbc_top_r14 on the drop's 'tool:' row and on its
@@ -481,6 +481,11 @@ rows of fbc_top, fbc_top_eco1 and fbc_top_r12 were not run again, since
 their databases are not built by release 1.4's recipe), the tap's mutants
 row with the levels rows it keeps open, a characterizer for the top's long
 input port nets, and a leaf balance that measures again after a route.
+Release 1.3's recipes are not idle on a release 1.3 build: they make
+ECO1's source copy and the combiner's synthesis again, with no layout or
+view changed, since the band plan that release 1.4 writes into the design
+plan changes a document that ECO1's source copy is stamped with, and
+eco/eco1 stays as released.
 
 Weaknesses open without a row. The long routes at the top come from the
 grid's M6 pads over the partitions (closure record, Run top-7). A trial with
@@ -562,7 +567,8 @@ off.
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
 machine, with an empty HOME, it passed all 24 steps (the ECO'd levels'
 bench, coverage and mutants, and the SPEF grounding's broken inputs among
-them) at commit 30384f5 in 18 minutes beside the release 1.4 build, at
+them) at commit 9c4c4c0 in 16 minutes on an otherwise idle machine, at
+30384f5 in 18 minutes beside the release 1.4 build, at
 b19dbef in 14 minutes on an otherwise idle machine, and at 231c297 in 20
 minutes beside the first release 1.4 build. At commit 50eb120 it failed 3
 of 24 steps (ECO1's sources, whose document patch no longer applied, and
