@@ -1,9 +1,11 @@
-# fbc_top_r14, release 1.4's top (make -f flow/r14.mk from the project's root)
+# fbc_top_r14, release 1.4's top (make -f flow/r14.mk from the project's root),
+# and with RUN=r15 release 1.5's (flow/r15.mk)
 #
 #   place    synthesis of ECO1's RTL through placement, with the floorplan check
 #   grt      on through the clock tree and global route, where an attempt is judged
 #   final    detailed route, fill, final report and GDS
 #   eco      the three timing ECO rounds on the routed database, then GDS
+#   synth-ci synthesis with the partitions as black boxes, for CI
 #
 # Release 1.0's partitions and ECO1's combiner must be built first (make eco1).
 
@@ -12,7 +14,8 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD_DIR := $(PROJECT_DIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 CORES_fbc_top ?= 8
-CONFIG := $(FLOW_DIR)/fbc_top_r14/config.mk
+RUN ?= r14
+CONFIG := $(FLOW_DIR)/fbc_top_$(RUN)/config.mk
 
 # As in flow/Makefile
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
@@ -22,20 +25,27 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(CORES_fbc_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_VARIANT=$(1)
 results = $(BUILD_DIR)/fbc_top/results/asap7/fbc_top/$(1)
 
-.PHONY: place grt final eco
+.PHONY: place grt final eco synth-ci
+
+# The front end leaves a generate index of fbc_comb on the black-box
+# instance, which OpenSTA cannot read, so the copy for the checks drops it.
+synth-ci:
+	$(call orfs,$(RUN)_ci) FBC_PARTITION_BOXES=1 $(call results,$(RUN)_ci)/1_2_yosys.v
+	perl -0pe 's/\b(fbc_(?:tap|comb))\s*#\((?:[^()]|\([^()]*\))*\)\s*/$$1 /g' \
+	  $(call results,$(RUN)_ci)/1_2_yosys.v > $(call results,$(RUN)_ci)/fbc_top_boxes.v
 
 place:
-	$(call orfs,r14) $(call results,r14)/2_1_floorplan.odb
-	$(call orfs,r14) place
-	$(call orfs,r14) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place
+	$(call orfs,$(RUN)) $(call results,$(RUN))/2_1_floorplan.odb
+	$(call orfs,$(RUN)) place
+	$(call orfs,$(RUN)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place
 	CHECK_CONFIG=$(FLOW_DIR)/fbc_top/config.mk openroad -no_init -no_splash -exit \
-	  -db $(call results,r14)/3_place.odb $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	  -db $(call results,$(RUN))/3_place.odb $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 grt: place
-	$(call orfs,r14) $(call results,r14)/5_1_grt.odb
+	$(call orfs,$(RUN)) $(call results,$(RUN))/5_1_grt.odb
 
 final: grt
-	$(call orfs,r14) finish
+	$(call orfs,$(RUN)) finish
 
 # ECO rounds as the top of release 1.0 takes them (flow/Makefile), and a
 # third like the second. Each round's repair_design changes nets whose
@@ -66,29 +76,29 @@ eco_stage = stamp=$(call results,$(1))/eco.sha; \
   echo "$$inputs" > $$stamp
 
 eco: final
-	$(call eco_stage,r14_eco1,r14,1,do-6_report)
-	$(call eco_stage,r14_eco2,r14_eco1,2,do-6_report)
-	$(call eco_stage,r14_eco,r14_eco2,3,do-6_report do-gds,$(FLOW_DIR)/sdc/fbc_top_r14.eco.sdc,FBC_SINK_TARGET=478)
+	$(call eco_stage,$(RUN)_eco1,$(RUN),1,do-6_report)
+	$(call eco_stage,$(RUN)_eco2,$(RUN)_eco1,2,do-6_report)
+	$(call eco_stage,$(RUN)_eco,$(RUN)_eco2,3,do-6_report do-gds,$(FLOW_DIR)/sdc/fbc_top_r14.eco.sdc,FBC_SINK_TARGET=478)
 
 # The top's abstract, flow views and hand-off SDCs from the ECO'd database,
 # one corner a session, written again only when the content of their inputs
 # changes
-view_inputs = $(call results,r14_eco)/6_final.odb $(call results,r14_eco)/6_final.spef \
+view_inputs = $(call results,$(RUN)_eco)/6_final.odb $(call results,$(RUN)_eco)/6_final.spef \
   $(FLOW_DIR)/scripts/write_views.tcl $(FLOW_DIR)/scripts/view_limits.py $(FLOW_DIR)/scripts/write_sdc_view.tcl \
   $(FLOW_DIR)/sdc/fbc_top.func.sdc $(FLOW_DIR)/sdc/fbc_top.shift.sdc $(FLOW_DIR)/common.mk $(CONFIG)
 .PHONY: views
 views: eco
-	stamp=$(call results,r14_eco)/views.sha; \
+	stamp=$(call results,$(RUN)_eco)/views.sha; \
 	inputs="$$(cat $(view_inputs) | sha256sum)"; \
 	if [ -f $$stamp ] && [ "$$inputs" = "$$(cat $$stamp)" ]; then \
-	  echo "fbc_top r14 views: inputs unchanged"; exit 0; fi; \
+	  echo "fbc_top $(RUN) views: inputs unchanged"; exit 0; fi; \
 	rm -f $$stamp; \
 	for corner in slow fast typical; do \
-	  $(call orfs,r14_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	  $(call orfs,$(RUN)_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=6_views_$$corner CORNERS=$$corner || exit 1; \
 	done; \
 	for mode in func shift; do \
-	  $(call orfs,r14_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_sdc_view.tcl RUN_LOG_NAME_STEM=7_sdc_$$mode \
+	  $(call orfs,$(RUN)_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_sdc_view.tcl RUN_LOG_NAME_STEM=7_sdc_$$mode \
 	    CORNERS=slow FBC_VIEW_MODE=$$mode FBC_VIEW_SDC=$(FLOW_DIR)/sdc/fbc_top.$$mode.sdc || exit 1; \
 	done; \
 	echo "$$inputs" > $$stamp
