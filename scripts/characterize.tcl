@@ -159,14 +159,6 @@ foreach command {set_driving_cell set_input_delay set_output_delay set_load set_
   rename fbc_$command $command
 }
 
-# Shift: OpenSTA passes no clock edge through an ICG whose test enable is
-# held at 1, so scan_en is left free, as in flat timing (flat_timing.tcl);
-# the gated branches are then timed as their enables allow, which covers the
-# open gate of shift.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set constants [lsearch -all -inline -not -exact $constants scan_en]
-}
 foreach clock [all_clocks] {
   set_propagated_clock $clock
   set_clock_uncertainty 0 $clock

@@ -84,18 +84,6 @@ dict for {instance cell} $partitions {
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$project/flow/sdc/fbc_top.$mode.sdc"}]
 read_sdc $sdc
-
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-# which would leave every gated flop unclocked in shift mode. There scan_en
-# is left free instead, so the gated branches are timed as the clock gates'
-# enables allow, which covers the open gate of shift.
-# Its input delay is referred to core_clk, so its paths into the ring flops'
-# scan enables would be timed as a crossing, which a pin that is constant while
-# either clock shifts is not (6.7 ns over the crossing's bound in run top-2).
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
-}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
     set_propagated_clock $clock

@@ -15,15 +15,13 @@
 #                (views: the mean clock arrivals that flat wrote)
 #   ACC_REPORT   one line a pin: pin NAME DIRECTION SETUP_PS HOLD_PS
 #
-# Shift mode leaves scan_en free, as flat timing does (flat_timing.tcl), so
-# that OpenSTA times the gated branches. Every run sets the SDC's port
-# delays from the clock port, with the clock's mean arrival at the registers
-# of the flat design as a number (added to an input's delay, taken from an
-# output's) and no reference pin: the SDC's
-# at_mean_arrival would pick its reference among other registers in a run
-# on views than in a flat one, and move every path from or to a port. The
-# top's ports are timed in the view's frame: that, and each port against its
-# own clock only (no crossing between the clocks).
+# Every run sets the SDC's port delays from the clock port, with the clock's
+# mean arrival at the registers of the flat design as a number (added to an
+# input's delay, taken from an output's) and no reference pin: the SDC's
+# at_mean_arrival would pick its reference among other registers in a run on
+# views than in a flat one, and move every path from or to a port. The top's
+# ports are timed in the view's frame: that, and each port against its own
+# clock only (no crossing between the clocks).
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 proc fail {text} {
@@ -121,10 +119,6 @@ read_sdc $sdc
 foreach command {set_input_delay set_output_delay} {
   rename $command {}
   rename fbc_$command $command
-}
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 foreach clock [all_clocks] {
   set_propagated_clock $clock

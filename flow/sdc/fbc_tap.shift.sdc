@@ -6,8 +6,10 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode
-# scan_en is high while shifting, which holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. OpenSTA passes no clock through an ICG whose SE is
+# held at 1, so that case would leave every gated flop and regfile unclocked.
+# Free, the gated branches are timed as their enables allow, which covers the
+# open gates of shift.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

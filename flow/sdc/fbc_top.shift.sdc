@@ -7,8 +7,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# scan_en is high while shifting, which holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. OpenSTA passes no clock through an ICG whose SE is
+# held at 1, so that case would leave every gated flop and macro unclocked.
+# Free, the gated branches are timed as their enables allow, which covers the
+# open gates of shift.
 # scan_mode is high in test, so the reset pins reach the flops directly.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -87,9 +89,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
+# scan_en's input delay is referred to core_clk, so its paths into the ring
+# flops' scan enables would be timed as a crossing. The pin is constant while
+# either clock shifts, so they are none (6.7 ns over the crossing's bound in
+# run top-2).
+set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+
 # With scan_mode high the core reset synchronizer passes its pin straight
 # through, so the pin reaches the ring node's synchronizer of the core reset.
 # That path gets the port's own 5000 ps on top of the crossing's bound, and
 # the 450 ps planned sink arrival that the port delay counts from, because the
 # bound does not drop the reference pin's latency (212 ps short in run top-2).
 set_max_delay 6450 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
+
+# Likewise the ring reset pin reaches the core's synchronizer of the ring
+# reset (u_status.u_ring_sync), with the same bound.
+set_max_delay 6450 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
