@@ -8,10 +8,10 @@
 # flops are ordered as a serpentine over bands of rows, then cut into equal
 # runs, one a chain.
 #
-# A synchronizer's first stage (a flop named *sync*stage1*) is followed in its
-# chain by the flop that it feeds, whose SI joins the first stage's output
-# net: the first stage then still feeds only the next flop, and no chain ends
-# on it.
+# A synchronizer's first stage (the stage1 flop of an fbc_sync or
+# fbc_reset_sync instance) is followed in its chain by the flop that it feeds,
+# whose SI joins the first stage's output net: the first stage then still
+# feeds only the next flop, and no chain ends on it.
 #
 # The last flop of a chain drives its scan_out port through a new buffer, the
 # tie cell that held the port low is removed, and the chains are written to
@@ -101,6 +101,43 @@ if {[llength $unclocked] > 0} {
   error "scan_stitch: [llength $unclocked] scan flops trace to no clock port: [lrange $unclocked 0 9]"
 }
 
+# Synchronizer first stages
+# The design as synthesis elaborated it lists every fbc_sync and
+# fbc_reset_sync instance, by the flat name of its stage1 register. The flops
+# carry that name with the cell type after it, and a bit index on a bus
+# (u_ring_node.u_core_sync.stage1$_SDFF_PN0_). The RTL files themselves are
+# not read, since the flow drops VERILOG_FILES after synthesis.
+set stage_list $::env(OBJECTS_DIR)/sync_stages.txt
+set commands [list \
+  "read_rtlil $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil" \
+  "hierarchy -top $::env(DESIGN_NAME)" \
+  {setattr -set fbc_first_stage 1 fbc_sync$*/w:stage1 fbc_reset_sync$*/w:stage1} \
+  flatten \
+  "select -write $stage_list a:fbc_first_stage"]
+exec -ignorestderr $::env(YOSYS_EXE) -q -l $::env(LOG_DIR)/3_1_sync_stages.log -p [join $commands "; "]
+set stage_file [open $stage_list]
+set stages [lmap line [split [string trim [read $stage_file]] "\n"] {regsub {^[^/]*/} $line {}}]
+close $stage_file
+
+set first_stages [dict create]
+foreach stage $stages {
+  set found 0
+  foreach clock [array names flops] {
+    foreach inst $flops($clock) {
+      set name [string map {\\ {} / .} [$inst getName]]
+      if {[string first $stage $name] == 0 &&
+          [regexp {^(\[[0-9]+\])?(\$|$)} [string range $name [string length $stage] end]]} {
+        dict set first_stages [$inst getName] 1
+        incr found
+      }
+    }
+  }
+  if {!$found} {
+    error "scan_stitch: synchronizer stage $stage matches no scan flop"
+  }
+}
+puts "scan_stitch: [llength $stages] synchronizers, [dict size $first_stages] first-stage flops"
+
 # Chains by clock
 array set chains_of {}
 foreach spec $::env(FBC_SCAN_CHAINS) {
@@ -140,7 +177,7 @@ foreach clock [lsort [array names chains_of]] {
   set partner_of [dict create]
   set taken [dict create]
   foreach inst $order {
-    if {[string match *sync*stage1* [$inst getName]]} {
+    if {[dict exists $first_stages [$inst getName]]} {
       set p [fbc_sync_partner $inst]
       if {$p eq "NULL"} {
         error "scan_stitch: synchronizer stage [$inst getName] feeds no flop"
