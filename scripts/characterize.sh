@@ -5,6 +5,7 @@
 #   bash scripts/characterize.sh fbc_top r13 release 1.3: the top alone, with the
 #                                            partitions' SPEFs read grounded
 #   bash scripts/characterize.sh fbc_top r14 release 1.4: as r13, on fbc_top_r14
+#   bash scripts/characterize.sh fbc_top r15 release 1.5: as r13, on fbc_top_r15
 #   CHAR_JOBS=N                              sessions side by side (default 6)
 #
 # One sta session a corner and mode (scripts/characterize.tcl) on the
@@ -15,10 +16,11 @@
 #   fbc_top_r12_MODE_CORNER.lib                        one view a mode
 #   fbc_top_r13_MODE_CORNER.lib                        release 1.3's top
 #   fbc_top_r14_MODE_CORNER.lib                        release 1.4's top
+#   fbc_top_r15_MODE_CORNER.lib                        release 1.5's top
 # and checks each against the probes (LEVEL_r12_*.check, fbc_top_r13_*.check).
 # A session runs again only when the content of its inputs changes (its .sha,
 # written last). Release 1.3's sessions keep their figures, logs and stamps
-# apart, as r13_CORNER_MODE.*, and release 1.4's as r14_CORNER_MODE.*.
+# apart, as r13_CORNER_MODE.*, and those of releases 1.4 and 1.5 likewise.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 level=${1:-}
@@ -28,7 +30,7 @@ results=build/flow
 tap=$results/fbc_tap/results/asap7/fbc_tap/base
 comb=$results/fbc_comb/results/asap7/fbc_comb/eco1_db
 top=$results/fbc_top/results/asap7/fbc_top/eco1_db
-[[ $views == r14 ]] && top=$results/fbc_top/results/asap7/fbc_top/r14_eco
+[[ $views == r1[45] ]] && top=$results/fbc_top/results/asap7/fbc_top/${views}_eco
 out=build/char/$level
 case $level in
   fbc_tap) own=$tap ;;
@@ -37,8 +39,8 @@ case $level in
   *) echo "characterize: level must be fbc_tap, fbc_comb or fbc_top, not '$level'"; exit 1 ;;
 esac
 case $level/$views in
-  */r12 | fbc_top/r13 | fbc_top/r14) ;;
-  *) echo "characterize: views must be r12, or r13 or r14 for fbc_top, not '$views'"; exit 1 ;;
+  */r12 | fbc_top/r13 | fbc_top/r14 | fbc_top/r15) ;;
+  *) echo "characterize: views must be r12, or r13 to r15 for fbc_top, not '$views'"; exit 1 ;;
 esac
 mkdir -p "$out"
 
@@ -59,7 +61,7 @@ inputs_of() {
   if [[ $level == fbc_top ]]; then
     files="$files $tap/6_final.v $tap/6_final.spef $comb/6_final.v $comb/6_final.spef"
   fi
-  if [[ $views == r13 || $views == r14 ]]; then
+  if [[ $views == r1[345] ]]; then
     { cat $files scripts/partition_spef.tcl scripts/ground_coupling.py; echo "$grounded_read"; sta -version; } | sha256sum
   else
     { cat $files; sta -version; } | sha256sum
@@ -68,9 +70,8 @@ inputs_of() {
 
 # Release 1.3 reads every partition instance's SPEF through
 # fbc_read_partition_spef (scripts/partition_spef.tcl), as the flat sessions
-# do. characterize.tcl is left as release 1.2 built its views, so that those
-# keep their stamps and bytes, and its read_spef -path is sent to the proc
-# here instead. The proc's own read_spef -path goes to the timer's command.
+# do. characterize.tcl keeps release 1.2's own read, so that those views keep
+# their bytes, and its read_spef -path is sent to the proc here instead. The proc's own read_spef -path goes to the timer's command.
 grounded_read='source scripts/partition_spef.tcl
 rename read_spef fbc_timer_read_spef
 set fbc_grounding 0
@@ -85,7 +86,7 @@ proc read_spef {args} {
 source scripts/characterize.tcl'
 
 prefix=
-[[ $views == r13 || $views == r14 ]] && prefix=${views}_
+[[ $views == r1[345] ]] && prefix=${views}_
 
 session() {
   local corner=$1 mode=$2 name=$prefix${corner}_$mode inputs status
@@ -97,7 +98,7 @@ session() {
   fi
   rm -f "$stamp"
   status=0
-  if [[ $views == r13 || $views == r14 ]]; then
+  if [[ $views == r1[345] ]]; then
     env $(env_of) CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
       sta -no_init -no_splash -exit /dev/stdin <<< "$grounded_read" > $log 2>&1 || status=$?
   else

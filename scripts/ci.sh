@@ -29,18 +29,18 @@ early_level() {
   signoff run signoff/$1.toml --early "$2" --out build/ci/$1.early -j 2
 }
 
-# Bench, coverage and mutants at every level
+# Release 1.5's sources: ECO1's copy, and the patches of eco/eco2 on it
+step sources bash eco/eco2/apply.sh > build/ci/group_sources.out
+cat build/ci/group_sources.out
+
+# Bench, coverage and mutants at every level: the tap, the combiner of
+# release 1.0 and after ECO1, and the top of release 1.5
 step function_fbc_tap function_level fbc_tap > build/ci/group_tap_function.out &
 step function_fbc_comb function_level fbc_comb > build/ci/group_comb_function.out &
-step function_fbc_top function_level fbc_top > build/ci/group_top_function.out &
-
-# Release 1.1: the patched sources, then bench, coverage and mutants of the
-# two ECO'd levels
 (
-  step eco1_sources bash eco/eco1/apply.sh
   step function_fbc_comb_eco1 function_level fbc_comb_eco1
-  step function_fbc_top_eco1 function_level fbc_top_eco1
-) > build/ci/group_eco1_function.out &
+  step function_fbc_top_r15 function_level fbc_top_r15
+) > build/ci/group_eco_function.out &
 
 # Combiner and top: synthesized netlists and their early checks. In CI the top
 # is synthesized with the partitions as black boxes, since their views come
@@ -48,8 +48,9 @@ step function_fbc_top function_level fbc_top > build/ci/group_top_function.out &
 (
   step synth_fbc_comb make -C flow comb-synth CORES_fbc_comb=1
   step early_fbc_comb early_level fbc_comb build/flow/fbc_comb/results/asap7/fbc_comb/base/1_2_yosys.v
-  step synth_fbc_top make -C flow top-synth-ci CORES_fbc_top=1
-  step early_fbc_top early_level fbc_top build/flow/fbc_top/results/asap7/fbc_top/ci/fbc_top_boxes.v
+  step shift_clocks_bad_input bash tests/cases/shift_clocks/run.sh
+  step synth_fbc_top_r15 make -f flow/r15.mk synth-ci CORES_fbc_top=1
+  step early_fbc_top_r15 early_level fbc_top_r15 build/flow/fbc_top/results/asap7/fbc_top/r15_ci/fbc_top_boxes.v
 ) > build/ci/group_netlists.out &
 
 # Tap partition through global placement with the gate's checks and the
@@ -64,6 +65,7 @@ tap_placed=build/flow/fbc_tap/results/asap7/fbc_tap/ci/3_3_place_gp.odb
 
 # Own checks
 (
+  export FORMAL_RTL=build/eco2/src/rtl FOURSTATE_DESIGN=designs/fbc_top_r15.json
   step formal_image_hold bash tests/formal/run.sh
   step formal_bad_input bash tests/formal/run.sh bad
   step fourstate bash tests/fourstate/run.sh

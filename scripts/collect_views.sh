@@ -21,13 +21,13 @@
 # VIEWS_LIBS=r12 takes the timing views of release 1.2 from build/char
 # (scripts/characterize.sh) in place of the flow's: LEVEL_ss|ff|tt.lib for a
 # partition, fbc_top_func|shift_ss|ff|tt.lib for the top. VIEWS_LIBS=r13 is
-# release 1.3, the same but with the top's r13 views, and VIEWS_LIBS=r14
-# release 1.4, with fbc_top_r14's views and scan chains.
+# release 1.3, the same but with the top's r13 views, and VIEWS_LIBS=r14 or
+# r15 release 1.4 or 1.5, with that release's top views and scan chains.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 case ${VIEWS_LIBS:-} in
-  "" | r12 | r13 | r14) ;;
-  *) echo "views: VIEWS_LIBS must be r12, r13 or r14, not '$VIEWS_LIBS'"; exit 1 ;;
+  "" | r12 | r13 | r14 | r15) ;;
+  *) echo "views: VIEWS_LIBS must be r12 to r15, not '$VIEWS_LIBS'"; exit 1 ;;
 esac
 
 for level in fbc_tap fbc_comb fbc_top; do
@@ -47,7 +47,7 @@ for level in fbc_tap fbc_comb fbc_top; do
   from[${level}_tt.lib]=$src/${level}_typical.lib
   libs=${VIEWS_LIBS:-}
   release=
-  if [[ $libs == r13 || $libs == r14 ]]; then
+  if [[ $libs == r1[345] ]]; then
     release=" for release ${libs/r1/1.}"
     [[ $level == fbc_top ]] || libs=r12
   fi
@@ -71,7 +71,7 @@ for level in fbc_tap fbc_comb fbc_top; do
     from[$level.$mode.sdc]=$src/$level.$mode.sdc
   done
   chains=base
-  [[ $level == fbc_top && ${VIEWS_LIBS:-} == r14 ]] && chains=r14
+  [[ $level == fbc_top && ${VIEWS_LIBS:-} == r1[45] ]] && chains=$VIEWS_LIBS
   from[$level.scan_chains.txt]=build/flow/$level/results/asap7/$level/$chains/scan_chains.txt
   {
     echo "# Hand-off views of $level$release${libs:+ ($libs timing views)}, written by scripts/collect_views.sh"

@@ -35,10 +35,16 @@
 #                                       laid out again), the own checks on
 #                                       them with the long-net check, logged
 #                                       under build/signoff/r14
+#   SIGNOFF_ECO=r15                     release 1.5: as release 1.4 with
+#                                       fbc_top_r15 (release 1.5's RTL),
+#                                       logged under build/signoff/r15
 #   SIGNOFF_RECORD=1                    the runs write their figures to
 #                                       runs/signoff.csv (--record)
 #   SIGNOFF_RELEASE=1                   each level also gets a run with
 #                                       --release, in build/signoff/RUN.release
+#
+# The modes of releases 1.0 to 1.4 rebuild those releases as declared only
+# at commit c41f001, since the shift SDCs and the scan stitcher have changed.
 #
 # Each step logs to build/signoff/logs/STEP.log (release 1.1:
 # build/signoff/eco1/logs) and prints one PASS or FAIL line; the last line
@@ -85,6 +91,13 @@ case ${SIGNOFF_ECO:-} in
     variant[fbc_top]=r14_eco
     checks=$out/r14
     package=build/eco1/src/rtl/common/fbc_pkg.sv ;;
+  r15)
+    run[fbc_comb]=fbc_comb_eco1
+    run[fbc_top]=fbc_top_r15
+    variant[fbc_comb]=eco1_db
+    variant[fbc_top]=r15_eco
+    checks=$out/r15
+    package=build/eco2/src/rtl/common/fbc_pkg.sv ;;
   *)
     echo "signoff: unknown ECO '$SIGNOFF_ECO'"
     exit 1 ;;
@@ -206,9 +219,9 @@ scan_level() {
   [[ -n ${SIGNOFF_ECO:-} ]] && work=(--work build/scan_sim/$SIGNOFF_ECO/$1)
   case $1 in
     fbc_top)
-      # fbc_top_r14 stitches its own chains
+      # fbc_top_r14 and fbc_top_r15 stitch their own chains
       local chains=$(results fbc_top)/scan_chains.txt
-      [[ ${SIGNOFF_ECO:-} == r14 ]] && chains=$(results fbc_top r14)/scan_chains.txt
+      [[ ${SIGNOFF_ECO:-} == r1[45] ]] && chains=$(results fbc_top $SIGNOFF_ECO)/scan_chains.txt
       bash scripts/scan_shift_sim.sh "${work[@]}" \
         $out/$top/layout/final.v $chains \
         $out/${run[fbc_tap]}/layout/final.v $(results fbc_tap)/scan_chains.txt \
@@ -226,13 +239,13 @@ view_tables_all() {
     for corner in ss ff tt; do
       if [[ $level == fbc_top ]]; then
         for mode in func shift; do
-          # Release 1.4 builds no release 1.2 top
-          if [[ $SIGNOFF_ECO != r14 ]]; then
+          # Releases 1.4 and 1.5 build no release 1.2 top
+          if [[ $SIGNOFF_ECO != r1[45] ]]; then
             python3 scripts/view_tables.py check build/char/$level/${level}_r12_${mode}_$corner.lib \
               build/char/$level/${corner}_$mode.txt > $checks/view_tables.out || status=1
             tail -n 2 $checks/view_tables.out
           fi
-          if [[ $SIGNOFF_ECO == r13 || $SIGNOFF_ECO == r14 ]]; then
+          if [[ $SIGNOFF_ECO == r1[345] ]]; then
             python3 scripts/view_tables.py check build/char/$level/${level}_${SIGNOFF_ECO}_${mode}_$corner.lib \
               build/char/$level/${SIGNOFF_ECO}_${corner}_$mode.txt > $checks/view_tables.out || status=1
             tail -n 2 $checks/view_tables.out
@@ -325,10 +338,10 @@ elif [[ ${SIGNOFF_ECO:-} == r12 ]]; then
   # signoff_and_release waits for every job of this shell, the
   # characterization's too
   signoff_and_release $top
-elif [[ ${SIGNOFF_ECO:-} == r14 ]]; then
-  # fbc_top_r14's views beside its run, and their accuracy check after them,
+elif [[ ${SIGNOFF_ECO:-} == r1[45] ]]; then
+  # The top's views beside its run, and their accuracy check after them,
   # since it reads the flow's databases and views and nothing of the run
-  { step characterize_fbc_top_r14 env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top r14
+  { step characterize_${top} env CHAR_JOBS=6 bash scripts/characterize.sh fbc_top $SIGNOFF_ECO
     step view_accuracy view_accuracy; } &
   signoff_and_release $top
 elif [[ ${SIGNOFF_ECO:-} == r13 ]]; then
@@ -348,13 +361,16 @@ top_ir=(TOP_IR_DB=$(results fbc_top ${variant[fbc_top]})/6_final.odb TOP_IR_TOP_
 step top_ir make --no-print-directory top-ir "${top_ir[@]}" TOP_IR_OUT=$checks/top_ir
 step top_ir_case make --no-print-directory top-ir-case "${top_ir[@]}" TOP_IR_CASE_OUT=$checks/top_ir_case
 
-# Release 1.4: the long nets of the top's repeater plan on its routed
-# database, and the grid's rows. The long-net check's case (make
-# long-nets-case) reads release 1.3's top, which release 1.4 does not build,
-# so it is not run here; it runs on a build that has both tops.
-if [[ ${SIGNOFF_ECO:-} == r14 ]]; then
-  step long_nets make --no-print-directory long-nets LONG_NETS_OUT=$checks/long_nets
-  step m6_rows make --no-print-directory m6-rows OUT=$checks
+# Releases 1.4 and 1.5: the long nets of the top's repeater plan on its
+# routed database, and the grid's rows. The long-net check's case (make
+# long-nets-case) reads release 1.3's top, which neither builds, so it is
+# not run here; it runs on a build that has both tops.
+if [[ ${SIGNOFF_ECO:-} == r1[45] ]]; then
+  top_results=build/flow/fbc_top/results/asap7/fbc_top
+  step long_nets make --no-print-directory long-nets LONG_NETS_OUT=$checks/long_nets \
+    LONG_NETS_PLAN_DB=$top_results/$SIGNOFF_ECO/3_place.odb LONG_NETS_DB=$top_results/${SIGNOFF_ECO}_eco/6_final.odb \
+    LONG_NETS_PLAN=build/flow/fbc_top/reports/asap7/fbc_top/$SIGNOFF_ECO/3_repeaters.rpt
+  step m6_rows make --no-print-directory m6-rows OUT=$checks M6_ROWS_DB=$top_results/$SIGNOFF_ECO/2_floorplan.odb
 fi
 
 # Own checks
@@ -367,6 +383,18 @@ for mode in func shift; do
 done
 step clock_figures python3 scripts/check_clock_figures.py $checks/flat/flat_{func,shift}_{ss,ff}.rpt
 
+# A clock at every register and macro clock pin in shift mode, each partition
+# on its own SDC and the flat top on the top's
+shift_clocks() {
+  local netlists=$out/${run[$1]}/layout/final.v
+  [[ $1 == fbc_top ]] && netlists="$netlists $out/${run[fbc_tap]}/layout/final.v $out/${run[fbc_comb]}/layout/final.v"
+  SHIFT_NETLIST=$netlists SHIFT_SDC=flow/sdc/$1.shift.sdc SHIFT_TOP=$1 \
+    sta -no_init -no_splash -exit scripts/shift_clocks.tcl
+}
+for level in fbc_tap fbc_comb fbc_top; do
+  step shift_clocks_${run[$level]} shift_clocks $level
+done
+
 # The worst paths across the partitions' pins in the top's run beside flat
 # timing. A difference over 10 ps is listed for the run record to explain.
 step boundary_paths python3 scripts/boundary_paths.py --out $checks/boundary \
@@ -376,15 +404,15 @@ step boundary_paths python3 scripts/boundary_paths.py --out $checks/boundary \
 # timing, and the hand-offs. The accuracy check runs beside the other own
 # checks.
 accuracy=
-if [[ ${SIGNOFF_ECO:-} == r12 || ${SIGNOFF_ECO:-} == r13 || ${SIGNOFF_ECO:-} == r14 ]]; then
+if [[ ${SIGNOFF_ECO:-} == r1[2345] ]]; then
   step view_tables view_tables_all
   step view_tables_case view_tables_case
-  # Release 1.4's ran beside the top's run
-  if [[ $SIGNOFF_ECO != r14 ]]; then
+  # Releases 1.4 and 1.5 ran it beside the top's run
+  if [[ $SIGNOFF_ECO != r1[45] ]]; then
     step view_accuracy view_accuracy &
     accuracy=$!
   fi
-  if [[ $SIGNOFF_ECO != r14 ]]; then
+  if [[ $SIGNOFF_ECO != r1[45] ]]; then
     step views_release_1.2 env VIEWS_LIBS=r12 VIEWS_OUT=build/views/release_1.2 VIEWS_VARIANT_fbc_comb=eco1_db \
       VIEWS_VARIANT_fbc_top=eco1_db bash scripts/collect_views.sh
   fi
@@ -395,6 +423,10 @@ if [[ ${SIGNOFF_ECO:-} == r12 || ${SIGNOFF_ECO:-} == r13 || ${SIGNOFF_ECO:-} == 
   if [[ $SIGNOFF_ECO == r14 ]]; then
     step views_release_1.4 env VIEWS_LIBS=r14 VIEWS_OUT=build/views/release_1.4 VIEWS_VARIANT_fbc_comb=eco1_db \
       VIEWS_VARIANT_fbc_top=r14_eco bash scripts/collect_views.sh
+  fi
+  if [[ $SIGNOFF_ECO == r15 ]]; then
+    step views_release_1.5 env VIEWS_LIBS=r15 VIEWS_OUT=build/views/release_1.5 VIEWS_VARIANT_fbc_comb=eco1_db \
+      VIEWS_VARIANT_fbc_top=r15_eco bash scripts/collect_views.sh
   fi
 fi
 for level in fbc_tap fbc_comb fbc_top; do

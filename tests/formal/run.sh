@@ -3,6 +3,9 @@
 #
 # tests/formal/run.sh       proof and reachability on the RTL, must pass
 # tests/formal/run.sh bad   the same proof on tests/cases/formal/fbc_ring_node.sv, must fail
+#
+# FORMAL_RTL names the RTL folder (build/eco2/src/rtl for release 1.5's
+# patched RTL), rtl by default.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -10,12 +13,21 @@ root=$(cd "$here/../.." && pwd)
 work=$root/build/checks/formal
 mode=${1:-rtl}
 mkdir -p "$work"
+if ! rtl=$(cd "$root/${FORMAL_RTL:-rtl}" 2> /dev/null && pwd); then
+  echo "formal: no RTL folder ${FORMAL_RTL:-rtl}"
+  exit 1
+fi
+
+# The proof's files, with the RTL taken from that folder
+sed -e "s|\.\./\.\./rtl/|$rtl/|" -e "s|\.\./cases/|$here/../cases/|" \
+  -e "s|^fbc_ring_node_hold_check.sv|$here/fbc_ring_node_hold_check.sv|" \
+  "$here/fbc_ring_node_hold.sby" > "$work/fbc_ring_node_hold.sby"
 
 # Run one SBY task and print its status word (PASS, FAIL, UNKNOWN, ERROR).
 run_task() {
   local task=$1
   rm -rf "$work/$task"
-  (cd "$here" && timeout 600 sby -f fbc_ring_node_hold.sby "$task" -d "$work/$task") > "$work/$task.log" 2>&1
+  timeout 600 sby -f "$work/fbc_ring_node_hold.sby" "$task" -d "$work/$task" > "$work/$task.log" 2>&1
   if [[ -f $work/$task/status ]]; then
     awk '{ print $1; exit }' "$work/$task/status"
   else
