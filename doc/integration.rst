@@ -50,7 +50,8 @@ read on the routed database and written back with ``write_sdc``, so the
 reference pin of every port delay is a named register clock pin and no file
 of this project or of the command is needed. The hand-off SDCs are the
 sign-off form: ``scan_en`` is held by case analysis in func, where the flow's
-own copy cuts its setup instead (Timing exceptions, below).
+own copy cuts its setup instead, and left free in shift (Scan and Timing
+exceptions, below).
 
 The timing views of releases 1.0 and 1.1 carry one setup and one hold value for each input, taken at
 an input slew of 200 ps for setup and 10 ps for hold, and a 200 ps limit on
@@ -124,8 +125,7 @@ What a view holds
 Each session times the level in a frame of its own: every port against its
 own clock only, with no port delay and no clock uncertainty, from the clock
 port's edge at time 0, and the SDC's clocks, case analysis and derates.
-Shift mode leaves ``scan_en`` free, as flat timing does, since OpenSTA
-passes no clock edge through a clock gate whose test enable is held at 1.
+Shift mode leaves ``scan_en`` free, as the shift SDCs do (Scan, below).
 
 - Setup and hold of every data input, from the slowest and the fastest path
   inside: the period less the worst setup slack, and minus the worst hold
@@ -380,10 +380,15 @@ resets, other ports            their own clock        half period   half period
 
 Scan chain 11 belongs to ring_clk and chains 0 to 10 to core_clk. The
 crossings between the two clocks are bounded to 1000 ps without clock latency
-and have no hold check. In shift mode the core reset synchronizer passes
-``core_rst_n`` straight through, so the pin reaches the ring node's
-synchronizer of the core reset, and that path is bounded to the pin's 5000 ps,
-the crossing's 1000 ps and the planned 450 ps sink arrival (Timing
+and have no hold check. Besides the requests, acknowledges and data of the
+image and status handshakes, each domain's synchronized reset crosses into the
+other through a two-stage synchronizer: the core's into the ring node
+(``u_ring_node.u_core_sync``) and the ring's into the core's side of the
+status handshake (``u_status.u_ring_sync``). In shift mode the reset
+synchronizers pass their pins straight through, so ``core_rst_n`` reaches the
+ring node's synchronizer of the core reset and ``ring_rst_n`` reaches
+``u_status.u_ring_sync``. The path from ``core_rst_n`` is bounded to the pin's
+5000 ps, the crossing's 1000 ps and the planned 450 ps sink arrival (Timing
 exceptions, below).
 
 Clock latency budgets
@@ -602,18 +607,33 @@ In shift mode ``scan_en`` and ``scan_mode`` are high. ``scan_en`` selects the
 scan input of every flop and holds every clock gate open. ``scan_mode``
 bypasses both reset synchronizers, so ``core_rst_n`` and ``ring_rst_n``
 reach the flops directly. Both clocks run at 10 ns in shift, and the scan
-ports' delays are 5000 ps on each side. Flat timing in shift mode (release
-build): setup +366.4 ps at SS and +727.1 ps at FF, hold +22.1 ps at SS and
-+10.1 ps at FF. scripts/scan_shift_sim.sh shifts a pattern through every
-chain of the routed netlists and checks length, order and polarity (12 of
-12 chains pass). The shift simulation has no delays. Capture cycles are not
-simulated, and no test patterns are delivered.
+ports' delays are 5000 ps on each side.
+
+The shift SDCs of all three levels leave ``scan_en`` free. OpenSTA passes no
+clock through a clock gate whose test enable is held at 1, so a case value of
+1 would leave every flop and macro behind a gate unclocked and untimed. With
+the pin free, every gated flop and macro is timed in shift, and ``scan_en``
+itself is timed into the core_clk flops at the 10 ns period. At the top a
+false path from ``scan_en`` to ring_clk takes it out of the ring_clk checks,
+since its port delay is on core_clk and the pin is constant while either clock
+shifts. The hand-off SDCs of shift mode are written from these files.
+
+Flat timing in shift mode (release build): setup +366.4 ps at SS and +727.1 ps
+at FF, hold +22.1 ps at SS and +10.1 ps at FF. scripts/scan_shift_sim.sh
+shifts a pattern through every chain of the routed netlists and checks length,
+order and polarity (12 of 12 chains pass). The shift simulation has no delays.
+Capture cycles are not simulated, and no test patterns are delivered.
 
 Resets
 ======
 
 Each domain has its own active-low reset pin, synchronized inside by two
-stages on its own clock, so either pin may rise or fall at any time.
+stages on its own clock, so either pin may rise or fall at any time. Each
+synchronized reset also reaches the other domain through a two-stage
+synchronizer, the core's at the ring node (``u_ring_node.u_core_sync``) and
+the ring's at the core's side of the status handshake
+(``u_status.u_ring_sync``), so that each side of a handshake holds its
+request low while it sees the other side in reset.
 
 ============  ========================  ==============================================
 reset         minimum low time          what a reset of this domain alone does
@@ -621,17 +641,22 @@ reset         minimum low time          what a reset of this domain alone does
 core_rst_n    300 core_clk cycles       Every core_clk flop takes its reset value,
                                         and the delay line and all regfiles are
                                         swept to zero. Donor samples are ignored and
-                                        ``out_valid`` falls. The ring node answers no
-                                        frame for a core register meanwhile. When the
+                                        ``out_valid`` falls. The ring node drops its
+                                        image request, holds the status registers at
+                                        the core's reset values and answers no frame
+                                        for a core register meanwhile. When the
                                         reset ends it sends its whole image again, so
                                         the configuration written before is applied
                                         at the first slot after it arrives.
 ring_rst_n    8 ring_clk cycles         The ring node's image and every ring_clk
                                         flop take their reset values, and the node
                                         drives and takes no frame. The core keeps its
-                                        applied image. When the reset ends the node
-                                        sends the default image, which the core
-                                        applies at the next slot.
+                                        applied image and takes no status snapshot.
+                                        When the reset ends the node sends the
+                                        default image, which the core applies at the
+                                        next slot, and the status registers read 0
+                                        until a snapshot taken after the reset
+                                        arrives.
 ============  ========================  ==============================================
 
 Both together return both sides to the defaults. A ring reset during an
@@ -645,26 +670,29 @@ Timing exceptions
 =================
 
 The table lists every exception in the SDCs of every level and mode. The
-partitions have none but the mode's case analysis.
+partitions have none but the case analysis of ``scan_en`` in func.
 
 =============================================  ===============  ===========================================  ============================================
 exception                                      where            reason                                       proof or assertion behind it
 =============================================  ===============  ===========================================  ============================================
 ``set_case_analysis 0 scan_en``                func, every      scan_en is low in functional use, so the     the mode's definition; the bench and every
                                                level            clock gates follow their enables             sign-off run hold scan_en at 0 in func
-``set_case_analysis 1 scan_en``                shift, every     every flop shifts and every gate is open     scan_shift_sim.sh shifts all 12 chains with
-                                               level                                                         scan_en at 1
 ``set_case_analysis 0 scan_mode``,             top, func and    scan_mode selects the reset synchronizers'   the mode's definition; the bench raises it
 ``... 1 scan_mode``                            shift            bypass, which is only for test               only while both resets are held
 ``set_false_path -setup -from scan_en``        the flow's copy  the flow times scan_en free, so that repair  not a sign-off exception: sign-off and the
                                                of func only     pads its hold paths; its setup belongs to    hand-off SDCs hold scan_en by case analysis
-                                               (FBC_FLOW)       the shift mode's 10 ns                       in func, and flat shift timing times its
-                                                                                                             setup at 10 ns
+                                               (FBC_FLOW)       the shift mode's 10 ns                       in func, and shift timing times its setup
+                                                                                                             at 10 ns
+``set_false_path -from scan_en``               top, shift       scan_en is left free in shift so that every  the pin is constant while either clock
+to ring_clk                                                     gated flop and macro is clocked; its port    shifts (verification plan, Own checks)
+                                                                delay is on core_clk, and into core_clk
+                                                                flops it is timed at 10 ns
 ``set_max_delay 1000 -ignore_clock_latency``   top, func and    core_clk and ring_clk are asynchronous;      between two clocks, not inside one. Every
-core_clk to ring_clk and back                  shift            each crossing is a two-stage synchronizer    crossing is declared in signoff/fbc_top.toml
-                                                                or a register held by the image or status    and checked by the sign-off crossings check;
-                                                                handshake, so the path gets one core_clk     the holding register by the SBY proof in
-                                                                period                                       tests/formal (seen failing on a broken copy)
+core_clk to ring_clk and back                  shift            each crossing is a two-stage synchronizer    crossing is declared in the top's sign-off
+                                                                or a register held by the image or status    configuration and checked by the sign-off
+                                                                handshake, so the path gets one core_clk     crossings check; the holding register by
+                                                                period                                       the SBY proof in tests/formal (seen failing
+                                                                                                             on a broken copy)
 ``set_false_path -hold`` core_clk to ring_clk  top, func and    no hold relation between unrelated edges     as above
 and back                                       shift
 ``set_max_delay 6450 -ignore_clock_latency``   top, shift       with scan_mode high the core reset pin       a path into a synchronizer between two
@@ -672,9 +700,6 @@ from ``core_rst_n`` to ring_clk                                 reaches the ring
                                                                 core reset directly; the port's 5000 ps,     crossing's 1000 ps and the 450 ps planned
                                                                 the crossing's 1000 ps and the planned       sink arrival, since the bound keeps the
                                                                 450 ps sink arrival                          reference pin's latency (run top-2)
-flat shift timing only: ``scan_en`` free,      scripts/         OpenSTA passes no clock edge through a       the pin is constant while either clock
-false path ``scan_en`` to ring_clk             flat_timing.tcl  gate whose test enable is held at 1, so the  shifts (verification plan, Own checks)
-                                                                pin is left free and timed at 10 ns
 =============================================  ===============  ===========================================  ============================================
 
 No multicycle path is set anywhere, and no false path lies inside one clock in

@@ -98,7 +98,7 @@ Frame format
 A frame is 4 bytes in consecutive ring cycles with ``ring_in_valid`` high. A
 cycle with ``ring_in_valid`` low ends any frame in progress, and after the
 fourth byte the next valid byte starts a new frame, so frames may follow each
-other with no gap.
+other with no gap. The first byte taken after a ring reset starts a frame.
 
 ====  ==========  ==============================================
 byte  name        content
@@ -155,9 +155,16 @@ addr    name            bits   reset    access  use
                                                 core reset
 ======  ==============  =====  =======  ======  ===============================
 
-The status registers (0x20 to 0x28) read a snapshot (below), so their reset
-values appear once the first snapshot after a ring reset has arrived, and read
-as 0 before that.
+The status registers (0x20 to 0x28) read a snapshot of the core's status
+(below). While the node sees the core in reset they hold the reset values in
+the table, which are the core's own, and these stay until the first snapshot
+after the core reset arrives. A ring reset clears them to 0. They read 0 until
+the first snapshot taken after the ring reset arrives, at most 67 core_clk
+cycles plus 5 ring_clk cycles after ring cycle Rr (*Reset timing*), counting a
+synchronizer that resolves one edge late at each crossing. The node leaves its
+reset one ring_clk cycle after Rr. The core's first load follows within 67
+core_clk cycles (up to 4 to see the ring running and up to 63 more to the next
+load), and the node copies it within 4 ring_clk edges.
 
 Configuration image
 ===================
@@ -175,13 +182,15 @@ four-phase handshake with two-stage synchronizers on both sides.
 
 Ring side, on each ring_clk edge:
 
-1. A taken write to an image register, the end of the node's reset (``dirty``
-   resets to 1) and the core synchronizer changing from reset to running all
-   set ``dirty``.
-2. When ``dirty`` is set, ``req`` is low and the synchronized ``ack`` is low,
-   the node copies its image into the holding register, raises ``req`` and
-   clears ``dirty``. A write taken on the same edge is in the copy.
-3. When ``req`` and the synchronized ``ack`` are both high, ``req`` falls.
+1. While the core synchronizer (*Frame format*) shows the core in reset,
+   ``req`` is held low and ``dirty`` set. The node's own reset does the same.
+2. A taken write to an image register sets ``dirty``.
+3. When ``dirty`` is set, the core synchronizer has shown the core running
+   on this edge and the one before, ``req`` is low and the synchronized
+   ``ack`` is low, the node copies its image into the holding register,
+   raises ``req`` and clears ``dirty``. A write taken on the same edge is in
+   the copy.
+4. When ``req`` and the synchronized ``ack`` are both high, ``req`` falls.
 
 Core side, on each core_clk edge:
 
@@ -192,8 +201,12 @@ Core side, on each core_clk edge:
 
 The holding register has no reset, and it changes only while ``req`` is low
 and ``ack`` has been seen low, so the core copies a stable image. A ring reset
-clears ``req`` and ``dirty`` (which then becomes 1) but leaves the holding
-register alone.
+clears ``req`` and sets ``dirty`` but leaves the holding register alone. The
+core synchronizer reads running while the ring is in reset, so after a ring
+reset alone the image is sent on the edge of ring cycle Rr+2, and a core still
+in reset is seen two edges later. A core reset clears ``ack``. Since the node
+holds ``req`` low once it sees the core in reset, the core captures only an
+image that the node sent after it saw the core running again.
 
 Applying the image
 ------------------
@@ -221,11 +234,26 @@ Every 64 core_clk cycles, if its own handshake is idle, the core copies
 (which has no reset) and raises ``status_req``. The ring side copies the
 snapshot into the status registers when its synchronized ``status_req`` is high
 and its ``status_ack`` is low, and raises ``status_ack``. Both fall as in the
-image handshake. A status read returns the status registers as they are on the
-ring_clk edge that takes byte 2. It is at most about 100 core cycles plus four
-ring_clk cycles old. Each byte is copied whole, but two bytes read in separate
-frames can come from different snapshots. A ring reset clears the status
-registers to 0.
+image handshake.
+
+The core sees the ring's synchronized reset through a two-stage synchronizer
+on core_clk. While it shows the ring in reset, the core holds ``status_req``
+low and loads no snapshot, so the first snapshot that the node copies after a
+ring reset was taken after it. While the node sees the core in reset, it holds
+``status_ack`` low and the status registers at the core's reset values
+(*Registers*).
+
+A status read returns the status registers as they are on the ring_clk edge
+that takes byte 2. Counting a synchronizer that resolves one edge late at each
+crossing, one handshake takes up to 8 ring_clk plus 4 core_clk cycles, so a
+load can find it busy and wait a whole period, and loads are then 128 cycles
+apart. The node copies a snapshot within 4 ring_clk edges of its load. A core
+reset can drop the request before the node has seen it, and the node then
+keeps the older snapshot until it sees the reset, within 5 edges of the
+dropped load. Apart from the zeros after a ring reset, a read returns values
+that the core held at some time in the 128 core_clk cycles plus 5 ring_clk
+cycles before the ring_clk edge that takes byte 2. Each byte is copied whole,
+but two bytes read in separate frames can come from different snapshots.
 
 Shared resources
 ================

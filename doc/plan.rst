@@ -35,7 +35,7 @@ slot                        16 cycles, one donor sample at most
 taps per band and filter    64, 16 in each tap partition
 feedback path covered       64 / 15.36 Msps = 4.17 us
 bulk delay                  1 to 64 samples per band
-applied coefficient width   ``COEF_W`` = 14 (12 to 16 accepted)
+applied coefficient width   ``COEF_W`` = 12 (12 to 16 accepted)
 stored coefficient          complex, 32-bit real and imaginary parts
 ==========================  ===========================================
 
@@ -215,8 +215,8 @@ configuration image::
 
 A reload sends the reload flag with the errors of sample ``n``, sets ``run``
 to 0, sets ``Ps'`` to ``Pf'`` and counts in the band's 8-bit wrapping
-``reloads`` status counter. ``lam`` is not changed by a reload. A
-``reload_count`` of 0 disables the detector.
+``reloads`` status counter. On a sample that reloads, ``lam`` keeps its
+value. A ``reload_count`` of 0 disables the detector.
 
 Pipeline
 ========
@@ -414,12 +414,13 @@ never closes while a word of its band is in flight.
 Clocks, resets and modes
 ========================
 
-==========  ==========  =================================  =======================
-clock       port        period                             use
-==========  ==========  =================================  =======================
-core_clk    core_clk    1.0 ns in func, 10 ns in shift     everything but the ring
-ring_clk    ring_clk    10 ns in both modes                ring node, its crossings
-==========  ==========  =================================  =======================
+==========  ==========  ==========================================  =======================
+clock       port        period                                      use
+==========  ==========  ==========================================  =======================
+core_clk    core_clk    1.0 ns in func, 10 ns in shift              everything but the ring
+ring_clk    ring_clk    10 ns within 1%, at any phase to core_clk,  ring node, its crossings
+                        in both modes
+==========  ==========  ==========================================  =======================
 
 The two clocks are asynchronous. Setup is judged at SS with 30 ps of uncertainty
 and hold at SS and FF with 8 ps, with 5% OCV early and late. Modes are ``func``
@@ -435,10 +436,17 @@ partition registers the synchronized core reset at its boundary. In scan mode
 (``scan_mode`` high) each synchronizer is bypassed so that the reset pins
 control the flops directly.
 
-**Core reset alone.** Every core_clk flop returns to its reset value, the
-delay line and all regfiles are swept to zero (one word a cycle, 256 cycles
-for the delay line), every clock gate is open, and donor samples are
-ignored. The ring node sees the core reset through a synchronizer and answers
+Each domain also sees the other's synchronized reset through a two-stage
+synchronizer on its own clock: the ring node sees the core's, and the core's
+side of the status handshake sees the ring's. While one side sees the other in
+reset it holds its request low, so no transfer begun before a reset of one
+domain completes after that reset has ended.
+
+**Core reset alone.** Every core_clk flop returns to its reset value, the delay
+line and all regfiles are swept to zero (one word a cycle, 256 cycles for the
+delay line), every clock gate is open, and donor samples are ignored. The ring
+node sees the core reset through a synchronizer. It then drops its image
+request, holds the status registers at the core's reset values and answers
 no frame for a core register while it lasts. When it ends the node sends its
 whole image again, so the values written before the reset are applied again at
 the first slot after the image arrives. Until then the core uses the reset
@@ -446,7 +454,9 @@ values of the image.
 
 **Ring reset alone.** The ring node's image and every ring_clk flop return to
 their reset values. The node drives no frame and takes none. The core keeps its
-applied image while the ring reset lasts. When it ends the node sends the
+applied image while the ring reset lasts, and it takes no status snapshot
+while it sees the ring in reset, so the status registers read 0 until a
+snapshot taken after the reset arrives. When the reset ends the node sends the
 default image, which the core applies at the next slot, so both sides end at
 the defaults. The image is sent from a holding register that the ring reset
 does not clear and that is only loaded while the handshake is idle, so a ring
@@ -470,7 +480,7 @@ ring_rst_n     8 ring_clk cycles                                 the image
 The two synchronizer stages delay both edges of a reset by two cycles, so a
 donor sample is accepted from the second core_clk cycle after the first one in
 which ``core_rst_n`` is sampled high, and likewise for ring frames. The exact
-cycles and the image handshake are given in *Siargao-FBC interface*.
+cycles and both handshakes are given in *Siargao-FBC interface*.
 
 Modes
 -----

@@ -305,6 +305,45 @@ image-write case is not reached, since every writable address has its own
 item. It has the same text as a reachable arm, so no exclusion can name it
 alone, and it stays uncovered.
 
+Resets across the two clocks
+----------------------------
+
+``resets_core`` and ``resets_ring`` each go on, after their case part, with
+directed scenarios that the testbench builds as it runs. Each scenario
+brings ring_clk to its own period within 1% of 10 ns, so its rounds meet
+the core at drifting phases, and it ends with a verdict line of its own.
+Their samples and bytes are judged by the same checkers as the cases.
+
+=============================  ==========  =======  ===================================================
+scenario (run)                 ring_clk    rounds   what must hold
+=============================  ==========  =======  ===================================================
+``reset_core_image_inflight``  10.035 ns   21       three writes back to back (``mix_step``,
+(``resets_core``)                                   ``bulk_delay_1``, ``band_enable`` = 0x07), the
+                                                    third taken from 10 ns before to 40 ns after the
+                                                    core reset starts: samples in R+2 and R+18 leave
+                                                    muted, and from R+50 band 3 stays muted while the
+                                                    enabled bands run
+``reset_core_image_write``     9.965 ns    21       a ``band_enable`` write taken from 30 ns before to
+(``resets_core``)                                   30 ns after the reset starts, and a second reset
+                                                    5 to 45 cycles after the first: no sample runs on
+                                                    an image from before the reset
+``reset_core_status``          10.07 ns    9        status reads from 15 ns before R are refused or
+(``resets_core``)                                   give the core's reset values (``mix_N`` 128,
+                                                    ``reloads_N`` 0, ``flags`` 0) until a snapshot
+                                                    taken after the reset arrives
+``reset_ring_status``          9.93 ns     8        ring resets of 8 to 100 ring cycles while the core
+(``resets_ring``)                                   changes its status: reads from Rr+2 give 0 or the
+                                                    current value, never a snapshot from before the
+                                                    reset
+=============================  ==========  =======  ===================================================
+
+On release 1.1's RTL every scenario fails with its own lines (25, 13, 18 and
+11 mismatches), for example ``donor cycle 40511 expected band 1 i 0 q 0,
+seen band 1 i 4311 q -973`` and ``28 reads 10 119160 ps after the ring reset,
+10 before it, 00 or 1c expected``. On release 1.5's RTL all twelve runs pass.
+``resets_core`` now runs 93,440 core cycles and ``resets_ring`` 62,100, and
+the twelve runs take about 4.5 seconds together in Verilator.
+
 Mutants
 -------
 
@@ -636,10 +675,13 @@ wrongly depends on anything left out reads as unknown at ``scan_out`` and
 fails. The simulation has no delays, so shift timing rests on the sign-off
 command's shift mode.
 
-In shift mode the flat script leaves ``scan_en`` free instead of holding it
-high, because OpenSTA passes no clock edge through a clock gate whose test
-enable is held at 1. Its paths into the ring_clk flops are then cut, since
-the pin is constant while either clock shifts.
+The shift SDCs leave ``scan_en`` free instead of holding it high, because
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1. Its paths into the ring_clk flops are cut, since the pin is constant
+while either clock shifts. The shift-clock check (scripts/shift_clocks.tcl)
+fails when any register or macro clock pin has no rising and falling clock
+in shift mode, at every level at sign-off, and in CI on the combiner's
+netlist against a copy of its shift SDC that holds ``scan_en`` at 1.
 
 Not covered
 ===========
@@ -653,8 +695,8 @@ Not covered
 * Ring frames for a core register within a few ring cycles of a core
   reset's edges, where the node's view of the reset is not fixed by the
   documents.
-* Core_clk periods other than 1 ns, and other phase relations between the
-  two clocks. The crossings are checked at one fixed phase only.
+* Core_clk periods other than 1 ns. Phases other than the cases' fixed one
+  are met only by the directed reset scenarios, at four ring_clk periods.
 * A holding register that follows the node's image while ``req`` is high.
   The core captures the image 2.5 ns after ``req`` rises, before the next
   ring edge can change it, so the ring reset sweep checks that the core ends
