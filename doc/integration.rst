@@ -387,7 +387,7 @@ other through a two-stage synchronizer: the core's into the ring node
 status handshake (``u_status.u_ring_sync``). In shift mode the reset
 synchronizers pass their pins straight through, so ``core_rst_n`` reaches the
 ring node's synchronizer of the core reset and ``ring_rst_n`` reaches
-``u_status.u_ring_sync``. The path from ``core_rst_n`` is bounded to the pin's
+``u_status.u_ring_sync``. Each of these paths is bounded to the pin's
 5000 ps, the crossing's 1000 ps and the planned 450 ps sink arrival (Timing
 exceptions, below).
 
@@ -700,6 +700,9 @@ from ``core_rst_n`` to ring_clk                                 reaches the ring
                                                                 core reset directly; the port's 5000 ps,     crossing's 1000 ps and the 450 ps planned
                                                                 the crossing's 1000 ps and the planned       sink arrival, since the bound keeps the
                                                                 450 ps sink arrival                          reference pin's latency (run top-2)
+``set_max_delay 6450 -ignore_clock_latency``   top, shift       with scan_mode high the ring reset pin       as above, for the ring reset pin and the
+from ``ring_rst_n`` to core_clk                                 reaches the core's synchronizer of the       core's synchronizer of the ring reset
+                                                                ring reset directly; the same bound
 =============================================  ===============  ===========================================  ============================================
 
 No multicycle path is set anywhere, and no false path lies inside one clock in
