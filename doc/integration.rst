@@ -12,18 +12,16 @@ are byte for byte those of runs tap-5, comb-4 and top-7. Each figure names the r
 Hand-off views
 ==============
 
-``make views-1.0`` (called by ``make signoff`` and ``make release``) builds
-every level to GDS and gathers release 1.0's views from the final database
-under ``build/views/LEVEL/``: the partitions' routed databases, and the
-top's after its ECO. Release 1.2's hand-off, with the characterized timing
-views, is gathered under ``build/views/release_1.2/LEVEL/`` (Timing views
-of release 1.2, below), and release 1.3's, the same with the top's own view
-characterized again, under ``build/views/release_1.3/LEVEL/``. Release 1.4's
-hand-off, under ``build/views/release_1.4/LEVEL/``, holds the partitions'
-release 1.2 views beside the top laid out again (level ``fbc_top_r14``) with
-its own characterized views and scan chains. Nothing under ``build/`` is
-committed. Each folder's
-``MANIFEST.txt`` gives every file's origin in the flow and its SHA-256.
+``make signoff`` builds every level to GDS and gathers release 1.5's
+hand-off under ``build/views/release_1.5/LEVEL/``: the partitions' routed
+databases (``fbc_tap``'s and ECO1's ``fbc_comb``) with their release 1.2
+timing views, beside the top laid out again from release 1.5's RTL (level
+``fbc_top_r15``) with its own characterized views and scan chains. Release
+1.0's views were gathered under ``build/views/LEVEL/`` by ``make views-1.0``,
+release 1.2's to 1.4's under ``build/views/release_1.N/LEVEL/``, by the
+recipes of commit c41f001. Nothing under ``build/`` is committed. Each
+folder's ``MANIFEST.txt`` gives every file's origin in the flow and its
+SHA-256.
 
 ===============================  =================================  ================================================
 view                             file in build/views/LEVEL/         made by
@@ -36,9 +34,9 @@ timing, SS / FF / TT             LEVEL_ss.lib, _ff.lib, _tt.lib     ``make layou
                                                                     session, with view_limits.py's input slew limit
 netlist                          LEVEL.v                            ``make layout``: the flow's final netlist
 parasitics, SS / TT / FF         LEVEL_ss.spef, _tt.spef, _ff.spef  ``make layout``: the flow's final extraction
-constraints, func / shift        LEVEL.func.sdc, LEVEL.shift.sdc    ``make views-1.0``: write_sdc_view.tcl
+constraints, func / shift        LEVEL.func.sdc, LEVEL.shift.sdc    ``make layout``: write_sdc_view.tcl
 scan chains                      LEVEL.scan_chains.txt              ``make layout``: flow/scripts/scan_stitch.tcl
-index                            MANIFEST.txt                       ``make views-1.0``: collect_views.sh
+index                            MANIFEST.txt                       ``make signoff``: collect_views.sh
 ===============================  =================================  ================================================
 
 The kit has one set of extraction rules, which the flow and the sign-off
