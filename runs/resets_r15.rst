@@ -1,0 +1,96 @@
+=========================================
+Release 1.5: resets across the two clocks
+=========================================
+
+Release 1.5 mends three faults of the ring node's handshakes after a reset
+of one clock domain, times every gated flop in shift mode and stitches both
+reset synchronizers as synchronizers. The RTL change is a patch set on
+ECO1's copy (eco/eco2: RTL, model and testbench), and the top is laid out
+again from it as ``fbc_top_r15`` with fbc_top_r14's recipe (flow/r15.mk).
+
+Faults and mends
+================
+
+Three faults had one cause: a reset of one domain cleared that side of a
+handshake and left the other side holding its request, acknowledge or data.
+
+=====================================  ============================================  ==============================================
+fault                                  cause                                         mend
+=====================================  ============================================  ==============================================
+an image in flight at a core reset     the core reset cleared ``image_ack``, the     the node holds ``req`` low and ``dirty`` set
+is captured 2 to 3 cycles after the    node kept ``image_req`` high, and the core    while it sees the core in reset, and sends one
+reset (band 3 left unmuted after       captured the holding register loaded          edge after it sees the core running again
+``band_enable`` = 0x07)                before the reset
+a status read after a ring reset       the ring reset cleared ``status_ack`` but     the core sees the ring's synchronized reset
+returns a snapshot from before it      not the core's ``status_req``, so the node    (new ``u_status.u_ring_sync``) and holds
+(``flags`` 0x10, over 1.1 us old)      copied the frozen snapshot on its first edges ``status_req`` low and loads nothing meanwhile
+a status read after a core reset       nothing touched the node's status registers  the node holds them at the core's reset values
+returns values from before it          until the first snapshot after the reset     while it sees the core in reset
+=====================================  ============================================  ==============================================
+
+The node's core-reset synchronizer now reads running while the ring is in
+reset, so that after a ring reset the image still leaves on the first edge
+and the status registers read 0, and the extra edge before a send keeps the
+capture after a core reset alone where it was (R+33 to R+44 at 9.9, 10.0 and
+10.1 ns and four phases, in a scratch bench of the crossing modules). A
+first version sent on the edge that saw the core running, which captured at
+R+23 to R+34, below the interface's window of 25 to 45 cycles, so the edge
+was put back. The model takes the node's view as running through a ring
+reset, which drops its ``view_reset`` reading, and holds ``req`` low while
+the node sees the core in reset.
+
+Tests
+=====
+
+The testbench keeps twelve runs, since the sign-off command takes twelve at
+most. ``resets_core`` goes on after its cases with three directed scenarios
+and ``resets_ring`` with one, each at its own ring_clk period (*Siargao-FBC
+verification plan*, Resets across the two clocks). On release 1.1's RTL,
+with its own cases:
+
+=============================  ==========  ==========  =============================================================
+scenario                       1.1 RTL     1.5 RTL     first lines on the 1.1 RTL
+=============================  ==========  ==========  =============================================================
+reset_core_image_inflight      25 wrong    pass        donor cycle 40511 expected band 1 i 0 q 0, seen i 4311 q -973
+reset_core_image_write         13 wrong    pass        donor cycle 59845 expected band 1 i 0 q 0, seen i 2288 q -3584
+reset_core_status              18 wrong    pass        20 reads f8 31840 ps after the core reset, f8 before it, 80 expected
+reset_ring_status              11 wrong    pass        28 reads 10 119160 ps after the ring reset, 10 before it, 00 or 1c expected
+=============================  ==========  ==========  =============================================================
+
+The regenerated ``resets_both`` case also fails on the 1.1 RTL, since the
+capture after both resets moves from R+5 to R+25 or later. All twelve runs
+pass on the 1.5 RTL (``signoff run signoff/fbc_top_r15.toml --only
+design,bench``), and the holding register proof, the four-state check,
+coverage (99.9% of lines, 99.7% of branches) and the mutants of fbc_top_r15
+(26 of 30, control 15 of 20) pass in CI at commit 895c572.
+
+Shift mode and the stitcher
+===========================
+
+The shift SDCs held ``scan_en`` at 1, and OpenSTA passes no rising clock
+edge through an ICG whose SE is held at 1. On a three-cell netlist (an ICG
+with SE on ``scan_en``, a flop behind it, a flop on the free clock) the
+gated flop's hold check reads ``No paths found`` with the case and 52.0 ps
+of slack without it. scripts/shift_clocks.tcl counts the register and macro
+clock pins without a rising and a falling clock:
+
+=========================  ==========================  ===================
+netlist (synthesized)      ``scan_en`` held at 1       ``scan_en`` free
+=========================  ==========================  ===================
+fbc_tap                    2,447 of 3,108 unclocked    all 3,108 clocked
+fbc_comb                   792 of 2,332 unclocked      all 2,332 clocked
+flat top                   10,581 of 15,720 unclocked  all 15,720 clocked
+=========================  ==========================  ===================
+
+With the pin free, ``at_mean_arrival`` also takes the mean over the gated
+registers, so the shift port delays count from another reference pin than
+before.
+
+The stitcher matched ``*sync*stage1*``, which missed ``u_core_reset.stage1``
+and ``u_ring_reset.stage1``. It now lists the ``stage1`` register of every
+``fbc_sync`` and ``fbc_reset_sync`` instance from the synthesis RTLIL and
+stops when one matches no scan flop. On a scratch placement of the top the
+two reset synchronizers' first stages are now followed by their second
+stages (before, by ``u_ring_node.image[37]`` and ``u_error_channel.q[7]``).
+On the tap's and the combiner's placements the chains came out byte for
+byte as before, since neither has a synchronizer.
