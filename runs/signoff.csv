@@ -23,14 +23,14 @@ fbc_comb_eco1,cell_area_um2,4130.54
 fbc_comb_eco1,core_area_um2,6888.53
 fbc_comb_eco1,die_area_um2,7266.21
 fbc_comb_eco1,excepted_endpoints,0
-fbc_comb_eco1,exceptions,2
-fbc_comb_eco1,hold_slack_ns,0.012307
+fbc_comb_eco1,exceptions,1
+fbc_comb_eco1,hold_slack_ns,0.012304
 fbc_comb_eco1,period_ns,1
 fbc_comb_eco1,power_mw,13.5856
 fbc_comb_eco1,setup_slack_ns,0.023828
 fbc_comb_eco1,synth_cells,32202
-fbc_comb_eco1,timed_endpoints,9776
-fbc_comb_eco1,wire_length_um,120631
+fbc_comb_eco1,timed_endpoints,12108
+fbc_comb_eco1,wire_length_um,120632
 fbc_tap,bench_cycles,40270
 fbc_tap,bench_donor_latency,6
 fbc_tap,bench_loop_max,21
@@ -39,13 +39,13 @@ fbc_tap,cell_area_um2,6710.17
 fbc_tap,core_area_um2,12581.4
 fbc_tap,die_area_um2,13070.7
 fbc_tap,excepted_endpoints,0
-fbc_tap,exceptions,2
+fbc_tap,exceptions,1
 fbc_tap,hold_slack_ns,0.0132
 fbc_tap,period_ns,1
 fbc_tap,power_mw,38.3575
 fbc_tap,setup_slack_ns,0.004423
 fbc_tap,synth_cells,45914
-fbc_tap,timed_endpoints,13344
+fbc_tap,timed_endpoints,16446
 fbc_tap,wire_length_um,212907
 fbc_top,bench_cycles,40270
 fbc_top,bench_donor_latency,6
