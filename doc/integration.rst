@@ -611,10 +611,11 @@ The shift SDCs of all three levels leave ``scan_en`` free. OpenSTA passes no
 clock through a clock gate whose test enable is held at 1, so a case value of
 1 would leave every flop and macro behind a gate unclocked and untimed. With
 the pin free, every gated flop and macro is timed in shift, and ``scan_en``
-itself is timed into the core_clk flops at the 10 ns period. At the top a
-false path from ``scan_en`` to ring_clk takes it out of the ring_clk checks,
-since its port delay is on core_clk and the pin is constant while either clock
-shifts. The hand-off SDCs of shift mode are written from these files.
+itself is timed into the core_clk flops at the 10 ns period. At the top its
+paths into the ring_clk flops cross from core_clk, where its port delay is
+referred, and are bounded to one shift period (10000 ps), since the pin is
+constant while either clock shifts. The hand-off SDCs of shift mode are
+written from these files.
 
 Flat timing in shift mode (release build): setup +366.4 ps at SS and +727.1 ps
 at FF, hold +22.1 ps at SS and +10.1 ps at FF. scripts/scan_shift_sim.sh
@@ -681,10 +682,11 @@ exception                                      where            reason          
                                                of func only     pads its hold paths; its setup belongs to    hand-off SDCs hold scan_en by case analysis
                                                (FBC_FLOW)       the shift mode's 10 ns                       in func, and shift timing times its setup
                                                                                                              at 10 ns
-``set_false_path -from scan_en``               top, shift       scan_en is left free in shift so that every  the pin is constant while either clock
-to ring_clk                                                     gated flop and macro is clocked; its port    shifts (verification plan, Own checks)
-                                                                delay is on core_clk, and into core_clk
-                                                                flops it is timed at 10 ns
+``set_max_delay 10000 -ignore_clock_latency``  top, shift       scan_en is left free in shift so that every  between two clocks, not inside one; the pin
+from scan_en to ring_clk                                        gated flop and macro is clocked; its port    is constant while either clock shifts
+                                                                delay is on core_clk, so its paths into      (verification plan, Own checks)
+                                                                the ring_clk flops cross and get one shift
+                                                                period
 ``set_max_delay 1000 -ignore_clock_latency``   top, func and    core_clk and ring_clk are asynchronous;      between two clocks, not inside one. Every
 core_clk to ring_clk and back                  shift            each crossing is a two-stage synchronizer    crossing is declared in the top's sign-off
                                                                 or a register held by the image or status    configuration and checked by the sign-off

@@ -677,8 +677,8 @@ command's shift mode.
 
 The shift SDCs leave ``scan_en`` free instead of holding it high, because
 OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1. Its paths into the ring_clk flops are cut, since the pin is constant
-while either clock shifts. The shift-clock check (scripts/shift_clocks.tcl)
+at 1. Its paths into the ring_clk flops are bounded to one shift period,
+since the pin is constant while either clock shifts. The shift-clock check (scripts/shift_clocks.tcl)
 fails when any register or macro clock pin has no rising and falling clock
 in shift mode, at every level at sign-off, and in CI on the combiner's
 netlist against a copy of its shift SDC that holds ``scan_en`` at 1.

@@ -75,10 +75,22 @@ eco_stage = stamp=$(call results,$(1))/eco.sha; \
   $(call orfs,$(1)) $(4) && \
   echo "$$inputs" > $$stamp
 
+ifeq ($(RUN),r14)
 eco: final
 	$(call eco_stage,$(RUN)_eco1,$(RUN),1,do-6_report)
 	$(call eco_stage,$(RUN)_eco2,$(RUN)_eco1,2,do-6_report)
 	$(call eco_stage,$(RUN)_eco,$(RUN)_eco2,3,do-6_report do-gds,$(FLOW_DIR)/sdc/fbc_top_r14.eco.sdc,FBC_SINK_TARGET=478)
+else
+# fbc_top_r15 takes a fourth round like the third but without the trunk
+# trim, from the third's own extraction: after the third round's route the
+# input of one of its split buffers (fbc_split_16753) was at 345.9 ps of
+# slew at SS in sign-off, over the 320 ps limit.
+eco: final
+	$(call eco_stage,$(RUN)_eco1,$(RUN),1,do-6_report)
+	$(call eco_stage,$(RUN)_eco2,$(RUN)_eco1,2,do-6_report)
+	$(call eco_stage,$(RUN)_eco3,$(RUN)_eco2,3,do-6_report do-gds,$(FLOW_DIR)/sdc/fbc_top_r14.eco.sdc,FBC_SINK_TARGET=478)
+	$(call eco_stage,$(RUN)_eco,$(RUN)_eco3,4,do-6_report do-gds,$(FLOW_DIR)/sdc/fbc_top_r14.eco.sdc)
+endif
 
 # The top's abstract, flow views and hand-off SDCs from the ECO'd database,
 # one corner a session, written again only when the content of their inputs

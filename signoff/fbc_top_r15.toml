@@ -39,6 +39,13 @@ modes = ["func"]
 reason = "the synchronized ring reset reaches the status handshake through a two-stage synchronizer, so the core can tell that the ring is in reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_ring_node.u_core_sync.stage1", "u_status.u_ring_sync.stage1"]
+modes = ["shift"]
+reason = "with scan_mode high the reset synchronizers pass their pins straight through, so each reset pin reaches the other domain's two-stage synchronizer of that reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.holding"]
 to = ["u_image.pending"]
