@@ -92,8 +92,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # scan_en's input delay is referred to core_clk, so its paths into the ring
 # flops' scan enables are timed as a crossing, 6.7 ns over the crossing's
 # bound in run top-2. The pin is constant while either clock shifts, so it
-# gets one shift period instead.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# gets one shift period instead. A netlist before scan insertion has no such
+# path, so the bound is set only where scan flops exist.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
 
 # With scan_mode high the core reset synchronizer passes its pin straight
 # through, so the pin reaches the ring node's synchronizer of the core reset.
