@@ -115,3 +115,20 @@ fbc_top_r14,setup_slack_ns,0.019548
 fbc_top_r14,synth_cells,4713
 fbc_top_r14,timed_endpoints,6826
 fbc_top_r14,wire_length_um,196067
+fbc_top_r15,bench_cycles,40270
+fbc_top_r15,bench_donor_latency,6
+fbc_top_r15,bench_loop_max,21
+fbc_top_r15,bench_msps,62.5
+fbc_top_r15,cell_area_um2,1134.66
+fbc_top_r15,core_area_um2,72836.5
+fbc_top_r15,die_area_um2,74403.1
+fbc_top_r15,excepted_endpoints,1369
+fbc_top_r15,exceptions,14
+fbc_top_r15,hold_slack_ns,0.010177
+fbc_top_r15,max_delays_ns,17.45
+fbc_top_r15,period_ns,1
+fbc_top_r15,power_mw,174.936
+fbc_top_r15,setup_slack_ns,0.023494
+fbc_top_r15,synth_cells,4935
+fbc_top_r15,timed_endpoints,7796
+fbc_top_r15,wire_length_um,195842

@@ -41,9 +41,8 @@ reason = "the synchronized ring reset reaches the status handshake through a two
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-to = ["u_ring_node.u_core_sync.stage1", "u_status.u_ring_sync.stage1"]
 modes = ["shift"]
-reason = "with scan_mode high the reset synchronizers pass their pins straight through, so each reset pin reaches the other domain's two-stage synchronizer of that reset"
+reason = "with scan_mode high the reset synchronizers pass their pins straight through, so in shift each reset pin reaches flops of both clocks without a synchronizer (the partitions' reset inputs, the synchronizers' stages); the tester holds both pins steady through shift"
 
 [[crossing]]
 scheme = "qualified"
