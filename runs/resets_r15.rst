@@ -94,3 +94,46 @@ two reset synchronizers' first stages are now followed by their second
 stages (before, by ``u_ring_node.image[37]`` and ``u_error_channel.q[7]``).
 On the tap's and the combiner's placements the chains came out byte for
 byte as before, since neither has a synchronizer.
+
+Layout and sign-off
+===================
+
+fbc_top_r15 is laid out from synthesis with fbc_top_r14's recipe (flow/r15.mk
+sets ``RUN = r15`` on flow/r14.mk), so its die, grid, bus plan, partition and
+SRAM places are release 1.4's. Each ECO round reads the extraction of the
+database before it; the first line of each round's log gives the slack that
+it starts from, at SS for setup and FF for hold:
+
+=======  ========================  ===============================================
+round    before (setup, hold)      what it does
+=======  ========================  ===============================================
+1        +24.7 ps, +6.6 ps         release 1.0's first round (47 buffers in 92
+                                   nets, 23 hold buffers)
+2        +19.7 ps, +6.9 ps         release 1.0's second round
+3        +9.0 ps, +9.7 ps          setup to 15 ps of slack (the ECO SDC), trunks
+                                   trimmed to 478 ps at SS
+4        +5.6 ps, +10.8 ps         as round 3 without the trim; 3 new cells
+=======  ========================  ===============================================
+
+Round 4 was added after the first sign-off run of the top on round 3's
+database (development build of the previous session, commit d99251a) failed
+three checks: electrical, on the input of split buffer ``fbc_split_16753`` at
+345.9 ps of slew at SS against 320; constrained, on ``scan_en`` into ring_clk
+in shift; and crossings, on the reset pins in shift. Commit f38f70e added the
+round, the shift SDC's bound on ``scan_en`` into ring_clk (10 ns, set only
+where scan flops exist since commit 079c454) and shift-mode reset entries for
+the two cross-domain synchronizers. The full run on round 4's database (commit
+079c454, ``--record``) passed electrical, kept the drop on its 'tool:' row and
+failed crossings again, on 996 shift-mode crossings from ``core_rst_n`` and
+``ring_rst_n`` into the partitions' reset inputs and the synchronizers' stages:
+with ``scan_en`` free every flop is clocked in shift, and with ``scan_mode``
+high the reset synchronizers pass the pins through. Commit 90499cb widens the
+shift-mode reset entry to every flop that the pins reach. That run's setup and
+hold were +23.5 ps and +10.2 ps (runs/signoff.csv); its log was lost with
+the machine.
+
+In the release 1.5 build (commit 90499cb, ``make signoff`` with an empty build
+folder from 18:36 UTC on the 30th) round 1 started from the same +24.7 ps and
++6.6 ps, and the partitions' runs came out as before: fbc_comb_eco1 SIGNOFF
+PASS (29 checks), fbc_tap open on its mutants (25 of 30), both with their
+record checks at 18 of 18.

@@ -418,6 +418,17 @@ overflow and DRC are given once the stage that measures them has run.
      - 33,511 comb, 7,620 top routed
      - 4,131 comb, 1,114.8 top's own
      - :doc:`top_r14`
+   * - release 1.5 build
+     - every level, ``make signoff`` in the development checkout with an empty build folder, commit 90499cb, from 18:36 UTC on the 30th
+     - fbc_tap and fbc_comb_eco1 rebuilt and signed off on the shift SDCs that leave ``scan_en`` free: fbc_comb_eco1 SIGNOFF PASS (29 checks), fbc_tap open on mutants (25 of 30, control 18 of 20), both with record 18 of 18; fbc_top_r15 from synthesis through its four ECO rounds (round 1 from +24.7 ps and +6.6 ps, as the development build's); the top's run, views and own checks not yet run when this row was written
+     - +4.4 tap, +23.8 comb (sign-off)
+     - 0
+     - +13.2 tap, +12.3 comb (sign-off)
+     - 0
+     - 0 (the command's deck, partitions)
+     - not read
+     - 4,131 comb
+     - :doc:`resets_r15`
 
 The partitions' slack inside the top's run covers only the top's own paths,
 since the partitions are read as timing views (from their placed databases

@@ -23,6 +23,94 @@ partition's from run tap-5 (114.2 x 110.2 um of core), drawn by
 scripts/layout_png.py from each final DEF; the combiner's (run comb-4) is
 doc/images/fbc_comb_route.png.
 
+## Release 1.5 (resets across the two clocks)
+
+Release 1.5 mends the ring node's image and status handshakes after a reset
+of one clock domain, times every gated flop in shift mode, and stitches
+both reset synchronizers as synchronizers (run record *Release 1.5: resets
+across the two clocks*). The RTL, model and testbench changes are a patch
+set on ECO1's copy of the sources (eco/eco2, applied by `make sources`), and
+the top is laid out again from synthesis on that RTL as level `fbc_top_r15`
+with fbc_top_r14's recipe (flow/r15.mk: its die, grid, bus plan, partition
+and SRAM places), with a fourth ECO round. The partitions keep release
+1.4's layouts (fbc_tap's release 1.0 layout, ECO1's combiner) and are signed
+off again on the shift SDCs that now leave `scan_en` free.
+
+- The node holds `image_req` low and `dirty` set while it sees the core in
+  reset, and sends one edge after it sees the core running, so the core
+  captures only an image sent after its reset.
+- The core sees the ring's synchronized reset (`u_status.u_ring_sync`),
+  holds `status_req` low and loads no snapshot while the ring is in reset.
+- The node holds its status registers at the core's reset values while it
+  sees the core in reset.
+- The shift SDCs of all three levels leave `scan_en` free, and the top's
+  bounds `scan_en` into ring_clk. scripts/shift_clocks.tcl counts the clock
+  pins that have no clock (tests/cases/shift_clocks sees it fail with the
+  old case line).
+- The stitcher lists every synchronizer's first stage by its module from
+  synthesis, and stops when one matches no scan flop.
+
+The testbench keeps its twelve runs; four directed scenarios (*Siargao-FBC
+verification plan*, Resets across the two clocks) fail on release 1.1's
+RTL with 25, 13, 18 and 11 mismatches and pass on release 1.5's.
+
+The release 1.5 build is one `make signoff` in the development checkout at
+commit 90499cb, with an empty build folder on a machine new to this
+session (the checkout's uncommitted changes were this README and the layout
+picture), started at 18:36 UTC on the 30th. When this README was committed
+its partition runs had ended and the top was in its ECO rounds; the top's
+sign-off run, its views and the own checks had not run, so **release 1.5 is
+not declared and not signed off**. The partitions' verdicts in that build:
+
+| level | `signoff run` in the release 1.5 build |
+|---|---|
+| fbc_comb_eco1 | SIGNOFF PASS, 29 checks (lock among them), record 18 of 18 |
+| fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 85%), control 18 of 20; 28 checks pass, record 18 of 18 |
+| fbc_top_r15 | not run in this build when this README was committed |
+
+The partitions' recorded figures (runs/signoff.csv, written at commit
+ede1a4c on the shift SDCs that leave `scan_en` free) came out the same in
+this build: 16,446 timed endpoints in the tap and 12,108 in the combiner,
+with one exception each, setup +4.4 and +23.8 ps, hold +13.2 and +12.3 ps.
+
+fbc_top_r15's figures in runs/signoff.csv are those of its full run on the
+development build of the previous session (flow of commit f38f70e after
+the fourth ECO round, the run at commit 079c454 with `--record`): setup
++23.5 ps and hold +10.2 ps in the command's run, 7,796 timed endpoints, 14
+exceptions over 1,369 endpoints, 174.9 mW, 195,842 um of wire and 4,935
+cells synthesized. That run's electrical check passed (the fourth round
+mended the slew of 345.9 ps on fbc_split_16753's input), its drop stayed on
+the 'tool:' row, and its crossings check failed on 996 shift-mode crossings
+from the reset pins that no entry covered; commit 90499cb widens the
+shift-mode reset entry to them. That run's log and verdicts of its other
+checks were lost with that machine, and its layout picture
+(doc/images/fbc_top_r15_eco_route.png, drawn by scripts/layout_png.py from
+its final DEF) is the only file of it that stays.
+
+Open with release 1.5:
+
+- fbc_top_r15's sign-off, flat timing, clock figures, views and own checks
+  in the release 1.5 build (above), and a release build in a fresh clone.
+- The tap's mutants row (25 of 30), which keeps the top's levels check
+  open, and the drop's 'tool:' rows, as in release 1.4.
+- The long-net target (release 1.4's comment in signoff/pending); no row
+  yet gives fbc_top_r15's figure.
+- The interface's capture window after a core reset alone, 25 to 45 cycles
+  after R: the scratch bench of the crossing modules captured at R+33 to
+  R+44 at 9.9, 10.0 and 10.1 ns and four phases, but by reckoning a
+  synchronizer that resolves one edge late at each crossing can take the
+  capture to about R+55, which the window's text does not count.
+- In the top's placement repair, one path from the `ring_rst_n` pin to
+  `u_status.u_ring_sync` reads -4.4 ns and is not fixable there, since
+  the repair step lifts `scan_mode`'s case analysis; sign-off times that
+  path only in shift, under the top's bound of 6,450 ps from `ring_rst_n`
+  to core_clk.
+- Earlier items: a characterizer for the top's long input port nets, a
+  ring_clk leaf balance that measures each leaf again after a route, and
+  release 1.3's recipes, which are not idle on a release 1.3 build.
+
+![fbc_top_r15 after its four ECO rounds, development build of the previous session](doc/images/fbc_top_r15_eco_route.png)
+
 ## Release 1.0
 
 Release 1.0 is declared at commit 329573b. One `make release` from a clean
@@ -79,7 +167,7 @@ files differ in their date records only). Later commits change documents,
 signoff/pending and a comment in the Makefile, and add release 1.2's
 scripts, configuration and make targets; release 1.1's inputs (rtl/, flow/,
 eco/eco1/, signoff/fbc_top_eco1.toml) are unchanged, release 1.1's sign-off
-is now `make signoff-1.1`, and the release 1.2 candidate build and the
+was `make signoff-1.1` up to commit c41f001, and the release 1.2 candidate build and the
 release 1.2 build rebuilt every netlist, DEF, LEF and GDS of release 1.1 the
 same. Commit 5bd674d changes how the own checks' flat sessions read the
 partitions' SPEFs (record *Timing views*, Partition parasitics in a flat
@@ -125,8 +213,8 @@ release 1.2 views. Since release 1.3 (commit 968e37c), of rtl/, models/,
 eco/, the partitions' and the released tops' flow configurations, SDCs
 and scripts, characterize.tcl and the released design files and sign-off
 configurations, only files new to fbc_top_r14 differ (`git diff --stat
-968e37c` over those paths). `make signoff` is release 1.4's recipe;
-release 1.3's is `make signoff-1.3`.
+968e37c` over those paths). At commit c41f001, `make signoff` is release
+1.4's recipe and `make signoff-1.3` release 1.3's.
 
 The release 1.4 build is one `make signoff` in a fresh clone at commit
 30384f5, with an empty build folder, started at 14:33 UTC on the 29th. It
@@ -366,8 +454,8 @@ the taps' scan outputs at FF), and every partition pin's view now within 3.4 ps 
 and 3.7 ps above flat timing at SS (it read 121.6 ps below and 71.4 ps
 above before). The top's own view keeps its build's flat read: its clock-to-output arcs
 are up to 1.85 ps fast on four scan outputs, within the characterizer's 1%
-tolerance, and a weakness of release 1.2. `make signoff` at later commits
-still builds and characterizes release 1.2 as declared (the characterizer
+tolerance, and a weakness of release 1.2. `make signoff-1.2` up to commit
+c41f001 builds and characterizes release 1.2 as declared (the characterizer
 and every input of the views are unchanged) and runs the fixed own checks.
 
 ## Targets and results
@@ -414,6 +502,9 @@ flat setup, met it with repeaters in the channels, so no register stage was
 added and the loop keeps its spare cycle (21 of 22).
 
 ## Closed and open
+
+Release 1.5's items are in section *Release 1.5*; those of earlier
+releases follow.
 
 Closed in the closure pass:
 
@@ -527,7 +618,8 @@ of a port net).
 | tests/ | cases/ (generated and hand-written inputs), formal/ and fourstate/ checks |
 | flow/ | ORFS configuration, Tcl hooks and SDCs of every level |
 | eco/eco1/ | ECO1: patches of the RTL, model, testbench and specification, the ECO and route scripts, their make file |
-| designs/, signoff/ | design descriptions and sign-off configurations (the ECO'd levels as fbc_comb_eco1 and fbc_top_eco1) |
+| eco/eco2/ | release 1.5's patches of the RTL, model and testbench on ECO1's copy, and apply.sh |
+| designs/, signoff/ | design descriptions and sign-off configurations (the ECO'd levels as fbc_comb_eco1 and fbc_top_eco1, the tops laid out again as fbc_top_r14 and fbc_top_r15) |
 | doc/ | plan, interface, integration notes, verification plan, review table |
 | runs/ | the run table and the records of deciding runs |
 
@@ -542,34 +634,29 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: bench, coverage and mutants at every level, fbc_tap through global placement with its gate, early sign-off checks at every level, the floorplan check and the own checks; ends with `ci: N passed, M failed` |
+| `make ci` | the CI checks: release 1.5's sources, bench, coverage and mutants of fbc_tap, fbc_comb, fbc_comb_eco1 and fbc_top_r15, fbc_tap through global placement with its gate, early sign-off checks of fbc_tap, fbc_comb and fbc_top_r15, the floorplan check and the own checks with their broken inputs; ends with `ci: N passed, M failed` |
+| `make sources` | ECO1's copy of the sources (build/eco1/src) and release 1.5's with the patches of eco/eco2 on it (build/eco2/src) |
 | `make cases` | regenerates tests/cases from the reference model |
-| `make function` | bench and mutants at every level through the sign-off command |
-| `make place` | every level through placement |
-| `make early` | the sign-off command's early checks on the placed levels |
-| `make layout` | every level to GDS, with the partitions' LEF and Liberty at each corner, one corner a session |
-| `make views-1.0` | `make layout`, then the hand-off views of release 1.0 under build/views (*Siargao-FBC integration notes*) |
-| `make eco1` | `make views-1.0`, then ECO1 on the release 1.0 databases and the views of release 1.1 under build/views_eco1 |
-| `make views-1.2` | `make eco1`, then the release 1.2 timing views characterized from the routed databases into build/char (scripts/characterize.sh) and the hand-off with them under build/views/release_1.2 |
-| `make views` | release 1.3: `make views-1.2`, then the top's own views characterized again with the partitions' SPEFs read grounded (`characterize.sh fbc_top r13`) and the hand-off with them under build/views/release_1.3 |
-| `make signoff` | release 1.4: fbc_tap and fbc_comb_eco1 as release 1.3 builds them, the top laid out again from synthesis as fbc_top_r14 (flow/r14.mk, three ECO rounds), `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_r14, the top's r14 views characterized and checked for accuracy beside the top's run, and the own checks with the long-net check and the hand-off under build/views/release_1.4 (scripts/signoff.sh with `SIGNOFF_ECO=r14`); ends with `signoff: N passed, M failed` |
-| `make signoff-1.3` | release 1.3 as declared: release 1.0, ECO1 and the characterized views, `signoff run` in full for fbc_tap, fbc_comb_eco1 and fbc_top_r12, the top's release 1.2 and 1.3 views beside the top's run, and the own checks with the views' checks on the release 1.3 top view and both hand-offs (`SIGNOFF_ECO=r13`) |
-| `make signoff-1.2` | release 1.2 as declared: as `make signoff-1.3` without the top's release 1.3 views (`SIGNOFF_ECO=r12`) |
-| `make signoff-1.1` | release 1.1 as declared: `signoff run` for fbc_tap, fbc_comb_eco1 and fbc_top_eco1 and the own checks (`SIGNOFF_ECO=eco1`) |
-| `make signoff-1.0` | release 1.0 alone: `make views-1.0`, `signoff run` for fbc_tap, fbc_comb and fbc_top and the own checks on release 1.0 |
+| `make function` | bench and mutants of fbc_tap, fbc_comb_eco1 and fbc_top_r15 through the sign-off command |
+| `make place` | the partitions through placement |
+| `make early` | the sign-off command's early checks on the placed partitions and fbc_top_r15 |
+| `make layout` | every level to GDS: the partitions with their LEF, Liberty and hand-off SDCs, ECO1's combiner, and fbc_top_r15 (flow/r15.mk, four ECO rounds) with its views |
+| `make signoff` | release 1.5: `make layout` with `signoff run` for fbc_tap and fbc_comb_eco1 and their release 1.2 views beside the top's layout, then `signoff run` for fbc_top_r15 with its r15 views characterized and checked for accuracy beside it, the own checks with the shift-clock and long-net checks, and the hand-off under build/views/release_1.5 (scripts/signoff.sh with `SIGNOFF_ECO=r15`); ends with `signoff: N passed, M failed` |
 | `make release` | `make signoff` with a `signoff run --release` beside each level's run |
-| `make top-ir` | the top's own drop check with each partition's current along its straps, on release 1.0's top by default; scripts/signoff.sh sets TOP_IR_DB, TOP_IR_TOP_RUN and TOP_IR_RUNS for the release's top (`make top-ir-case` sees it fail on a tenfold partition current) |
-| `make long-nets` | the long-net check on fbc_top_r14's routed database (`make long-nets-case` runs it on release 1.3's top, where it fails) |
-| `make m6-rows` | router rows with no M6 track over each partition on fbc_top_r14's floorplan (`make m6-rows-case`: release 1.0's grid, which fails) |
-| `make lef-pins` | fbc_top_r14's LEF pins against release 1.3's top in name, layer and shape (`make lef-pins-case` fails on the tap's abstract) |
-| `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_RECORD=1` adds `--record`) |
+| `make top-ir` | the top's own drop check with each partition's current along its straps, on fbc_top_r15 (`make top-ir-case` sees it fail on a tenfold partition current) |
+| `make long-nets` | the long-net check on fbc_top_r15's routed database (`make long-nets-case` runs it on release 1.3's top, which needs a build of commit c41f001 beside this one) |
+| `make m6-rows` | router rows with no M6 track over each partition on fbc_top_r15's floorplan (`make m6-rows-case`: release 1.0's grid, from a build of commit c41f001) |
+| `make lef-pins` | fbc_top_r15's LEF pins against release 1.3's top in name, layer and shape (needs a build of commit c41f001; `make lef-pins-case` fails on the tap's abstract) |
+| `bash scripts/signoff.sh top` | the top's sign-off and the own checks alone, on the partitions' sign-off runs already in build/signoff (`SIGNOFF_ECO=r15`; `SIGNOFF_RECORD=1` adds `--record`) |
+
+Releases 1.0 to 1.4 are built as declared by the Makefile of commit c41f001
+(`make signoff-1.0` to `signoff-1.3`, and `make signoff` for release 1.4).
+Their ECO and view scripts (eco/eco1's top ECO, release 1.0's top flow,
+flow/r14.mk with its default of r14) stay in the tree, outside the build and
+CI, since the shift SDCs and the scan stitcher have changed since.
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine, with an empty HOME, it passed all 24 steps (the ECO'd levels'
-bench, coverage and mutants, and the SPEF grounding's broken inputs among
-them) at commit 9c4c4c0 in 16 minutes on an otherwise idle machine, at
-30384f5 in 18 minutes beside the release 1.4 build, at
-b19dbef in 14 minutes on an otherwise idle machine, and at 231c297 in 20
-minutes beside the first release 1.4 build. At commit 50eb120 it failed 3
-of 24 steps (ECO1's sources, whose document patch no longer applied, and
-the two ECO'd levels' function runs that read them); 231c297 fixed that.
+machine, with an empty HOME, it passed all 24 steps at commit 90499cb in 25
+minutes 18 seconds, beside the partitions' layout of the release 1.5 build,
+and at commit 079c454 in 16 minutes 58 seconds. The runs of earlier commits
+are in this file's history.
