@@ -39,10 +39,10 @@ modes = ["func"]
 reason = "the synchronized ring reset reaches the status handshake through a two-stage synchronizer, so the core can tell that the ring is in reset"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "with scan_mode high the reset synchronizers pass their pins straight through, so in shift each reset pin reaches flops of both clocks without a synchronizer (the partitions' reset inputs, the synchronizers' stages); the tester holds both pins steady through shift"
+reason = "a test mode that bypasses the resets: with scan_mode high the reset synchronizers pass their pins straight through, so in shift each reset pin reaches flops, partition pins and SRAM pins of both clocks without a synchronizer; the tester holds both pins steady through shift"
 
 [[crossing]]
 scheme = "qualified"
