@@ -81,11 +81,23 @@ exceptions over 1,369 endpoints, 174.9 mW, 195,842 um of wire and 4,935
 cells synthesized. That run's electrical check passed (the fourth round
 mended the slew of 345.9 ps on fbc_split_16753's input), its drop stayed on
 the 'tool:' row, and its crossings check failed on 996 shift-mode crossings
-from the reset pins that no entry covered; commit 90499cb widens the
-shift-mode reset entry to them. That run's log and verdicts of its other
-checks were lost with that machine, and its layout picture
+from the reset pins that no entry covered. Its log and the verdicts of its
+other checks were lost with that machine; its layout picture
 (doc/images/fbc_top_r15_eco_route.png, drawn by scripts/layout_png.py from
 its final DEF) is the only file of it that stays.
+
+Commit 90499cb widened the shift-mode reset entry to those crossings, and
+commit 95da726 gives the entry scheme 'other', as the command's help gives
+for a test mode that bypasses the resets, since the pins also reach
+partition and SRAM pins, which scheme 'reset' does not take (737 such
+ends). Scratch runs of the command (`--only`, each with its own `--out`, on
+an uncommitted copy of the top's configuration that names its database
+after the route and before the ECO rounds, in the release 1.5 build) read
+crossings PASS (10 of 10 items, the shift entry printed as not verified)
+with 95da726's entry, and constrained, exceptions and sdc PASS with 7,796
+timed endpoints and 14 exceptions over 1,369 endpoints, as recorded. The
+top's phase of the release 1.5 build reads the configuration from the
+checkout, so it would take 95da726's entry.
 
 Open with release 1.5:
 
