@@ -137,3 +137,13 @@ folder from 18:36 UTC on the 30th) round 1 started from the same +24.7 ps and
 +6.6 ps, and the partitions' runs came out as before: fbc_comb_eco1 SIGNOFF
 PASS (29 checks), fbc_tap open on its mutants (25 of 30), both with their
 record checks at 18 of 18.
+Round 2 started from the same +19.7 ps and +6.9 ps. The top's run, views and
+own checks of that build had not started when this record was last written.
+Commit 95da726 gives the widened shift-mode entry scheme ``other``, since
+scheme ``reset`` failed it on 737 ends that are no flip-flops (partition
+pins, the delay-line SRAM's address pins) in a scratch run of crossings on
+that build's database after the route and before the ECO rounds, through an
+uncommitted copy of the configuration. On that database scratch runs read
+crossings, constrained, exceptions, sdc, structure, equiv, rtl, grid,
+placement, macros, routing, lvs, clocks, corners and parasitics PASS; slack,
+electrical, power, ir and drc were not run there.

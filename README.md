@@ -95,8 +95,12 @@ an uncommitted copy of the top's configuration that names its database
 after the route and before the ECO rounds, in the release 1.5 build) read
 crossings PASS (10 of 10 items, the shift entry printed as not verified)
 with 95da726's entry, and constrained, exceptions and sdc PASS with 7,796
-timed endpoints and 14 exceptions over 1,369 endpoints, as recorded. The
-top's phase of the release 1.5 build reads the configuration from the
+timed endpoints and 14 exceptions over 1,369 endpoints, as recorded. A
+third such run read structure, equiv, rtl, grid, placement, macros,
+routing, lvs (7 of 7 items, in 1,430 s), clocks, corners and parasitics
+PASS on that database. These are checks of one database before the ECO
+rounds, not a sign-off: slack, electrical, power, ir, drc and the rest
+were not run on it. The top's phase of the release 1.5 build reads the configuration from the
 checkout, so it would take 95da726's entry.
 
 Open with release 1.5:
