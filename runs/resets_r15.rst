@@ -137,8 +137,8 @@ folder from 18:36 UTC on the 30th) round 1 started from the same +24.7 ps and
 +6.6 ps, and the partitions' runs came out as before: fbc_comb_eco1 SIGNOFF
 PASS (29 checks), fbc_tap open on its mutants (25 of 30), both with their
 record checks at 18 of 18.
-Round 2 started from the same +19.7 ps and +6.9 ps. The top's run, views and
-own checks of that build had not started when this record was last written.
+Round 2 started from the same +19.7 ps and +6.9 ps; that start stopped in
+round 2 when its session ended.
 Commit 95da726 gives the widened shift-mode entry scheme ``other``, since
 scheme ``reset`` failed it on 737 ends that are no flip-flops (partition
 pins, the delay-line SRAM's address pins) in a scratch run of crossings on
@@ -147,3 +147,64 @@ uncommitted copy of the configuration. On that database scratch runs read
 crossings, constrained, exceptions, sdc, structure, equiv, rtl, grid,
 placement, macros, routing, lvs, clocks, corners and parasitics PASS; slack,
 electrical, power, ir and drc were not run there.
+
+The build's second start (commit cf5cc66, the same build folder, from 23:41
+UTC on the 30th) found every partition stage, the top's stages through its
+route and round 1, and the partitions' views up to date by their content
+stamps. It ran the partitions' sign-off runs again (fbc_comb_eco1 SIGNOFF
+PASS, 29 checks; fbc_tap SIGNOFF OPEN on mutants alone, 25 of 30, 24 of 30
+by its own bench; both record 18 of 18), rounds 2 to 4 (from +19.7 / +6.9,
++9.0 / +9.7 and +5.6 / +10.8 ps, as before), the top's views, its sign-off
+run and the own checks.
+
+fbc_top_r15's run (build/signoff/fbc_top_r15, started at 02:08 UTC on the
+31st, 6,331 s): **SIGNOFF OPEN**, 28 checks pass, open ir and levels alone.
+Crossings passed 10 of 10 items with 95da726's entry (printed as listed and
+not verified); electrical, slack (36 of 36), constrained, exceptions, sdc,
+bench, coverage, gatesim, mutants, equiv, lvs and drc (159 of 793 windows,
+6,325 s) passed, and record passed 19 of 19, so every recorded figure came
+out as in the run at commit 079c454: setup +23.5 ps, hold +10.2 ps, 7,796
+timed endpoints, 14 exceptions over 1,369 endpoints, 174.9 mW, 195,842 um
+of wire. The drop read 2.6994% VDD at u_tap3 (465.408, 61.584) and 1.52%
+VSS, as fbc_top_r14's runs did ('tool:' row); levels reads the tap's open
+run.
+
+Own checks of that build (build/signoff/r15/logs):
+
+=====================  =========================================================
+check                  result
+=====================  =========================================================
+flat timing            func SS setup +4.4 ps, hold +12.0 ps; func FF setup
+                       +207.7 ps, hold +5.2 ps; shift SS +252.8 / +12.0 ps;
+                       shift FF +658.7 / +5.2 ps
+clock_figures          PASS: core_clk insertion 538.6 ps at SS, skew 84.4 ps
+                       (SS) and 51.0 ps (FF); ring_clk skew 36.4 and 54.7 ps;
+                       every partition's pin and pin-to-sink budget met
+shift_clocks           PASS at fbc_tap, fbc_comb_eco1 and the flat top
+top_ir, top_ir_case    PASS: 1.27% VDD, 1.69% VSS on the top's grid, 2.21%
+                       with a tap's own drop; the case fails as it should
+m6_rows                PASS, 195 rows without an M6 track over the partitions
+long_nets              FAIL: 161 of 1,139 hops over 1.25 (worst with one load
+                       1.737), 360 margin hops, 130 buffers off a gap
+boundary_paths         PASS, every worst path within 10 ps of flat
+view_tables            FAIL on the top's SS views (10 probes of about 27,300
+                       outside 1 ps or 1% in each mode, the largest -1.54 ps
+                       at ring_in_data[0] setup_fall); the partitions' views
+                       and the top's FF and TT views pass
+view_accuracy          FAIL: 108 listed misses and scan_in[11] in shift at SS
+                       not listed (view 4,559.6 ps of setup slack, flat
+                       4,585.2 ps)
+views_release_1.5      PASS, 12, 12 and 15 files
+layout                 PASS at every level: hold buffers 3.95%, SLVT 4.60%
+                       flat; die 604.31 x 123.12 um, channels 10.01 um
+scan_shift             PASS: 12 of 12 top chains, 2 of 2 in each partition
+loop, fourstate        PASS: 21 cycles of 22
+=====================  =========================================================
+
+The causes of the two failed view checks were not traced in path reports in
+this build. One reading was taken: ``scan_in[11]``'s port net holds 29.2 fF
+in the top's SS extraction (build/signoff/fbc_top_r15/parasitics/SS.spef),
+where the other eleven scan inputs' nets hold 0.2 to 0.8 fF; the
+``ring_in_data`` port nets, whose listed miss (the view counts the long port
+net twice) has the same sign, hold 24.6 to 30.2 fF. Without the path reports
+the miss is not listed.

@@ -419,15 +419,15 @@ overflow and DRC are given once the stage that measures them has run.
      - 4,131 comb, 1,114.8 top's own
      - :doc:`top_r14`
    * - release 1.5 build
-     - every level, ``make signoff`` in the development checkout with an empty build folder, commit 90499cb, from 18:36 UTC on the 30th
-     - fbc_tap and fbc_comb_eco1 rebuilt and signed off on the shift SDCs that leave ``scan_en`` free: fbc_comb_eco1 SIGNOFF PASS (29 checks), fbc_tap open on mutants (25 of 30, control 18 of 20), both with record 18 of 18; fbc_top_r15 from synthesis through its four ECO rounds (round 1 from +24.7 ps and +6.6 ps, as the development build's); the top's run, views and own checks not yet run when this row was written
-     - +4.4 tap, +23.8 comb (sign-off)
+     - every level, ``make signoff`` in the development checkout with an empty build folder, in two starts on the same folder: commit 90499cb from 18:36 UTC on the 30th (stopped in the top's second ECO round when its session ended), then commit cf5cc66 from 23:41 UTC on the 30th
+     - fbc_tap and fbc_comb_eco1 signed off on the shift SDCs that leave ``scan_en`` free: fbc_comb_eco1 SIGNOFF PASS (29 checks), fbc_tap open on mutants (25 of 30, control 18 of 20), both record 18 of 18; fbc_top_r15 from synthesis through its four ECO rounds, its r15 views, sign-off (SIGNOFF OPEN on ir ('tool:') and levels alone, 28 checks pass, record 19 of 19) and own checks: long_nets, view_tables (the top's SS views) and view_accuracy (``scan_in[11]`` in shift) fail; release 1.5 not declared (no fresh-clone build)
+     - +23.5 top (sign-off), +4.4 flat
      - 0
-     - +13.2 tap, +12.3 comb (sign-off)
+     - +10.2 top (sign-off, FF), +5.2 flat at FF
      - 0
-     - 0 (the command's deck, partitions)
-     - not read
-     - 4,131 comb
+     - 0 (the command's deck)
+     - 7,773 top routed (with the partitions and SRAM, without fill and tap cells)
+     - 4,131 comb, 1,134.7 top's own
      - :doc:`resets_r15`
 
 The partitions' slack inside the top's run covers only the top's own paths,
