@@ -54,63 +54,77 @@ The testbench keeps its twelve runs; four directed scenarios (*Siargao-FBC
 verification plan*, Resets across the two clocks) fail on release 1.1's
 RTL with 25, 13, 18 and 11 mismatches and pass on release 1.5's.
 
-The release 1.5 build is one `make signoff` in the development checkout at
-commit 90499cb, with an empty build folder on a machine new to this
-session (the checkout's uncommitted changes were this README and the layout
-picture), started at 18:36 UTC on the 30th. When this README was committed
-its partition runs had ended and the top was in its ECO rounds; the top's
-sign-off run, its views and the own checks had not run, so **release 1.5 is
-not declared and not signed off**. The partitions' verdicts in that build:
+The release 1.5 build is one `make signoff` in the development checkout,
+with an empty build folder, on one machine, in two starts. The first, at
+commit 90499cb from 18:36 UTC on the 30th, built both partitions and the
+top through its route and first ECO round, and stopped in the second round
+when that session ended. The second, at commit cf5cc66 from 23:41 UTC on
+the 30th, kept the same build folder: the flow's content stamps found every
+partition stage, the top's stages through its route and its first round,
+and both partitions' views up to date, and it ran the partitions' sign-off
+runs again from their start, the top's rounds 2 to 4, its views, its
+sign-off run and the own checks. Between the two commits only the top's
+sign-off configuration (commit 95da726, the shift-mode reset entry's
+scheme), this README, the run records, a pending row and the picture
+changed. Rounds 2 to 4 started from +19.7 / +6.9, +9.0 / +9.7 and
++5.6 / +10.8 ps (setup at SS / hold at FF), as in the development build of
+the previous session, and the top's figures came out the same as that
+build's, as its record check shows. The build ended `signoff: 24 passed, 5 failed`
+at 04:42 UTC on the 31st (the five: the tap's and the top's OPEN verdicts,
+long_nets, view_tables and view_accuracy). Release 1.5 is **not declared**: no release
+build ran in a fresh clone, and the top is open on the same two rows as
+release 1.4's.
 
 | level | `signoff run` in the release 1.5 build |
 |---|---|
 | fbc_comb_eco1 | SIGNOFF PASS, 29 checks (lock among them), record 18 of 18 |
-| fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 85%), control 18 of 20; 28 checks pass, record 18 of 18 |
-| fbc_top_r15 | not run in this build when this README was committed |
+| fbc_tap | SIGNOFF OPEN: mutants 25 of 30 (bar 85%; 24 of 30, 80.0%, by the design's own bench, which binds at a release), control 18 of 20; 28 checks pass, record 18 of 18 |
+| fbc_top_r15 | SIGNOFF OPEN: 28 checks pass, record 19 of 19; open: ir (the 'tool:' row, 2.6994% VDD at u_tap3 (465.408, 61.584), 1.52% VSS) and levels (it reads the tap's open run) |
 
-The partitions' recorded figures (runs/signoff.csv, written at commit
-ede1a4c on the shift SDCs that leave `scan_en` free) came out the same in
-this build: 16,446 timed endpoints in the tap and 12,108 in the combiner,
-with one exception each, setup +4.4 and +23.8 ps, hold +13.2 and +12.3 ps.
+fbc_top_r15's run passed crossings with 95da726's shift-mode entry (10 of
+10 items, the entry printed as listed and not verified), electrical,
+slack (36 of 36), constrained, exceptions, sdc, bench, coverage, gatesim,
+mutants, equiv, lvs and drc (159 of the die's 793 windows, 6,325 s).
 
-fbc_top_r15's figures in runs/signoff.csv are those of its full run on the
-development build of the previous session (flow of commit f38f70e after
-the fourth ECO round, the run at commit 079c454 with `--record`): setup
-+23.5 ps and hold +10.2 ps in the command's run, 7,796 timed endpoints, 14
-exceptions over 1,369 endpoints, 174.9 mW, 195,842 um of wire and 4,935
-cells synthesized. That run's electrical check passed (the fourth round
-mended the slew of 345.9 ps on fbc_split_16753's input), its drop stayed on
-the 'tool:' row, and its crossings check failed on 996 shift-mode crossings
-from the reset pins that no entry covered. Its log and the verdicts of its
-other checks were lost with that machine; its layout picture
-(doc/images/fbc_top_r15_eco_route.png, drawn by scripts/layout_png.py from
-its final DEF) is the only file of it that stays.
+Figures of that build, with release 1.4's build beside:
 
-Commit 90499cb widened the shift-mode reset entry to those crossings, and
-commit 95da726 gives the entry scheme 'other', as the command's help gives
-for a test mode that bypasses the resets, since the pins also reach
-partition and SRAM pins, which scheme 'reset' does not take (737 such
-ends). Scratch runs of the command (`--only`, each with its own `--out`, on
-an uncommitted copy of the top's configuration that names its database
-after the route and before the ECO rounds, in the release 1.5 build) read
-crossings PASS (10 of 10 items, the shift entry printed as not verified)
-with 95da726's entry, and constrained, exceptions and sdc PASS with 7,796
-timed endpoints and 14 exceptions over 1,369 endpoints, as recorded. A
-third such run read structure, equiv, rtl, grid, placement, macros,
-routing, lvs (7 of 7 items, in 1,430 s), clocks, corners and parasitics
-PASS on that database. These are checks of one database before the ECO
-rounds, not a sign-off: slack, electrical, power, ir, drc and the rest
-were not run on it. The top's phase of the release 1.5 build reads the configuration from the
-checkout, so it would take 95da726's entry.
+| item | fbc_top_r15, release 1.5 build | fbc_top_r14, release 1.4 build | source |
+|---|---|---|---|
+| setup and hold in the command's run | +23.5 ps, +10.2 ps | +19.7 ps, +10.7 ps | build/signoff/fbc_top_r15 |
+| flat timing, func SS setup / FF hold | +4.4 ps / +5.2 ps (shift +252.8 / +5.2 ps) | +4.4 ps / +9.3 ps (shift +290.5 / +9.3 ps) | own checks, build/signoff/r15/flat |
+| core_clk insertion at SS (at most 595 ps) | 538.6 ps | 544.3 ps | clock_figures |
+| skew core_clk SS / FF, ring_clk SS / FF (at most 100 ps) | 84.4 / 51.0, 36.4 / 54.7 ps | 74.9 / 56.0, 66.7 / 44.5 ps | clock_figures |
+| latency budgets, all five instances | met in both modes (u_tap3's pin from 178.1 ps at SS, its budget from 178 ps) | met | clock_figures |
+| a clock at every register and macro clock pin in shift | every level (scripts/shift_clocks.tcl) | not checked | shift_clocks steps |
+| worst paths across partition pins, top's run against flat | within 10 ps | within 10 ps | boundary_paths |
+| hold buffers, SLVT | 3.95%, 4.60% | 3.96%, 4.59% | check_layout.tcl |
+| scan shift, four-state, loop | pass: 12 of 12 top chains and both chains of each partition; loop 21 cycles; four-state | pass | own checks |
+| own drop check | 1.27% VDD, 1.69% VSS; 2.21% with a tap's own | the same | top_ir step (`make top-ir`), its case failing as it should |
+| grid rows: every M6 pad over a partition inside one router row | met, 195 rows without an M6 track over the partitions | the same | m6_rows step |
+| long-net target | not met: 161 of 1,139 hops over 1.25 (worst with one load 1.737), 360 margin hops, 130 buffers off a gap; 198 split buffers, 119 of them off a gap; a comment in signoff/pending | 161 of 1,185, 372, 132; 190, 117 | long_nets step |
+| top views | characterized in 70 min beside the top's run; **view tables FAIL** at SS (func and shift: 10 of 27,280 and 27,400 probes outside 1 ps or 1%, the largest -1.54 ps at `ring_in_data[0]` setup_fall, slew 7.5 ps, load 120), FF and TT pass; **accuracy FAIL**: 108 listed misses and one pin outside the rule and not listed (`scan_in[11]`, setup at SS in shift, 4,559.6 ps of slack in the view against 4,585.2 ps flat, 25.6 ps pessimistic) | tables pass; accuracy PASS with 107 listed | view_tables, view_accuracy steps |
+| hand-off folder | build/views/release_1.5: 12, 12 and 15 files | build/views/release_1.4 | views_release_1.5 step, *Siargao-FBC integration notes* |
+| build time | first start 18:36 to its stop in round 2; second start 23:41 to 04:42 (5 h 1 min) | 4 h 24 min | the build's log |
+
+The two failed view checks were not traced in this build: they are open
+below, and the top's views of release 1.5 are not handed off as checked.
 
 Open with release 1.5:
 
-- fbc_top_r15's sign-off, flat timing, clock figures, views and own checks
-  in the release 1.5 build (above), and a release build in a fresh clone.
+- A release build in a fresh clone, on which release 1.5 would be declared.
 - The tap's mutants row (25 of 30), which keeps the top's levels check
   open, and the drop's 'tool:' rows, as in release 1.4.
-- The long-net target (release 1.4's comment in signoff/pending); no row
-  yet gives fbc_top_r15's figure.
+- The long-net target: 161 of 1,139 hops over 1.25 times their half
+  perimeter, 360 hops with wire in a margin and 130 buffers off a gap
+  (a comment in signoff/pending; release 1.4's recipe, so what limits it
+  is as written for fbc_top_r14).
+- The top's r15 views: the view tables check fails at SS (10 probes
+  outside 1 ps or 1% in each mode, the largest -1.54 ps), and the
+  accuracy check fails on `scan_in[11]` in shift at SS (the view 25.6 ps
+  pessimistic in setup, not listed). Neither cause was traced in path
+  reports. `scan_in[11]`'s port net holds 29.2 fF in the top's SS
+  extraction (the other scan inputs' 0.2 to 0.8 fF), as long as the
+  `ring_in_data` port nets whose listed miss has the same sign.
 - The interface's capture window after a core reset alone, 25 to 45 cycles
   after R: the scratch bench of the crossing modules captured at R+33 to
   R+44 at 9.9, 10.0 and 10.1 ns and four phases, but by reckoning a
@@ -125,7 +139,11 @@ Open with release 1.5:
   ring_clk leaf balance that measures each leaf again after a route, and
   release 1.3's recipes, which are not idle on a release 1.3 build.
 
-![fbc_top_r15 after its four ECO rounds, development build of the previous session](doc/images/fbc_top_r15_eco_route.png)
+![fbc_top_r15 after its four ECO rounds, release 1.5 build](doc/images/fbc_top_r15_eco_route.png)
+
+The picture is drawn by scripts/layout_png.py from fbc_top_r15's final DEF
+in the development build of the previous session, and drawn again byte for
+byte from the release 1.5 build's.
 
 ## Release 1.0
 
@@ -480,31 +498,34 @@ Figures are from the release build at commit 329573b (the *Run table*, the
 record *Release build*), whose layouts are those of runs comb-4, tap-5 and
 top-7. Sign-off figures are from `signoff run` on each routed layout, flat
 figures from scripts/flat_timing.tcl on the three levels with sign-off's
-extraction (excerpts in the record *Flat timing*).
+extraction (excerpts in the record *Flat timing*). The column *release 1.5
+build* gives the figures of the release 1.5 build (section *Release 1.5*:
+fbc_top_r15 on the partitions of release 1.4, development checkout, commits
+90499cb and cf5cc66), which is not a declared release.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| throughput, full slot rate | at least 61.44 Msps | 62.5 Msps | bench run `workload`, every level |
-| donor latency, west to east | at most 8 cycles | 6 cycles | bench, all runs |
-| loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | bench run `lte`, check_loop |
-| sign-off, fbc_comb | SIGNOFF PASS | PASS (28 checks), and PASS with `--release` | release build |
-| sign-off, fbc_tap | SIGNOFF PASS | OPEN (28 checks pass): mutants 25 of 30; FAIL with `--release` (24 of 30) | release build |
-| sign-off, fbc_top | SIGNOFF PASS | OPEN (28 checks pass): the drop row ('tool:') and its levels while the tap is open; FAIL with `--release` | release build |
-| setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +82.9 / +10.4 ps | release build |
-| flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap0), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | flat timing, release build |
-| insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.8 ps | flat timing, release build |
-| skew across both levels | at most 100 ps at SS and FF | core_clk 73.1 ps (SS) and 51.2 ps (FF), ring_clk 34.0 ps (SS) and 34.6 ps (FF) | flat timing, release build |
-| partition latency budgets | *Siargao-FBC integration notes* | met in all five instances at SS and FF (taps' pins 192.7 to 215.0 ps, combiner's 299.9 to 315.5 ps at SS) | flat timing, release build |
-| worst paths across partition pins | top's run within 10 ps of flat, or explained | hold within 1.7 ps but two outputs of u_comb (11.1 and 11.2 ps); setup 45 to 48 ps pessimistic in the top's run (views at a 200 ps input slew, pins at 14 to 20 ps) | boundary_paths.py, release build |
-| hold-buffer area | under 10% of cell area | 3.98% flat | check_layout |
-| SLVT share | at most 32% of cells | 4.59% flat | check_layout |
-| utilization of the partitions | 52% tap, 58% comb at the outline | 59.7% and 60.5% after routing | check_layout |
-| die and channels | near 5:1, channels at most 12 um | 604.31 x 123.12 um (4.91:1, 74,403 um2), 10.01 um | check_layout |
-| static IR drop | 1% a partition, 2% at the top, 3% together | tap 0.54%, comb 0.19%; top 2.62% VDD at a tap instance's centre point and 1.47% VSS ('tool:' row); own check with each partition's current along its straps 1.56% VDD and 1.15% VSS at the top, 2.10% with the tap | sign-off, check_top_ir.tcl, release build |
-| scan chains | every chain shifts | 12 of 12 chains pass | scan_shift_sim.sh |
-| coverage | 90% of lines and branches | tap 100/100, comb 100/100, top 99.9/99.7 | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 control | tap 25 (open; 24 at a release, without its unit bench), comb and top pass | sign-off mutants |
-| cells | about 129,000 (the first estimates) | 220,560 synthesized, 267,664 routed | record *Cells and area by unit*, design plan *Sizes* |
+| target | limit | measured (release build, 329573b) | release 1.5 build | source |
+|---|---|---|---|---|
+| throughput, full slot rate | at least 61.44 Msps | 62.5 Msps | 62.5 Msps | bench run `workload`, every level |
+| donor latency, west to east | at most 8 cycles | 6 cycles | 6 cycles | bench, all runs |
+| loop, partial sums to errors | at most 22 cycles | 21 at a spacing of 68 | 21 (check_loop) | bench run `lte`, check_loop |
+| sign-off, fbc_comb | SIGNOFF PASS | PASS (28 checks), and PASS with `--release` | fbc_comb_eco1 PASS (29 checks) | release build |
+| sign-off, fbc_tap | SIGNOFF PASS | OPEN (28 checks pass): mutants 25 of 30; FAIL with `--release` (24 of 30) | OPEN (28 checks pass): mutants 25 of 30 | release build |
+| sign-off, fbc_top | SIGNOFF PASS | OPEN (28 checks pass): the drop row ('tool:') and its levels while the tap is open; FAIL with `--release` | fbc_top_r15 OPEN (28 checks pass): ir ('tool:', 2.6994% VDD) and levels | release build |
+| setup and hold in each level | met at SS and FF | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +82.9 / +10.4 ps | comb +23.8 / +12.3 ps, tap +4.4 / +13.2 ps, top +23.5 / +10.2 ps | release build |
+| flat setup and hold across the hierarchy | met | setup +4.4 ps (SS, inside u_tap0), hold +7.4 ps (FF); shift +366.4 / +10.1 ps | setup +4.4 ps (SS), hold +5.2 ps (FF); shift +252.8 / +5.2 ps | flat timing, release build |
+| insertion delay, every flop and SRAM clock pin | at most 595 ps | 540.8 ps | 538.6 ps | flat timing, release build |
+| skew across both levels | at most 100 ps at SS and FF | core_clk 73.1 ps (SS) and 51.2 ps (FF), ring_clk 34.0 ps (SS) and 34.6 ps (FF) | core_clk 84.4 / 51.0 ps, ring_clk 36.4 / 54.7 ps (SS / FF) | flat timing, release build |
+| partition latency budgets | *Siargao-FBC integration notes* | met in all five instances at SS and FF (taps' pins 192.7 to 215.0 ps, combiner's 299.9 to 315.5 ps at SS) | met in all five instances at SS and FF | flat timing, release build |
+| worst paths across partition pins | top's run within 10 ps of flat, or explained | hold within 1.7 ps but two outputs of u_comb (11.1 and 11.2 ps); setup 45 to 48 ps pessimistic in the top's run (views at a 200 ps input slew, pins at 14 to 20 ps) | every worst path within 10 ps of flat | boundary_paths.py, release build |
+| hold-buffer area | under 10% of cell area | 3.98% flat | 3.95% flat | check_layout |
+| SLVT share | at most 32% of cells | 4.59% flat | 4.60% flat | check_layout |
+| utilization of the partitions | 52% tap, 58% comb at the outline | 59.7% and 60.5% after routing | 59.7% and 60.5% (the same layouts) | check_layout |
+| die and channels | near 5:1, channels at most 12 um | 604.31 x 123.12 um (4.91:1, 74,403 um2), 10.01 um | the same die and channels | check_layout |
+| static IR drop | 1% a partition, 2% at the top, 3% together | tap 0.54%, comb 0.19%; top 2.62% VDD at a tap instance's centre point and 1.47% VSS ('tool:' row); own check with each partition's current along its straps 1.56% VDD and 1.15% VSS at the top, 2.10% with the tap | top 2.6994% VDD at u_tap3 and 1.52% VSS ('tool:' row); own check 1.27% VDD, 1.69% VSS, 2.21% with the tap | sign-off, check_top_ir.tcl, release build |
+| scan chains | every chain shifts | 12 of 12 chains pass | 12 of 12 chains pass | scan_shift_sim.sh |
+| coverage | 90% of lines and branches | tap 100/100, comb 100/100, top 99.9/99.7 | top 99.9/99.7 (tap and comb as before) | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 control | tap 25 (open; 24 at a release, without its unit bench), comb and top pass | tap 25 (open; 24 by its own bench), comb and top pass | sign-off mutants |
+| cells | about 129,000 (the first estimates) | 220,560 synthesized, 267,664 routed | 4,935 top cells synthesized (the partitions as before) | record *Cells and area by unit*, design plan *Sizes* |
 
 ## RTL freeze
 
