@@ -208,3 +208,60 @@ where the other eleven scan inputs' nets hold 0.2 to 0.8 fF; the
 ``ring_in_data`` port nets, whose listed miss (the view counts the long port
 net twice) has the same sign, hold 24.6 to 30.2 fF. Without the path reports
 the miss is not listed.
+
+Excerpts
+========
+
+The status lines of fbc_top_r15's verdict in that build (build/signoff/fbc_top_r15.verdict.txt, cut at 60 columns):
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    6 of 6 items passed, 52 s
+   PASS  placement    4 of 4 items passed, 61 s
+   PASS  equiv        6 of 6 items passed, 73 s
+   PASS  crossings    10 of 10 items passed, 100 s
+   PASS  grid         7 of 7 items passed, 119 s
+   PASS  coverage     4 of 4 items passed, 154 s
+   PASS  bench        16 of 16 items passed, 330 s
+   PASS  parasitics   3 of 3 items passed, 548 s
+   PASS  routing      6 of 6 items passed, 560 s
+   PASS  electrical   13 of 13 items passed, 640 s
+   PASS  clocks       16 of 16 items passed, 648 s
+   PASS  constrained  19 of 19 items passed, 648 s
+   PASS  exceptions   3 of 3 items passed, 652 s
+   PASS  slack        36 of 36 items passed, 652 s
+   PASS  sdc          21 of 21 items passed, 652 s
+   PASS  corners      11 of 11 items passed, 654 s
+   PASS  rtl          6 of 6 items passed, 659 s
+   PASS  power        4 of 4 items passed, 675 s
+   PASS  macros       15 of 15 items passed, 678 s
+   PASS  gatesim      24 of 24 items passed, 1013 s
+   OPEN  ir           1 of 2 items passed, 1061 s
+   PASS  lvs          7 of 7 items passed, 1598 s
+   PASS  mutants      2 of 2 items passed, 2934 s
+   PASS  drc          3 of 3 items passed, 6325 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN fbc_top_r15 (not signed off): 28 passed; open: 
+
+The flat timing summary of the clock_figures step (build/signoff/r15/logs/clock_figures.log):
+
+::
+
+   report       setup ps    hold ps  clock     insertion ps   skew ps
+   func ss           4.4       12.0  core_clk         538.6      84.4
+                                     ring_clk         459.9      36.4
+   func ff         207.7        5.2  core_clk         317.7      51.0
+                                     ring_clk         330.2      54.7
+   shift ss        252.8       12.0  core_clk         538.6      84.4
+                                     ring_clk         459.9      36.4
+   shift ff        658.7        5.2  core_clk         317.7      51.0
+                                     ring_clk         330.2      54.7
