@@ -14,19 +14,19 @@ Faults and mends
 Three faults had one cause: a reset of one domain cleared that side of a
 handshake and left the other side holding its request, acknowledge or data.
 
-=====================================  ============================================  ==============================================
-fault                                  cause                                         mend
-=====================================  ============================================  ==============================================
-an image in flight at a core reset     the core reset cleared ``image_ack``, the     the node holds ``req`` low and ``dirty`` set
-is captured 2 to 3 cycles after the    node kept ``image_req`` high, and the core    while it sees the core in reset, and sends one
-reset (band 3 left unmuted after       captured the holding register loaded          edge after it sees the core running again
+=====================================  ==============================================  ==============================================
+fault                                  cause                                           mend
+=====================================  ==============================================  ==============================================
+an image in flight at a core reset     the core reset cleared ``image_ack``, the       the node holds ``req`` low and ``dirty`` set
+is captured 2 to 3 cycles after the    node kept ``image_req`` high, and the core      while it sees the core in reset, and sends one
+reset (band 3 left unmuted after       captured the holding register loaded            edge after it sees the core running again
 ``band_enable`` = 0x07)                before the reset
-a status read after a ring reset       the ring reset cleared ``status_ack`` but     the core sees the ring's synchronized reset
-returns a snapshot from before it      not the core's ``status_req``, so the node    (new ``u_status.u_ring_sync``) and holds
-(``flags`` 0x10, over 1.1 us old)      copied the frozen snapshot on its first edges ``status_req`` low and loads nothing meanwhile
-a status read after a core reset       nothing touched the node's status registers  the node holds them at the core's reset values
-returns values from before it          until the first snapshot after the reset     while it sees the core in reset
-=====================================  ============================================  ==============================================
+a status read after a ring reset       the ring reset cleared ``status_ack`` but       the core sees the ring's synchronized reset
+returns a snapshot from before it      not the core's ``status_req``, so the node      (new ``u_status.u_ring_sync``) and holds
+(``flags`` 0x10, over 1.1 us old)      copied the frozen snapshot on its first edges   ``status_req`` low and loads nothing meanwhile
+a status read after a core reset       nothing touched the node's status registers  t  he node holds them at the core's reset values
+returns values from before it          until the first snapshot after the reset     w  hile it sees the core in reset
+=====================================  ==============================================  ==============================================
 
 The node's core-reset synchronizer now reads running while the ring is in
 reset, so that after a ring reset the image still leaves on the first edge
