@@ -125,11 +125,6 @@ Open with release 1.5:
   reports. `scan_in[11]`'s port net holds 29.2 fF in the top's SS
   extraction (the other scan inputs' 0.2 to 0.8 fF), as long as the
   `ring_in_data` port nets whose listed miss has the same sign.
-- The interface's capture window after a core reset alone, 25 to 45 cycles
-  after R: the scratch bench of the crossing modules captured at R+33 to
-  R+44 at 9.9, 10.0 and 10.1 ns and four phases, but by reckoning a
-  synchronizer that resolves one edge late at each crossing can take the
-  capture to about R+55, which the window's text does not count.
 - In the top's placement repair, one path from the `ring_rst_n` pin to
   `u_status.u_ring_sync` reads -4.4 ns and is not fixable there, since
   the repair step lifts `scan_mode`'s case analysis; sign-off times that
