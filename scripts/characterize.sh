@@ -5,7 +5,10 @@
 #   bash scripts/characterize.sh fbc_top r13 release 1.3: the top alone, with the
 #                                            partitions' SPEFs read grounded
 #   bash scripts/characterize.sh fbc_top r14 release 1.4: as r13, on fbc_top_r14
-#   bash scripts/characterize.sh fbc_top r15 release 1.5: as r13, on fbc_top_r15
+#   bash scripts/characterize.sh fbc_top r15 release 1.5: as r13, on fbc_top_r15, with
+#                                            two more input slew points and a
+#                                            drive pass a corner and mode, whose
+#                                            figures give the inputs' capacitances
 #   CHAR_JOBS=N                              sessions side by side (default 6)
 #
 # One sta session a corner and mode (scripts/characterize.tcl) on the
@@ -18,6 +21,9 @@
 #   fbc_top_r14_MODE_CORNER.lib                        release 1.4's top
 #   fbc_top_r15_MODE_CORNER.lib                        release 1.5's top
 # and checks each against the probes (LEVEL_r12_*.check, fbc_top_r13_*.check).
+# Release 1.5's top also gets a drive pass a corner and mode (CHAR_PASS=drive,
+# r15_CORNER_MODE.drive.txt), and view_tables.py write --drive fits each
+# input's capacitance to it (fbc_top_r15_MODE_CORNER.fit).
 # A session runs again only when the content of its inputs changes (its .sha,
 # written last). Release 1.3's sessions keep their figures, logs and stamps
 # apart, as r13_CORNER_MODE.*, and those of releases 1.4 and 1.5 likewise.
@@ -45,7 +51,7 @@ esac
 mkdir -p "$out"
 
 env_of() {
-  echo CHAR_LEVEL=$level CHAR_NETLIST=$own/6_final.v CHAR_SPEF=$own/6_final.spef
+  echo CHAR_LEVEL=$level CHAR_VIEWS=$views CHAR_NETLIST=$own/6_final.v CHAR_SPEF=$own/6_final.spef
   if [[ $level == fbc_top ]]; then
     echo CHAR_TAP_NETLIST=$tap/6_final.v CHAR_TAP_SPEF=$tap/6_final.spef
     echo CHAR_COMB_NETLIST=$comb/6_final.v CHAR_COMB_SPEF=$comb/6_final.spef
@@ -89,40 +95,45 @@ prefix=
 [[ $views == r1[345] ]] && prefix=${views}_
 
 session() {
-  local corner=$1 mode=$2 name=$prefix${corner}_$mode inputs status
+  local corner=$1 mode=$2 pass=${3:-tables} name=$prefix${corner}_$mode inputs status
+  [[ $pass == drive ]] && name=$name.drive
   local data=$out/$name.txt stamp=$out/$name.sha log=$out/$name.log
   inputs=$(inputs_of $mode)
   if [[ -f $data && -f $stamp && $inputs == "$(cat $stamp)" ]]; then
-    echo "characterize: $level $views $corner $mode, inputs unchanged"
+    echo "characterize: $level $views $corner $mode $pass, inputs unchanged"
     return 0
   fi
   rm -f "$stamp"
   status=0
   if [[ $views == r1[345] ]]; then
-    env $(env_of) CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
+    env $(env_of) CHAR_PASS=$pass CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
       sta -no_init -no_splash -exit /dev/stdin <<< "$grounded_read" > $log 2>&1 || status=$?
   else
-    env $(env_of) CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
+    env $(env_of) CHAR_PASS=$pass CHAR_CORNER=$corner CHAR_MODE=$mode CHAR_DATA=$data \
       sta -no_init -no_splash -exit scripts/characterize.tcl > $log 2>&1 || status=$?
   fi
   if [[ $status -eq 0 ]]; then
     echo "$inputs" > "$stamp"
     tail -n 1 $log
   else
-    echo "characterize: $level $views $corner $mode failed ($log):"
+    echo "characterize: $level $views $corner $mode $pass failed ($log):"
     tail -n 3 $log | sed 's/^/  /'
     return 1
   fi
 }
 
+passes=tables
+[[ $level/$views == fbc_top/r15 ]] && passes="drive tables"
 pids=()
-for corner in ss ff tt; do
-  for mode in func shift; do
-    while (( $(jobs -rp | wc -l) >= jobs )); do
-      wait -n || true
+for pass in $passes; do
+  for corner in ss ff tt; do
+    for mode in func shift; do
+      while (( $(jobs -rp | wc -l) >= jobs )); do
+        wait -n || true
+      done
+      session $corner $mode $pass &
+      pids+=($!)
     done
-    session $corner $mode &
-    pids+=($!)
   done
 done
 status=0
@@ -138,7 +149,9 @@ for corner in ss ff tt; do
     for mode in func shift; do
       view=$out/${level}_${views}_${mode}_$corner.lib
       data=$out/$prefix${corner}_$mode.txt
-      python3 scripts/view_tables.py write --cell $level --corner $corner --lef $lef --out $view $data
+      drive=()
+      [[ $views == r15 ]] && drive=(--drive $out/$prefix${corner}_$mode.drive.txt)
+      python3 scripts/view_tables.py write --cell $level --corner $corner --lef $lef --out $view "${drive[@]}" $data
       python3 scripts/view_tables.py check $view $data > ${view%.lib}.check || true
       tail -n 2 ${view%.lib}.check
     done

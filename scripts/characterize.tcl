@@ -13,6 +13,10 @@
 #   CHAR_SPEF       its extracted parasitics; for fbc_top also
 #                   CHAR_TAP_SPEF and CHAR_COMB_SPEF, one for every instance
 #   CHAR_DATA       the figures written, one line each (see "Output")
+#   CHAR_VIEWS      the views' release: r12 (default), r13, r14 or r15
+#   CHAR_PASS       tables (default), or drive: the level's inputs timed
+#                   behind the SDC's driving cell on their extracted nets,
+#                   and that cell's delay into a lumped load (see "Drive")
 #
 # Frame: every port against its own clock only, with no port delay and no
 # uncertainty, from the clock port's edge at time 0. A data input's setup
@@ -34,8 +38,11 @@ foreach name {CHAR_LEVEL CHAR_CORNER CHAR_MODE CHAR_NETLIST CHAR_SPEF CHAR_DATA}
 set level $::env(CHAR_LEVEL)
 set corner $::env(CHAR_CORNER)
 set mode $::env(CHAR_MODE)
-if {$level ni {fbc_tap fbc_comb fbc_top} || $corner ni {ss ff tt} || $mode ni {func shift}} {
-  fail "level, corner or mode unknown: $level $corner $mode"
+set views [expr {[info exists ::env(CHAR_VIEWS)] ? $::env(CHAR_VIEWS) : "r12"}]
+set pass [expr {[info exists ::env(CHAR_PASS)] ? $::env(CHAR_PASS) : "tables"}]
+if {$level ni {fbc_tap fbc_comb fbc_top} || $corner ni {ss ff tt} || $mode ni {func shift}
+    || $views ni {r12 r13 r14 r15} || $pass ni {tables drive}} {
+  fail "level, corner, mode, views or pass unknown: $level $corner $mode $views $pass"
 }
 file delete -force $::env(CHAR_DATA)
 
@@ -54,6 +61,16 @@ set index(load) {0.5 1 2 3 5 7.5 10 15 20 30 40}
 set probe(input_slew) {5 14 30 60 120 240}
 set probe(clock_slew) {7.5 15 30 60 120}
 set probe(load) {0.75 1.5 2.5 4 6 8.75 12.5 17.5 25 35}
+
+# Release 1.5's top: two more input slew points, 60 and 120 ps, where the
+# SDC's BUFx4 drives its long port nets (40 to 140 ps) and the tables curve
+# between 40 and 160 ps (ring_in_data[0] and [1] at SS were off by up to
+# 1.3 ps at 120 ps, ring_in_data[6] by 1.01 ps at 60 ps), and a probe in
+# each new interval
+if {$level eq "fbc_top" && $views eq "r15"} {
+  set index(input_slew) {2 8 20 40 60 80 120 160 320}
+  set probe(input_slew) {5 14 30 50 70 100 140 240}
+}
 
 # Libraries and netlists
 source [file join $project scripts kit_libraries.tcl]
@@ -77,6 +94,17 @@ foreach {cell netlist} $netlists {
   read_verilog $netlist
 }
 link_design $level
+# The drive pass's probe (see "Drive"): an input port on a net of its own
+# with no parasitics, its load set on the port, and an output port beside it
+# that reads its arrival. They are made before the parasitics and the
+# constraints, since the timer's graph leaves out a port made once it is built.
+if {$pass eq "drive"} {
+  make_port fbc_drive_probe input
+  make_port fbc_drive_probe_out output
+  make_net fbc_drive_probe_net
+  connect_pin fbc_drive_probe_net fbc_drive_probe
+  connect_pin fbc_drive_probe_net fbc_drive_probe_out
+}
 
 # Parasitics, a partition's SPEF for each of its instances
 read_spef $::env(CHAR_SPEF)
@@ -148,7 +176,16 @@ proc set_case_analysis {value objects} {
   }
   fbc_set_case_analysis $value $objects
 }
-proc set_driving_cell {args} {}
+# The drive pass records the SDC's driving cell, and sets it on the data
+# inputs and the probe port below
+set drive_options {}
+proc set_driving_cell {args} {
+  set options [lrange $args 0 end-1]
+  if {$::drive_options ne "" && $::drive_options ne $options} {
+    fail "the SDC gives its inputs two driving cells: $::drive_options and $options"
+  }
+  set ::drive_options $options
+}
 proc set_load {args} {}
 proc set_input_delay {args} { record_delay {*}$args }
 proc set_output_delay {args} { record_delay {*}$args }
@@ -182,7 +219,8 @@ foreach clock [all_clocks] {
 }
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {![dict exists $clock_ports $name] && ![dict exists $port_clock $name] && $name ni {VDD VSS}} {
+  if {![dict exists $clock_ports $name] && ![dict exists $port_clock $name]
+      && $name ni {VDD VSS fbc_drive_probe fbc_drive_probe_out}} {
     fail "$name has no port delay in $sdc"
   }
 }
@@ -201,7 +239,9 @@ dict for {name clock} $port_clock {
     lappend outputs $name
   }
 }
-set_input_transition 0 [get_ports [dict keys $clock_ports]]
+if {$pass eq "tables"} {
+  set_input_transition 0 [get_ports [dict keys $clock_ports]]
+}
 
 proc period {clock} {
   return [get_property [get_clocks $clock] period]
@@ -234,6 +274,111 @@ proc port_capacitance {name} {
     return 0.0
   }
   fail "no capacitance read for the net of $name"
+}
+
+# Drive
+# A view's input pin is one capacitance, and its tables are timed from an
+# ideal ramp at the port, through the port's extracted net. A timer on the
+# view drives that capacitance as one load and then adds the tables, so a
+# long port net counts twice: as a lumped load on the driver and as wire
+# delay in the tables (record *Release 1.5: resets across the two clocks*,
+# The top's views). The drive pass times each data input behind the SDC's
+# driving cell on its extracted net, and the driving cell's delay and
+# transition into a lumped load on a port of its own. Each clock port takes
+# the transition that the driving cell gives the view's clock pin, from the
+# clock edge at time 0 as in the tables: the cell's delay into the clock pin
+# belongs to the clock pin, which stays one capacitance, the net's total.
+# From these, scripts/view_tables.py gives each data input of the view the
+# capacitance at which the driving cell and the view's tables time the input
+# as this pass does (view_tables.py write --drive).
+proc pin_capacitance {name} {
+  sta::redirect_string_begin
+  report_net -digits 4 $name
+  set text [sta::redirect_string_end]
+  if {[regexp {Pin capacitance: [0-9.]+-([0-9.]+)} $text -> high] ||
+      [regexp {Pin capacitance: ([0-9.]+)\n} $text -> high]} {
+    return $high
+  }
+  fail "no pin capacitance read for the net of $name"
+}
+if {$pass eq "drive"} {
+  if {$drive_options eq ""} {
+    fail "the drive pass found no set_driving_cell in $sdc"
+  }
+  set data [open $::env(CHAR_DATA).partial w]
+  puts $data "characterize_drive $level $corner $mode"
+  puts $data "sdc $sdc"
+  puts $data "driving_cell $drive_options"
+
+  # The probe ports (made after link_design above) against a virtual clock.
+  # The driving cell is given again after each load, which makes the timer
+  # compute its delay anew. Figures: the latest and earliest arrival (the
+  # SDC's derates on) and the transitions, rising and falling.
+  set probe_period 100000
+  create_clock -name fbc_drive_probe_clk -period $probe_period
+  set probe_in [get_ports fbc_drive_probe]
+  set probe_out [get_ports fbc_drive_probe_out]
+  set_input_delay 0 -clock fbc_drive_probe_clk $probe_in
+  set_output_delay 0 -clock fbc_drive_probe_clk $probe_out
+  proc drive_into {load} {
+    set_load $load $::probe_in
+    set_driving_cell {*}$::drive_options $::probe_in
+    set figures [list [value [get_property $::probe_out slack_max_rise] $::probe_period] \
+                   [value [get_property $::probe_out slack_max_fall] $::probe_period] \
+                   [value [get_property $::probe_out slack_min_rise] 0 -1] \
+                   [value [get_property $::probe_out slack_min_fall] 0 -1]]
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      lappend figures [format %.3f [get_property $::probe_out $property]]
+    }
+    if {"none" in $figures} {
+      fail "the probe port has no arrival at $load fF"
+    }
+    return $figures
+  }
+  set highest 0.0
+  foreach name [concat $inputs [dict keys $clock_ports]] {
+    set highest [expr {max($highest, [port_capacitance $name])}]
+  }
+  set top_load [expr {ceil($highest) + 2}]
+  for {set step 0} {$step * 0.25 <= $top_load} {incr step} {
+    set load [expr {$step * 0.25}]
+    puts $data [join [concat drive_load [format %.2f $load] [drive_into $load]] " "]
+  }
+
+  # Each clock port with the transition that the driving cell gives the
+  # view's clock pin, at the capacitance that the view gives it
+  dict for {name clock} $clock_ports {
+    lassign [drive_into [port_capacitance $name]] late_rise late_fall early_rise early_fall \
+      slew_late_rise slew_late_fall slew_early_rise slew_early_fall
+    set_input_transition -rise -max $slew_late_rise [get_ports $name]
+    set_input_transition -fall -max $slew_late_fall [get_ports $name]
+    set_input_transition -rise -min $slew_early_rise [get_ports $name]
+    set_input_transition -fall -min $slew_early_fall [get_ports $name]
+    puts $data "drive_clock $name [port_capacitance $name] $slew_late_rise $slew_early_rise"
+  }
+
+  # Each data input behind the driving cell on its extracted net
+  set_driving_cell {*}$drive_options [get_ports $inputs]
+  foreach name $inputs {
+    set port $::port_object($name)
+    set found 0
+    foreach side {max min} {
+      incr found [llength [find_timing_paths -from $port -path_delay $side -group_path_count 1]]
+    }
+    if {!$found} {
+      puts $data "untimed $name"
+      continue
+    }
+    set period [period [dict get $port_clock $name]]
+    puts $data [join [list drive_check $name [pin_capacitance $name] [port_capacitance $name] \
+      [value [get_property $port slack_max_rise] $period] [value [get_property $port slack_max_fall] $period] \
+      [negate [get_property $port slack_min_rise]] [negate [get_property $port slack_min_fall]]] " "]
+  }
+  puts $data "end"
+  close $data
+  file rename -force $::env(CHAR_DATA).partial $::env(CHAR_DATA)
+  puts "characterize: wrote $::env(CHAR_DATA) ($level, $corner, $mode, drive: [llength $inputs] inputs, loads to $top_load fF)"
+  exit 0
 }
 
 # Output

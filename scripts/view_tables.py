@@ -1,13 +1,26 @@
 #!/usr/bin/env python3
 """Write a release 1.2 timing view from the characterizer's figures, or check one.
 
-    view_tables.py write --cell NAME --corner ss|ff|tt --lef LEF --out VIEW.lib DATA...
+    view_tables.py write --cell NAME --corner ss|ff|tt --lef LEF --out VIEW.lib
+                         [--drive DRIVE] DATA...
     view_tables.py check VIEW.lib DATA...
 
 write: one Liberty view of the level at one corner, from the figures of
 scripts/characterize.tcl, one data file a mode. Where a view serves several
 modes, each table takes the worst of them: the later setup value, the later
 hold value, the latest and the earliest clock to output.
+
+write --drive: with one data file and its drive pass (characterize.tcl,
+CHAR_PASS=drive), each timed input's capacitance is the load at which the
+SDC's driving cell and the view's own tables give the setup and hold values
+that the drive pass timed behind that cell on the extracted net, for a
+rising and for a falling input (rise_capacitance, fall_capacitance; the
+capacitance is the larger). Each is the load between the net's pin
+capacitance and its total that keeps that edge's setup and hold best inside
+the views' accuracy window (integration notes, Accuracy: at most KINDER_PS
+kinder and PESSIMISM_PS more pessimistic), each difference taken in units of
+its side of the window. Without --drive, an input's capacitance is its net's
+total.
 
 check: the characterizer also timed the level at probe points between the
 index points. Each probe is compared with the view's bilinear interpolation,
@@ -100,6 +113,143 @@ def read_data(path):
     return data
 
 
+DRIVE_FIGURES = ("late_rise", "late_fall", "early_rise", "early_fall",
+                 "late_rise_slew", "late_fall_slew", "early_rise_slew", "early_fall_slew")
+FIT_STEP = 0.01
+KINDER_PS = 1.0
+PESSIMISM_PS = 5.0
+
+
+def read_drive(path):
+    """The figures of one drive pass."""
+    drive = {"check": {}, "load": [], "clock": {}, "untimed": set()}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    if not lines or not lines[0].startswith("characterize_drive ") or lines[-1] != "end":
+        raise Failure(f"{path}: not a complete drive pass file")
+    drive["level"], drive["corner"], drive["mode"] = lines[0].split()[1:4]
+    for count, line in enumerate(lines[1:-1], start=2):
+        where = f"{path}:{count}"
+        words = line.split()
+        kind = words[0] if words else ""
+        if kind == "sdc":
+            continue
+        if kind == "driving_cell":
+            drive["cell"] = " ".join(words[1:])
+        elif kind == "untimed" and len(words) == 2:
+            drive["untimed"].add(words[1])
+        elif kind == "drive_check" and len(words) == 8:
+            figures = [number(word, where) for word in words[2:]]
+            drive["check"][words[1]] = {"pins": figures[0], "total": figures[1],
+                                        **dict(zip(CHECKS, figures[2:]))}
+        elif kind == "drive_clock" and len(words) == 5:
+            figures = [number(word, where) for word in words[2:]]
+            if any(value is None for value in figures):
+                raise Failure(f"{where}: the clock port has no figure")
+            drive["clock"][words[1]] = dict(zip(("capacitance", "slew_late", "slew_early"), figures))
+        elif kind == "drive_load" and len(words) == 10:
+            figures = [number(word, where) for word in words[1:]]
+            if any(value is None for value in figures):
+                raise Failure(f"{where}: the probe port has no figure")
+            drive["load"].append((figures[0], dict(zip(DRIVE_FIGURES, figures[1:]))))
+        else:
+            raise Failure(f"{where}: unread line '{line[:60]}'")
+    loads = [load for load, _ in drive["load"]]
+    if len(loads) < 2 or loads != sorted(loads) or loads[0] != 0:
+        raise Failure(f"{path}: the probe's loads are not a rising list from 0")
+    if "cell" not in drive:
+        raise Failure(f"{path}: no driving_cell line")
+    return drive
+
+
+def linear(points, values, x):
+    """Linear interpolation, and extrapolation from the end intervals, as a timer reads a table."""
+    i = 0
+    while i < len(points) - 2 and x > points[i + 1]:
+        i += 1
+    u = (x - points[i]) / (points[i + 1] - points[i])
+    return values[i] + u * (values[i + 1] - values[i])
+
+
+def bilinear(first, second, rows, a, b):
+    column = [linear(second, row, b) for row in rows]
+    return linear(first, column, a)
+
+
+def fit_capacitances(drive, checks, ports, clock_ports, inputs, clock_slews, input_slews):
+    """{input: ({rise, fall}: capacitance, (kindest, most pessimistic) there,
+    the same at the net's total)}, a difference being the view's setup or hold
+    value less the drive pass's, so that a positive one is pessimistic."""
+    loads = [load for load, _ in drive["load"]]
+    curves = {name: [figures[name] for _, figures in drive["load"]] for name in DRIVE_FIGURES}
+
+    def at(load, name):
+        if not 0 <= load <= loads[-1]:
+            raise Failure(f"drive pass: load {load} fF outside the probe's 0 to {loads[-1]} fF")
+        return linear(loads, curves[name], load)
+
+    fitted = {}
+    for name, target in sorted(drive["check"].items()):
+        if name not in inputs:
+            raise Failure(f"drive pass: {name} is timed there but not in the tables")
+        clock = inputs[name][0]
+        related = [port for port, (its_clock, _) in clock_ports.items() if its_clock == clock]
+        if len(related) != 1:
+            raise Failure(f"{name}: clock {clock} has {len(related)} clock ports")
+        if related[0] not in drive["clock"]:
+            raise Failure(f"drive pass: no drive_clock line for {related[0]}")
+        clock_pin = drive["clock"][related[0]]
+        if abs(clock_pin["capacitance"] - ports[related[0]][1]) > 1e-3:
+            raise Failure(f"drive pass: {related[0]} was driven at {clock_pin['capacitance']} fF, "
+                          f"not at its capacitance in the view")
+        # Both passes time from the clock edge at the clock port, with the
+        # transition that the driving cell gives the view's clock pin
+        slew_early, slew_late = clock_pin["slew_early"], clock_pin["slew_late"]
+        tables = {check: table(checks, check, name, clock_slews, input_slews, f"{name} {check}") for check in CHECKS}
+
+        def differences(load, edges=("rise", "fall")):
+            found = []
+            for edge in edges:
+                if target[f"setup_{edge}"] is not None and tables[f"setup_{edge}"] is not None:
+                    view = (at(load, f"late_{edge}")
+                            + bilinear(clock_slews, input_slews, tables[f"setup_{edge}"], slew_early,
+                                       at(load, f"late_{edge}_slew")))
+                    found.append(view - target[f"setup_{edge}"])
+                if target[f"hold_{edge}"] is not None and tables[f"hold_{edge}"] is not None:
+                    view = (-at(load, f"early_{edge}")
+                            + bilinear(clock_slews, input_slews, tables[f"hold_{edge}"], slew_late,
+                                       at(load, f"early_{edge}_slew")))
+                    found.append(view - target[f"hold_{edge}"])
+            return found
+
+        def extremes(found):
+            if not found:
+                raise Failure(f"{name}: timed in the drive pass, but neither pass has a setup or hold figure")
+            return min(found), max(found)
+
+        # A rising and a falling capacitance, each fitted to its own edge's
+        # setup and hold
+        low, high = target["pins"], target["total"]
+        steps = int(round((high - low) / FIT_STEP))
+        fits = {}
+        for edge in ("rise", "fall"):
+            best = None
+            for step in range(steps + 1):
+                load = high - step * FIT_STEP if step < steps else low
+                found = differences(load, (edge,))
+                if not found:
+                    break
+                score = max(-min(found) / KINDER_PS, max(found) / PESSIMISM_PS)
+                if best is None or score < best[1] - 1e-9:
+                    best = (load, score)
+            fits[edge] = high if best is None else best[0]
+        found = differences(fits["rise"], ("rise",)) + differences(fits["fall"], ("fall",))
+        fitted[name] = (fits, extremes(found), extremes(differences(high)))
+    return fitted
+
+
 def merge(sessions, kind):
     """Figures of several modes, the worst of each where a mode has one."""
     merged = {}
@@ -169,6 +319,14 @@ def write(args):
     modes = sorted(data["mode"] for data in sessions)
     if len(set(modes)) != len(modes):
         raise Failure("two data files of one mode")
+    drive = None
+    if args.drive:
+        drive = read_drive(args.drive)
+        if len(sessions) != 1:
+            raise Failure("--drive serves a view of one data file")
+        if (drive["level"], drive["corner"], drive["mode"]) != (sessions[0]["level"], sessions[0]["corner"],
+                                                                 sessions[0]["mode"]):
+            raise Failure(f"{args.drive} is of another level, corner or mode than the data file")
     checks = merge(sessions, "check")
     delays = merge(sessions, "delay")
     latencies = {}
@@ -193,12 +351,22 @@ def write(args):
 
     clock_slews, input_slews, loads = index["clock_slew"], index["input_slew"], index["load"]
     process, temperature, voltage = NOMINAL[args.corner]
+    capacitances = {name: capacitance for name, (_, capacitance) in ports.items()}
+    fitted = {}
+    if drive:
+        fitted = fit_capacitances(drive, checks, ports, clock_ports, inputs, clock_slews, input_slews)
     out = []
     put = out.append
     put(f"/* Timing view of {args.cell} at {args.corner.upper()}, release 1.2, for {' and '.join(modes)}.")
     put("   Generated by scripts/view_tables.py from the figures of scripts/characterize.tcl")
     put("   (integration notes, Timing views): setup and hold with the OCV derates,")
-    put("   clock to output without them, as a slowest-path and a fastest-path arc. */")
+    if drive:
+        put("   clock to output without them, as a slowest-path and a fastest-path arc. Each timed")
+        put(f"   input's rising and falling capacitance is fitted to the SDC's driving cell")
+        put(f"   ({drive['cell']}): the load at which that cell and these tables time")
+        put("   the input as the characterizer did behind it on the extracted net. */")
+    else:
+        put("   clock to output without them, as a slowest-path and a fastest-path arc. */")
     put(f"library ({args.cell}_r12_{args.corner}) {{")
     put("  delay_model : table_lookup;")
     put('  time_unit : "1ps";')
@@ -258,7 +426,8 @@ def write(args):
 
     def pin(name, indent):
         nonlocal arcs
-        direction, capacitance = ports[name]
+        direction = ports[name][0]
+        capacitance = capacitances[name]
         put(f'{indent}pin ("{name}") {{')
         put(f"{indent}  direction : {direction};")
         if name in clock_ports:
@@ -278,7 +447,13 @@ def write(args):
                         put(f"{indent}    }}")
                     put(f"{indent}  }}")
         elif direction == "input":
-            put(f"{indent}  capacitance : {capacitance:.4f};")
+            if name in fitted:
+                edges = fitted[name][0]
+                put(f"{indent}  capacitance : {max(edges.values()):.4f};")
+                put(f"{indent}  rise_capacitance : {edges['rise']:.4f};")
+                put(f"{indent}  fall_capacitance : {edges['fall']:.4f};")
+            else:
+                put(f"{indent}  capacitance : {capacitance:.4f};")
             put(f"{indent}  max_transition : {input_slews[-1]:g};")
             if name in inputs:
                 clock = inputs[name][0]
@@ -363,6 +538,24 @@ def write(args):
         handle.write("\n".join(out) + "\n")
     print(f"view_tables: wrote {args.out} ({args.cell}, {args.corner}, {' and '.join(modes)}: {len(ports)} ports, "
           f"{arcs} timing groups)")
+    if fitted:
+        with open(args.out.rsplit(".", 1)[0] + ".fit", "w") as handle:
+            handle.write(f"# Generated by scripts/view_tables.py write --drive, with {args.out}.\n"
+                         "# The view's setup and hold values less the drive pass's (ps, positive is pessimistic),\n"
+                         "# at the fitted capacitances and at the net's total.\n"
+                         "# input pins_fF total_fF rise_fF fall_fF kindest most_pessimistic kindest_at_total "
+                         "most_pessimistic_at_total\n")
+            for name, (edges, (kindest, most), (kindest_total, most_total)) in sorted(fitted.items()):
+                target = drive["check"][name]
+                handle.write(f"{name} {target['pins']:.4f} {target['total']:.4f} {edges['rise']:.2f} "
+                             f"{edges['fall']:.2f} {kindest:+.2f} {most:+.2f} {kindest_total:+.2f} {most_total:+.2f}\n")
+        kind = min(fitted.items(), key=lambda item: item[1][1][0])
+        most = max(fitted.items(), key=lambda item: item[1][1][1])
+        kind_total = min(fitted.items(), key=lambda item: item[1][2][0])
+        most_total = max(fitted.items(), key=lambda item: item[1][2][1])
+        print(f"view_tables: {len(fitted)} input capacitances fitted to the drive pass: view less drive pass from "
+              f"{kind[1][1][0]:+.2f} ps ({kind[0]}) to {most[1][1][1]:+.2f} ps ({most[0]}); at the nets' totals "
+              f"from {kind_total[1][2][0]:+.2f} ({kind_total[0]}) to {most_total[1][2][1]:+.2f} ps ({most_total[0]})")
 
 
 # Check: the view's interpolation against the probes
@@ -476,6 +669,7 @@ def main():
     writer.add_argument("--corner", required=True, choices=sorted(NOMINAL))
     writer.add_argument("--lef", required=True, help="the level's abstract, for its area")
     writer.add_argument("--out", required=True)
+    writer.add_argument("--drive", help="the drive pass of the one data file: fit the inputs' capacitances")
     writer.add_argument("data", nargs="+")
     checker = commands.add_parser("check")
     checker.add_argument("view")

@@ -68,4 +68,28 @@ expect bad_delay fail "outside 1 ps or 1%" "$work/bad_delay.lib" "$work/ss_func.
 # Figures cut short
 head -n -1 "$work/ss_func.txt" > "$work/cut.txt"
 expect cut_short fail "not a complete characterizer data file" "$work/good.lib" "$work/cut.txt"
+
+# write --drive: a drive pass timed as the view behind the driving cell at
+# 0.6 fF gives input d 0.6 fF rising and falling, and a pass of another
+# corner is refused
+python3 $cases/make_drive.py "$work/ss_func.drive.txt" 0.6
+if python3 scripts/view_tables.py write --cell fbc_case --corner ss --lef "$work/case.lef" \
+    --out "$work/fit.lib" --drive "$work/ss_func.drive.txt" "$work/ss_func.txt" > "$work/fit.log" 2>&1 \
+    && grep -q 'rise_capacitance : 0.6000;' "$work/fit.lib" && grep -q 'fall_capacitance : 0.6000;' "$work/fit.lib"; then
+  echo "PASS  fit: 0.6 fF rising and falling"
+else
+  echo "FAIL  fit: $(tail -n 1 $work/fit.log); $(grep -h '_capacitance' $work/fit.lib 2>/dev/null | tr -s ' ' | tr '\n' ' ')"
+  failed=1
+fi
+python3 $cases/make_drive.py "$work/ff_func.drive.txt" 0.6 ff
+if python3 scripts/view_tables.py write --cell fbc_case --corner ss --lef "$work/case.lef" \
+    --out "$work/fit_ff.lib" --drive "$work/ff_func.drive.txt" "$work/ss_func.txt" > "$work/fit_ff.log" 2>&1; then
+  echo "FAIL  fit_other_corner: a drive pass of another corner was taken"
+  failed=1
+elif grep -q "of another level, corner or mode" "$work/fit_ff.log"; then
+  echo "PASS  fit_other_corner: of another level, corner or mode"
+else
+  echo "FAIL  fit_other_corner: $(tail -n 1 $work/fit_ff.log)"
+  failed=1
+fi
 exit $failed
