@@ -145,7 +145,9 @@ Shift mode leaves ``scan_en`` free, as the shift SDCs do (Scan, below).
   path, without derates), over its transition.
 - Input capacitance: the pins and wire of the port's net inside the level
   (the larger of rise and fall). An output's own capacitance is 0, since
-  the tables' load is what the top hangs on it.
+  the tables' load is what the top hangs on it. Release 1.5's top views
+  give each timed data input a fitted capacitance instead (Release 1.5's
+  top views, below).
 - max_transition at the tables' top index on every input (320 ps on data,
   160 ps on a clock), and max_capacitance 40 fF on every output.
 - A partition's view is the worst of its two modes at each index point (the
@@ -181,7 +183,8 @@ load on an output's net       up to 17.2 fF    up to 17.3 fF    0.5, 1, 2, 3, 5,
                                                                 20, 30, 40 fF
 ============================  ===============  ===============  ================================
 
-The top's own ports take the same points. Its clock port sees 110 to 125 ps
+The top's own ports take the same points, and release 1.5's top views two
+more input slews, 60 and 120 ps (below). Its clock port sees 110 to 125 ps
 of transition behind the SDC's BUFx4 driver, which the clock index's 160 ps
 covers; its data ports stay under 320 ps and its outputs under 40 fF with
 the SDC's loads.
@@ -236,10 +239,13 @@ A user of these views:
   hand-off SDC;
 - keeps in mind that a view's clock pin is one lumped capacitance, which
   makes a capture in a partition up to 3 ps kinder in setup and a launch up
-  to 3 ps kinder in hold than flat timing, and at the top's own core_clk
-  port (30.2 fF behind a BUFx4) up to 10 ps (listed misses above and in the
-  record);
-- takes the top's own view from release 1.3. Release 1.2's was
+  to 3 ps kinder in hold than flat timing, and at the top's own clock ports
+  behind a BUFx4 up to 9.1 ps at core_clk (13.6 fF) and 2.6 ps at ring_clk
+  (8.6 fF) on ``fbc_top_r15`` (Release 1.5's top views, below);
+- gives the top's data inputs the SDC's BUFx4 driver, for which release
+  1.5's top views fit their capacitances (below);
+- takes the top's own view of ``fbc_top_r15`` from release 1.5, and of the
+  earlier top from release 1.3. Release 1.2's was
   characterized on a flat read that left out part of the partitions' port
   nets, so its clock-to-output arcs are up to 1.85 ps fast at SS (1.47 ps at
   FF) on scan_out[0], [2], [4] and [6] and up to 0.64 ps on out_i and out_q
@@ -256,6 +262,64 @@ top's typical view was timed through the partitions' slow views, since the
 top's typical library list in the flow takes the partitions' slow files.
 Those views stay as they were built; release 1.2's typical views are
 characterized at TT on the flat design.
+
+Release 1.5's top views
+-----------------------
+
+``fbc_top_r15``'s views (``fbc_top_r15_MODE_CORNER.lib``, one a mode and
+corner) are characterized as above, on its routed netlist with every
+partition's SPEF grounded, with two differences.
+
+- Input slews: 2, 8, 20, 40, 60, 80, 120, 160 and 320 ps, probed at 5, 14,
+  30, 50, 70, 100, 140 and 240 ps. Behind the top's long port nets the
+  setup tables curve between 40 and 160 ps (``ring_in_data[1]`` at SS:
+  86.49, 94.90 and 101.17 ps at 80, 120 and 160 ps, where a straight line
+  between 80 and 160 ps gives 93.83 ps at 120).
+- Input capacitance of each timed data input: fitted to the SDC's driver.
+  Several of the top's input ports feed a long net before the first cell
+  (``scan_in[11]``: 31.4 fF at SS, against 2.2 fF of pins), and the tables
+  hold that net's delay from the port. A timer that drove the net's total
+  as one load behind the BUFx4 would count the net twice, once in the
+  driver's delay and once in the table. A drive pass for each corner and
+  mode times each input behind ``BUFx4_ASAP7_75t_R`` on its extracted net,
+  and a probe port the same driver against lumped loads from 0 fF in
+  0.25 fF steps; ``view_tables.py write --drive`` then picks each input's
+  rise and fall capacitance, between its pins' and its net's total, at
+  which the view agrees best with the drive pass (1 ps kinder weighing as
+  much as 5 ps more pessimistic) and writes the larger of the two
+  (``fbc_top_r15_MODE_CORNER.fit`` beside each view gives the figures).
+  At SS the fit leaves the view from 0.06 to 1.01 ps kinder than the drive
+  pass over the 55 inputs of the shift view, the most at
+  ``ring_in_data[2]``; the nets' totals gave from 25.80 ps kinder to
+  27.83 ps more pessimistic, both at ``scan_in[11]``, whose capacitance is
+  18.33 fF. At FF the fit leaves 0.02 to 0.41 ps, and at TT 0.01 to
+  0.60 ps. The fit holds for the SDC's BUFx4 only; another driver sees
+  another delay into the port net.
+- The clock ports keep their net's total (core_clk 13.6 fF, ring_clk
+  8.6 fF at SS). No one capacitance serves core_clk: behind the BUFx4 on
+  its extracted net, core_clk reaches the registers 0.5 ps earlier for the
+  latest and 7.8 ps earlier for the earliest at SS than the view gives
+  behind the lumped pin (0.4 and 3.1 ps at FF), and ring_clk 1.7 and
+  2.2 ps earlier (1.9 and 1.9 ps at FF).
+
+What they meet, in the view steps of ``make signoff`` run at commit
+7313c9a on the release 1.5 build's databases (build/signoff/r15_views):
+
+- ``view_tables``: each of the six views within 1 ps or 1% of all its
+  probes (29,440 in func, 29,600 in shift), the largest difference 0.81 ps
+  at SS, 0.43 ps at FF and 0.58 ps at TT.
+- ``view_accuracy``: passes with 105 listed misses. At the top's ports the
+  views' setup slack is from 1.7 ps below to 9.1 ps above flat timing's at
+  SS and from 1.9 ps below to 3.6 ps above at FF, and hold from 1.6 ps
+  below to 8.1 ps above at SS and from 1.9 ps below to 3.1 ps above at FF.
+  Of the worst ten ports of either run, 31 setup checks are more than
+  1 ps kinder, each a listed miss of a lumped clock port: 27 behind
+  core_clk (8.0 to 9.1 ps at SS, 3.1 to 3.6 ps at FF) and 4 behind
+  ring_clk (``ring_rst_n`` and ``scan_in[11]`` in shift, 2.0 to 2.6 ps).
+  At the partitions' pins the figures are those of the release 1.5
+  build's check (74 listed misses of the partitions' lumped clock pins, up
+  to 2.9 ps).
+- The partitions' views are byte for byte those of the release 1.5 build.
 
 
 Port budgets

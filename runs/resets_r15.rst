@@ -201,13 +201,147 @@ scan_shift             PASS: 12 of 12 top chains, 2 of 2 in each partition
 loop, fourstate        PASS: 21 cycles of 22
 =====================  =========================================================
 
-The causes of the two failed view checks were not traced in path reports in
-this build. One reading was taken: ``scan_in[11]``'s port net holds 29.2 fF
-in the top's SS extraction (build/signoff/fbc_top_r15/parasitics/SS.spef),
-where the other eleven scan inputs' nets hold 0.2 to 0.8 fF; the
-``ring_in_data`` port nets, whose listed miss (the view counts the long port
-net twice) has the same sign, hold 24.6 to 30.2 fF. Without the path reports
-the miss is not listed.
+The two failed view checks are traced, mended and run again in *The top's
+views* below.
+
+The top's views
+===============
+
+The two view checks that failed in the build above were traced in scratch
+sta sessions on that build's databases (fbc_top_r15's ECO'd netlist and
+SPEF, the partitions' grounded), with path reports from the view's session,
+the flat session in the view's frame and the characterizer's own session,
+at SS in shift.
+
+``scan_in[11]``, setup. The view session drives the port's whole net,
+31.37 fF, as one load behind the SDC's BUFx4, and then adds the table:
+
+::
+
+   Fanout     Cap    Slew   Delay    Time   Description
+        1   31.37  120.13   57.51 5474.72 ^ scan_in[11] (in)
+                   120.13    0.00 5474.72 ^ u_top/scan_in[11] (fbc_top)
+        1    8.56   40.44   16.04 10016.04 ^ ring_clk (in)
+                            48.31 10034.34   library setup time
+                                  4559.62   slack (MET)
+
+The characterizer timed the table from an ideal ramp at the port, through
+the same net (its worst path at 120 ps, a falling edge):
+
+::
+
+        1   31.37  120.00    0.00    0.00 v scan_in[11] (in)
+                   290.89   56.61   56.61 v wire2519/A (BUFx12f_ASAP7_75t_R)
+
+Flat timing drives the distributed net, whose far end the driver reaches
+sooner and with a sharper edge:
+
+::
+
+        1   31.37  139.22   91.99 5509.21 ^ scan_in[11] (in)
+                   245.83    0.00 5509.21 ^ wire2519/A (BUFx12f_ASAP7_75t_R)
+                                  4585.23   slack (MET)
+
+So the view counts the port net twice: once in the driver's delay into the
+lumped 31.37 fF, once in the table's 56.61 ps of wire from a slower ramp,
+and its slower edge at ``wire2519/A`` (290.89 against 245.83 ps) slows the
+next stage too. The view is 25.6 ps pessimistic. The other eleven scan
+inputs' port nets hold 0.2 to 0.8 fF. The ``ring_in_data`` port nets
+(24.6 to 30.2 fF) have the same fault, which the list held as a listed
+miss until the mend below.
+
+view_tables. Each of the ten probes outside the limit in each SS view is
+on a ``ring_in_data`` pin, nine at an input slew of 120 ps (between the
+index points 80 and 160) and one at 60 ps (between 40 and 80), where the
+long nets make the tables curve. On ``ring_in_data[1]``, setup_rise at a
+clock slew of 7.5 ps, the session gives 86.49 ps at 80, 94.90 ps at 120
+and 101.17 ps at 160 ps of input slew; the view's straight line gives
+93.83 ps at 120, 1.07 ps off. The largest difference, 1.54 ps at
+``ring_in_data[0]`` setup_fall at 120 ps, lay within 1% of its value.
+
+The mend (commit 7313c9a) changes the characterizer and the views of
+fbc_top_r15 only:
+
+- Two more input slews, 60 and 120 ps (index 2, 8, 20, 40, 60, 80, 120,
+  160, 320 ps; probes 5, 14, 30, 50, 70, 100, 140, 240 ps).
+- A drive pass for each corner and mode (``CHAR_PASS=drive``), which times
+  each data input behind the SDC's driving cell on its extracted net, with
+  the clock ports driven as the view's lumped pins, and a probe port with
+  the same driving cell against lumped loads from 0 fF in 0.25 fF steps.
+  ``view_tables.py write --drive`` picks each input's rise and fall
+  capacitance between its pins' and its net's total at which the view's
+  setup and hold agree best with the drive pass (1 ps kinder weighing as
+  much as 5 ps more pessimistic) and writes the larger; the clock ports
+  keep their net's total. The tables pass no longer applies the SDC's
+  driving cell.
+- tests/cases/view_tables gains a fit case (a made-up drive pass whose
+  best capacitance is 0.6 fF) and a case that refuses a drive pass of
+  another corner.
+- runs/views_listed.txt drops the ``ring_in_data`` and ``don_*`` lines of
+  the double count, and lists the top's clock ports with the figures of
+  fbc_top_r15: ring_clk's ports first (limit 3.5 ps), then core_clk's
+  (10.5 ps).
+
+A fitted capacitance was tried on the clock ports too, and dropped. Timed
+with the drive pass, core_clk reaches the view's registers 0.5 ps later
+for the latest and 7.8 ps later for the earliest at SS than behind the
+BUFx4 on the extracted net (0.4 and 3.1 ps at FF); ring_clk 1.7 and 2.2 ps
+(1.9 and 1.9 ps at FF). A capacitance that balanced core_clk's two left
+every port about 4 ps kind.
+
+The view steps of ``make signoff`` then ran at commit 7313c9a on the
+release 1.5 build's databases, by a scratch driver that calls them as
+scripts/signoff.sh does (characterize.sh for the three levels, the
+view_tables loop and its case, view_accuracy.py and collect_views.sh),
+from 07:31 to 09:51 UTC on the 31st, logged in build/signoff/r15_views/logs:
+
+=====================  =========================================================
+step                   result
+=====================  =========================================================
+characterize           fbc_comb 1,567 s, fbc_tap 2,671 s (both views byte for
+                       byte the build's), fbc_top r15 4,672 s with the drive
+                       pass
+view_tables            PASS: every view of the three levels; the top's six
+                       within 1 ps or 1% of their 29,440 (func) and 29,600
+                       (shift) probes, the largest 0.81 ps (SS), 0.43 ps (FF)
+                       and 0.58 ps (TT)
+view_tables_case       PASS: the bad table fails
+view_accuracy          PASS with 105 listed misses (3,693 s)
+views_release_1.5      PASS
+=====================  =========================================================
+
+The fit at SS (fbc_top_r15_shift_ss.fit): over the 55 inputs the view is
+0.06 to 1.01 ps kinder than the drive pass (the most at
+``ring_in_data[2]``), where the nets' totals gave 25.80 ps kinder to
+27.83 ps more pessimistic, both at ``scan_in[11]`` (fitted 18.33 fF rise,
+17.11 fF fall). At FF it leaves 0.02 to 0.41 ps, at TT 0.01 to 0.60 ps.
+
+At the top's ports, view minus flat (ps):
+
+==========  =========================  =========================
+check       the build (cf5cc66)        the views run (7313c9a)
+==========  =========================  =========================
+setup, SS   -25.6 to +8.1              -1.7 to +9.1
+hold, SS    -0.7 to +19.8              -1.6 to +8.1
+setup, FF   -10.4 to +3.1              -1.9 to +3.6
+hold, FF    -1.2 to +9.5               -1.9 to +3.1
+==========  =========================  =========================
+
+``scan_in[11]`` in shift at SS: view 4,587.8 ps, flat 4,585.2 ps (+2.6 ps,
+the ring_clk line; 4,559.6 ps in the build). Every top port more than 1 ps
+kinder on the worst ten of either run is a listed miss of a lumped clock
+port: 27 setup checks behind core_clk (8.0 to 9.1 ps at SS, 3.1 to 3.6 ps
+at FF) and 4 behind ring_clk (``ring_rst_n`` and ``scan_in[11]`` in shift,
+2.0 to 2.6 ps). The partitions' pins give the build's figures (74 listed
+misses, 1.1 to 2.9 ps). These stand in signoff/pending under
+``view_accuracy``; a clock buffer at each clock port of the top would mend
+them, a layout change.
+
+Two weaknesses stay. view_accuracy matches a listed line on the size of
+the difference, so a broad line such as core_clk's would also pass a
+pessimistic miss under a cause that explains kind ones (the build's
+``scan_in[11]`` at FF, 10.4 ps pessimistic, was listed so). And the fitted
+capacitances hold for the SDC's BUFx4 alone.
 
 Excerpts
 ========

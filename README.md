@@ -102,12 +102,28 @@ Figures of that build, with release 1.4's build beside:
 | own drop check | 1.27% VDD, 1.69% VSS; 2.21% with a tap's own | the same | top_ir step (`make top-ir`), its case failing as it should |
 | grid rows: every M6 pad over a partition inside one router row | met, 195 rows without an M6 track over the partitions | the same | m6_rows step |
 | long-net target | not met: 161 of 1,139 hops over 1.25 (worst with one load 1.737), 360 margin hops, 130 buffers off a gap; 198 split buffers, 119 of them off a gap; a comment in signoff/pending | 161 of 1,185, 372, 132; 190, 117 | long_nets step |
-| top views | characterized in 70 min beside the top's run; **view tables FAIL** at SS (func and shift: 10 of 27,280 and 27,400 probes outside 1 ps or 1%, the largest -1.54 ps at `ring_in_data[0]` setup_fall, slew 7.5 ps, load 120), FF and TT pass; **accuracy FAIL**: 108 listed misses and one pin outside the rule and not listed (`scan_in[11]`, setup at SS in shift, 4,559.6 ps of slack in the view against 4,585.2 ps flat, 25.6 ps pessimistic) | tables pass; accuracy PASS with 107 listed | view_tables, view_accuracy steps |
+| top views | in the build (cf5cc66): characterized in 70 min beside the top's run; view tables FAIL at SS (10 probes outside 1 ps or 1% in each mode, all on `ring_in_data` pins); accuracy FAIL on `scan_in[11]` (setup at SS in shift, the view 25.6 ps pessimistic, not listed). Mended at 7313c9a and run again on the build's databases (build/signoff/r15_views): **view tables PASS** (the top's six views within 1 ps or 1% of 29,440 and 29,600 probes, the largest 0.81 ps), **accuracy PASS** with 105 listed misses, the top's ports 1.7 ps below to 9.1 ps above flat timing in setup at SS | tables pass; accuracy PASS with 107 listed | view_tables, view_accuracy steps; record *Release 1.5*, The top's views |
 | hand-off folder | build/views/release_1.5: 12, 12 and 15 files | build/views/release_1.4 | views_release_1.5 step, *Siargao-FBC integration notes* |
 | build time | first start 18:36 to its stop in round 2; second start 23:41 to 04:42 (5 h 1 min) | 4 h 24 min | the build's log |
 
-The two failed view checks were not traced in this build: they are open
-below, and the top's views of release 1.5 are not handed off as checked.
+The two view checks that failed in the build are traced and mended at
+commit 7313c9a (record *Release 1.5: resets across the two clocks*, The
+top's views). The views counted each long input port net twice: once in
+the SDC's BUFx4 driving the net's whole capacitance as one load, and once
+in the tables, which hold the net's delay from the port; and between
+input slews of 80 and 160 ps the tables curve more than their straight
+line follows. The top's views now take
+input slews of 60 and 120 ps as well, and each data input a capacitance
+fitted to the BUFx4 on its extracted net (*Siargao-FBC integration notes*,
+Release 1.5's top views). The view steps of `make signoff` (the three
+levels' characterization, view_tables and its case, view_accuracy and the
+hand-off folder) ran again at 7313c9a on the build's databases, by a
+scratch driver that calls them as scripts/signoff.sh does, from 07:31 to
+09:51 UTC on the 31st: all seven steps passed, the partitions' views came out
+byte for byte the build's, and view_accuracy passes with 105 listed
+misses, all of one cause, a view's clock pin lumped as one capacitance
+(the `view_accuracy` row in signoff/pending). No full `make signoff` has
+run at 7313c9a.
 
 Open with release 1.5:
 
@@ -118,21 +134,24 @@ Open with release 1.5:
   perimeter, 360 hops with wire in a margin and 130 buffers off a gap
   (a comment in signoff/pending; release 1.4's recipe, so what limits it
   is as written for fbc_top_r14).
-- The top's r15 views: the view tables check fails at SS (10 probes
-  outside 1 ps or 1% in each mode, the largest -1.54 ps), and the
-  accuracy check fails on `scan_in[11]` in shift at SS (the view 25.6 ps
-  pessimistic in setup, not listed). Neither cause was traced in path
-  reports. `scan_in[11]`'s port net holds 29.2 fF in the top's SS
-  extraction (the other scan inputs' 0.2 to 0.8 fF), as long as the
-  `ring_in_data` port nets whose listed miss has the same sign.
+- The top's clock ports on its r15 views: each is its net's total
+  capacitance behind the SDC's BUFx4, so paths into the top's core_clk
+  registers are up to 9.1 ps kinder in setup on the views than flat at SS
+  (3.6 ps at FF), and into its ring_clk registers up to 2.6 ps; 31 listed
+  misses of view_accuracy (the `view_accuracy` row in signoff/pending).
+  No one capacitance serves core_clk's earliest and latest registers; a
+  clock buffer at each clock port, a layout change, would mend it. The
+  check also matches a listed line on the size of a difference, so
+  core_clk's line would pass a pessimistic miss as well, and the fitted
+  input capacitances hold for the SDC's BUFx4 alone.
 - In the top's placement repair, one path from the `ring_rst_n` pin to
   `u_status.u_ring_sync` reads -4.4 ns and is not fixable there, since
   the repair step lifts `scan_mode`'s case analysis; sign-off times that
   path only in shift, under the top's bound of 6,450 ps from `ring_rst_n`
   to core_clk.
-- Earlier items: a characterizer for the top's long input port nets, a
-  ring_clk leaf balance that measures each leaf again after a route, and
-  release 1.3's recipes, which are not idle on a release 1.3 build.
+- Earlier items: a ring_clk leaf balance that measures each leaf again
+  after a route, and release 1.3's recipes, which are not idle on a
+  release 1.3 build.
 
 ![fbc_top_r15 after its four ECO rounds, release 1.5 build](doc/images/fbc_top_r15_eco_route.png)
 
