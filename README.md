@@ -129,7 +129,11 @@ Open with release 1.5:
 
 - A release build in a fresh clone, on which release 1.5 would be declared.
 - The tap's mutants row (25 of 30), which keeps the top's levels check
-  open, and the drop's 'tool:' rows, as in release 1.4.
+  open, and the drop's 'tool:' rows, as in release 1.4. fbc_top_r15's was
+  tried again in a run of power and ir alone on the build's database at
+  commit 93cbc1f (14:32 UTC on the 31st): the same 2.6994% VDD at u_tap3.
+  The rows of the earlier tops were not tried again, since this build
+  holds none of their databases.
 - The long-net target: 161 of 1,139 hops over 1.25 times their half
   perimeter, 360 hops with wire in a margin and 130 buffers off a gap
   (a comment in signoff/pending; release 1.4's recipe, so what limits it
