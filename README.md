@@ -106,24 +106,17 @@ Figures of that build, with release 1.4's build beside:
 | hand-off folder | build/views/release_1.5: 12, 12 and 15 files | build/views/release_1.4 | views_release_1.5 step, *Siargao-FBC integration notes* |
 | build time | first start 18:36 to its stop in round 2; second start 23:41 to 04:42 (5 h 1 min) | 4 h 24 min | the build's log |
 
-The two view checks that failed in the build are traced and mended at
-commit 7313c9a (record *Release 1.5: resets across the two clocks*, The
-top's views). The views counted each long input port net twice: once in
-the SDC's BUFx4 driving the net's whole capacitance as one load, and once
-in the tables, which hold the net's delay from the port; and between
-input slews of 80 and 160 ps the tables curve more than their straight
-line follows. The top's views now take
-input slews of 60 and 120 ps as well, and each data input a capacitance
-fitted to the BUFx4 on its extracted net (*Siargao-FBC integration notes*,
-Release 1.5's top views). The view steps of `make signoff` (the three
-levels' characterization, view_tables and its case, view_accuracy and the
-hand-off folder) ran again at 7313c9a on the build's databases, by a
-scratch driver that calls them as scripts/signoff.sh does, from 07:31 to
-09:51 UTC on the 31st: all seven steps passed, the partitions' views came out
-byte for byte the build's, and view_accuracy passes with 105 listed
-misses, all of one cause, a view's clock pin lumped as one capacitance
-(the `view_accuracy` row in signoff/pending). No full `make signoff` has
-run at 7313c9a.
+The top's views are those of commit 7313c9a, which mends both failed view
+checks (the trace: record *Release 1.5: resets across the two clocks*, The
+top's views; the views: *Siargao-FBC integration notes*, Release 1.5's top
+views). The view steps of `make signoff` (the three levels'
+characterization, view_tables and its case, view_accuracy and the hand-off
+folder) ran at 7313c9a on the build's databases, by a scratch driver that
+calls them as scripts/signoff.sh does, from 07:31 to 09:51 UTC on the
+31st: all seven steps passed, the partitions' views came out byte for byte
+the build's, and view_accuracy passes with 105 listed misses of one cause,
+a view's clock pin lumped as one capacitance (the `view_accuracy` row in
+signoff/pending). No full `make signoff` has run at 7313c9a.
 
 Open with release 1.5:
 
