@@ -16,8 +16,10 @@ A pin outside the rule fails the check unless the record lists it
 (--listed: lines 'check corner mode pin limit_ps cause', patterns for the
 first four, the pin as 'partitions:DIRECTION:INSTANCE/PIN' or
 'top:DIRECTION:PORT', and the largest difference from flat that the cause
-explains); a listed miss is
-shown with its figure and cause. Every session's report must be complete.
+explains, with its sign: a positive limit covers a view kinder than flat
+by up to that much, a negative one a view more pessimistic by up to that
+much); a listed miss is shown with its figure and cause. Every session's
+report must be complete.
 """
 
 import argparse
@@ -134,7 +136,8 @@ def wrapper(view, path):
 
 def read_listed(path):
     """Listed misses: 'check corner mode pin limit_ps cause', the first four
-    as patterns (fnmatch), the limit the largest difference the cause explains."""
+    as patterns (fnmatch), the limit the largest difference (view minus flat)
+    that the cause explains, on its own side of zero."""
     listed = []
     if not path:
         return listed
@@ -144,6 +147,8 @@ def read_listed(path):
         words = line.split(None, 5)
         try:
             limit = float(words[4])
+            if limit == 0:
+                raise ValueError
         except (IndexError, ValueError):
             raise Failure(f"{path}:{count}: not 'check corner mode pin limit_ps cause'")
         if len(words) != 6:
@@ -160,7 +165,7 @@ def listed_cause(listed, label, check, corner, mode, pin, direction, difference)
         if (fnmatch.fnmatchcase(check, pattern_check) and fnmatch.fnmatchcase(corner, pattern_corner)
                 and fnmatch.fnmatchcase(mode, pattern_mode)
                 and fnmatch.fnmatchcase(f"{label}:{direction}:{pin}", pattern_pin)
-                and abs(difference) <= limit):
+                and (0 < difference <= limit if limit > 0 else limit <= difference < 0)):
             return f"{cause} ({where})"
     return None
 

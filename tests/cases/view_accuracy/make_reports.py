@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Session reports of view_accuracy.tcl for a made-up top (tests/cases/view_accuracy).
 
-    make_reports.py FOLDER [kinder|cut]
+    make_reports.py FOLDER [kinder|harsher|cut]
 
 Three partition pins, the views' slack 0.5 ps under flat's; with 'kinder'
-one pin's view slack is 3 ps over flat's in setup at SS in func, and with
-'cut' the flat report at FF in shift loses its end line.
+one pin's view slack is 3 ps over flat's in setup at SS in func, with
+'harsher' the same pin's 7 ps under flat's, and with 'cut' the flat report
+at FF in shift loses its end line.
 """
 import os
 import sys
@@ -27,6 +28,8 @@ def main():
                         hold -= 0.5
                         if variant == "kinder" and pin.startswith("u_tap0") and (corner, mode) == ("ss", "func"):
                             setup += 3.5
+                        if variant == "harsher" and pin.startswith("u_tap0") and (corner, mode) == ("ss", "func"):
+                            setup -= 6.5
                     lines.append(f"pin {pin} {direction} {setup:.2f} {hold:.2f}")
                 if not (variant == "cut" and tag == "flat" and (corner, mode) == ("ff", "shift")):
                     lines.append("end")
