@@ -337,11 +337,18 @@ misses, 1.1 to 2.9 ps). These stand in signoff/pending under
 ``view_accuracy``; a clock buffer at each clock port of the top would mend
 them, a layout change.
 
-Two weaknesses stay. view_accuracy matches a listed line on the size of
-the difference, so a broad line such as core_clk's would also pass a
-pessimistic miss under a cause that explains kind ones (the build's
-``scan_in[11]`` at FF, 10.4 ps pessimistic, was listed so). And the fitted
-capacitances hold for the SDC's BUFx4 alone.
+view_accuracy matched a listed line on the size of the difference, so a
+broad line such as core_clk's also passed a pessimistic miss under a cause
+that explains kind ones: the build's ``scan_in[11]`` at FF, 10.4 ps
+pessimistic, was listed so. Commit e042b39 gives each line's limit a sign
+(positive for kinder views, negative for more pessimistic ones), and its
+case gains a pin 7 ps more pessimistic than flat, which fails under a
+line of +10 ps (the script before it passed that pin) and is listed under
+one of -10 ps. Tabulated again (``view_accuracy.py --tabulate``) at
+e042b39, the views run's session reports give the same 105 listed misses
+and PASS; the build's give ``scan_in[11]`` at FF as a miss.
+
+The fitted capacitances hold for the SDC's BUFx4 alone.
 
 Excerpts
 ========

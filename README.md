@@ -116,7 +116,10 @@ calls them as scripts/signoff.sh does, from 07:31 to 09:51 UTC on the
 31st: all seven steps passed, the partitions' views came out byte for byte
 the build's, and view_accuracy passes with 105 listed misses of one cause,
 a view's clock pin lumped as one capacitance (the `view_accuracy` row in
-signoff/pending). No full `make signoff` has run at 7313c9a.
+signoff/pending). Since commit e042b39 a listed line's limit carries its
+sign, so a cause of kinder views lists no more pessimistic miss; the check
+tabulated again at e042b39 on that run's session reports gives the same
+105 listed misses. No full `make signoff` has run at 7313c9a or later.
 
 Open with release 1.5:
 
@@ -138,9 +141,7 @@ Open with release 1.5:
   misses of view_accuracy (the `view_accuracy` row in signoff/pending).
   No one capacitance serves core_clk's earliest and latest registers; a
   clock buffer at each clock port, a layout change, would mend it. The
-  check also matches a listed line on the size of a difference, so
-  core_clk's line would pass a pessimistic miss as well, and the fitted
-  input capacitances hold for the SDC's BUFx4 alone.
+  fitted input capacitances hold for the SDC's BUFx4 alone.
 - In the top's placement repair, one path from the `ring_rst_n` pin to
   `u_status.u_ring_sync` reads -4.4 ns and is not fixable there, since
   the repair step lifts `scan_mode`'s case analysis; sign-off times that
