@@ -346,7 +346,9 @@ case gains a pin 7 ps more pessimistic than flat, which fails under a
 line of +10 ps (the script before it passed that pin) and is listed under
 one of -10 ps. Tabulated again (``view_accuracy.py --tabulate``) at
 e042b39, the views run's session reports give the same 105 listed misses
-and PASS; the build's give ``scan_in[11]`` at FF as a miss.
+and PASS; the build's give 12 misses: ``scan_in[11]`` at FF, ``scan_in[11]``
+at SS, which no line covered, and ten hold checks at ``don_i`` ports,
+which the lines that 7313c9a removed had listed.
 
 The fitted capacitances hold for the SDC's BUFx4 alone.
 
