@@ -705,8 +705,8 @@ flow/r14.mk with its default of r14) stay in the tree, outside the build and
 CI, since the shift SDCs and the scan stitcher have changed since.
 
 CI runs `bash .ci/run`, which runs `make ci`. From a fresh clone on this
-machine, with an empty HOME, it passed all 24 steps at commit d8ab7e4 in 25
-minutes 5 seconds, at commit 90499cb in 25 minutes 18 seconds (beside the
+machine, with an empty HOME, it passed all 24 steps at commit 6386e27 in 27
+minutes 3 seconds, at commit d8ab7e4 in 25 minutes 5 seconds, at commit 90499cb in 25 minutes 18 seconds (beside the
 partitions' layout of the release 1.5 build), and at commit 079c454 in 16
 minutes 58 seconds. The runs of earlier commits
 are in this file's history.
